@@ -1,0 +1,354 @@
+Crestline-OFEC specification
+============================
+
+Crestline-OFEC is the open-FEC zipper encoder on the transmit path of a coherent DSP, between the client
+framer and the symbol mapper. It takes 1024-bit payload beats and emits eight 128-bit coded rows in every
+cycle of the 1.0625 GHz main clock (941 ps), which is 1,024 coded bits (888 payload bits) a cycle, or
+1.09 Tb/s. It is built in ASAP7 as one top level (``ofec_top``) with five hard partitions: one gearbox
+(``ofec_gearbox``) and four identical encoder lanes (``ofec_lane``).
+
+The ports and registers are specified in the interface specification. This page fixes the code, the
+interleave, the pipeline, the clocks, the floorplan and the budgets that the RTL, the constraints and the
+layout share.
+
+Terms
+-----
+
+======== ======================================================================================
+term     meaning
+======== ======================================================================================
+row      128 coded bits: the new half of one codeword
+set      the eight rows that the encoder emits on one advancing cycle (rows 0 to 7)
+block    two sets (16 rows), the unit that ``pay_sof`` and ``row_bstart`` mark
+set n    the set with index n, counted from 0 at the last encoder restart
+adv      a clock edge at which the encoder advances: the gearbox's set valid register is 1
+lane k   encoder lane partition k (``u_lane0`` to ``u_lane3``); it computes rows 2k and 2k+1
+======== ======================================================================================
+
+Code
+----
+
+Each row is the new half of a codeword of the extended BCH(256,239) code. The base code is the binary
+BCH(255,239) code with t = 2 over GF(2^8), built on the primitive polynomial
+p(x) = x^8 + x^4 + x^3 + x^2 + 1. Its generator is g(x) = m1(x) m3(x), where m1 and m3 are the minimal
+polynomials of alpha and alpha^3, so g(x) has degree 16. An overall even-parity bit extends it to 256 bits.
+
+A codeword holds 128 old bits O[127:0], 111 payload bits P[110:0] and 17 parity bits. The 239 information
+bits are u[j] = O[j] for j < 128 and u[j] = P[j - 128] for 128 <= j < 239. The base codeword is systematic:
+c(x) = x^16 u(x) + r(x), with r(x) = x^16 u(x) mod g(x), so c[16 + j] = u[j] and c[i] = r[i] for i < 16.
+The extension bit is c[255] = c[0] xor c[1] xor ... xor c[254], so the 256 bits have even weight.
+
+The row (the new half) is:
+
+============= ===========================================
+row bits      content
+============= ===========================================
+[110:0]       P[110:0]
+[126:111]     r[15:0] (row bit 111 + i holds r[i])
+[127]         c[255], the extension bit
+============= ===========================================
+
+Every parity bit is a fixed XOR of information bits, so the lane computes it with a wide XOR array. The
+reference model derives g(x) from p(x) and the parity matrix from g(x), and checks that every emitted
+codeword has zero syndromes S1 and S3 and even weight.
+
+Interleave and history
+----------------------
+
+Row r of a set (r = 0 to 7) is computed by lane k = r / 2, as its row h = r mod 2. Column group g
+(g = 0 to 3) of a row is its bits 32g to 32g+31.
+
+Each lane has four history banks. Bank g of lane k holds, at address (n mod 128), the 64-bit word
+W(k, g, n) = {row 2k+1 of set n, bits 32g+31 to 32g; row 2k of set n, bits 32g+31 to 32g}, that is, row 2k
+in word bits [31:0] and row 2k+1 in word bits [63:32]. The four banks of the four lanes hold 128 sets, a
+history of 128 kbit.
+
+The word W(k, g, n) is read once, for destination lane g, when that lane computes set n + D(k, g), and it
+travels over mesh link k to g. The interleave map is
+
+    D(k, g) = 8 + 7 (4g + k),    k, g in 0 to 3,
+
+which gives the 16 distinct delays 8, 15, 22, ..., 113 sets. Destination row 2g+h of set m takes its old
+bits from every source lane k:
+
+    O[32k + b] = row 2k+h of set m - D(k, g), bit 32g + b,    b = 0 to 31.
+
+Every stored bit is read exactly once, so every bit lies in exactly two codewords: the one whose new half
+holds it, and one later codeword in whose old half it appears.
+
+Until a source set exists, its bits read as zero: when m - D(k, g) < 0, the 32 bits from source lane k are
+zero. The SRAMs are not reset, so the zeroing is applied where the destination lane loads its history
+input register, from its own count of sets since the last restart.
+
+Note that the map is defined on column groups, not on bits. A row's 32 bits of one column group all go to
+the same later codeword, so two codewords share 32 bits. The design review lists this as an open finding
+with its consequence for error correction.
+
+History loop and pipeline
+-------------------------
+
+The loop from a row to the first row that reads it must close in 8 cycles, the smallest delay. In the table
+E is the edge at which the row register of set n is loaded; the stages hold when the encoder advances on
+every cycle.
+
+===== ======================================================================== =====
+edge  stage                                                                    level
+===== ======================================================================== =====
+E     row register of set n (``row_q``): SRAM write data and lane row port     lane
+E+1   SRAM write of set n                                                      lane
+E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0 to lane 0)    lane
+E+3   history output port register (``hist_out_q``)                            lane
+E+4   mesh station A                                                           top
+E+5   mesh station B                                                           top
+E+6   history input register (``hist_in_q``) and payload register (``pay_q``) lane
+E+7   parity stage 1                                                           lane
+E+8   row register of set n+8                                                  lane
+===== ======================================================================== =====
+
+The mesh latency is 3 cycles from ``hist_out_q`` to ``hist_in_q`` on all 16 links, the four local links
+included. No stage may be added inside the loop.
+
+Stalls
+~~~~~~
+
+The encoder advances only when a full payload set is ready. The gearbox's set valid register drives every
+lane's ``pay_valid`` pin and the enables of the clock gates of the mesh stations, so every lane loads
+``pay_q`` and the mesh shifts on the same edge (adv).
+
+* ``hist_out_q``, mesh stations A and B and ``hist_in_q`` shift only on adv. Their clock gates also open
+  while the clk domain is in reset, so that the reset reaches every register.
+* The set counter and the SRAM read and write pointers are never behind a clock gate. They use enables.
+* The SRAM read port reads on every cycle. Its address is taken from a register when the encoder stalls,
+  and from that register's next value on an adv edge, so the word read at any edge is always the one for
+  the pointer value after that edge. During a stall the same word is read again.
+* The parity pipeline, the row register, the SRAM write and the output path carry a valid bit and never
+  stall. A coded row leaves a fixed number of cycles after its payload set, and a write always lands
+  before the read that needs it.
+
+With sets written at the row index n and read for set m at address (m - D) mod 128, a read and a write in
+the same cycle are for sets that differ by D - 7 to D - 4, never a multiple of 128, so they never meet at
+one address.
+
+Gearbox
+-------
+
+The gearbox packs the stream of accepted beats into sets. The stream is the concatenation of the accepted
+beats, bit 0 of each beat first. Set s of a block-aligned stream holds stream bits 888s to 888s+887, and
+row r of the set holds the set's bits 111r to 111r+110 as its payload P[110:0].
+
+Timing, counted in cycles of clk, for a beat on the ports in cycle c:
+
+* the input station captures it at the end of cycle c;
+* the gearbox accepts it or drops it at the end of cycle c+1, and an accepted beat is in the buffer from
+  cycle c+2 on;
+* in each cycle t the gearbox emits a set when the buffer holds at least 888 bits at the start of t; the
+  set passes the packing register (end of t) and the output register (end of t+1), so ``set_valid`` is 1
+  in cycle t+2.
+
+Buffer and drop rule
+~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds four beats (4,096 bits) as a queue of whole beats, and the set being emitted may start
+anywhere inside the oldest beat. A beat is accepted when, after the set that leaves in the same cycle, at
+most three of the four entries are occupied, otherwise it is dropped and counted. A buffer that holds 2,784
+bits or fewer after that cycle's set always has a free entry, so it takes the arriving beat.
+
+Admitted input pattern
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 111 beats in 128 cycles the gearbox has no spare output rate, so its queue never drains, and the wait
+depends on where the idle cycles fall. The latency and throughput targets are specified for one input
+pattern, the evenly spread one: counting from a start phase p (0 to 127), cycle i carries a beat exactly
+when floor(111 (i + p + 1) / 128) differs from floor(111 (i + p) / 128). Under this pattern a payload bit
+waits at most 3 cycles in the buffer. Other patterns are tested for drops, counters and alignment, not for
+latency.
+
+Alignment
+~~~~~~~~~
+
+``pay_sof`` marks the beat whose bit 0 starts a block. With MODE.ALIGN at 0 the gearbox ignores
+``pay_sof`` and the first accepted beat after a restart starts block 0. With MODE.ALIGN at 1:
+
+* after a restart the gearbox is unlocked. It ignores beats (they are neither accepted nor dropped) until a
+  beat with ``pay_sof`` arrives, accepts that beat, starts block 0 at its bit 0 and becomes locked;
+* when locked, every beat with ``pay_sof`` that reaches the gearbox is checked before the drop decision.
+  Its bit 0 is aligned when the number of stream bits accepted since the last restart is a multiple of
+  1,776 (one block), which happens once every 111 beats. A beat that is not aligned is a slip, and SLIPS
+  counts it. With BLOCK_ALIGN.RELOCK at 1 the gearbox then restarts the encoder at that beat: the beat is
+  accepted, every buffered bit ahead of it and the set in the packing register are discarded, and block 0
+  starts at its bit 0. With RELOCK at 0 the slip is only counted, and the beat is accepted or dropped as
+  any other.
+
+Since a restart empties the buffer, the beat that locks or relocks always finds room.
+
+Restart
+~~~~~~~
+
+The encoder restarts when its enable rises (MODE.ENABLE seen by the clk domain), on a relock, and after
+the clk domain's reset. On a restart the gearbox empties its buffer, and its first set after the restart
+carries ``set_restart``. Every lane then counts that set as set 0, applies the start-up zeroing, and
+``row_bstart`` marks sets 0, 2, 4 and so on. Sets already emitted before the restart are completed and
+leave the output normally.
+
+With MODE.ENABLE at 0 the gearbox accepts no beat (beats are neither accepted nor dropped), emits no set,
+and holds its buffer empty.
+
+Latency
+-------
+
+The latency of a set is the number of cycles from the cycle in which the earliest beat that holds one of
+its payload bits is on ``pay_data`` to the cycle in which the set's rows are on ``row_data``, with
+``row_valid`` at 1. Without waiting in the buffer it is 9 cycles:
+
+=============================== ======
+stage                           cycles
+=============================== ======
+input station register          1
+gearbox buffer write            1
+packing register                1
+gearbox output register         1
+``pay_q`` in the lane           1
+parity stage 1                  1
+row register (``row_q``)        1
+output row station              1
+output port register            1
+=============================== ======
+
+Under the admitted pattern a bit waits at most 3 cycles, so the latency is at most 12 cycles, against the
+specification's limit of 13. The mesh latency is 3 cycles on every link, against its limit of 3.
+
+Lane
+----
+
+Each lane holds four history banks (``fakeregfile_128x64`` behind the wrapper ``ofec_sram_2p``), the set
+counter and pointers, the start-up zeroing, two parity arrays (``ofec_parity``) and the row register. The
+bank write port writes the word W(k, g, n) of the row register's set. The bank read port of bank g reads
+address (m - D(lane_id, g)) mod 128 for the set m that will be loaded into the destination's
+``hist_in_q`` four adv edges later. ``hist_out`` carries bank g's word in bits [64g+63:64g].
+
+Each parity array takes one row's 128 old bits and 111 payload bits and gives the 17 parity bits in two
+stages: partial XOR sums in parity stage 1, and their final XOR in front of the row register.
+
+Top
+---
+
+The top holds:
+
+* ``ofec_clkrst``: the reset synchronizer of ``rst_n`` and the registered resets of the partitions;
+* ``ofec_in_station``: the payload input port registers;
+* ``ofec_mesh``: 16 links of 64 bits, each with stations A and B, behind clock gates enabled by adv;
+  link k to g takes ``hist_out[64g+63:64g]`` of lane k and drives ``hist_in[64k+63:64k]`` of lane g;
+* ``ofec_out_station``: the output row station and the output port registers;
+* ``ofec_regs``: the AHB-Lite register block, the configuration and counter crossings and the counters.
+
+Sizing parameter
+----------------
+
+ROWS_PER_LANE is 2 in this design, and 1 for the 400G variant at half the throughput. A set has eight rows
+in both. At 1 a set takes two cycles: a lane computes rows 2k and 2k+1 in turn with one parity array, writes
+each bank word as two masked 32-bit halves at the same address, and sends it over the mesh as two 32-bit
+halves. The code, the map and the 128-kbit history are the same, and the loop takes 16 cycles. The lane's
+ports narrow with the parameter (``pay_data`` 111 x ROWS_PER_LANE bits, ``row_data``, ``hist_out`` and
+``hist_in`` 128 x ROWS_PER_LANE bits).
+
+At 1 the gearbox emits each set as two half-sets on two consecutive cycles. Half h carries the payload of
+row 2k+h in ``set_data[111k+110:111k]`` for lane k, and ``set_restart`` comes with half 0 of set 0. A lane
+computes row 2k+h in the cycle of half h. Its ``hist_out[32g+31:32g]`` carries the half of bank g's word that
+belongs to row 2k+h (word bits [32h+31:32h]), and its bank writes that half under the write mask. The
+mesh stations and ``hist_in_q`` advance on every half, so the mesh latency stays 3 cycles. The top's
+ports do not change: the output row station collects both halves and presents the whole set for one cycle.
+The parameter is set once for the whole design, as ``ROWS_PER_LANE`` in the package ``ofec_pkg``, from the
+define ``OFEC_ROWS_PER_LANE`` (default 2), because partitions are instantiated without parameter overrides.
+
+Clocks and resets
+-----------------
+
+================ ======== ============================================================
+clock            period   use
+================ ======== ============================================================
+clk              941 ps   main clock, every partition and the top's data path
+hclk             2.5 ns   AHB-Lite fabric clock, asynchronous to clk
+clk, hclk (shift) 10 ns   scan shift mode
+================ ======== ============================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks, in both modes.
+
+Every register has a scan twin, so registers use synchronous reset. Only the two flip-flops of the
+``rst_n`` synchronizer reset asynchronously. ``rst_n`` is asserted asynchronously and released through that
+synchronizer, and ``test_mode`` bypasses it. Partitions take a registered synchronous reset from the top
+and hold no clock-domain crossing. ``hresetn`` has no release synchronizer, because an AHB-Lite master may
+start a transfer on the first hclk edge after release and that transfer must be taken. Its release is
+timed as a synchronous input on hclk.
+
+Modes
+~~~~~
+
+============ ============================================================================
+mode         conditions
+============ ============================================================================
+func         ``scan_en`` = 0, ``test_mode`` = 0; clk 941 ps, hclk 2.5 ns
+shift        ``scan_en`` = 1, ``test_mode`` = 1; clk and hclk 10 ns, chains kept apart by clock
+============ ============================================================================
+
+Scan
+~~~~
+
+Every register is on a chain of at most 500 flip-flops. Chains never cross a partition boundary and never
+mix clocks. Each level declares its scan ports in its RTL, with outputs tied low until the chains are
+stitched after the first global placement. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``ofec_clock_gate``, with ``scan_en`` on the test enable. A chain never ends on a synchronizer's first
+stage.
+
+========== ======== ===================== ======================================
+level      chains   top scan bits         flip-flops a chain at most
+========== ======== ===================== ======================================
+top, clk   14       [13:0]                500
+top, hclk  1        [14]                  500
+gearbox    16       [30:15]               500
+lane k     4        [34+4k:31+4k]         500
+========== ======== ===================== ======================================
+
+Port budgets
+------------
+
+Port delays count from the mean arrival of the port's clock at the registers that launch or capture it
+(the leaf clock), at every corner. The DSP that instantiates the block must deliver its framer's and mapper's
+clock with that latency; the integration notes give the measured insertion delay at each corner.
+
+Top level, from the specification's limits:
+
+============================================ ========= =========== ==========
+ports                                        clock     input (ps)  output (ps)
+============================================ ========= =========== ==========
+``pay_valid``, ``pay_sof``, ``pay_data``     clk       470         
+``row_valid``, ``row_bstart``, ``row_data``  clk                   375
+AHB-Lite inputs                              hclk      1,250
+``hreadyout``, ``hresp``, ``hrdata``         hclk                  1,250
+``scan_in``, ``scan_out`` (shift)            clk, hclk 4,000       4,000
+============================================ ========= =========== ==========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, in every mode. Input hold
+(minimum) delays are 0.
+
+Partitions. A path between two partitions crosses a partition's outputs, the top's wires and repeaters, and
+the other partition's inputs. Each budget gives the partition (941 - budget) ps inside it, less the 28 ps
+setup uncertainty, and the top the rest of the cycle.
+
+=========================== ===================== ======== =========== ==========
+partition                   ports                 clock    input (ps)  output (ps)
+=========================== ===================== ======== =========== ==========
+gearbox                     ``beat_*``            clk      450
+gearbox                     ``set_*``, status     clk                  640
+lane                        ``pay_*``             clk      640
+lane                        ``row_*``             clk                  640
+lane                        ``hist_out``          clk                  700
+lane                        ``hist_in``           clk      700
+lane, gearbox               ``rst_n``             clk      450
+lane                        ``lane_id``           clk      static (tied at the top)
+=========================== ===================== ======== =========== ==========
+
+An output budget of B ps leaves the partition 941 - 28 - B ps from its clock to the pin, and an input budget
+of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to ``pay_*`` that is 273 ps
+in the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 +
+273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps on each side, and the top
+has 700 ps from a lane's ``hist_out`` pin to station A and from station B to a lane's ``hist_in`` pin.
