@@ -352,3 +352,80 @@ of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to
 in the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 +
 273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps on each side, and the top
 has 700 ps from a lane's ``hist_out`` pin to station A and from station B to a lane's ``hist_in`` pin.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1 with its long side east-west, and data flows from west to east. The
+outline is fixed at RTL freeze from the first synthesis: each partition's core is its cell area with scan
+plus its macro area, over the starting utilization (0.52 in the lanes, 0.50 in the gearbox). The planned
+estimate is 420 x 140 um.
+
+From the west edge:
+
+=============================== ============ =============================================================
+region                          size (um)    contents
+=============================== ============ =============================================================
+west strip                      10 wide      payload input port registers; the AHB-Lite register block at
+                                             its north end, next to its ports
+gearbox                         56 x 104     ``u_gearbox``, full partition height
+lanes                           71 x 104     ``u_lane0`` to ``u_lane3`` in a row
+east strip                      14 wide      output row station and output port registers
+plain channels                  10 wide      repeaters and stations of the payload and row buses
+corridor                        32 high      along the south edge under every partition: mesh stations,
+                                             clock trunk, scan and reset distribution
+=============================== ============ =============================================================
+
+The mesh runs in the corridor on M4 and M6 east-west, with M5 and M7 for the drops to the lanes' south
+pins. A link's stations sit at about a third and two thirds of its length, and a local link's two stations
+right below its lane. Eight links cross the middle of the die, about 540 wires with clock, reset and scan,
+against about 1,170 M4 and M6 tracks in the corridor. The corridor's straps and the top's M8 tie-downs
+stay out of the band that the mesh uses, so that via stacks block none of its tracks. The payload and
+coded-row buses run over the partitions on M6, with M7 for north-south jogs, and their repeaters and
+stations sit in the plain channels, which get the top's rails and straps. Their peak is 1,026 wires between
+lane 3 and the east strip, against about 1,600 M6 tracks over the partitions. No feedthrough crosses a
+lane.
+
+Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only. Each lane places its four
+SRAMs along its south edge, in R0 or MY, with their pins facing the logic, next to the ``hist_out`` and
+``hist_in`` pins.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. One unbranched spine on M6 and M7, at double width and spacing,
+runs from the corner pin east in the corridor to the middle of the die. A balanced tree fans out from there
+to each partition's clock pin on its south edge and to the top's register groups. The long shared spine
+keeps most of the latency common to launch and capture, so OCV adds little skew. The gated branches of the
+mesh stations are built and balanced with the free ones, and SRAM clock pins join the register tree.
+
+Insertion delay and skew are judged at SS with the 5% derates and pessimism removal.
+
+============================================= ============= ==============
+budget                                        nominal (ps)  derated (ps)
+============================================= ============= ==============
+insertion, corner pin to a partition pin      280
+insertion inside a partition                  240
+insertion, corner pin to any flop or SRAM     520           546 (limit 595)
+partition clock pins matched within           10
+skew inside a partition                       40
+gearbox insertion matched to the lanes'       10
+top registers against the lanes' mean         15
+worst pair                                    65            about 95 (limit 100)
+============================================= ============= ==============
+
+Partition timing views are written from routed blocks, one corner a session, from an SDC without
+``set_driving_cell``, and skew is measured flat.
+
+Power
+-----
+
+Partitions build rails on M1 and M2 and straps on M5, which are their supply pins. The top has its own rails
+and M5 straps in its strips, channels and corridor, and a mesh on M8 and M9 joined to the M5 straps below,
+at most 10 um apart for each net over the lanes' SRAM band. The supply is fed at bumps on a 40 um pitch for
+each rail, standing for the DSP's bump array. Each bump is a set of source points across its footprint on
+the M9 straps, and these are the only sources in the IR analysis. The 3% static drop is shared out as 2.5%
+for the top and 0.5% for each partition, because the top's grid carries the whole current while a
+partition's drop from its own straps is a few tenths of a percent. Each SRAM is counted at 3 mW at full
+load, its Liberty's power and the added macro power together. Figures that rest on the SRAM's abstract
+model are estimates.

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it.
+A second review later added cases R2-1 to R2-3. Each row gives the failing case, its severity, the fix now
+in the specification or the reason for none, and the test or run that covers it. A row whose test or run
+has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - DR-1
+     - serious
+     - ``rst_n`` mid-traffic holds adv low, so registers behind the adv clock gates get no edge; the
+       read pointer keeps a stale value and every later row is wrong (X in a four-state run).
+     - Set counter and pointers use enables, not clock gates. The history clock gates also open during
+       reset. Start-up zeroing is applied at ``hist_in_q``.
+     - bench runs ``reset_clk`` and ``enable``; gate-level runs from random and all-ones starts; the
+       four-state run after reset (not yet made).
+   * - DR-2
+     - minor
+     - A stall between an SRAM read and its capture needs the read data held, which neither the kit's
+       model nor its Liberty promises.
+     - The read port reads on every cycle, and its address is the pointer's value after each edge, so a
+       stall re-reads the same word. The project's own SRAM model has the Liberty pin names.
+     - bench run ``stalls`` (a stall at each position of the history loop).
+   * - DR-3
+     - serious
+     - ``hresetn`` released and a write on the first hclk edge after it: a release synchronizer would
+       keep the slave in reset and lose the write.
+     - ``hresetn`` has no release synchronizer and is timed as a synchronous input on hclk. The first
+       admitted beat after ``rst_n`` is specified (the cycle that ends with edge 3).
+     - bench runs ``reset_hclk`` (write in the first hclk cycle, read back) and ``reset_clk`` (beat in the
+       first admitted cycle and one cycle earlier).
+   * - DR-4
+     - serious
+     - After two MODE writes a toggle handshake is back at its reset phase, so ``rst_n`` alone leaves the
+       encoder off while MODE reads enabled.
+     - A four-phase handshake with held data. The hclk side resends whenever the clk domain reports
+       itself unconfigured, a level that no reset pulse can hide. MODE and BLOCK_ALIGN read back only
+       once the clk domain uses them.
+     - bench run ``mode_writes`` (each reset alone after one, two and three writes) and ``reset_clk`` with
+       the reset in each phase of a transfer.
+   * - DR-5
+     - serious
+     - With ROWS_PER_LANE = 1 and widths simply halved, each bank fills 32 of 64 bits and rows move
+       between lanes, so the code and interleave change.
+     - A set keeps eight rows and takes two cycles; masked half-word writes and 32-bit mesh halves.
+     - The RTL elaborates at 1; the bench at 1 (own script) gives the rows of the reference at 2.
+   * - DR-6
+     - serious
+     - At exactly 111 beats in 128 cycles the gearbox queue never drains, so latency depends on the idle
+       pattern; a payload station made the bound 13 at phase 7, and a start-up window lost a set.
+     - One admitted input pattern (evenly spread, any start phase). A four-beat queue that always takes a
+       beat while 2,784 bits or fewer remain. No payload station, so the bound is 12. Throughput is
+       measured over whole windows after start-up.
+     - model tests over start phases; bench run ``workload`` (phases including 7) printing the worst
+       latency and throughput; bench run ``bursts``.
+   * - DR-7
+     - serious
+     - Skew budgeted at 100 ps before derates with no line for the top's registers; a gearbox flop
+       against a lane 3 flop adds about 50 ps of OCV, and gated branches landed 84 ps off free ones.
+     - One shared spine to mid-die, then a balanced tree with the gated branches balanced; nominal
+       budgets of 10, 40, 10 and 15 ps, about 95 ps with derates.
+     - The project's flat clock report after the tree (not yet made: the tree is built in a later stage).
+   * - DR-8
+     - serious
+     - A 24 um corridor gave about 590 usable tracks for 540 mesh wires once via stacks and derating
+       were counted.
+     - Corridor of 32 um with its straps and tie-downs kept out of the mesh band.
+     - Global route of the top with its congestion map and no overflow (not yet made).
+   * - DR-9
+     - serious
+     - With 2.0% of drop for the top and one source point a bump, the top's drop reaches 2.2 to 2.6%.
+     - 2.5% for the top and 0.5% for each partition; each bump is a set of source points; M8 joins the
+       M5 straps at most 10 um apart over the SRAM band; SRAMs at 3 mW.
+     - The power and ir checks of sign-off at every level (not yet run).
+   * - DR-10
+     - serious
+     - A 48 x 86 um gearbox cannot hold its buffer and registers at 50% or its 1,026 beat pins on one edge.
+     - The gearbox takes full partition height; the register block moves to the north end of the west
+       strip; the outline is derived from the first synthesis.
+     - The first synthesis's cell and flip-flop counts with the derived outline; the floorplan check.
+   * - DR-11
+     - minor
+     - The bus peak is 1,026 wires between lane 3 and the east strip, and the plain channels that hold
+       repeaters had no supply.
+     - Peak restated; the top's rails and straps run into every plain channel.
+     - Global route of the top; the grid check of sign-off (not yet made).
+   * - R2-1
+     - serious
+     - The interleave map works on 32-bit column groups, so the 32 bits of one row's column group lie in
+       the same two codewords. Three channel errors in such a group defeat both codewords (t = 2), and
+       no iteration recovers them.
+     - Open. A map in which two codewords share at most one bit needs each row's bits spread over at
+       least 16 later sets, which one read of one 64-bit word per bank and set cannot give. It needs a
+       different history organisation and mesh, so it is an architecture change with its own review.
+     - Model test ``test_codewords_share_at_most_one_bit``, kept as an expected failure and listed as a
+       miss.
+   * - R2-2
+     - serious
+     - Port delays had no stated clock reference. Counted from the ``clk`` pin, rows would have to leave
+       before the output registers' late clock edge and inputs would need 0.5 ns of hold delay; counted
+       from the leaf clock, the integrator was not told.
+     - The reference is the mean clock arrival at the port registers, at every corner, as the timing
+       sign-off applies it. The integration notes give the insertion delay that the framer's and mapper's
+       clocks must match.
+     - The sign-off port budget and clock checks at the top (not yet run); the integration notes' table
+       (filled from the first routed top).
+   * - R2-3
+     - serious
+     - After ``hresetn`` alone the held configuration had its reset value while the clk domain kept
+       encoding, so a later ``rst_n`` alone resent the reset value and stopped the encoder.
+     - ``hresetn`` alone keeps the held configuration, which equals what the clk domain uses; it is
+       cleared only when the clk domain is unconfigured as well. Overlapping resets clear both.
+     - bench runs ``reset_hclk``, ``reset_both`` and ``mode_writes``.
