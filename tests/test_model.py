@@ -1,0 +1,379 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model.code import (GENERATOR, M1, M3, PARITY_ROWS, check_bits, check_bits_by_division,
+                        codeword, codeword_ok, encode_row, syndrome)
+from model.gf import alpha_power, clmul, degree, evaluate_binary, polymod
+from model.ofec_model import EncoderModel, run, sustained_stimulus
+from model.pattern import evenly_spread
+
+BEAT_BITS = 1024
+SET_BITS = 888
+PAYLOAD_BITS = 111
+
+
+def delay(source_lane, group):
+    return 8 + 7 * (4 * group + source_lane)
+
+
+def coded_sets(records):
+    return [record.coded for record in records if record.coded]
+
+
+def expected_old(sets_by_index, index, row):
+    group, half = divmod(row, 2)
+    old = 0
+    for lane in range(4):
+        source = index - delay(lane, group)
+        if source < 0:
+            continue
+        bits = (sets_by_index[source].rows[2 * lane + half] >> (32 * group)) & 0xFFFFFFFF
+        old |= bits << (32 * lane)
+    return old
+
+
+def accepted_stream(stimulus, records):
+    # beats accepted by the gearbox, in order; a beat on the ports in cycle c is decided in c+1
+    stream = []
+    for cycle, record in enumerate(records):
+        if record.accepted:
+            stream.append(stimulus[cycle - 1][2])
+    return stream
+
+
+def stream_bits(beats):
+    value = 0
+    for position, beat in enumerate(beats):
+        value |= beat << (BEAT_BITS * position)
+    return value
+
+
+def set_payload(coded):
+    return sum(payload << (PAYLOAD_BITS * row) for row, payload in enumerate(coded.payload))
+
+
+def bursty_stimulus(cycles, seed, busy=0.97):
+    rng = random.Random(seed)
+    stimulus = []
+    for _ in range(cycles):
+        valid = rng.random() < busy
+        stimulus.append((valid, False, rng.getrandbits(BEAT_BITS) if valid else 0))
+    return stimulus
+
+
+# code
+
+def test_minimal_polynomials_have_their_roots():
+    assert degree(M1) == 8 and degree(M3) == 8
+    assert evaluate_binary(M1, alpha_power(1)) == 0
+    assert evaluate_binary(M3, alpha_power(3)) == 0
+    assert M1 != M3
+
+
+def test_generator_degree_and_divides_x255_minus_1():
+    assert GENERATOR == clmul(M1, M3)
+    assert degree(GENERATOR) == 16
+    assert polymod((1 << 255) | 1, GENERATOR) == 0
+
+
+def test_parity_matrix_matches_division():
+    rng = random.Random(3)
+    assert len(PARITY_ROWS) == 16
+    for _ in range(500):
+        info = rng.getrandbits(239)
+        assert check_bits(info) == check_bits_by_division(info)
+    for position in range(239):
+        assert check_bits(1 << position) == polymod(1 << (16 + position), GENERATOR)
+
+
+def test_encoded_row_is_codeword_and_single_errors_show():
+    rng = random.Random(4)
+    for _ in range(50):
+        old, payload = rng.getrandbits(128), rng.getrandbits(111)
+        row = encode_row(old, payload)
+        assert row & ((1 << 111) - 1) == payload
+        word = codeword(old, row)
+        assert codeword_ok(word)
+        flipped = word ^ (1 << rng.randrange(255))
+        assert syndrome(flipped, 1) != 0
+
+
+# code and interleave over emitted sets
+
+def test_every_emitted_codeword_checks():
+    stimulus = sustained_stimulus(420, phase=0, seed=11)
+    sets = coded_sets(run(stimulus))
+    assert len(sets) >= 400
+    by_index = {coded.index: coded for coded in sets}
+    assert sorted(by_index) == list(range(len(sets)))
+
+    for coded in sets:
+        for row in range(8):
+            old = expected_old(by_index, coded.index, row)
+            assert coded.old[row] == old
+            assert coded.rows[row] == (coded.data >> (128 * row)) & ((1 << 128) - 1)
+            word = codeword(old, coded.rows[row])
+            assert syndrome(word, 1) == 0
+            assert syndrome(word, 3) == 0
+            assert word.bit_count() % 2 == 0
+
+
+def test_sets_pack_the_accepted_stream():
+    stimulus = sustained_stimulus(300, phase=40, seed=12)
+    records = run(stimulus)
+    stream = stream_bits(accepted_stream(stimulus, records))
+    for coded in coded_sets(records):
+        assert set_payload(coded) == (stream >> (SET_BITS * coded.index)) & ((1 << SET_BITS) - 1)
+        assert coded.bstart == (coded.index % 2 == 0)
+
+
+def test_single_beat_takes_nine_cycles():
+    model = EncoderModel()
+    records = [model.step(cycle == 2, False, 0x5A5A if cycle == 2 else 0) for cycle in range(20)]
+    sets = coded_sets(records)
+    assert len(sets) == 1
+    assert sets[0].cycle == 11 and sets[0].latency == 9
+    assert sets[0].payload[0] == 0x5A5A
+
+
+# admitted workload
+
+def test_pattern_has_111_beats_in_every_window():
+    for phase in range(128):
+        pattern = evenly_spread(384, phase)
+        for start in range(0, 256, 17):
+            assert sum(pattern[start:start + 128]) == 111
+        assert not any(not a and not b for a, b in zip(pattern, pattern[1:]))
+
+
+def throughput_and_latency(phase, cycles=1400):
+    records = run(sustained_stimulus(cycles, phase, seed=phase))
+    assert records[-1].counters.dropped == 0
+
+    startup = max(record.cycle for record in records if not record.row_valid) + 1
+    windows = []
+    for start in range(startup, cycles - 128 + 1, 128):
+        coded_bits = 1024 * sum(record.row_valid for record in records[start:start + 128])
+        windows.append(coded_bits / 128)
+    worst = max(coded.latency for coded in coded_sets(records))
+    return startup, windows, worst
+
+
+@pytest.mark.parametrize("phase", [0, 7, 8, 22, 37, 64, 97, 112, 127])
+def test_sustained_workload(phase):
+    startup, windows, worst = throughput_and_latency(phase)
+    print(f"phase {phase}: start-up {startup} cycles, worst latency {worst} cycles, "
+          f"{min(windows):.0f} coded bits per cycle over {len(windows)} windows")
+    assert startup <= 32
+    assert len(windows) >= 8
+    assert all(bits == 1024 for bits in windows)
+    assert worst <= 12
+
+
+def test_latency_bound_holds_for_every_phase():
+    worst = {phase: throughput_and_latency(phase, cycles=400)[2] for phase in range(128)}
+    print("worst latency by phase:", worst)
+    assert max(worst.values()) <= 12
+
+
+# bursts and drops
+
+@pytest.mark.parametrize("seed,busy", [(21, 1.0), (22, 0.97), (23, 0.9)])
+def test_bursts_drop_and_count(seed, busy):
+    stimulus = bursty_stimulus(600, seed, busy)
+    records = run(stimulus, drain=12)
+    offered = sum(valid for valid, _, _ in stimulus)
+
+    drops = sum(record.dropped for record in records)
+    accepts = sum(record.accepted for record in records)
+    assert drops > 0
+    assert records[-1].counters.dropped == drops
+    assert records[-1].counters.accepted == accepts
+    assert accepts + drops == offered
+
+    for record in records:
+        if record.dropped:
+            assert record.level_after_set > 2784
+        if record.accepted:
+            assert record.level_after_set <= 3 * BEAT_BITS
+
+    stream = stream_bits(accepted_stream(stimulus + [(False, False, 0)] * 12, records))
+    sets = coded_sets(records)
+    assert len(sets) == accepts * BEAT_BITS // SET_BITS
+    assert records[-1].counters.encoded == len(sets)
+    for coded in sets:
+        assert set_payload(coded) == (stream >> (SET_BITS * coded.index)) & ((1 << SET_BITS) - 1)
+
+
+def test_enable_low_ignores_beats():
+    stimulus = bursty_stimulus(100, 31, 1.0)
+    records = run(stimulus, enable=False)
+    assert not any(record.accepted or record.dropped or record.row_valid for record in records)
+    assert records[-1].counters.accepted == 0 and records[-1].counters.dropped == 0
+
+
+# alignment
+
+def aligned_stimulus(beats, sof_at, seed, lead=0):
+    """Evenly spread beats, sof on the beats whose number is in sof_at; lead beats before them."""
+    rng = random.Random(seed)
+    pattern = evenly_spread(3 * (beats + lead) // 2 + 8, 0)
+    stimulus, number = [], -lead
+    for carries in pattern:
+        if carries and number < beats:
+            stimulus.append((True, number in sof_at, rng.getrandbits(BEAT_BITS)))
+            number += 1
+        else:
+            stimulus.append((False, False, 0))
+    return stimulus
+
+
+def test_align_locks_on_first_sof():
+    stimulus = aligned_stimulus(400, {0, 111, 222, 333}, seed=41, lead=5)
+    records = run(stimulus, align=True, drain=12)
+
+    first_accept = next(record.cycle for record in records if record.accepted)
+    assert stimulus[first_accept - 1][1]
+    assert not any(record.locked for record in records[:first_accept])
+    assert all(record.locked for record in records[first_accept:])
+    assert not any(record.dropped for record in records)
+    assert records[-1].counters.slips == 0
+    assert records[-1].counters.accepted == 400
+
+    sets = coded_sets(records)
+    assert sets[0].index == 0 and sets[0].bstart
+    assert sets[0].payload[0] == stimulus[first_accept - 1][2] & ((1 << PAYLOAD_BITS) - 1)
+    assert [coded.index for coded in sets] == list(range(len(sets)))
+
+
+def test_slip_with_relock_restarts_at_the_beat():
+    stimulus = aligned_stimulus(400, {0, 111, 150, 261, 372}, seed=42)
+    records = run(stimulus, align=True, relock=True, drain=12)
+    assert records[-1].counters.slips == 1
+    assert records[-1].counters.dropped == 0
+
+    slip = next(record for record in records if record.slip)
+    assert slip.relocked and slip.accepted
+    slip_beat = stimulus[slip.cycle - 1][2]
+    sets = coded_sets(records)
+    restart = next(position for position, coded in enumerate(sets) if position and coded.index == 0)
+    assert sets[restart].bstart
+    assert sets[restart].payload[0] == slip_beat & ((1 << PAYLOAD_BITS) - 1)
+
+    # every set before the restart comes from beats ahead of the slip beat
+    beats_ahead = sum(record.accepted for record in records[:slip.cycle])
+    assert restart <= beats_ahead * BEAT_BITS // SET_BITS
+    after = accepted_stream(stimulus, records)[beats_ahead:]
+    stream = stream_bits(after)
+    for coded in sets[restart:]:
+        assert set_payload(coded) == (stream >> (SET_BITS * coded.index)) & ((1 << SET_BITS) - 1)
+
+
+def test_slip_without_relock_only_counts():
+    stimulus = aligned_stimulus(400, {0, 111, 150, 222, 261, 333}, seed=43)
+    records = run(stimulus, align=True, relock=False, drain=12)
+    assert records[-1].counters.slips == 2
+    assert not any(record.relocked for record in records)
+    sets = coded_sets(records)
+    assert [coded.index for coded in sets] == list(range(len(sets)))
+    assert records[-1].counters.accepted == 400
+
+
+# restart
+
+def restart_run(restart_by_align):
+    rng = random.Random(51)
+    model = EncoderModel()
+    records = []
+    sof_sent = False
+    for cycle, carries in enumerate(evenly_spread(700, 3)):
+        data = rng.getrandbits(BEAT_BITS) if carries else 0
+        if restart_by_align:
+            # sof on the first beat after the change, so the gearbox locks at once
+            sof = carries and cycle >= 250 and not sof_sent
+            sof_sent |= sof
+            records.append(model.step(carries, sof, data, enable=True, align=cycle >= 250))
+        else:
+            records.append(model.step(carries, False, data, enable=not 250 <= cycle < 254))
+    assert not any(record.slip for record in records)
+    return records
+
+
+@pytest.mark.parametrize("restart_by_align", [False, True])
+def test_restart_zeroes_the_history(restart_by_align):
+    sets = coded_sets(restart_run(restart_by_align))
+    restart = next(position for position, coded in enumerate(sets) if position and coded.index == 0)
+    assert sets[restart - 1].index > 128
+    assert sets[restart].bstart
+
+    for coded in sets[restart:restart + 130]:
+        for row in range(8):
+            group, half = divmod(row, 2)
+            for lane in range(4):
+                piece = (coded.old[row] >> (32 * lane)) & 0xFFFFFFFF
+                if coded.index < delay(lane, group):
+                    assert piece == 0
+                else:
+                    assert piece != 0
+            assert codeword_ok(codeword(coded.old[row], coded.rows[row]))
+
+
+def test_reset_loses_sets_in_flight_and_clears_counters():
+    stimulus = sustained_stimulus(400, phase=9, seed=61)
+    stimulus[215] = (True, False, 1)
+    stimulus[216] = (True, False, 2)
+    model = EncoderModel()
+    records = []
+    for cycle, (valid, sof, data) in enumerate(stimulus):
+        records.append(model.step(valid, sof, data, reset=200 <= cycle < 216))
+
+    after = records[216:]
+    assert records[215].counters.accepted == 0 and records[216].counters.encoded == 0
+    assert not any(record.row_valid for record in records[201:220])
+    first = next(record.coded for record in after if record.coded)
+    assert first.index == 0 and first.bstart
+    assert all(old == 0 for old in first.old)
+    assert first.payload[0] == 2
+    assert first.earliest_cycle == 216
+    assert not records[216].accepted and records[217].accepted
+
+
+# interleave map
+
+def map_sources(sets):
+    sources = {}
+    for index in range(sets):
+        for row in range(8):
+            group, half = divmod(row, 2)
+            for lane in range(4):
+                for bit in range(32):
+                    source = (index - delay(lane, group), 2 * lane + half, 32 * group + bit)
+                    sources.setdefault(source, []).append((index, row, 32 * lane + bit))
+    return sources
+
+
+def test_every_stored_bit_lies_in_two_codewords():
+    sources = map_sources(256)
+    for source_set in range(0, 256 - 113):
+        for row in range(8):
+            for bit in range(128):
+                readers = sources.get((source_set, row, bit), [])
+                assert len(readers) == 1
+                assert readers[0][0] > source_set
+
+
+@pytest.mark.xfail(strict=True, reason="design review R2-1: the column-group interleave places the "
+                   "32 bits of one row's column group in the same two codewords")
+def test_codewords_share_at_most_one_bit():
+    shared = {}
+    for (source_set, source_row, _), readers in map_sources(256).items():
+        for reader_set, reader_row, _ in readers:
+            pair = ((source_set, source_row), (reader_set, reader_row))
+            shared[pair] = shared.get(pair, 0) + 1
+    worst = max(shared.values())
+    assert worst <= 1, f"two codewords share {worst} bits"
