@@ -377,3 +377,15 @@ def test_codewords_share_at_most_one_bit():
             shared[pair] = shared.get(pair, 0) + 1
     worst = max(shared.values())
     assert worst <= 1, f"two codewords share {worst} bits"
+
+
+# testbench cases
+
+def test_cases_match_the_generator():
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cases"))
+    from make_cases import CASES, HERE, make_case
+
+    for name in CASES:
+        inputs, rows = make_case(name)
+        assert (HERE / f"{name}_in.hex").read_text() == inputs
+        assert (HERE / f"{name}_rows.hex").read_text() == rows
