@@ -52,37 +52,30 @@ module ofec_regs_counters
     end
   end
 
-  // counters
-  logic [31:0] accepted;
-  logic [31:0] encoded;
-  logic [31:0] dropped;
-  logic [31:0] slips;
+  // counters, in the order of the register map
+  logic [3:0]       events;
+  logic [3:0][31:0] count_q;
+  logic [3:0]       low_full_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accepted <= '0;
-      encoded <= '0;
-      dropped <= '0;
-      slips <= '0;
-    end else begin
-      if (accept_q) begin
-        accepted <= accepted + 32'd1;
-      end
-      if (set_q) begin
-        encoded <= encoded + 32'd1;
-      end
-      if (drop_q) begin
-        dropped <= dropped + 32'd1;
-      end
-      if (slip_q) begin
-        slips <= slips + 32'd1;
+  assign events = {slip_q, drop_q, set_q, accept_q};
+
+  // The upper half steps on a registered all-ones flag of the lower half, so no carry
+  // runs through all 32 bits in one cycle and the count stays exact.
+  for (genvar i = 0; i < 4; i++) begin : gen_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[i] <= '0;
+        low_full_q[i] <= 1'b0;
+      end else if (events[i]) begin
+        count_q[i][15:0] <= count_q[i][15:0] + 16'd1;
+        low_full_q[i] <= count_q[i][15:0] == 16'hfffe;
+        if (low_full_q[i]) begin
+          count_q[i][31:16] <= count_q[i][31:16] + 16'd1;
+        end
       end
     end
   end
 
-  assign counts[0] = accepted;
-  assign counts[1] = encoded;
-  assign counts[2] = dropped;
-  assign counts[3] = slips;
+  assign counts = count_q;
 
 endmodule
