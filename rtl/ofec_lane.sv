@@ -49,13 +49,14 @@ module ofec_lane
   );
 
   // set position of pay_q
+  // new_set is 1 when the unit that the next adv edge loads starts a new set (always at two rows a lane).
   logic new_set;
   logic [SET_INDEX_BITS:0] loaded_set;
   index_t set_count_q;
 
   assign loaded_set = {1'b0, set_count_q} + (SET_INDEX_BITS+1)'(new_set);
 
-  // Only the comparison with the delays needs the count, so it stops at its top value.
+  // The count saturates, because only its comparison with the delays is needed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_count_q <= '0;
@@ -105,6 +106,8 @@ module ofec_lane
   logic [LANE_PAYLOAD_BITS-1:0] stage1_payload_q;
   logic [ROWS_PER_LANE-1:0][PARITY_BITS-1:0] parity;
 
+  // Stage 1 and the row register load on every edge. While the encoder stalls they reload the same set, which keeps
+  // row_data at its last value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pay_new_q <= 1'b0;
@@ -219,20 +222,20 @@ module ofec_lane
   end
 
   // history banks
-  // The banks' delays differ by multiples of 28 sets, so the two low bits of their read pointers are one register.
-  localparam int LOW_BITS = 2;
+  // The banks' delays differ by multiples of 28, so the low three bits of the four read pointers are one register,
+  // kept for bank 0. Bank g's low bits differ from it by 28g mod 8, a constant 0 or 4.
+  localparam int LOW_BITS = 3;
   localparam int HIGH_BITS = SET_INDEX_BITS - LOW_BITS;
 
   logic [LOW_BITS-1:0] read_low_q;
   logic [LOW_BITS-1:0] restart_low;
-  logic [LOW_BITS:0] low_sum;
   logic [LOW_BITS-1:0] next_low;
   logic [LOW_BITS-1:0] read_low;
 
-  // On an adv edge the macros take the pointers' next values, so they read the words that the pointers designate.
+  // The macros take a pointer's next value on an adv edge and its held value otherwise, which is the word that the
+  // pointer designates after the edge.
   assign restart_low = LOW_BITS'(READ_AHEAD - history_delay(int'(lane_id), 0));
-  assign low_sum = {1'b0, read_low_q} + (LOW_BITS+1)'(new_set);
-  assign next_low = pay_restart ? restart_low : low_sum[LOW_BITS-1:0];
+  assign next_low = pay_restart ? restart_low : read_low_q + LOW_BITS'(new_set);
   assign read_low = pay_valid ? next_low : read_low_q;
 
   always_ff @(posedge clk) begin
@@ -244,13 +247,19 @@ module ofec_lane
   end
 
   for (genvar g = 0; g < LANES; g++) begin : g_bank
+    localparam logic [LOW_BITS-1:0] LOW_OFFSET = LOW_BITS'(history_delay(0, g) - history_delay(0, 0));
+
+    logic [LOW_BITS-1:0] bank_low;
+    logic carry;
     logic [HIGH_BITS-1:0] restart_high;
     logic [HIGH_BITS-1:0] read_high_q;
     logic [HIGH_BITS-1:0] next_high;
     logic [HIGH_BITS-1:0] read_high;
 
+    assign bank_low = read_low_q - LOW_OFFSET;
+    assign carry = new_set & (&bank_low);
     assign restart_high = HIGH_BITS'((READ_AHEAD - history_delay(int'(lane_id), g)) >> LOW_BITS);
-    assign next_high = pay_restart ? restart_high : read_high_q + HIGH_BITS'(low_sum[LOW_BITS]);
+    assign next_high = pay_restart ? restart_high : read_high_q + HIGH_BITS'(carry);
     assign read_high = pay_valid ? next_high : read_high_q;
 
     always_ff @(posedge clk) begin
@@ -268,7 +277,7 @@ module ofec_lane
       .write_mask(write_mask[g]),
       .write_data(write_data[g]),
       .read_enable(1'b1),
-      .read_address({read_high, read_low}),
+      .read_address({read_high, read_low - LOW_OFFSET}),
       .read_data(read_data[g])
     );
   end

@@ -102,7 +102,7 @@ module ofec_parity
 
   // Stage 1 sums each parity bit over PARTS equal ranges of the information bits, so the final XOR
   // in front of the row register stays two levels deep.
-  localparam int PARTS = 4;
+  localparam int PARTS = 3;
   localparam int PART_BITS = (INFO_BITS + PARTS - 1) / PARTS;
 
   logic [INFO_BITS-1:0] information;
