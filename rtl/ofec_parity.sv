@@ -37,7 +37,7 @@ module ofec_parity
     return value;
   endfunction
 
-  // product of (x + alpha^e) over the conjugates of alpha^exponent
+  // product of (x + beta) over the conjugates beta of alpha^exponent
   function automatic logic [8:0] minimal_polynomial(int exponent);
     logic [8:0][7:0] coefficient;
     logic [7:0] root;
@@ -81,7 +81,7 @@ module ofec_parity
     return product;
   endfunction
 
-  // column j holds x^(16+j) mod g(x), and the extension row its parity with u[j] itself
+  // column j is x^(16+j) mod g(x), and the extension bit takes u[j] when that remainder has even weight
   function automatic matrix_t parity_matrix();
     logic [CHECK_BITS-1:0] feedback;
     logic [CHECK_BITS-1:0] remainder;
