@@ -53,6 +53,7 @@ module ofec_gearbox
 
   ofec_gearbox_queue u_queue (
     .clk         (clk),
+    .scan_en     (scan_en),
     .write       (write),
     .write_entry (write_entry),
     .beat_data   (beat_data),

@@ -2,6 +2,7 @@ module ofec_gearbox_queue
   import ofec_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   write,
   input  logic [1:0]             write_entry,
   input  logic [BEAT_BITS-1:0]   beat_data,
@@ -10,11 +11,19 @@ module ofec_gearbox_queue
 
   logic [BEAT_BITS-1:0] entry [4];
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (write && write_entry == 2'(index)) begin
-        entry[index] <= beat_data;
-      end
+  // one clock gate per entry, in place of a hold mux on each of its bits
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic entry_clk;
+
+    ofec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write && write_entry == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= beat_data;
     end
   end
 
