@@ -1,0 +1,21 @@
+# synthesis, placement and route, simulation and equivalence, one command line each
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# $(call synthesize,TOP,NETLIST,SDC,OPTIONS AND SOURCES)
+synthesize = $(GATESYN) --run-record $(dir $(2))synth_record.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(dir $(2))synth.log 2>&1
+
+# $(call layout,LEVEL,SDC,SCRIPT,LOG): one stage script on the level's folder build/LEVEL
+layout = LEVEL=$(1) BUILD=build/$(1) SDC=$(2) $(LAYPNR) -exit $(3) > $(4) 2>&1
+
+# $(call reference,TOP,FILE,OPTIONS AND SOURCES): the RTL as the equivalence reference
+reference = $(GATESYN) ref --top $(1) -o $(2) $(3)
+
+# $(call equivalence,FOLDER,JOB): run in the real folder that holds the job, inputs one folder below
+equivalence = cd $(1) && $(EQCHECK) --config $(2)
+
+# $(call simulate,FILELIST,TOP,SEED)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
