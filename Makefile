@@ -1,0 +1,57 @@
+include tools/tools.mk
+
+LEVELS := ofec_lane ofec_gearbox
+KIT := $(FLOW_HOME)/platforms/asap7
+
+ofec_lane_RTL ?= rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv rtl/ofec_sram_2p.sv rtl/ofec_parity.sv rtl/ofec_lane.sv
+ofec_lane_SYNTH_OPTIONS := -macro $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+ofec_gearbox_RTL ?= rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv $(sort $(wildcard rtl/ofec_gearbox*.sv))
+ofec_gearbox_SYNTH_OPTIONS :=
+
+FLOW_COMMON := flow/setup.tcl
+
+# A stage reruns only when the hash of its inputs changes.
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | cmp -s - $(1) || sha256sum $(2) > $(1)
+
+.PHONY: all $(LEVELS) FORCE
+all: $(LEVELS)
+
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-stitch $(1)-place $(1)-abstract $(1)-picture
+$(1): $(1)-place $(1)-abstract $(1)-picture
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-stitch: build/$(1)/3_stitch.odb
+$(1)-place: build/$(1)/4_place.odb
+$(1)-abstract: build/$(1)/$(1).lef
+$(1)-picture: build/$(1)/$(1).png
+
+build/$(1)/1_synth.hash: FORCE
+	@$$(call stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/1_synth.v: build/$(1)/1_synth.hash
+	$$(call synthesize,$(1),$$@,constraints/$(1).func.sdc,$$($(1)_SYNTH_OPTIONS) $$($(1)_RTL))
+
+build/$(1)/2_floorplan.hash: build/$(1)/1_synth.v FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.hash
+	$$(call layout,$(1),constraints/$(1).func.sdc,flow/floorplan.tcl,build/$(1)/2_floorplan.log)
+
+build/$(1)/3_stitch.hash: build/$(1)/2_floorplan.odb FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/stitch.tcl flow/$(1).tcl)
+build/$(1)/3_stitch.odb: build/$(1)/3_stitch.hash
+	$$(call layout,$(1),constraints/$(1).func.sdc,flow/stitch.tcl,build/$(1)/3_stitch.log)
+
+build/$(1)/4_place.hash: build/$(1)/3_stitch.odb FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/4_place.odb: build/$(1)/4_place.hash
+	$$(call layout,$(1),constraints/$(1).func.sdc,flow/place.tcl,build/$(1)/4_place.log)
+
+build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
+	$$(call layout,$(1),constraints/$(1).func.sdc,flow/abstract.tcl,build/$(1)/abstract.log)
+
+build/$(1)/$(1).png: build/$(1)/4_place.odb flow/picture.tcl
+	LEVEL=$(1) BUILD=build/$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+FORCE:

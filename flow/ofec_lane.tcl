@@ -1,0 +1,48 @@
+set utilization 0.52
+set die_height 104.0
+set scan_chains 4
+set place_density 0.62
+
+# The banks take most of the south edge, so the width is also bounded by two channels between the bank pairs.
+set bank_channel [expr {[info exists ::env(BANK_CHANNEL)] ? $::env(BANK_CHANNEL) : 10.0}]
+set min_core_width [expr {4 * 8.36 + 2 * $bank_channel}]
+
+set west_pins [concat pay_valid pay_restart [lsort -dictionary [port_names pay_data]]]
+set east_pins [concat row_valid row_bstart [lsort -dictionary [port_names row_data]]]
+
+# mesh bits in pairs, chain ports at their chains and the controls in the middle
+set south_pins {}
+foreach bit [lsort -dictionary [port_names hist_out]] {
+    regexp {\[(\d+)\]} $bit -> index
+    lappend south_pins $bit "hist_in\[$index\]"
+}
+set south_pins [spread_in $south_pins [concat clk rst_n scan_en [port_names lane_id]] 0.5]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set south_pins [spread_in $south_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {($chain + 0.5) / $scan_chains}]]
+}
+set north_pins {}
+
+# History banks sit on the south edge in two pairs, each pair with its pins facing a shared channel of logic.
+proc place_macros {} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend banks [$inst getName] }
+    }
+    set banks [lsort -dictionary $banks]
+    lassign [ord::get_core_area] left bottom right top
+    set width [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $banks 0]] getMaster] getWidth]]
+    set site 0.054
+    set middle [expr {$site * round(($left + $right) / 2 / $site)}]
+    set places [list \
+        [list $left MY] \
+        [list [expr {$middle - $site * ceil($width / $site)}] R0] \
+        [list $middle MY] \
+        [list [expr {$site * floor(($right - $width) / $site)}] R0]]
+    foreach bank $banks place $places {
+        lassign $place x orient
+        place_macro -macro_name $bank -location [list $x $bottom] -orientation $orient
+        set inst [[ord::get_db_block] findInst $bank]
+        $inst setPlacementStatus FIRM
+        puts "bank $bank at [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]] $orient"
+    }
+}

@@ -1,0 +1,64 @@
+proc port_names {bus} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $bus || [string match "$bus\\\[*\\\]" $name]} { lappend names $name }
+    }
+    return $names
+}
+
+# insert items at a fraction of the way along a list
+proc spread_in {names items fraction} {
+    set at [expr {int(round($fraction * [llength $names]))}]
+    return [linsert $names $at {*}$items]
+}
+
+# x ranges of the supply straps on a layer, widened by a clearance
+proc strap_windows {layer clearance} {
+    set windows {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} continue
+                if {[[$wire getTechLayer] getName] ne $layer} continue
+                lappend windows [list [expr {[ord::dbu_to_microns [$wire xMin]] - $clearance}] \
+                                      [expr {[ord::dbu_to_microns [$wire xMax]] + $clearance}]]
+            }
+        }
+    }
+    return $windows
+}
+
+# Pins go on free tracks in list order, spread evenly between the edge's ends.
+proc place_edge {edge layer names from to windows} {
+    if {![llength $names]} return
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+    set offset [ord::dbu_to_microns [$tech_layer getOffset]]
+    set tracks {}
+    for {set position [expr {$offset + $pitch * ceil(($from - $offset) / $pitch)}]} {$position <= $to} {set position [expr {$position + $pitch}]} {
+        set blocked 0
+        foreach window $windows {
+            if {$position >= [lindex $window 0] && $position <= [lindex $window 1]} { set blocked 1; break }
+        }
+        if {!$blocked} { lappend tracks $position }
+    }
+    set count [llength $names]
+    if {[llength $tracks] < $count} {
+        error "$edge edge: [llength $tracks] free tracks for $count pins"
+    }
+    set die [ord::get_die_area]
+    set step [expr {double([llength $tracks]) / $count}]
+    set depth 0.2
+    for {set i 0} {$i < $count} {incr i} {
+        set position [lindex $tracks [expr {int(($i + 0.5) * $step)}]]
+        switch $edge {
+            west  { set location [list [expr {[lindex $die 0] + $depth / 2}] $position]; set size [list $depth 0.024] }
+            east  { set location [list [expr {[lindex $die 2] - $depth / 2}] $position]; set size [list $depth 0.024] }
+            south { set location [list $position [expr {[lindex $die 1] + $depth / 2}]]; set size [list 0.024 $depth] }
+            north { set location [list $position [expr {[lindex $die 3] - $depth / 2}]]; set size [list 0.024 $depth] }
+        }
+        place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
+    }
+}
