@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Builds ofec_tb in Verilator as sign-off does and runs every entry of the run list.
+# usage: tests/bench/run.sh [--rows 1] [test ...]
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+rows=2
+if [[ "${1:-}" == "--rows" ]]; then
+  rows=$2
+  shift 2
+fi
+
+runs=(
+  "+test=workload +seed=1 +hclk_phase_ns=0.37"
+  "+test=stalls +seed=2 +hclk_phase_ns=1.10"
+  "+test=bursts +seed=3 +hclk_phase_ns=0.05"
+  "+test=align +seed=4 +hclk_phase_ns=2.21"
+  "+test=enable +seed=5 +hclk_phase_ns=0.83"
+  "+test=reset_clk +seed=6 +hclk_phase_ns=1.61"
+  "+test=reset_hclk +seed=7 +hclk_phase_ns=0.52"
+  "+test=reset_both +seed=8 +hclk_phase_ns=1.37"
+  "+test=mode_writes +seed=9 +hclk_phase_ns=2.02"
+  "+test=registers +seed=10 +hclk_phase_ns=0.91"
+  "+test=model_case +seed=11 +hclk_phase_ns=1.77"
+)
+if [[ $rows == 1 ]]; then
+  runs=("+test=workload +seed=1 +hclk_phase_ns=0.37" "+test=align +seed=4 +hclk_phase_ns=2.21")
+fi
+if [[ $# -gt 0 ]]; then
+  selected=()
+  for name in "$@"; do
+    for run in "${runs[@]}"; do
+      [[ $run == "+test=$name "* ]] && selected+=("$run")
+    done
+  done
+  runs=("${selected[@]}")
+fi
+
+# rtl files: the package first, then the rest
+if [[ -f design.json ]]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+else
+  rtl=(rtl/ofec_pkg.sv $(ls rtl/*.sv rtl/sim/*.sv | grep -v ofec_pkg.sv))
+fi
+
+work=build/bench/r$rows
+mkdir -p "$work"
+# QUICK=1 compiles without optimisation, for short edit-and-run loops
+quick=()
+if [[ -n "${QUICK:-}" ]]; then
+  quick=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+  work=$work-quick
+  mkdir -p "$work"
+fi
+verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+  +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Itb -Irtl \
+  --Mdir "$work/obj" -o ofec_tb \
+  tests/bench/icg_model.sv "${rtl[@]}" tb/ofec_tb_code.sv tb/ofec_tb_gear.sv tb/ofec_tb.sv > "$work/build.log" 2>&1 \
+  || { tail -40 "$work/build.log"; exit 1; }
+
+status=0
+total=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$work/${name//[^a-zA-Z0-9_=,.]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$work/obj/ofec_tb" $run +period_ns=0.941 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v "^- " "$log" | tail -1)
+  if [[ $last == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
+    result=pass
+  else
+    result=FAIL
+    status=1
+  fi
+  printf '%-44s %-5s %6.2f s  %s\n' "$name" "$result" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+done
+printf 'total %.2f s\n' "$total"
+exit $status
