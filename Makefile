@@ -37,12 +37,12 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.hash
 	$$(call layout,$(1),constraints/$(1).func.sdc,flow/floorplan.tcl,build/$(1)/2_floorplan.log)
 
 build/$(1)/3_stitch.hash: build/$(1)/2_floorplan.odb FORCE
-	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/stitch.tcl flow/$(1).tcl)
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/stitch.tcl flow/scan_stitch.tcl flow/scan_check.tcl flow/pins.tcl flow/$(1).tcl)
 build/$(1)/3_stitch.odb: build/$(1)/3_stitch.hash
 	$$(call layout,$(1),constraints/$(1).func.sdc,flow/stitch.tcl,build/$(1)/3_stitch.log)
 
 build/$(1)/4_place.hash: build/$(1)/3_stitch.odb FORCE
-	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/place.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/place.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
 build/$(1)/4_place.odb: build/$(1)/4_place.hash
 	$$(call layout,$(1),constraints/$(1).func.sdc,flow/place.tcl,build/$(1)/4_place.log)
 

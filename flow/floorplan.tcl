@@ -41,6 +41,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_side $margin_bottom [expr {$margin_side + $core_width}] [expr {$margin_bottom + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+route_layers
 
 # macros
 if {[llength [info procs place_macros]]} { place_macros }

@@ -11,15 +11,13 @@ set west_pins [concat pay_valid pay_restart [lsort -dictionary [port_names pay_d
 set east_pins [concat row_valid row_bstart [lsort -dictionary [port_names row_data]]]
 
 # mesh bits in pairs, chain ports at their chains and the controls in the middle
-set south_pins {}
+set mesh_pins {}
 foreach bit [lsort -dictionary [port_names hist_out]] {
     regexp {\[(\d+)\]} $bit -> index
-    lappend south_pins $bit "hist_in\[$index\]"
+    lappend mesh_pins $bit "hist_in\[$index\]"
 }
-set south_pins [spread_in $south_pins [concat clk rst_n scan_en [port_names lane_id]] 0.5]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set south_pins [spread_in $south_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {($chain + 0.5) / $scan_chains}]]
-}
+set controls [lmap name [concat clk rst_n scan_en [port_names lane_id]] {list $name 0.5}]
+set south_pins [merge_at $mesh_pins [concat $controls [chain_ports $scan_chains]]]
 set north_pins {}
 
 # History banks sit on the south edge in two pairs, each pair with its pins facing a shared channel of logic.

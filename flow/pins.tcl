@@ -7,10 +7,27 @@ proc port_names {bus} {
     return $names
 }
 
-# insert items at a fraction of the way along a list
-proc spread_in {names items fraction} {
-    set at [expr {int(round($fraction * [llength $names]))}]
-    return [linsert $names $at {*}$items]
+# evenly spread names, with each extra {name fraction} put at its fraction of the edge
+proc merge_at {names extras} {
+    set count [llength $names]
+    set ranked {}
+    set index 0
+    foreach name $names {
+        lappend ranked [list $name [expr {($index + 0.5) / $count}]]
+        incr index
+    }
+    foreach extra $extras { lappend ranked $extra }
+    return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+}
+
+# chain ports in index order along the edge, each pair at the middle of its chain's strip
+proc chain_ports {chains} {
+    set extras {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set fraction [expr {($chain + 0.5) / $chains}]
+        lappend extras [list "scan_in\[$chain\]" $fraction] [list "scan_out\[$chain\]" $fraction]
+    }
+    return $extras
 }
 
 # x ranges of the supply straps on a layer, widened by a clearance

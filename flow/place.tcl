@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/pins.tcl
 source flow/report.tcl
+source flow/scan_check.tcl
 load_stage $build/3_stitch.odb
 source flow/$level.tcl
 
@@ -15,4 +16,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage 4_place
+check_chains $build/4_place_chains.rpt
 save_stage 4_place

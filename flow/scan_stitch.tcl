@@ -1,5 +1,6 @@
-# Chains are cut from the placed flops by location: each takes a vertical strip, runs up its west half and down
-# its east half, so that both of its ports stay on the south edge. Rising and falling flops never share a chain.
+# Chains are cut from the placed flops by location. Each takes a vertical strip, in the order of its ports along
+# the south edge, and runs up its west half and down its east half, so that it starts and ends near its ports.
+# Rising and falling flops never share a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -14,11 +15,6 @@ proc output_net {inst pin} {
         $iterm connect $net
     }
     return $net
-}
-
-proc port_x {name} {
-    set box [[[[ord::get_db_block] findBTerm $name] getBPins] getBBox]
-    return [ord::dbu_to_microns [$box xMin]]
 }
 
 set groups [dict create]
@@ -42,8 +38,6 @@ foreach edge $edges {
     lappend plan $edge $chains
 }
 
-set inputs [lsort -real -index 1 [lmap name [port_names scan_in] {list $name [port_x $name]}]]
-set outputs [lsort -real -index 1 [lmap name [port_names scan_out] {list $name [port_x $name]}]]
 set chain 0
 set report {}
 foreach {edge chains} $plan {
@@ -57,8 +51,8 @@ foreach {edge chains} $plan {
         set down [lsort -decreasing -command {apply {{a b} {expr {[flop_y $a] < [flop_y $b] ? -1 : [flop_y $a] > [flop_y $b] ? 1 : 0}}}} [lrange $members $half end]]
         set order [concat $up $down]
 
-        set scan_in [lindex $inputs $chain 0]
-        set scan_out [lindex $outputs $chain 0]
+        set scan_in "scan_in\[$chain\]"
+        set scan_out "scan_out\[$chain\]"
         set previous [[$block findBTerm $scan_in] getNet]
         foreach inst $order {
             [$inst findITerm SI] connect $previous

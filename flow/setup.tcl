@@ -24,6 +24,12 @@ proc load_stage {file} {
     read_db $file
     read_sdc $sdc
     source $platform/setRC.tcl
+    route_layers
+}
+
+# M1 carries the cells' pins and rails, and nothing of the partition goes above M5.
+proc route_layers {} {
+    set_routing_layers -signal M2-M5 -clock M2-M5
 }
 
 proc save_stage {name} {

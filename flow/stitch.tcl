@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/pins.tcl
+source flow/scan_check.tcl
 load_stage $build/2_floorplan.odb
 source flow/$level.tcl
 
@@ -7,5 +8,6 @@ source flow/$level.tcl
 global_placement -density $place_density
 
 source flow/scan_stitch.tcl
+check_chains $build/3_stitch_chains.rpt
 
 save_stage 3_stitch
