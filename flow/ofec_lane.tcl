@@ -3,9 +3,12 @@ set die_height 104.0
 set scan_chains 4
 set place_density 0.62
 
-# The banks take most of the south edge, so the width is also bounded by two channels between the bank pairs.
-set bank_channel [expr {[info exists ::env(BANK_CHANNEL)] ? $::env(BANK_CHANNEL) : 10.0}]
-set min_core_width [expr {4 * 8.36 + 2 * $bank_channel}]
+# The banks fill most of the south edge, so the two channels between the bank pairs also bound the width. Each
+# channel holds its banks' output registers and the escapes of about 300 wires, so it is 10 um wide. At 6 um an
+# eighth of the die needed more tracks than detailed routing can fill.
+set bank_channel 10.0
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
+set min_core_width [expr {4 * $bank_width + 2 * $bank_channel}]
 
 set west_pins [concat pay_valid pay_restart [lsort -dictionary [port_names pay_data]]]
 set east_pins [concat row_valid row_bstart [lsort -dictionary [port_names row_data]]]
