@@ -31,5 +31,8 @@ proc report_stage {name} {
     puts $handle $line
     close $handle
     puts $line
+    if {[dict get $counts SL] > 0.32 * $total} {
+        puts "Warning: SLVT cells are over 32% of the cells"
+    }
     puts "worst slack [worst_slack -max], total negative slack [total_negative_slack -max]"
 }
