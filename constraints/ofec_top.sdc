@@ -37,6 +37,20 @@ set_input_delay {*}$outside_hclk -min 0 $bus_inputs
 set_output_delay {*}$outside_hclk -max 1250 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$outside_hclk -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
+# scan chain ports, bit 14 on hclk and every other bit on clk
+set clk_scan_in {}
+set clk_scan_out {}
+for {set bit 0} {$bit < 47} {incr bit} {
+    if {$bit != 14} {
+        lappend clk_scan_in "scan_in\[$bit\]"
+        lappend clk_scan_out "scan_out\[$bit\]"
+    }
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set hclk_scan_in [get_ports {scan_in[14]}]
+set hclk_scan_out [get_ports {scan_out[14]}]
+
 # reset of the clk domain
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so it is bounded
 # rather than timed against clk. test_mode passes it to the registered resets in shift mode.

@@ -96,13 +96,15 @@ foreach row [$block getRows] {
 }
 
 # fences for the top's own logic
-proc fence {name box prefixes} {
+proc fence {name boxes prefixes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -119,19 +121,51 @@ proc fence {name box prefixes} {
 }
 
 set gearbox_x [lindex $places 1]
-fence west_strip [list 0 $corridor [expr {$gearbox_x - 1.0}] $die_height] {u_in_station. u_regs.u_bus.}
-fence east_strip [list [expr {$east_edge + 1.0}] $corridor $die_width $die_height] {u_out_station.}
+fence west_strip [list [list 0 $corridor [expr {$gearbox_x - 1.0}] $die_height]] {u_in_station. u_regs.u_bus.}
+fence east_strip [list [list [expr {$east_edge + 1.0}] $corridor $die_width $die_height]] {u_out_station.}
+
+# Mesh stations A and B of link k to g stand at a third and two thirds of the way from lane k to lane g,
+# both right below the lane for a local link. Stations at the same place share a slot of the station band,
+# and the slots meet halfway between their places.
+foreach lane {0 1 2 3} {
+    set box [[$block findInst u_lane$lane] getBBox]
+    set centre($lane) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set slots {}
+foreach source {0 1 2 3} {
+    foreach destination {0 1 2 3} {
+        set span [expr {$centre($destination) - $centre($source)}]
+        foreach station {a b} share {1 2} {
+            set x [format %.1f [expr {$centre($source) + $share * $span / 3.0}]]
+            dict lappend slots $x u_mesh.u_link_${source}_${destination}.station_$station \
+                u_mesh.u_link_${source}_${destination}.u_gate_$station
+        }
+    }
+}
+set places [lsort -real [dict keys $slots]]
+set reach 15.0
+set low [expr {[lindex $places 0] - $reach}]
+set index 0
+foreach x $places {
+    set next [lindex $places [expr {$index + 1}]]
+    set high [expr {$next eq "" ? $x + $reach : ($x + $next) / 2.0}]
+    fence station_slot_$index [list [list $low 0 $high $station_band]] [dict get $slots $x]
+    set low $high
+    incr index
+}
+
 # The gearbox has its configuration and status pins on its south edge, so the clk side of the register
 # block sits in the station band under it, and only the bus side stays by the AHB-Lite ports.
-fence station_band [list 0 0 $die_width $station_band] {u_mesh. u_clkrst. u_regs.u_control. u_regs.u_counters.}
+set slots_low [expr {[lindex $places 0] - $reach}]
+fence station_band [list [list 0 0 $slots_low $station_band] [list $low 0 $die_width $station_band]] \
+    {u_clkrst. u_regs.u_control. u_regs.u_counters.}
 
 # Synthesis names its gates by number, so a gate joins the fence of the registers that it feeds, or else
-# of those that feed it, when they all lie in one fence. Gates on a partition's pins stay free, so that
-# repair can keep them at the pin.
+# of those that feed it, when they all lie in one fence.
 proc fence_of {inst} {
-    set group [$inst getGroup]
-    if {$group eq "NULL"} { return "" }
-    return [$group getName]
+    global fence_names
+    set name [$inst getName]
+    expr {[dict exists $fence_names $name] ? [dict get $fence_names $name] : ""}
 }
 
 proc neighbour_fences {inst side} {
@@ -151,24 +185,18 @@ proc neighbour_fences {inst side} {
     return [dict keys $found]
 }
 
-proc on_partition_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] isBlock]} { return 1 }
-        }
-    }
-    return 0
+set fence_names {}
+dict for {name group} [fence_members] {
+    dict set fence_names $name [$group getName]
 }
-
 foreach side {loads loads loads drivers drivers} {
     set joined 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [fence_of $inst] ne "" || [on_partition_pin $inst]} continue
+        if {[[$inst getMaster] isBlock] || [fence_of $inst] ne ""} continue
         set fences [neighbour_fences $inst $side]
         if {[llength $fences] == 1 && [lindex $fences 0] ne ""} {
-            [[$block findRegion [lindex $fences 0]] getGroups] addInst $inst
+            [$block findGroup [lindex $fences 0]] addInst $inst
+            dict set fence_names [$inst getName] [lindex $fences 0]
             incr joined
         }
     }

@@ -30,42 +30,65 @@ proc load_stage {name} {
 }
 
 # The legalizer keeps every fence to its own cells and pulls each of them back into its fence, however far.
-# Placement and repair add buffers in no fence, some of which stand in a fence or right beside one, and
-# they put some fenced gates next to a partition's pins. Before each legalization, a cell in no fence that
-# stands within 3 um of one joins it, and a fenced cell that stands more than 3 um outside leaves it.
+# Placement and repair add buffers in no fence, some of which stand in a fence or next to one. Repair puts
+# some of its buffers into the fence of the net that they drive wherever they stand, and moves gates on a
+# partition's pins next to the pin. Before each legalization, a cell that stands more than 3 um outside its
+# fence leaves it, and a cell in no fence that stands within 25 um of one joins the nearest.
+# dbInst getGroup returns an empty pointer for the cells of the first fence once the database has been
+# read back, so membership is taken from the groups themselves.
+proc fence_members {} {
+    set members {}
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach inst [$group getInsts] {
+            dict set members [$inst getName] $group
+        }
+    }
+    return $members
+}
+
 proc settle_fences {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {3 * $dbu}]
     set fences {}
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
             lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
         }
     }
+    set members [fence_members]
     set joined 0
     set left 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         lassign [$inst getLocation] x y
-        set nearest ""
-        set distance $reach
-        foreach fence $fences {
-            lassign $fence x0 y0 x1 y1 group
-            set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-            set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-            if {max($dx, $dy) <= $distance} {
-                set distance [expr {max($dx, $dy)}]
-                set nearest $group
+        set group [expr {[dict exists $members [$inst getName]] ? [dict get $members [$inst getName]] : ""}]
+        if {$group ne ""} {
+            set inside 0
+            foreach box [[$group getRegion] getBoundaries] {
+                set gap [expr {max([$box xMin] - $x, 0, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax])}]
+                if {$gap <= 3 * $dbu} { set inside 1 }
+            }
+            if {!$inside} {
+                $group removeInst $inst
+                set group ""
+                incr left
             }
         }
-        set group [$inst getGroup]
-        if {$group eq "NULL" && $nearest ne ""} {
-            $nearest addInst $inst
-            incr joined
-        } elseif {$group ne "NULL" && $nearest eq ""} {
-            $group removeInst $inst
-            incr left
+        if {$group eq ""} {
+            set nearest ""
+            set distance [expr {25 * $dbu}]
+            foreach fence $fences {
+                lassign $fence x0 y0 x1 y1 candidate
+                set gap [expr {max($x0 - $x, 0, $x - $x1, $y0 - $y, $y - $y1)}]
+                if {$gap <= $distance} {
+                    set distance $gap
+                    set nearest $candidate
+                }
+            }
+            if {$nearest ne ""} {
+                $nearest addInst $inst
+                incr joined
+            }
         }
     }
     puts "fences: $joined cells joined, $left left"
