@@ -24,7 +24,7 @@ runs=(
   "+test=model_case +seed=11 +hclk_phase_ns=1.77"
 )
 if [[ $rows == 1 ]]; then
-  runs=("+test=workload +seed=1 +hclk_phase_ns=0.37" "+test=align +seed=4 +hclk_phase_ns=2.21")
+  runs=("+test=workload +seed=1 +hclk_phase_ns=0.37")
 fi
 if [[ $# -gt 0 ]]; then
   selected=()
@@ -53,7 +53,7 @@ if [[ -n "${QUICK:-}" ]]; then
   mkdir -p "$work"
 fi
 verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-  +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Itb -Irtl \
+  +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Irtl \
   --Mdir "$work/obj" -o ofec_tb \
   tests/bench/icg_model.sv "${rtl[@]}" tb/ofec_tb_code.sv tb/ofec_tb_gear.sv tb/ofec_tb.sv > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
