@@ -31,8 +31,8 @@ set partition_height [expr {max([[$gearbox getMaster] getHeight], [[[lindex $lan
 set west_strip 12.096
 set channel 10.0
 set east_strip 18.0
-set station_band 8.1
-set mesh_band 24.3
+set station_band 10.8
+set mesh_band 21.6
 set north_margin 4.0
 set corridor [expr {$station_band + $mesh_band}]
 

@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh band carries no straps and no tie-downs, so that its M4 to M7 tracks stay free for the mesh. A
 # temporary obstruction on M5 keeps the top's straps out of it, and it has no rows for rails. It stops one
 # row short of either edge, so that the straps still reach the outer rails.
-set station_band 8.1
+set station_band 10.8
 set corridor 32.4
 set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
     0 [expr {round(($station_band + 0.27) * $dbu)}] [expr {round($die_width * $dbu)}] \
@@ -31,12 +31,12 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default cuts between M6 and M7 stand closer than the V6 spacing, and those between M8 and M9
 # break the wire rules, so both get a wider pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.12
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.12
 
 # partitions: their M5 straps tie to the M8 straps above them
 define_pdn_grid -name partitions -macro -cells {ofec_lane ofec_gearbox} -voltage_domains CORE -halo 1.0
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.12
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
 
 pdngen
 

@@ -18,8 +18,8 @@ TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS)
 top_stage = $(TOP_ENV) $(call layout,top,$(TOP_SDC),$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-taps top-scan top-stitch top-place top-repair \
-        top-report top-picture top-sources
-top: top-report top-picture top-sources
+        top-report top-congestion top-picture top-sources
+top: top-report top-congestion top-picture top-sources
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pins: $(TOP_BUILD)/3_pins.odb
@@ -30,6 +30,7 @@ top-stitch: $(TOP_BUILD)/7_stitch.odb
 top-place: $(TOP_BUILD)/8_place.odb
 top-repair: $(TOP_BUILD)/9_repair.odb
 top-report: $(TOP_BUILD)/reports/summary.txt
+top-congestion: $(TOP_BUILD)/reports/congestion.log
 top-picture: $(TOP_BUILD)/ofec_top.png
 top-sources: flow/top/power_sources.toml
 
@@ -67,6 +68,10 @@ $(TOP_BUILD)/9_repair.odb: $(TOP_BUILD)/8_place.odb flow/top/repair.tcl $(TOP_CO
 
 $(TOP_BUILD)/reports/summary.txt: $(TOP_BUILD)/9_repair.odb flow/top/report.tcl $(TOP_COMMON)
 	REPORT_STAGE=9_repair $(call top_stage,flow/top/report.tcl,$(TOP_BUILD)/report.log)
+
+$(TOP_BUILD)/reports/congestion.log: $(TOP_BUILD)/9_repair.odb flow/top/congestion.tcl $(TOP_COMMON)
+	mkdir -p $(TOP_BUILD)/reports
+	$(call top_stage,flow/top/congestion.tcl,$@)
 
 $(TOP_BUILD)/ofec_top.png: $(TOP_BUILD)/9_repair.odb flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/9_repair.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
