@@ -56,8 +56,10 @@ source flow/grid.tcl
 # pins
 set windows [strap_windows M5 0.1]
 set core [ord::get_core_area]
-place_edge west M4 $west_pins [expr {[lindex $core 1] + 1}] [expr {[lindex $core 3] - 1}] {}
-place_edge east M4 $east_pins [expr {[lindex $core 1] + 1}] [expr {[lindex $core 3] - 1}] {}
+set side_from [expr {[lindex $core 1] + 1}]
+if {[info exists side_pin_floor]} { set side_from [expr {max($side_from, $side_pin_floor)}] }
+place_edge west M4 $west_pins $side_from [expr {[lindex $core 3] - 1}] {}
+place_edge east M4 $east_pins $side_from [expr {[lindex $core 3] - 1}] {}
 place_edge south M5 $south_pins [expr {[lindex $core 0] + 0.5}] [expr {[lindex $core 2] - 0.5}] $windows
 place_edge north M5 $north_pins [expr {[lindex $core 0] + 0.5}] [expr {[lindex $core 2] - 0.5}] $windows
 

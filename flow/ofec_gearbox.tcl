@@ -1,5 +1,6 @@
 set utilization 0.50
-set die_height 104.0
+# partition height, set by the lane
+set die_height 76.15
 set scan_chains 16
 set place_density 0.60
 

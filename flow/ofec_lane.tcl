@@ -1,5 +1,8 @@
 set utilization 0.52
-set die_height 104.0
+
+# Partition height, shared with the gearbox. The banks and their two channels fix the lane's core width at
+# 53.46 um, and 52% of that core holds the 2,019 um2 of cells and banks in 270 rows (72.9 um).
+set die_height 76.15
 set scan_chains 4
 set place_density 0.62
 
@@ -9,6 +12,10 @@ set place_density 0.62
 set bank_channel 10.0
 set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
 set min_core_width [expr {4 * $bank_width + 2 * $bank_channel}]
+
+# Side pins stay above the bank band, where the logic that takes them sits.
+set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
+set side_pin_floor [expr {2.16 + $bank_height + 1.08}]
 
 set west_pins [concat pay_valid pay_restart [lsort -dictionary [port_names pay_data]]]
 set east_pins [concat row_valid row_bstart [lsort -dictionary [port_names row_data]]]

@@ -2,9 +2,9 @@ include = "signoff/ofec_lane.limits.toml"
 design = "designs/ofec_lane.json"
 
 [files]
-synth = "build/ofec_lane/synth/ofec_lane.v"
-def = "build/ofec_lane/final.def"
-gds = "build/ofec_lane/final.gds"
+synth = "build/ofec_lane/1_synth.v"
+def = "build/ofec_lane/6_final.def"
+gds = "build/ofec_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,49 @@ sdc = ["constraints/ofec_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ofec_lane.shift.sdc"]
 
+# port budgets of the lane, from the specification's partition table
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["pay_valid", "pay_restart", "pay_data"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["row_valid", "row_bstart", "row_data"]
+modes = ["func"]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "hist_out"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "hist_in"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
