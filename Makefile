@@ -17,12 +17,13 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | cmp -s - $(1) || sha256sum $(2)
 all: $(LEVELS)
 
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-stitch $(1)-place $(1)-abstract $(1)-picture
-$(1): $(1)-place $(1)-abstract $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-stitch $(1)-place $(1)-gate $(1)-abstract $(1)-picture
+$(1): $(1)-place $(1)-gate $(1)-abstract $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-stitch: build/$(1)/3_stitch.odb
 $(1)-place: build/$(1)/4_place.odb
+$(1)-gate: build/$(1)/4_place.gate
 $(1)-abstract: build/$(1)/$(1).lef
 $(1)-picture: build/$(1)/$(1).png
 
@@ -45,6 +46,11 @@ build/$(1)/4_place.hash: build/$(1)/3_stitch.odb FORCE
 	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/place.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
 build/$(1)/4_place.odb: build/$(1)/4_place.hash
 	$$(call layout,$(1),constraints/$(1).func.sdc,flow/place.tcl,build/$(1)/4_place.log)
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies stop here
+build/$(1)/4_place.gate: build/$(1)/4_place.odb flow/gate.tcl
+	STAGE=4_place $$(call layout,$(1),constraints/$(1).func.sdc,flow/gate.tcl,build/$(1)/4_place_gate.log) || { grep "GATE FAIL" build/$(1)/4_place_gate.log; exit 1; }
+	touch $$@
 
 build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
 	$$(call layout,$(1),constraints/$(1).func.sdc,flow/abstract.tcl,build/$(1)/abstract.log)
