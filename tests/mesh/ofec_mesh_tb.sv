@@ -19,7 +19,7 @@ module ofec_mesh_tb;
   logic [31:0] hwdata = '0;
   logic hreadyout, hresp;
   logic [31:0] hrdata;
-  logic [ofec_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic [46:0] scan_out;
 
   ofec_top dut (
     .clk (clk), .rst_n (rst_n),
