@@ -34,7 +34,7 @@ set east_strip 18.0
 set station_band 10.8
 set mesh_band 21.6
 set north_margin 4.0
-set corridor [expr {$station_band + $mesh_band}]
+set corridor [expr {round(($station_band + $mesh_band) * 1000) / 1000.0}]
 
 set x [snap_up $west_strip $grid_x]
 set places [list u_gearbox $x]
@@ -45,8 +45,8 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     set x [expr {$x + $lane_width}]
 }
 set east_edge $x
-set die_width [snap_up [expr {$x + $east_strip}] $grid_x]
-set die_height [snap_up [expr {$corridor + $partition_height + $north_margin}] $grid_y]
+set die_width [expr {round([snap_up [expr {$x + $east_strip}] $grid_x] * 1000) / 1000.0}]
+set die_height [expr {round([snap_up [expr {$corridor + $partition_height + $north_margin}] $grid_y] * 1000) / 1000.0}]
 puts "die $die_width x $die_height um, partitions at y $corridor"
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \

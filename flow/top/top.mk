@@ -18,7 +18,7 @@ TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS)
 top_stage = $(TOP_ENV) $(call layout,top,$(TOP_SDC),$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-taps top-scan top-stitch top-place top-repair \
-        top-report top-congestion top-picture top-sources
+        top-report top-congestion top-picture top-sources top-clock
 top: top-report top-congestion top-picture top-sources
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -33,6 +33,7 @@ top-report: $(TOP_BUILD)/reports/summary.txt
 top-congestion: $(TOP_BUILD)/reports/congestion.log
 top-picture: $(TOP_BUILD)/ofec_top.png
 top-sources: flow/top/power_sources.toml
+top-clock: $(TOP_BUILD)/10_clock.odb
 
 $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placeholder_views.py
 	python3 flow/top/placeholder_views.py $(TOP_BUILD)/placeholder
@@ -42,7 +43,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl $(TOP_BLOCK_LIBS)
 	$(call synthesize,ofec_top,$@,$(TOP_SDC),$(foreach lib,$(TOP_BLOCK_LIBS),-macro $(lib)) \
 	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_RTL))
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_BLOCK_LEFS)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_BLOCK_LEFS) \
+    $(TOP_BLOCK_LIBS)
 	$(call top_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
 
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pins.tcl $(TOP_COMMON)
@@ -72,6 +74,10 @@ $(TOP_BUILD)/reports/summary.txt: $(TOP_BUILD)/9_repair.odb flow/top/report.tcl 
 $(TOP_BUILD)/reports/congestion.log: $(TOP_BUILD)/9_repair.odb flow/top/congestion.tcl $(TOP_COMMON)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,flow/top/congestion.tcl,$@)
+
+# the clock tree belongs to the next stage and is not part of the target top
+$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/9_repair.odb flow/top/clock.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/clock.tcl,$(TOP_BUILD)/10_clock.log)
 
 $(TOP_BUILD)/ofec_top.png: $(TOP_BUILD)/9_repair.odb flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/9_repair.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
