@@ -6,7 +6,8 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/ofec_lane.sdc
 
 # scan chains
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# The chain ports carry no data in this mode, and they get the budget of the top's chain wires.
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -36,7 +36,7 @@ set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # lane number
-# lane_id is tied to a constant at the top, so it is settled from the start of every cycle.
-set_input_delay {*}$outside -max 0 [get_ports {lane_id[*]}]
+# lane_id is tied at the top and never changes, and it gets the budget of the registered reset.
+set_input_delay {*}$outside -max 450 [get_ports {lane_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {lane_id[*]}]
 

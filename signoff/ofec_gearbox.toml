@@ -22,17 +22,14 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["beat_valid", "beat_sof", "beat_data"]
-modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["set_valid", "set_restart", "set_data", "stat_accept", "stat_drop", "stat_slip", "stat_locked"]
-modes = ["func"]
 output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = ["rst_n", "cfg_enable", "cfg_align", "cfg_relock"]
-modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
@@ -42,6 +39,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # the lanes' banks, for the top's testbench that tests the gearbox where it stands
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]

@@ -22,27 +22,22 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["pay_valid", "pay_restart", "pay_data"]
-modes = ["func"]
 input_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = ["row_valid", "row_bstart", "row_data"]
-modes = ["func"]
 output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = "hist_out"
-modes = ["func"]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "hist_in"
-modes = ["func"]
 input_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
@@ -50,6 +45,16 @@ name = ["scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "lane_id"
+input_ns = [0.0, 0.450]
 
 [[macro]]
 name = "fakeregfile_128x64"
