@@ -14,6 +14,7 @@ module ofec_gearbox_queue
   // one clock gate per entry, in place of a hold mux on each of its bits
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic entry_clk;
+    logic [BEAT_BITS-1:0] entry_q;
 
     ofec_clock_gate u_gate (
       .clk       (clk),
@@ -23,8 +24,10 @@ module ofec_gearbox_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[index] <= beat_data;
+      entry_q <= beat_data;
     end
+
+    assign entry[index] = entry_q;
   end
 
   assign queue = {entry[3], entry[2], entry[1], entry[0]};

@@ -3,6 +3,7 @@ module ofec_out_station
 (
   input  logic                                           clk,
   input  logic                                           rst_n,
+  input  logic                                           scan_en,
   input  logic [LANES-1:0]                               lane_row_valid,
   input  logic                                           lane_row_bstart,
   input  logic [LANES-1:0][ROW_BITS*ROWS_PER_LANE-1:0]   lane_row_data,
@@ -17,13 +18,23 @@ module ofec_out_station
 
   if (ROWS_PER_LANE == 2) begin : gen_full_set
 
-    // station, one quarter for each lane
+    // station, one quarter for each lane behind its own clock gate
     for (genvar k = 0; k < LANES; k++) begin : gen_quarter
-      always_ff @(posedge clk) begin
-        if (lane_row_valid[k]) begin
-          station_data[k] <= lane_row_data[k];
-        end
+      logic quarter_clk;
+      logic [2*ROW_BITS-1:0] quarter_q;
+
+      ofec_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (lane_row_valid[k]),
+        .scan_en   (scan_en),
+        .gated_clk (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        quarter_q <= lane_row_data[k];
       end
+
+      assign station_data[k] = quarter_q;
     end
 
     always_ff @(posedge clk) begin
@@ -53,17 +64,34 @@ module ofec_out_station
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (lane_row_valid[k] && !second_half[k]) begin
-          station_data[k][ROW_BITS-1:0] <= lane_row_data[k];
-        end
+      logic first_clk;
+      logic second_clk;
+      logic [ROW_BITS-1:0] first_q;
+      logic [ROW_BITS-1:0] second_q;
+
+      ofec_clock_gate u_first_gate (
+        .clk       (clk),
+        .enable    (lane_row_valid[k] & ~second_half[k]),
+        .scan_en   (scan_en),
+        .gated_clk (first_clk)
+      );
+
+      ofec_clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (lane_row_valid[k] & second_half[k]),
+        .scan_en   (scan_en),
+        .gated_clk (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_q <= lane_row_data[k];
       end
 
-      always_ff @(posedge clk) begin
-        if (lane_row_valid[k] && second_half[k]) begin
-          station_data[k][2*ROW_BITS-1:ROW_BITS] <= lane_row_data[k];
-        end
+      always_ff @(posedge second_clk) begin
+        second_q <= lane_row_data[k];
       end
+
+      assign station_data[k] = {second_q, first_q};
     end
 
     always_ff @(posedge clk) begin
@@ -104,10 +132,17 @@ module ofec_out_station
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (station_valid) begin
-      row_data_q <= station_data;
-    end
+  logic port_clk;
+
+  ofec_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (station_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    row_data_q <= station_data;
   end
 
   assign row_valid = row_valid_q;

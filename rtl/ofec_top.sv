@@ -183,6 +183,7 @@ module ofec_top
   ofec_out_station u_out_station (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .lane_row_valid  (lane_row_valid),
     .lane_row_bstart (lane_row_bstart[0]),
     .lane_row_data   (lane_row_data),
