@@ -39,8 +39,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 
 # cells barred
-# DFFHQx4 and the other flops without a scan twin would block the scan swap after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+# DFFHQx4 and the other flops without a scan twin would block the scan swap after the floorplan. The
+# asynchronous-clear flop stays allowed for the two flops of the reset synchronizer, which no chain holds.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # registers as written
 set_register_policy keep
