@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/top/top.mk
 
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -61,3 +62,39 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
+
+# continuous integration: function at every level, the model's and the project's own tests, the lane through
+# placement with its gate and equivalence, the early sign-off check of every level, and the floorplan targets
+CI := build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+
+ci-tests:
+	python3 -m pytest -q tests
+	tests/mesh/run.sh
+	tests/bench/run.sh --rows 1
+
+ci-function:
+	signoff run signoff/ofec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
+	signoff run signoff/ofec_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
+	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
+
+ci-flow: ofec_lane-gate ofec_gearbox-gate top-synth
+
+ci-equivalence: ofec_lane-equivalence
+
+ci-early: ci-flow
+	signoff run signoff/ofec_lane.toml --early build/ofec_lane/4_place.def --out $(CI)/ofec_lane.early
+	signoff run signoff/ofec_gearbox.toml --early build/ofec_gearbox/4_place.def --out $(CI)/ofec_gearbox.early
+	signoff run signoff/ofec_top.toml --early build/top/1_synth.v --out $(CI)/ofec_top.early
+
+ci-floorplan: ci-flow
+	python3 flow/check_floorplan.py --def build/ofec_lane/4_place.def --targets flow/targets/ofec_lane.toml \
+	    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
+	python3 flow/check_floorplan.py --def build/ofec_gearbox/4_place.def --targets flow/targets/ofec_gearbox.toml \
+	    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
+
+FLOORPLAN_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT)/lef/fakeregfile_128x64.lef

@@ -128,39 +128,59 @@ def side_of(point, die_box, tolerance):
     return side if distances[side] <= tolerance else None
 
 
-def trace_chains(scan_ports, pins, components, nets, outputs, inputs):
-    pin_net = {}
-    for net, terminals in nets.items():
-        for instance, pin in terminals:
-            pin_net[(instance, pin)] = net
+BUFFER_PATTERN = re.compile(r"^(BUF|INV|HB)")
+
+
+def next_link(net, port, nets, components, outputs, pin_net, depth=6):
+    """The next flop's SI pin or the chain's scan output, through buffers and inverters only."""
+    frontier = [net]
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current in seen:
+                continue
+            seen.add(current)
+            terminals = nets[current]
+            for instance, pin in terminals:
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    return ("end", pin)
+            for instance, pin in terminals:
+                if instance != "PIN" and pin == "SI":
+                    return ("flop", instance)
+            for instance, pin in terminals:
+                if instance == "PIN":
+                    continue
+                master = components[instance][0]
+                if BUFFER_PATTERN.match(master) and pin not in outputs.get(master, []):
+                    for driven in outputs.get(master, []):
+                        following.append(pin_net.get((instance, driven)))
+        frontier = [item for item in following if item is not None]
+    return None
+
+
+def trace_chains(scan_ports, components, nets, outputs, pin_net):
     chains = []
     for port in scan_ports:
         net = pin_net.get(("PIN", port))
         flops = []
-        seen = set()
+        visited = set()
         end = None
-        while net is not None and net not in seen:
-            seen.add(net)
-            terminals = nets[net]
-            outs = [pin for instance, pin in terminals if instance == "PIN" and pin != port and pin.startswith("scan_out")]
-            if outs:
-                end = outs[0]
+        while net is not None:
+            link = next_link(net, port, nets, components, outputs, pin_net)
+            if link is None:
                 break
-            step = [(instance, pin) for instance, pin in terminals if pin == "SI"]
-            if not step:
-                step = [(instance, pin) for instance, pin in terminals if instance != "PIN"
-                        and pin in inputs.get(components[instance][0], [])
-                        and len(inputs.get(components[instance][0], [])) == 1]
-                if not step:
-                    break
-            instance = step[0][0]
-            master = components[instance][0]
-            if step[0][1] == "SI":
-                flops.append(instance)
+            kind, name = link
+            if kind == "end":
+                end = name
+                break
+            if name in visited:
+                break
+            visited.add(name)
+            flops.append(name)
+            master = components[name][0]
             driven = outputs.get(master, [])
-            if not driven:
-                break
-            net = pin_net.get((instance, driven[0]))
+            net = pin_net.get((name, driven[0])) if driven else None
         chains.append((port, end, flops))
     return chains
 
@@ -185,7 +205,6 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--targets", required=True)
-    parser.add_argument("--settings", help="the flow's settings file (Tcl 'set NAME VALUE' lines)")
     args = parser.parse_args()
 
     try:
@@ -287,7 +306,6 @@ def main():
                    key=lambda name: int(re.sub(r"\D", "", name) or 0))
     if len(ports) != scan["chains"]:
         failures.append(f"{len(ports)} scan inputs, expected {scan['chains']}")
-    chains = trace_chains(ports, pins, components, nets, outputs, inputs)
     pin_net = {}
     driver_of = {}
     for net, terminals in nets.items():
@@ -297,6 +315,7 @@ def main():
                 driver_of[net] = ("PIN", pin)
             elif instance != "PIN" and pin in outputs.get(components[instance][0], []):
                 driver_of[net] = (instance, pin)
+    chains = trace_chains(ports, components, nets, outputs, pin_net)
     on_chain = set()
     for port, end, flops in chains:
         if end is None:
@@ -317,15 +336,19 @@ def main():
         failures.append(f"{len(plain)} flip-flops without scan, for example {plain[0]}")
 
     # flow settings
-    if args.settings:
-        settings = {}
-        for line in Path(args.settings).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 3 and words[0] == "set":
-                settings[words[1]] = words[2]
-        for name, value in targets["routing"].get("settings", {}).items():
-            if settings.get(name) != value:
-                failures.append(f"setting {name} is {settings.get(name)}, expected {value}")
+    for setting in targets.get("settings", []):
+        try:
+            text = Path(setting["file"]).read_text()
+        except OSError as error:
+            failures.append(f"settings file {setting['file']}: {error}")
+            continue
+        if "variable" in setting:
+            found = re.search(rf"^set\s+{re.escape(setting['variable'])}\s+(\S+)", text, re.M)
+            value = found.group(1) if found else None
+            if value != setting["value"]:
+                failures.append(f"{setting['file']}: {setting['variable']} is {value}, expected {setting['value']}")
+        if "contains" in setting and setting["contains"] not in text:
+            failures.append(f"{setting['file']}: no line with '{setting['contains']}'")
 
     for line in notes:
         print(line)
