@@ -22,6 +22,7 @@ ofec_gearbox_EQUIVALENCE_BOXES :=
 
 ofec_top_EQUIVALENCE_FOLDER ?= build/top/equivalence
 ofec_top_EQUIVALENCE_NETLIST ?= build/top/ofec_top.v
+ofec_top_EQUIVALENCE_LAYOUT ?= build/top/9_repair.odb
 ofec_top_EQUIVALENCE_STAGES ?= build/top/stages
 ofec_top_EQUIVALENCE_RTL ?= $(call design_files,ofec_top)
 ofec_top_EQUIVALENCE_BOXES := ofec_lane ofec_gearbox
@@ -31,7 +32,8 @@ ofec_top_EQUIVALENCE_BOXES := ofec_lane ofec_gearbox
 build/ofec_lane/ofec_lane.v: build/ofec_lane/ofec_lane.lef ;
 build/ofec_gearbox/ofec_gearbox.v: build/ofec_gearbox/ofec_gearbox.lef ;
 
-build/top/ofec_top.v: build/top/9_repair.odb tools/equivalence/netlist.tcl
+# The top's flow leaves its last stage as a layout database only, so its netlist is written from that.
+build/top/ofec_top.v: $(ofec_top_EQUIVALENCE_LAYOUT) tools/equivalence/netlist.tcl
 	LAYOUT=$< NETLIST=$@ $(LAYPNR) -exit tools/equivalence/netlist.tcl > build/top/netlist.log 2>&1
 
 # The check refuses inputs reached through the build link and inputs in its own folder, so it runs in the
