@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equivalence.mk
 include flow/top/top.mk
 
 LEVELS := ofec_lane ofec_gearbox
