@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/equivalence.mk
 include flow/top/top.mk
+include tests/checks.mk
 
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -19,15 +20,21 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | cmp -s - $(1) || sha256sum $(2)
 all: $(LEVELS)
 
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-stitch $(1)-place $(1)-gate $(1)-abstract $(1)-picture
-$(1): $(1)-place $(1)-gate $(1)-abstract $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-stitch $(1)-place $(1)-gate $(1)-cts $(1)-route $(1)-final $(1)-gds \
+        $(1)-views $(1)-abstract $(1)-picture
+$(1): $(1)-gate $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-stitch: build/$(1)/3_stitch.odb
 $(1)-place: build/$(1)/4_place.odb
 $(1)-gate: build/$(1)/4_place.gate
-$(1)-abstract: build/$(1)/$(1).lef
-$(1)-picture: build/$(1)/$(1).png
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
+$(1)-views: build/$(1)/$(1).lef build/$(1)/$(1).lib build/$(1)/$(1).typical.lib build/$(1)/$(1).fast.lib
+$(1)-abstract: $(1)-views
+$(1)-picture: build/$(1)/$(1).png build/$(1)/$(1)_routed.png
 
 build/$(1)/1_synth.hash: FORCE
 	@$$(call stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
@@ -54,11 +61,42 @@ build/$(1)/4_place.gate: build/$(1)/4_place.odb flow/gate.tcl
 	STAGE=4_place $$(call layout,$(1),constraints/$(1).func.sdc,flow/gate.tcl,build/$(1)/4_place_gate.log) || { grep "GATE FAIL" build/$(1)/4_place_gate.log; exit 1; }
 	touch $$@
 
-build/$(1)/$(1).lef: build/$(1)/4_place.odb flow/abstract.tcl
-	$$(call layout,$(1),constraints/$(1).func.sdc,flow/abstract.tcl,build/$(1)/abstract.log)
+# from the clock tree on, both corners are timed and repaired
+build/$(1)/5_cts.hash: build/$(1)/4_place.odb FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/cts.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
+	rm -f build/$(1)/hold_cells.txt
+	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/cts.tcl,build/$(1)/5_cts.log)
+
+build/$(1)/5_route.hash: build/$(1)/5_cts.odb FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/route.tcl flow/report.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/5_route.odb: build/$(1)/5_route.hash
+	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/route.tcl,build/$(1)/5_route.log)
+
+build/$(1)/6_final.hash: build/$(1)/5_route.odb FORCE
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/final.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/6_final.hash
+	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/final.tcl,build/$(1)/6_final.log)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ > build/$(1)/6_final_gds.log 2>&1
+
+# views for the top, one corner a session; the top reads the slow one as LEVEL.lib
+build/$(1)/$(1).lef build/$(1)/$(1).v build/$(1)/$(1).slow.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+	CORNERS=slow $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_slow.log)
+build/$(1)/$(1).typical.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+	CORNERS=typical $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_typical.log)
+build/$(1)/$(1).fast.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+	CORNERS=fast $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_fast.log)
+build/$(1)/$(1).lib: build/$(1)/$(1).slow.lib
+	cp $$< $$@
 
 build/$(1)/$(1).png: build/$(1)/4_place.odb flow/picture.tcl
 	LEVEL=$(1) BUILD=build/$(1) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/$(1)/picture.log 2>&1
+
+build/$(1)/$(1)_routed.png: build/$(1)/6_final.def flow/picture.tcl
+	LEVEL=$(1) BUILD=build/$(1) STAGE=6_final PICTURE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > build/$(1)/picture_routed.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -69,8 +107,8 @@ FORCE:
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
-ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-checks
+ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 
 ci-tests:
 	python3 -m pytest -q tests
@@ -82,7 +120,10 @@ ci-function:
 	signoff run signoff/ofec_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
 	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
 
-ci-flow: ofec_lane-gate ofec_gearbox-gate top-synth
+ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
+
+ci-checks: ci-flow
+	$(MAKE) scan-check reset-check
 
 ci-equivalence: ofec_lane-equivalence
 
