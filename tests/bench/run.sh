@@ -10,37 +10,22 @@ if [[ "${1:-}" == "--rows" ]]; then
   shift 2
 fi
 
-runs=(
-  "+test=workload +seed=1 +hclk_phase_ns=0.37"
-  "+test=stalls +seed=2 +hclk_phase_ns=1.10"
-  "+test=bursts +seed=3 +hclk_phase_ns=0.05"
-  "+test=align +seed=4 +hclk_phase_ns=2.21"
-  "+test=enable +seed=5 +hclk_phase_ns=0.83"
-  "+test=reset_clk +seed=6 +hclk_phase_ns=1.61"
-  "+test=reset_hclk +seed=7 +hclk_phase_ns=0.52"
-  "+test=reset_both +seed=8 +hclk_phase_ns=1.37"
-  "+test=mode_writes +seed=9 +hclk_phase_ns=2.02"
-  "+test=registers +seed=10 +hclk_phase_ns=0.91"
-  "+test=model_case +seed=11 +hclk_phase_ns=1.77"
-)
+# the run list and files of the sign-off configuration
+design=designs/ofec_top.json
+mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
+mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['files']))")
 if [[ $rows == 1 ]]; then
-  runs=("+test=workload +seed=1 +hclk_phase_ns=0.37")
+  runs=("+test=workload")
 fi
 if [[ $# -gt 0 ]]; then
   selected=()
   for name in "$@"; do
     for run in "${runs[@]}"; do
-      [[ $run == "+test=$name "* ]] && selected+=("$run")
+      [[ $run == "+test=$name" || $run == "+test=$name "* ]] && selected+=("$run")
     done
   done
   runs=("${selected[@]}")
-fi
-
-# rtl files: the package first, then the rest
-if [[ -f design.json ]]; then
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-else
-  rtl=(rtl/ofec_pkg.sv $(ls rtl/*.sv rtl/sim/*.sv | grep -v ofec_pkg.sv))
 fi
 
 work=build/bench/r$rows
@@ -55,7 +40,7 @@ fi
 verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Irtl \
   --Mdir "$work/obj" -o ofec_tb \
-  tests/bench/icg_model.sv "${rtl[@]}" tb/ofec_tb_code.sv tb/ofec_tb_gear.sv tb/ofec_tb.sv > "$work/build.log" 2>&1 \
+  tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}" > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 
 status=0
