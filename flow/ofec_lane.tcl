@@ -31,6 +31,8 @@ set south_pins [merge_at $mesh_pins [concat $controls [chain_ports $scan_chains]
 set north_pins {}
 
 # History banks sit on the south edge in two pairs, each pair with its pins facing a shared channel of logic.
+# The middle two stand one site apart. Rounded to the site, their edges were 10 nm apart, which broke the
+# spacing of their blockages on M1 to M4.
 proc place_macros {} {
     set banks {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -43,7 +45,7 @@ proc place_macros {} {
     set middle [expr {$site * round(($left + $right) / 2 / $site)}]
     set places [list \
         [list $left MY] \
-        [list [expr {$middle - $site * ceil($width / $site)}] R0] \
+        [list [expr {$middle - $site * (ceil($width / $site) + 1)}] R0] \
         [list $middle MY] \
         [list [expr {$site * floor(($right - $width) / $site)}] R0]]
     foreach bank $banks place $places {

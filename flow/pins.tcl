@@ -50,11 +50,15 @@ proc strap_windows {layer clearance} {
 # Pins go on free tracks in list order, spread evenly between the edge's ends.
 proc place_edge {edge layer names from to windows} {
     if {![llength $names]} return
+    # The block's own track grid, since the LEF's pitch and offset missed it by a few nm and the router then
+    # flagged every pin as off its grid.
     set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
-    set offset [ord::dbu_to_microns [$tech_layer getOffset]]
+    set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+    set lines [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
     set tracks {}
-    for {set position [expr {$offset + $pitch * ceil(($from - $offset) / $pitch)}]} {$position <= $to} {set position [expr {$position + $pitch}]} {
+    foreach line $lines {
+        set position [ord::dbu_to_microns $line]
+        if {$position < $from || $position > $to} continue
         set blocked 0
         foreach window $windows {
             if {$position >= [lindex $window 0] && $position <= [lindex $window 1]} { set blocked 1; break }

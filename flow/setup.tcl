@@ -11,13 +11,20 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {AO OA SIMPLE} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz }
+# Corners are slow alone up to placement. The banks have a typical view only, which every corner reads.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_codes {slow SS typical TT fast FF}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set code [dict get $corner_codes $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} { read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_211120.lib.gz }
+    }
+    read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib
+    read_liberty {*}$scene $lib_dir/fakeregfile_128x64.lib
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
 
 proc load_stage {file} {
     global platform sdc
@@ -27,9 +34,11 @@ proc load_stage {file} {
     route_layers
 }
 
-# M1 carries the cells' pins and rails, and nothing of the partition goes above M5.
+# M1 carries the cells' pins and rails, and nothing of the partition goes above M5. The clock tree routes on
+# M4 and M5, so its wires are estimated there rather than at the platform's average of 51 ohm/um.
 proc route_layers {} {
-    set_routing_layers -signal M2-M5 -clock M2-M5
+    set_routing_layers -signal M2-M5 -clock M4-M5
+    set_wire_rc -clock -layers {M4 M5}
 }
 
 proc save_stage {name} {
@@ -40,3 +49,8 @@ proc save_stage {name} {
 
 # Flops without a scan twin stay barred, and so do the smallest sizes, whose pins are hard to reach.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+
+# clock tree and repair behind it
+set clock_max_skew 20
+set setup_margin 10
+set hold_margin 6

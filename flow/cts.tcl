@@ -1,0 +1,116 @@
+source flow/setup.tcl
+source flow/report.tcl
+source flow/pins.tcl
+source flow/scan_check.tcl
+load_stage $build/4_place.odb
+
+# Hold repair may use the RVT delay cells, which give about twice the delay of a buffer for their area.
+unset_dont_use {HB*xp67_ASAP7_75t_R}
+
+# bank clock pins off the tree
+# The tree builder would give the banks a macro tree of their own, clocked well before the registers. They are
+# taken off clk here and hung on the register tree's leaf nets once it stands.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend bank_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "banks: [llength $bank_clock_pins] clock pins taken off clk"
+
+# tree
+set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew $clock_max_skew \
+    -no_inverters
+report_cts -out_file $build/5_cts_tree.rpt
+
+# banks on the register tree
+# Each bank gets a buffer of its own beside its clock pins, fed from the tree two levels above the nearest leaf
+# buffer. Hung on a leaf net itself, two banks' pins slowed that leaf by 120 ps, and fed one level above the
+# leaves, the banks were clocked 15 ps after the registers at the fast corner. The banks' inputs need 50 ps of
+# hold at every corner while their outputs have over 500 ps of setup slack, so they are clocked a little early.
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        } elseif {[string match SDF* [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$registers && $net ne $clock_net} { lappend leaves $driver }
+}
+
+set banks [dict create]
+foreach iterm $bank_clock_pins { dict lappend banks [[$iterm getInst] getName] $iterm }
+set bank_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
+dict for {bank pins} $banks {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $nearest} { set best $leaf; set nearest $distance }
+    }
+    set parent [[$best findITerm A] getNet]
+    set upper [$parent getFirstOutput]
+    if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set parent [[[$upper getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $bank_buffer clkbuf_bank_$index]
+    set net [odb::dbNet_create $block clknet_bank_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "bank %s: clock pins on %s, fed from %s beside %s" $bank [$net getName] [$parent getName] [$best getName]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# port budgets against the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+report_clock_tree $build/5_cts_clock.rpt "after the tree"
+
+# setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before [cell_names]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+record_hold_cells $before $build/hold_cells.txt
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_clock_tree $build/5_cts_clock.rpt "after repair" append
+report_hold_cells $build/hold_cells.txt $build/5_cts.rpt
+check_chains $build/5_cts_chains.rpt
+save_stage 5_cts
