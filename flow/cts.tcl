@@ -84,6 +84,9 @@ dict for {bank pins} $banks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
+    # The buffer stands in the first row above the bank band. In the channel beside the bank it drew its
+    # current through the channel's short rails and dropped 0.96% of the supply there.
+    set y [expr {max($y, [[[$block findInst $bank] getBBox] yMax] + [ord::microns_to_dbu 1.35])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "bank %s: clock pins on %s, fed from %s beside %s" $bank [$net getName] [$parent getName] [$best getName]]

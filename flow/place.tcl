@@ -7,6 +7,9 @@ source flow/$level.tcl
 
 global_placement -timing_driven -density $place_density
 
+# a buffer at every port, for the top's wires and the sign-off's electrical rules
+buffer_ports
+
 # design rules, then timing
 estimate_parasitics -placement
 repair_design
