@@ -1,5 +1,6 @@
 source flow/top/setup.tcl
 load_stage 9_repair
+source flow/top/clock_report.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,53 +9,204 @@ set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 # The platform prices clock wires at 51 ohm/um; the tree runs on M5 to M7, and M5 has 19.
 set_wire_rc -clock -layer M5
 
-# spine: one unbranched chain of buffers from the corner pin east along the station band to mid-die,
-# on M6 and M7 at double width and spacing
-set spine_y 5.4
-set spine_step 45.0
-set middle [expr {$die_width / 2.0}]
-set stops {}
-for {set x $spine_step} {$x < $middle - 1.0} {set x [expr {$x + $spine_step}]} {
-    lappend stops $x
-}
-lappend stops $middle
-
 create_ndr -name clock_spine -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
-set net [get_nets -of_objects [get_ports clk]]
-set spine_nets {}
-set spine_buffers {}
-set index 0
-foreach x $stops {
-    lappend spine_nets [get_full_name $net]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -location [list $x $spine_y] \
-        -buffer_name clk_spine_$index -net_name clk_spine_$index]
-    lappend spine_buffers [get_full_name $buffer]
-    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
-    incr index
-}
-set root [get_full_name $net]
-foreach name $spine_buffers {
-    set_dont_touch [get_cells $name]
-    [$block findInst $name] setPlacementStatus FIRM
-}
-foreach name $spine_nets {
-    assign_ndr -ndr clock_spine -net $name
-    set_net_routing -layers M6-M7 [get_nets $name]
-}
-puts "spine: [llength $stops] buffers, tree from $root at [format %.1f $middle] um"
 
-# The tree builder goes through the spine and balances the gated branches with the free ones only when it
-# starts from the clock's source. Named as roots (-clk_nets), the nets behind the clock gates got trees of
-# their own on top of the gates' latency, and the mesh stations came 580 ps after the lanes' pins.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 30
+proc hold_clock_net {net layers} {
+    assign_ndr -ndr clock_spine -net [get_full_name $net]
+    set_net_routing -layers $layers $net
+    [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
+}
+
+proc place_clock_buffer {cell net loads x y name} {
+    if {[llength $loads]} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+    } else {
+        set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+    }
+    return [get_full_name $buffer]
+}
+
+# New clock buffers stand where they were asked for, off the sites; legalized, they stay there.
+proc settle_clock_buffers {buffers} {
+    settle_fences
+    detailed_placement
+    foreach buffer $buffers {
+        [[ord::get_db_block] findInst $buffer] setPlacementStatus FIRM
+    }
+}
+
+proc output_net {buffer} {
+    get_nets -of_objects [get_pins $buffer/Y]
+}
+
+# spine
+# On double-width M6 a 98 um step adds only about 5 ps of wire to the 30 ps of a BUFx16f, so three
+# buffers reach mid-die where five BUFx12f every 45 um took 75 ps more.
+set station_top [expr {floor([lindex [[$block findInst u_gearbox] getLocation] 1] / double($dbu) / 2.16) * 2.16 - 21.6}]
+set spine_y [expr {$station_top / 2.0}]
+set middle [expr {$die_width / 2.0}]
+set net [get_nets -of_objects [get_ports clk]]
+set spine {}
+foreach x [list 2.0 [expr {$middle / 2.0}] $middle] {
+    hold_clock_net $net M6-M7
+    set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $net {} $x $spine_y clk_spine_[llength $spine]]
+    lappend spine $buffer
+    set net [output_net $buffer]
+}
+set root $net
+hold_clock_net $root M6-M7
+
+# partition pins
+# The west tap stands halfway between the gearbox's and lane 0's pins and the east one under lane 2, both
+# in the top row of the station band, and each drives its pins straight. Lane 2's pin right above the east
+# tap would come 17 ps before those of lanes 1 and 3, 65 um away, so it has a tap of its own halfway from
+# the spine's end, whose wire to the pin is about as long as theirs, sized once the tree stands.
+set tap_y [expr {$station_top - 1.62}]
+set pin_x {}
+foreach name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} {
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set partition_taps {}
+foreach side {west east centre} names {{u_gearbox u_lane0} {u_lane1 u_lane3} {u_lane2}} {
+    set xs [lmap name $names { dict get $pin_x $name }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    if {$side eq "centre"} {
+        set x [expr {($x + $middle) / 2.0}]
+    }
+    set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $root [lmap name $names { get_pins $name/clk }] \
+        $x $tap_y clk_partitions_$side]
+    hold_clock_net [output_net $buffer] M5-M7
+    lappend partition_taps $buffer
+}
+
+# register taps
+# The top's registers are fed by taps along the station band, one for each group: the west strip with the
+# band under the gearbox, the band under lanes 0 and 1, under lanes 2 and 3, and the east strip. Two
+# trunk buffers beside the spine's end drive them, so the root net carries three loads and the partition
+# pins stay early. Left to start at the port, the tree builder built levels of weak cells on long wires,
+# 430 ps from the spine's end to the registers.
+set lanes [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} { $block findInst $name }]
+set bounds [list [expr {[lindex [[lindex $lanes 0] getLocation] 0] / double($dbu)}] $middle \
+    [expr {[[[lindex $lanes 3] getBBox] xMax] / double($dbu)}]]
+set groups {}
+foreach pin [get_pins -of_objects $root -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[lsearch $partition_taps [$inst getName]] >= 0} continue
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    set group 0
+    foreach bound $bounds {
+        if {$x >= $bound} { incr group }
+    }
+    dict lappend groups $group [list $pin $x]
+}
+set trunks {}
+foreach side {west east} offset {-1.0 1.0} members {{0 1} {2 3}} {
+    set loads {}
+    foreach group $members {
+        lappend loads {*}[lmap sink [dict get $groups $group] { lindex $sink 0 }]
+    }
+    set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $root $loads [expr {$middle + $offset}] $spine_y \
+        clk_trunk_$side]
+    hold_clock_net [output_net $buffer] M5-M7
+    lappend trunks $buffer
+}
+set register_taps {}
+foreach group [lsort -integer [dict keys $groups]] {
+    set sinks [dict get $groups $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+    set trunk_net [get_nets -of_objects [lindex $sinks 0 0]]
+    set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $trunk_net [lmap sink $sinks { lindex $sink 0 }] \
+        $x $spine_y clk_registers_$group]
+    hold_clock_net [output_net $buffer] M5-M7
+    lappend register_taps $buffer
+}
+settle_clock_buffers [concat $spine $partition_taps $trunks $register_taps]
+foreach buffer [concat $spine $partition_taps $trunks $register_taps] {
+    set_dont_touch [get_cells $buffer]
+}
+
+# register trees
+# Trees behind the clock gates come first, so that the taps' trees then balance each gate's clock pin
+# against the registers behind it. Started at the port, the tree builder balanced the gates as well, but
+# through its own long levels.
+set gated {}
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    lappend gated [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+set tree_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $tree_cells -max_skew 20 -clk_nets $gated
+set nets [lmap buffer $register_taps { get_full_name [output_net $buffer] }]
+lappend nets [get_full_name [get_nets -of_objects [get_ports hclk]]]
+clock_tree_synthesis -buf_list $tree_cells -max_skew 10 -clk_nets $nets
 settle_fences
 detailed_placement
 
-set_propagated_clock [all_clocks]
+# port delays follow the tree from here on
+set ::clock_tree_built 1
+read_sdc constraints/ofec_top.func.sdc
 estimate_parasitics -placement
+
+# balance
+# The lane 2 tap takes the size that brings its pin nearest the mean of the other partition pins. A
+# register tap whose registers come more than 15 ps before the lanes' mean leaf gets buffers in front of it,
+# one at a time, until they do not, and then the size that brings them nearest.
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+proc lanes_mean {} {
+    mean [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
+        expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
+    }]
+}
+proc size_to {buffer measure} {
+    set best ""
+    foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+        unset_dont_touch [get_cells $buffer]
+        replace_cell [get_cells $buffer] ${cell}_ASAP7_75t_R
+        set_dont_touch [get_cells $buffer]
+        estimate_parasitics -placement
+        set gap [expr {abs([uplevel 1 $measure])}]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $cell $gap]
+        }
+    }
+    unset_dont_touch [get_cells $buffer]
+    replace_cell [get_cells $buffer] [lindex $best 0]_ASAP7_75t_R
+    set_dont_touch [get_cells $buffer]
+    estimate_parasitics -placement
+    puts "[format %-28s $buffer] [format %-8s [lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
+}
+
+set others [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]
+size_to [lindex $partition_taps 2] {expr {[late_arrival u_lane2/clk] - $others}}
+
+foreach tap $register_taps {
+    set count 0
+    while {$count < 12} {
+        estimate_parasitics -placement
+        set gap [expr {[lanes_mean] - [mean [tap_arrivals $tap]]}]
+        if {$gap < 15.0} break
+        set inst [$block findInst $tap]
+        lassign [$inst getLocation] x y
+        unset_dont_touch [get_cells $tap]
+        set buffer [place_clock_buffer BUFx2_ASAP7_75t_R {} [list [get_pins $tap/A]] \
+            [expr {$x / double($dbu) - 1.0 - $count}] $spine_y clk_delay_${count}_[regsub -all {[^0-9]} $tap ""]]
+        set_dont_touch [get_cells $tap]
+        settle_clock_buffers [list $buffer]
+        set_dont_touch [get_cells $buffer]
+        incr count
+    }
+    size_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
+}
+detailed_placement
+estimate_parasitics -placement
+
 file mkdir $results/reports
+report_clock_balance $results/reports/clock_balance.txt
+report_taps $results/reports/clock_balance.txt [concat $partition_taps $register_taps]
 report_clock_latency -include_internal_latency -digits 1 > $results/reports/clock.txt
 report_clock_skew -include_internal_latency -digits 1 >> $results/reports/clock.txt
 report_clock_skew -hold -include_internal_latency -digits 1 >> $results/reports/clock.txt

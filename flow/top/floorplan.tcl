@@ -31,7 +31,7 @@ set partition_height [expr {max([[$gearbox getMaster] getHeight], [[[lindex $lan
 set west_strip 12.096
 set channel 10.0
 set east_strip 18.0
-set station_band 10.8
+set station_band 12.96
 set mesh_band 21.6
 set north_margin 4.0
 set corridor [expr {round(($station_band + $mesh_band) * 1000) / 1000.0}]

@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The mesh band carries no straps and no tie-downs, so that its M4 to M7 tracks stay free for the mesh. A
 # temporary obstruction on M5 keeps the top's straps out of it, and it has no rows for rails. It stops one
 # row short of either edge, so that the straps still reach the outer rails.
-set station_band 10.8
-set corridor 32.4
+set corridor [expr {[lindex [[$block findInst u_gearbox] getLocation] 1] / double($dbu)}]
+set corridor [expr {floor($corridor / 2.16) * 2.16}]
+set station_band [expr {$corridor - 21.6}]
 set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
     0 [expr {round(($station_band + 0.27) * $dbu)}] [expr {round($die_width * $dbu)}] \
     [expr {round(($corridor - 0.27) * $dbu)}]]

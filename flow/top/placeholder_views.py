@@ -29,6 +29,10 @@ GEARBOX = dict(
 
 # clock to output, or setup at the input, in ps: what each port budget leaves inside the partition
 PERIOD, UNCERTAINTY = 941, 28
+
+# The tree inside a partition is budgeted at 240 ps, and the top's tree balances its registers against the
+# partitions' pins plus that insertion.
+INSERTION = 240
 def inside(budget):
     return PERIOD - UNCERTAINTY - budget
 
@@ -139,8 +143,13 @@ def liberty(block, budget, out):
                  "    downto : true ;", "  }"]
     text += [f"  cell ({block['name']}) {{", "    area : %.3f ;" % (block["width"] * block["height"]),
              "    is_macro_cell : true ;", "    dont_touch : true ;", "    dont_use : true ;",
-             "    pin (clk) {", "      direction : input ;", "      clock : true ;", "      capacitance : 5 ;",
-             "    }"]
+             "    pin (clk) {", "      direction : input ;", "      clock : true ;", "      capacitance : 5 ;"]
+    for role in ("min_clock_tree_path", "max_clock_tree_path"):
+        text += ["      timing () {", "        related_pin : \"clk\" ;", f"        timing_type : {role} ;",
+                 "        timing_sense : positive_unate ;",
+                 f"        cell_rise (scalar) {{ values (\"{INSERTION}\") ; }}",
+                 f"        cell_fall (scalar) {{ values (\"{INSERTION}\") ; }}", "      }"]
+    text += ["    }"]
 
     def arcs(p):
         b = budget(p)

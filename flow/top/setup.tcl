@@ -3,18 +3,29 @@ set lib_dir $platform/lib/NLDM
 set results $::env(BUILD)
 set_thread_count 4
 
-# slow corner, every threshold that synthesis maps to
-foreach vt {RVT LVT SLVT} {
-    foreach group [list INVBUF_${vt}_SS_nldm_220122 AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120 \
-                       SIMPLE_${vt}_SS_nldm_211120] {
-        read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Up to placement the slow corner alone is read (SS, 0.63 V, 100 C). From the clock tree on, stages that
+# set TOP_CORNERS to "slow fast" repair hold at the fast corner (FF) as well.
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+set corner_codes {slow SS fast FF}
+set block_libs {slow TOP_BLOCK_LIBS fast TOP_BLOCK_FAST_LIBS}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
+foreach corner $corners {
+    set code [dict get $corner_codes $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_211120.lib.gz
+        }
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
 
-# partition views
-foreach lib $::env(TOP_BLOCK_LIBS) {
-    read_liberty $lib
+    # partition views
+    foreach lib $::env([dict get $block_libs $corner]) {
+        read_liberty {*}$scene $lib
+    }
 }
 
 proc save_stage {name} {
@@ -27,6 +38,29 @@ proc load_stage {name} {
     read_sdc constraints/ofec_top.func.sdc
     source $::platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+    # Behind the tree the SDC is read again once the wires are estimated, so that the port delays count
+    # from the registers' mean clock arrival.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_wire_rc -clock -layer M5
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        read_sdc constraints/ofec_top.func.sdc
+    }
+}
+
+# M1 holds the cells' pins and rails, M8 and M9 the supplies. The router keeps 25% of a layer in hand for
+# the way into pins, but no pin of the top is on M6 or M7: over the partitions M6 carries the payload and
+# row buses as straight runs, and in the corridor the mesh. With 25% there the buses overflowed that
+# reserve by 479 tracks over the partitions, all with free tracks left, so M6 and M7 keep 10%. The cells reach their
+# pins through M2 and M3, and the partitions' side pins are 0.2 um or more apart on M4, so M4 keeps 15%:
+# at 25% the station band in the middle of the die was 83% full on M4 and overflowed by 6 tracks.
+proc route_settings {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M3 0.25
+    set_global_routing_layer_adjustment M4 0.15
+    set_global_routing_layer_adjustment M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.10
 }
 
 # The legalizer keeps every fence to its own cells and pulls each of them back into its fence, however far.
@@ -92,4 +126,24 @@ proc settle_fences {} {
         }
     }
     puts "fences: $joined cells joined, $left left"
+}
+
+# worst path of each kind at each corner
+proc report_corners {file} {
+    set out [open $file w]
+    close $out
+    foreach corner $::corners {
+        set scene [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        foreach {kind side} {setup max hold min} {
+            with_output_to_variable text { report_checks -path_delay $side {*}$scene -digits 1 -format end }
+            set out [open $file a]
+            puts $out "== $kind at $corner"
+            puts $out $text
+            close $out
+        }
+    }
+    set out [open $file a]
+    puts $out "worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+    puts $out "worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+    close $out
 }

@@ -7,18 +7,29 @@ TOP_RTL := rtl/ofec_pkg.sv $(filter-out rtl/ofec_pkg.sv,$(sort $(wildcard rtl/*.
 TOP_PARTITIONS := ofec_lane ofec_gearbox
 
 # Partition views: the abstracts of the partition flow once they exist, else placeholders from the planned
-# sizes, pin sides and port budgets.
-top_view = $(if $(wildcard build/$(1)/$(1).$(2)),build/$(1)/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(2))
-TOP_BLOCK_LEFS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lef))
-TOP_BLOCK_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lib))
-TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)"
+# sizes, pin sides and port budgets. The fast view serves the hold corner.
+top_view = $(if $(wildcard build/$(1)/$(1).$(2)),build/$(1)/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(3))
+TOP_BLOCK_LEFS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lef,lef))
+TOP_BLOCK_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lib,lib))
+TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),fast.lib,lib))
+TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/6_final.gds)
+TOP_PLACEHOLDERS = $(sort $(filter $(TOP_BUILD)/placeholder/%,$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS)))
+TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
+    TOP_BLOCK_FAST_LIBS="$(TOP_BLOCK_FAST_LIBS)"
 TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS)
+
+# The partitions' own views are only read here, never built: a hash of their contents stands in for them,
+# so that a top target cannot start the partition flow.
+TOP_VIEWS := $(TOP_BUILD)/views.hash
+$(TOP_VIEWS): FORCE $(TOP_PLACEHOLDERS)
+	@$(call stamp,$@,$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS))
 
 # $(call top_stage,SCRIPT,LOG)
 top_stage = $(TOP_ENV) $(call layout,top,$(TOP_SDC),$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-taps top-scan top-stitch top-place top-repair \
-        top-report top-congestion top-picture top-sources top-clock
+        top-report top-congestion top-picture top-sources top-clock top-clock-repair \
+        top-global-route
 top: top-report top-congestion top-picture top-sources
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -34,17 +45,18 @@ top-congestion: $(TOP_BUILD)/reports/congestion.log
 top-picture: $(TOP_BUILD)/ofec_top.png
 top-sources: flow/top/power_sources.toml
 top-clock: $(TOP_BUILD)/10_clock.odb
+top-clock-repair: $(TOP_BUILD)/11_clock_repair.odb
+top-global-route: $(TOP_BUILD)/12_global_route.odb $(TOP_BUILD)/reports/12_congestion_map.txt
 
 $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placeholder_views.py
 	python3 flow/top/placeholder_views.py $(TOP_BUILD)/placeholder
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl $(TOP_BLOCK_LIBS)
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS)
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,ofec_top,$@,$(TOP_SDC),$(foreach lib,$(TOP_BLOCK_LIBS),-macro $(lib)) \
 	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_RTL))
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_BLOCK_LEFS) \
-    $(TOP_BLOCK_LIBS)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call top_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
 
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pins.tcl $(TOP_COMMON)
@@ -59,7 +71,7 @@ $(TOP_BUILD)/5_taps.odb: $(TOP_BUILD)/4_grid.odb flow/top/taps.tcl $(TOP_COMMON)
 $(TOP_BUILD)/6_scan.odb: $(TOP_BUILD)/5_taps.odb flow/top/scan.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/scan.tcl,$(TOP_BUILD)/6_scan.log)
 
-$(TOP_BUILD)/7_stitch.odb: $(TOP_BUILD)/6_scan.odb flow/top/stitch.tcl $(TOP_COMMON)
+$(TOP_BUILD)/7_stitch.odb: $(TOP_BUILD)/6_scan.odb flow/top/stitch.tcl flow/top/chains.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/stitch.tcl,$(TOP_BUILD)/7_stitch.log)
 
 $(TOP_BUILD)/8_place.odb: $(TOP_BUILD)/7_stitch.odb flow/top/place.tcl $(TOP_COMMON)
@@ -75,9 +87,22 @@ $(TOP_BUILD)/reports/congestion.log: $(TOP_BUILD)/9_repair.odb flow/top/congesti
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_stage,flow/top/congestion.tcl,$@)
 
-# the clock tree belongs to the next stage and is not part of the target top
-$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/9_repair.odb flow/top/clock.tcl $(TOP_COMMON)
+# from the clock tree on, setup is repaired at the slow corner and hold at both
+$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/9_repair.odb flow/top/clock.tcl flow/top/clock_report.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/clock.tcl,$(TOP_BUILD)/10_clock.log)
+
+$(TOP_BUILD)/11_clock_repair.odb: $(TOP_BUILD)/10_clock.odb flow/top/clock_repair.tcl $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/top/clock_repair.tcl,$(TOP_BUILD)/11_clock_repair.log)
+
+# global route with no overflow, then repair on its wires; the map counts the tracks over each partition
+# and channel and in the corridor
+$(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_clock_repair.odb flow/top/global_route.tcl \
+    flow/top/clock_report.tcl $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/top/global_route.tcl,$(TOP_BUILD)/12_global_route.log)
+
+$(TOP_BUILD)/reports/12_congestion_map.txt: $(TOP_BUILD)/12_global_route.odb flow/top/congestion_map.py
+	python3 flow/top/congestion_map.py $(TOP_BUILD)/12_global_route.def $(TOP_BUILD)/12_global_route.guide $@ \
+	    $(TOP_BLOCK_LEFS)
 
 $(TOP_BUILD)/ofec_top.png: $(TOP_BUILD)/9_repair.odb flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/9_repair.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -1,0 +1,116 @@
+proc late_arrival {pin} {
+    set scene [expr {[llength [sta::scenes]] > 1 ? {-scene slow} : {}}]
+    with_output_to_variable text { report_arrival {*}$scene -digits 3 $pin }
+    if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# Insertion from the corner pin to every partition pin, and the top's registers against the lanes' mean.
+# A partition's own insertion is the max_clock_tree_path of its view.
+proc report_clock_balance {file} {
+    set out [open $file w]
+    puts $out [format "%-12s %10s %10s %10s" pin pin_ps inside_ps leaf_ps]
+    set lanes {}
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set arrival [late_arrival $name/clk]
+        set inside [partition_insertion [[$inst getMaster] getName]]
+        lappend pins $arrival
+        if {[string match u_lane* $name]} {
+            lappend lanes [expr {$arrival + $inside}]
+        }
+        puts $out [format "%-12s %10.1f %10.1f %10.1f" $name $arrival $inside [expr {$arrival + $inside}]]
+    }
+    set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+    set registers {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        set arrival [late_arrival [get_full_name $pin]]
+        if {$arrival ne ""} {
+            lappend registers $arrival
+        }
+    }
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts $out ""
+    puts $out [format "partition pins      %6.1f to %6.1f ps, spread %5.1f" [tcl::mathfunc::min {*}$pins] \
+        [tcl::mathfunc::max {*}$pins] [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    puts $out [format "lanes' leaf mean    %6.1f ps" $lane_mean]
+    puts $out [format "top registers       %6.1f to %6.1f ps, mean %6.1f, %d registers" $low $high $mean \
+        [llength $registers]]
+    puts $out [format "against lanes' mean %+6.1f to %+6.1f ps" [expr {$low - $lane_mean}] [expr {$high - $lane_mean}]]
+    close $out
+}
+
+# first value of the max_clock_tree_path table on the clock pin of the partition's view
+proc partition_insertion {master} {
+    foreach lib $::env(TOP_BLOCK_LIBS) {
+        if {[lindex [split [file tail $lib] .] 0] ne $master} continue
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {[regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"\s*([-0-9.eE]+)} $text -> value]} {
+            if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+                set value [expr {$value * 1000.0}]
+            }
+            return $value
+        }
+    }
+    return 0.0
+}
+
+# register clock pins behind a buffer of the tree, through buffers, inverters and clock gates
+proc tap_sinks {name} {
+    set sinks {}
+    set queue [list [[ord::get_db_block] findInst $name]]
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                set master [[$cell getMaster] getName]
+                if {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} {
+                    lappend queue $cell
+                } else {
+                    lappend sinks "[$cell getName]/[[$load getMTerm] getName]"
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc tap_arrivals {name} {
+    set arrivals {}
+    foreach pin [tap_sinks $name] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc report_taps {file taps} {
+    set out [open $file a]
+    puts $out ""
+    puts $out [format "%-24s %6s %8s %8s %8s" tap sinks min_ps mean_ps max_ps]
+    foreach tap $taps {
+        set arrivals [tap_arrivals $tap]
+        if {![llength $arrivals]} continue
+        puts $out [format "%-24s %6d %8.1f %8.1f %8.1f" $tap [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    close $out
+}

@@ -1,0 +1,30 @@
+set ::clock_tree_built 1
+source flow/top/setup.tcl
+load_stage 11_clock_repair
+source flow/top/clock_report.tcl
+
+route_settings
+file mkdir $results/reports
+global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \
+    -congestion_report_file $results/reports/12_congestion_first.rpt -verbose
+
+# repair on the routed estimates
+unset_dont_use {HB*xp67_ASAP7_75t_R}
+estimate_parasitics -global_routing
+read_sdc constraints/ofec_top.func.sdc
+repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -hold -hold_margin 0 -hold_missed_only
+settle_fences
+detailed_placement
+check_placement -verbose
+
+# The incremental route left 46 tracks of overflow where a full one left none, so the repaired design is
+# routed again from scratch.
+global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \
+    -congestion_report_file $results/reports/12_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners $results/reports/12_global_route.txt
+report_clock_balance $results/reports/12_clock_balance.txt
+
+save_stage 12_global_route
