@@ -8,6 +8,9 @@ EQCHECK ?= eqcheck
 # $(call synthesize,TOP,NETLIST,SDC,OPTIONS AND SOURCES)
 synthesize = $(GATESYN) --run-record $(dir $(2))synth_record.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(dir $(2))synth.log 2>&1
 
+# repair on extracted wires, sourced by the route stage
+export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+
 # $(call layout,LEVEL,SDC,SCRIPT,LOG): one stage script on the level's folder build/LEVEL
 layout = LEVEL=$(1) BUILD=build/$(1) SDC=$(2) $(LAYPNR) -exit $(3) > $(4) 2>&1
 
