@@ -4,9 +4,6 @@ source flow/pins.tcl
 source flow/scan_check.tcl
 load_stage $build/4_place.odb
 
-# Hold repair may use the RVT delay cells, which give about twice the delay of a buffer for their area.
-unset_dont_use {HB*xp67_ASAP7_75t_R}
-
 # bank clock pins off the tree
 # The tree builder would give the banks a macro tree of their own, clocked well before the registers. They are
 # taken off clk here and hung on the register tree's leaf nets once it stands.

@@ -15,8 +15,10 @@ check_placement -verbose
 save_stage 6_final
 
 # extracted timing at both corners
+cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_stage 6_final
 report_clock_tree $build/6_final_clock.rpt "extracted"
 report_hold_cells $build/hold_cells.txt $build/6_final.rpt

@@ -41,6 +41,13 @@ proc route_layers {} {
     set_wire_rc -clock -layers {M4 M5}
 }
 
+# Cut resistances as the platform's RC script gives them, so that extraction counts the vias as the sign-off does.
+proc cut_resistances {} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb
@@ -51,6 +58,6 @@ proc save_stage {name} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
 # clock tree and repair behind it
-set clock_max_skew 20
+set clock_max_skew 10
 set setup_margin 10
 set hold_margin 6

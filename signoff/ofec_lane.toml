@@ -66,9 +66,8 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Each bank counts 3 mW at full load, its Liberty power and the added macro power together (specification,
-# Power). In the first whole run each bank's Liberty power came to 5.86 mW (power/instances.tsv: 5.72 mW
-# internal, from the two clock pins toggling every cycle, 0.01 mW switching and 0.13 mW leakage), so the
-# difference of 2.86 mW is taken off.
-[power]
-macro_mw.fakeregfile_128x64 = -2.86
+# Each bank is to count 3 mW at full load, its Liberty power and the added macro power together (specification,
+# Power). Its Liberty power alone came to 5.86 mW in the first whole run (power/instances.tsv: 5.72 mW internal,
+# from the two clock pins toggling every cycle, 0.01 mW switching and 0.13 mW leakage), and power.macro_mw takes
+# only a power above zero, so no macro power is added and the lane's power and drop are 2.86 mW a bank on the
+# safe side.
