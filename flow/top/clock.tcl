@@ -1,6 +1,6 @@
 source flow/top/setup.tcl
 load_stage 9_repair
-source flow/top/clock_report.tcl
+source flow/top/clock_balance.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -150,39 +150,9 @@ read_sdc constraints/ofec_top.func.sdc
 estimate_parasitics -placement
 
 # balance
-# The lane 2 tap takes the size that brings its pin nearest the mean of the other partition pins. A
-# register tap whose registers come more than 15 ps before the lanes' mean leaf gets buffers in front of it,
-# one at a time, until they do not, and then the size that brings them nearest.
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-proc lanes_mean {} {
-    mean [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
-        expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
-    }]
-}
-proc size_to {buffer measure} {
-    set best ""
-    foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
-        unset_dont_touch [get_cells $buffer]
-        replace_cell [get_cells $buffer] ${cell}_ASAP7_75t_R
-        set_dont_touch [get_cells $buffer]
-        estimate_parasitics -placement
-        set gap [expr {abs([uplevel 1 $measure])}]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $cell $gap]
-        }
-    }
-    unset_dont_touch [get_cells $buffer]
-    replace_cell [get_cells $buffer] [lindex $best 0]_ASAP7_75t_R
-    set_dont_touch [get_cells $buffer]
-    estimate_parasitics -placement
-    puts "[format %-28s $buffer] [format %-8s [lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
-}
-
-set others [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]
-size_to [lindex $partition_taps 2] {expr {[late_arrival u_lane2/clk] - $others}}
-
+# A register tap whose registers come more than 15 ps before the lanes' mean leaf gets buffers in front of
+# it, one at a time, until they do not. The taps' sizes are set on the routed estimates behind the global
+# route.
 foreach tap $register_taps {
     set count 0
     while {$count < 12} {
@@ -199,7 +169,6 @@ foreach tap $register_taps {
         set_dont_touch [get_cells $buffer]
         incr count
     }
-    size_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
 }
 detailed_placement
 estimate_parasitics -placement

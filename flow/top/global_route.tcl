@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/top/setup.tcl
 load_stage 11_clock_repair
-source flow/top/clock_report.tcl
+source flow/top/clock_balance.tcl
 
 route_settings
 file mkdir $results/reports
@@ -20,6 +20,16 @@ check_placement -verbose
 
 # The incremental route left 46 tracks of overflow where a full one left none, so the repaired design is
 # routed again from scratch.
+global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \
+    -congestion_report_file $results/reports/12_congestion.rpt -verbose
+
+# The clock taps take their sizes on the routed estimates, which came within 5 ps of the extracted
+# insertion where the placement's were 60 ps off.
+set clock_estimate {estimate_parasitics -global_routing}
+estimate_parasitics -global_routing
+size_taps
+detailed_placement
+check_placement -verbose
 global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \
     -congestion_report_file $results/reports/12_congestion.rpt -verbose
 

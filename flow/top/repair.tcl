@@ -1,7 +1,6 @@
 source flow/top/setup.tcl
 load_stage 8_place
 
-
 estimate_parasitics -placement
 
 # scan_en is held by case analysis, and would keep every one of its loads unbuffered without -case_ports

@@ -52,15 +52,18 @@ proc load_stage {name} {
 # M1 holds the cells' pins and rails, M8 and M9 the supplies. The router keeps 25% of a layer in hand for
 # the way into pins, but no pin of the top is on M6 or M7: over the partitions M6 carries the payload and
 # row buses as straight runs, and in the corridor the mesh. With 25% there the buses overflowed that
-# reserve by 479 tracks over the partitions, all with free tracks left, so M6 and M7 keep 10%. The cells reach their
-# pins through M2 and M3, and the partitions' side pins are 0.2 um or more apart on M4, so M4 keeps 15%:
-# at 25% the station band in the middle of the die was 83% full on M4 and overflowed by 6 tracks.
+# reserve by 479 tracks over the partitions, all with free tracks left, so M7 keeps 10% and M6 5%. At 10%
+# M6 still overflowed by a track at lane 3's east edge, where lanes 0 to 2's row buses converge on the
+# lower three quarters of the east edge and the partition's tie-downs close some tracks. The cells
+# reach their pins through M2 and M3, and the partitions' side pins are 0.2 um or more apart on M4, so M4
+# keeps 15%: at 25% the station band in the middle of the die was 83% full on M4 and overflowed.
 proc route_settings {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M3 0.25
     set_global_routing_layer_adjustment M4 0.15
     set_global_routing_layer_adjustment M5 0.25
-    set_global_routing_layer_adjustment M6-M7 0.10
+    set_global_routing_layer_adjustment M6 0.05
+    set_global_routing_layer_adjustment M7 0.10
 }
 
 # The legalizer keeps every fence to its own cells and pulls each of them back into its fence, however far.

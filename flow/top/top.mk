@@ -29,7 +29,7 @@ top_stage = $(TOP_ENV) $(call layout,top,$(TOP_SDC),$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-taps top-scan top-stitch top-place top-repair \
         top-report top-congestion top-picture top-sources top-clock top-clock-repair \
-        top-global-route
+        top-global-route top-route top-final top-gds top-routed-picture
 top: top-report top-congestion top-picture top-sources
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -47,6 +47,10 @@ top-sources: flow/top/power_sources.toml
 top-clock: $(TOP_BUILD)/10_clock.odb
 top-clock-repair: $(TOP_BUILD)/11_clock_repair.odb
 top-global-route: $(TOP_BUILD)/12_global_route.odb $(TOP_BUILD)/reports/12_congestion_map.txt
+top-route: $(TOP_BUILD)/13_route.odb
+top-final: $(TOP_BUILD)/14_final.odb
+top-gds: $(TOP_BUILD)/ofec_top.gds
+top-routed-picture: $(TOP_BUILD)/ofec_top_routed.png
 
 $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placeholder_views.py
 	python3 flow/top/placeholder_views.py $(TOP_BUILD)/placeholder
@@ -88,7 +92,7 @@ $(TOP_BUILD)/reports/congestion.log: $(TOP_BUILD)/9_repair.odb flow/top/congesti
 	$(call top_stage,flow/top/congestion.tcl,$@)
 
 # from the clock tree on, setup is repaired at the slow corner and hold at both
-$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/9_repair.odb flow/top/clock.tcl flow/top/clock_report.tcl $(TOP_COMMON)
+$(TOP_BUILD)/10_clock.odb: $(TOP_BUILD)/9_repair.odb flow/top/clock.tcl flow/top/clock_balance.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/clock.tcl,$(TOP_BUILD)/10_clock.log)
 
 $(TOP_BUILD)/11_clock_repair.odb: $(TOP_BUILD)/10_clock.odb flow/top/clock_repair.tcl $(TOP_COMMON)
@@ -97,12 +101,29 @@ $(TOP_BUILD)/11_clock_repair.odb: $(TOP_BUILD)/10_clock.odb flow/top/clock_repai
 # global route with no overflow, then repair on its wires; the map counts the tracks over each partition
 # and channel and in the corridor
 $(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_clock_repair.odb flow/top/global_route.tcl \
-    flow/top/clock_report.tcl $(TOP_COMMON)
+    flow/top/clock_balance.tcl $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/global_route.tcl,$(TOP_BUILD)/12_global_route.log)
 
 $(TOP_BUILD)/reports/12_congestion_map.txt: $(TOP_BUILD)/12_global_route.odb flow/top/congestion_map.py
 	python3 flow/top/congestion_map.py $(TOP_BUILD)/12_global_route.def $(TOP_BUILD)/12_global_route.guide $@ \
 	    $(TOP_BLOCK_LEFS)
+
+# detailed route, fill and the final reports at both corners on extracted wires
+$(TOP_BUILD)/13_route.odb: $(TOP_BUILD)/12_global_route.odb flow/top/route.tcl $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/top/route.tcl,$(TOP_BUILD)/13_route.log)
+
+$(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.def &: $(TOP_BUILD)/13_route.odb flow/top/final.tcl \
+    flow/top/clock_balance.tcl $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/top/final.tcl,$(TOP_BUILD)/14_final.log)
+
+# The partitions' layouts are read where the partition flow leaves them.
+$(TOP_BUILD)/ofec_top.gds: $(TOP_BUILD)/14_final.def flow/top/stream.py $(TOP_VIEWS)
+	klayout -zz -r flow/top/stream.py -rd def_file=$(TOP_BUILD)/14_final.def -rd gds_file=$@ \
+	    -rd block_lefs="$(TOP_BLOCK_LEFS)" -rd block_gds="$(TOP_BLOCK_GDS)" > $(TOP_BUILD)/stream.log 2>&1
+
+$(TOP_BUILD)/ofec_top_routed.png: $(TOP_BUILD)/14_final.def flow/top/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/14_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
 
 $(TOP_BUILD)/ofec_top.png: $(TOP_BUILD)/9_repair.odb flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/9_repair.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -1,3 +1,5 @@
+set clock_estimate {estimate_parasitics -placement}
+
 proc late_arrival {pin} {
     set scene [expr {[llength [sta::scenes]] > 1 ? {-scene slow} : {}}]
     with_output_to_variable text { report_arrival {*}$scene -digits 3 $pin }
@@ -113,4 +115,57 @@ proc report_taps {file taps} {
             [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
     }
     close $out
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+proc lanes_mean {} {
+    mean [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
+        expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
+    }]
+}
+# the size of a buffer of the tree that brings the measure nearest 0
+proc size_to {buffer measure} {
+    set best ""
+    foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+        unset_dont_touch [get_cells $buffer]
+        replace_cell [get_cells $buffer] ${cell}_ASAP7_75t_R
+        set_dont_touch [get_cells $buffer]
+        {*}$::clock_estimate
+        set gap [expr {abs([uplevel 1 $measure])}]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $cell $gap]
+        }
+    }
+    unset_dont_touch [get_cells $buffer]
+    replace_cell [get_cells $buffer] [lindex $best 0]_ASAP7_75t_R
+    set_dont_touch [get_cells $buffer]
+    {*}$::clock_estimate
+    puts "[format %-28s $buffer] [format %-8s [lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
+}
+
+
+# Sizes of the taps: lane 2's against the other partition pins, the west one against the east one, and each
+# register tap against the lanes' mean leaf.
+proc size_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^clk_(partitions|registers)_(\w+?)\d*$} $name -> kind which]} {
+            dict set taps $kind $which $name
+        }
+    }
+    set partitions [dict get $taps partitions]
+    foreach name [dict keys $partitions] {
+        if {[string match centre* $name]} { set centre [dict get $partitions $name] }
+        if {[string match west* $name]} { set west [dict get $partitions $name] }
+    }
+    set ::others [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]
+    size_to $centre {expr {[late_arrival u_lane2/clk] - $::others}}
+    size_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
+        - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
+    foreach tap [dict values [dict get $taps registers]] {
+        size_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
+    }
 }

@@ -1,0 +1,23 @@
+set ::clock_tree_built 1
+source flow/top/setup.tcl
+load_stage 12_global_route
+
+# The saved stage holds no guides, so the route is made again; with no overflow it stops here otherwise.
+route_settings
+global_route -guide_file $results/13_route.guide -congestion_iterations 100 \
+    -congestion_report_file $results/reports/13_congestion.rpt
+
+# Fillers go in before the route, so that the router sees the decap cells' metal. There is no later
+# placement step to move cells.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+file mkdir $results/reports
+detailed_route -output_drc $results/reports/13_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+check_antennas
+
+save_stage 13_route
