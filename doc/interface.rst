@@ -87,7 +87,9 @@ handshake with held data. Reads of MODE and BLOCK_ALIGN return the values that t
   (STATUS.READY), and then returns the held value, which the clk domain is then using;
 * while the clk domain is not configured (in reset, or after it and before the held configuration has
   arrived), reads and writes of MODE and BLOCK_ALIGN complete without wait states on the held values, and
-  the clk domain takes them as soon as it leaves reset.
+  the clk domain takes them as soon as it leaves reset. A write whose data phase ends at least 3 hclk
+  cycles before ``rst_n`` is released is the one taken at edge 3; a later write reaches the clk domain
+  through the transfer that follows.
 
 The encoder restarts (see the specification) when ENABLE rises in the clk domain, and when ALIGN changes
 while ENABLE is 1. A write that changes neither bit has no effect on traffic. RELOCK takes effect at the

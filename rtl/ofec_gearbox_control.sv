@@ -74,7 +74,9 @@ module ofec_gearbox_control
   assign accept = offered & (restart | ~full);
   assign drop = offered & ~restart & full;
 
-  assign unload = pack_valid & ~restart;
+  // A set already in the packing register has been emitted and completes, except on a relock, which
+  // discards everything ahead of the slipped beat.
+  assign unload = pack_valid & ~(slip & cfg_relock);
 
   // a set takes the packing register for two cycles when it leaves in halves
   generate

@@ -149,9 +149,20 @@ module ofec_regs_bus (
   logic send_align_q;
   logic send_relock_q;
 
+  // While the clk domain is unconfigured and has not answered, the sent copy follows the held one, so that
+  // a write during rst_n is what the clk domain takes when it leaves reset.
+  logic follow_held;
+
+  assign follow_held = request_q & ~ready_sync & ~ack_sync;
+
   always_ff @(posedge hclk) begin
     if (hresetn && (start_config || start_snapshot)) begin
       op_snapshot_q <= start_snapshot;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hresetn && (start_config || start_snapshot || follow_held)) begin
       send_enable_q <= held_enable;
       send_align_q <= held_align;
       send_relock_q <= held_relock;
