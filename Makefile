@@ -113,7 +113,7 @@ ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-checks
 ci-tests:
 	python3 -m pytest -q tests
 	tests/mesh/run.sh
-	tests/bench/run.sh --rows 1
+	QUICK=1 tests/bench/run.sh --rows 1
 
 ci-function:
 	signoff run signoff/ofec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
