@@ -72,7 +72,9 @@
   "spec": "doc/specification.rst",
   "model": "model/ofec_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ofec_lane",
+    "ofec_gearbox"
   ],
   "platform": "asap7",
   "flow": {
