@@ -63,7 +63,7 @@ build/$(1)/4_place.gate: build/$(1)/4_place.odb flow/gate.tcl
 
 # from the clock tree on, both corners are timed and repaired
 build/$(1)/5_cts.hash: build/$(1)/4_place.odb FORCE
-	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/cts.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/cts.tcl flow/report.tcl flow/scan_check.tcl flow/pins.tcl flow/$(1).tcl constraints/$(1).func.sdc constraints/$(1).sdc)
 build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
 	rm -f build/$(1)/hold_cells.txt
 	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/cts.tcl,build/$(1)/5_cts.log)
@@ -140,3 +140,9 @@ ci-floorplan: ci-flow
 
 FLOORPLAN_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(KIT)/lef/fakeregfile_128x64.lef
+
+# bus plan of the routed top, written from its layout
+BUS_PLAN_RUN ?= the last routed top
+.PHONY: bus-plan
+bus-plan: build/top/14_final.def flow/top/bus_plan.py
+	python3 flow/top/bus_plan.py --def build/top/14_final.def --run "$(BUS_PLAN_RUN)" --out doc/bus_plan.rst
