@@ -22,7 +22,7 @@ has not been made yet says so.
      - Set counter and pointers use enables, not clock gates. The history clock gates also open during
        reset. Start-up zeroing is applied at ``hist_in_q``.
      - bench runs ``reset_clk`` and ``enable``; gate-level runs from random and all-ones starts; the
-       four-state run after reset (not yet made).
+       four-state reset check (``tests/reset_x``), which passes on the RTL and the netlists.
    * - DR-2
      - minor
      - A stall between an SRAM read and its capture needs the read data held, which neither the kit's
@@ -68,19 +68,19 @@ has not been made yet says so.
        against a lane 3 flop adds about 50 ps of OCV, and gated branches landed 84 ps off free ones.
      - One shared spine to mid-die, then a balanced tree with the gated branches balanced; nominal
        budgets of 10, 40, 10 and 15 ps, about 95 ps with derates.
-     - The project's flat clock report after the tree (not yet made: the tree is built in a later stage).
+     - The project's flat clock report after the tree (``signoff/figures``).
    * - DR-8
      - serious
      - A 24 um corridor gave about 590 usable tracks for 540 mesh wires once via stacks and derating
        were counted.
      - Corridor of 32 um with its straps and tie-downs kept out of the mesh band.
-     - Global route of the top with its congestion map and no overflow (not yet made).
+     - Global route of the top with its congestion map and no overflow (run records in ``runs/``).
    * - DR-9
      - serious
      - With 2.0% of drop for the top and one source point a bump, the top's drop reaches 2.2 to 2.6%.
      - 2.5% for the top and 0.5% for each partition; each bump is a set of source points; M8 joins the
        M5 straps at most 10 um apart over the SRAM band; SRAMs at 3 mW.
-     - The power and ir checks of sign-off at every level (not yet run).
+     - The power and ir checks of sign-off at every level.
    * - DR-10
      - serious
      - A 48 x 86 um gearbox cannot hold its buffer and registers at 50% or its 1,026 beat pins on one edge.
@@ -92,7 +92,7 @@ has not been made yet says so.
      - The bus peak is 1,026 wires between lane 3 and the east strip, and the plain channels that hold
        repeaters had no supply.
      - Peak restated; the top's rails and straps run into every plain channel.
-     - Global route of the top; the grid check of sign-off (not yet made).
+     - Global route of the top; the grid check of sign-off.
    * - R2-1
      - serious
      - The interleave map works on 32-bit column groups, so the 32 bits of one row's column group lie in
@@ -111,12 +111,13 @@ has not been made yet says so.
      - The reference is the mean clock arrival at the port registers, at every corner, as the timing
        sign-off applies it. The integration notes give the insertion delay that the framer's and mapper's
        clocks must match.
-     - The sign-off port budget and clock checks at the top (not yet run); the integration notes' table
-       (filled from the first routed top).
+     - The sign-off port budget and clock checks at the top; the integration notes' table of insertion
+       delays.
    * - R2-3
      - serious
      - After ``hresetn`` alone the held configuration had its reset value while the clk domain kept
        encoding, so a later ``rst_n`` alone resent the reset value and stopped the encoder.
      - ``hresetn`` alone keeps the held configuration, which equals what the clk domain uses; it is
        cleared only when the clk domain is unconfigured as well. Overlapping resets clear both.
-     - bench runs ``reset_hclk``, ``reset_both`` and ``mode_writes``.
+     - bench runs ``reset_hclk``, ``reset_both`` and ``mode_writes``, and ``reset_clk`` for a write made
+       during ``rst_n``, which found that the clk domain took the copy sent before the write.
