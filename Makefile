@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include flow/top/top.mk
 include tests/checks.mk
+include signoff/figures.mk
 
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -69,7 +70,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
 	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/cts.tcl,build/$(1)/5_cts.log)
 
 build/$(1)/5_route.hash: build/$(1)/5_cts.odb FORCE
-	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/route.tcl flow/report.tcl $(ROUTED_REPAIR_HOOK) constraints/$(1).func.sdc constraints/$(1).sdc)
+	@$$(call stamp,$$@,$$< $(FLOW_COMMON) flow/route.tcl flow/report.tcl flow/pins.tcl flow/$(1).tcl $(ROUTED_REPAIR_HOOK) constraints/$(1).func.sdc constraints/$(1).sdc)
 build/$(1)/5_route.odb: build/$(1)/5_route.hash
 	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/route.tcl,build/$(1)/5_route.log)
 
