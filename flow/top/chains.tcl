@@ -47,10 +47,12 @@ proc port_net {name} {
 # The chain's output buffer takes the last flip-flop's output in place of the constant that it drove.
 proc stitch {bit chain} {
     set block [ord::get_db_block]
-    set last [lindex $chain end]
-    if {[string match *stage1* [$last getName]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    # A chain never ends on a synchronizer's first stage: the nearest flip-flop before it that is none moves
+    # to the end.
+    for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+        if {![string match *stage1* [[lindex $chain $index] getName]]} break
     }
+    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
     set net [port_net "scan_in\[$bit\]"]
     foreach inst $chain {
         set si [$inst findITerm SI]

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/top/setup.tcl
-load_stage 11_clock_repair
+load_stage 11_shift_hold
 source flow/top/clock_balance.tcl
 
 route_settings

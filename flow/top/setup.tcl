@@ -33,9 +33,9 @@ proc save_stage {name} {
     write_def $::results/$name.def
 }
 
-proc load_stage {name} {
+proc load_stage {name {sdc constraints/ofec_top.func.sdc}} {
     read_db $::results/$name.odb
-    read_sdc constraints/ofec_top.func.sdc
+    read_sdc $sdc
     source $::platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
@@ -45,7 +45,7 @@ proc load_stage {name} {
         set_wire_rc -clock -layer M5
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
-        read_sdc constraints/ofec_top.func.sdc
+        read_sdc $sdc
     }
 }
 

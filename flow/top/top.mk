@@ -8,20 +8,28 @@ TOP_PARTITIONS := ofec_lane ofec_gearbox
 
 # Partition views: the abstracts of the partition flow once they exist, else placeholders from the planned
 # sizes, pin sides and port budgets. The fast view serves the hold corner.
-top_view = $(if $(wildcard build/$(1)/$(1).$(2)),build/$(1)/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(3))
-TOP_BLOCK_LEFS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lef,lef))
-TOP_BLOCK_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),lib,lib))
-TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_view,$(block),fast.lib,lib))
+top_source = $(if $(wildcard build/$(1)/$(1).$(2)),build/$(1)/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(3))
+TOP_SOURCES = $(foreach block,$(TOP_PARTITIONS),$(call top_source,$(block),lef,lef) \
+    $(call top_source,$(block),lib,lib) $(call top_source,$(block),fast.lib,lib))
+TOP_PLACEHOLDERS = $(sort $(filter $(TOP_BUILD)/placeholder/%,$(TOP_SOURCES)))
+
+# The partitions' views are only read here, never built, and the top's stages read copies of them, so that
+# the partition flow can write new ones while a stage runs. A hash of the copies stands in for them.
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+TOP_BLOCK_LEFS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).lef)
+TOP_BLOCK_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).lib)
+TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).fast.lib)
 TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/6_final.gds)
-TOP_PLACEHOLDERS = $(sort $(filter $(TOP_BUILD)/placeholder/%,$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS)))
 TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
     TOP_BLOCK_FAST_LIBS="$(TOP_BLOCK_FAST_LIBS)"
 TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS)
 
-# The partitions' own views are only read here, never built: a hash of their contents stands in for them,
-# so that a top target cannot start the partition flow.
 TOP_VIEWS := $(TOP_BUILD)/views.hash
 $(TOP_VIEWS): FORCE $(TOP_PLACEHOLDERS)
+	@mkdir -p $(TOP_VIEW_DIR)
+	@$(foreach block,$(TOP_PARTITIONS),cp $(call top_source,$(block),lef,lef) $(TOP_VIEW_DIR)/$(block).lef && \
+	    cp $(call top_source,$(block),lib,lib) $(TOP_VIEW_DIR)/$(block).lib && \
+	    cp $(call top_source,$(block),fast.lib,lib) $(TOP_VIEW_DIR)/$(block).fast.lib &&) true
 	@$(call stamp,$@,$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS))
 
 # $(call top_stage,SCRIPT,LOG)
@@ -45,7 +53,7 @@ top-congestion: $(TOP_BUILD)/reports/congestion.log
 top-picture: $(TOP_BUILD)/ofec_top.png
 top-sources: flow/top/power_sources.toml
 top-clock: $(TOP_BUILD)/10_clock.odb
-top-clock-repair: $(TOP_BUILD)/11_clock_repair.odb
+top-clock-repair: $(TOP_BUILD)/11_shift_hold.odb
 top-global-route: $(TOP_BUILD)/12_global_route.odb $(TOP_BUILD)/reports/12_congestion_map.txt
 top-route: $(TOP_BUILD)/13_route.odb
 top-final: $(TOP_BUILD)/14_final.odb
@@ -100,7 +108,10 @@ $(TOP_BUILD)/11_clock_repair.odb: $(TOP_BUILD)/10_clock.odb flow/top/clock_repai
 
 # global route with no overflow, then repair on its wires; the map counts the tracks over each partition
 # and channel and in the corridor
-$(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_clock_repair.odb flow/top/global_route.tcl \
+$(TOP_BUILD)/11_shift_hold.odb: $(TOP_BUILD)/11_clock_repair.odb flow/top/shift_hold.tcl $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/top/shift_hold.tcl,$(TOP_BUILD)/11_shift_hold.log)
+
+$(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_shift_hold.odb flow/top/global_route.tcl \
     flow/top/clock_balance.tcl $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/global_route.tcl,$(TOP_BUILD)/12_global_route.log)
 
