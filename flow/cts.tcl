@@ -3,6 +3,7 @@ source flow/report.tcl
 source flow/pins.tcl
 source flow/scan_check.tcl
 load_stage $build/4_place.odb
+source flow/$level.tcl
 
 # bank clock pins off the tree
 # The tree builder would give the banks a macro tree of their own, clocked well before the registers. They are
@@ -22,9 +23,9 @@ foreach inst [$block getInsts] {
 puts "banks: [llength $bank_clock_pins] clock pins taken off clk"
 
 # tree
-set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew $clock_max_skew \
-    -no_inverters
+set leaf_size [expr {[info exists clock_leaf_size] ? [list -sink_clustering_size $clock_leaf_size] : {}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew \
+    -no_inverters {*}$leaf_size
 report_cts -out_file $build/5_cts_tree.rpt
 
 # banks on the register tree
@@ -100,7 +101,7 @@ set_propagated_clock [all_clocks]
 report_clock_tree $build/5_cts_clock.rpt "after the tree"
 
 # setup, then hold at both corners
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 set before [cell_names]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40

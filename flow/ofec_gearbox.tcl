@@ -3,6 +3,19 @@ set utilization 0.50
 set die_height 76.15
 set scan_chains 16
 set place_density 0.60
+set strap_pitch 6.048
+
+# Leaves of 40 registers rather than the tree builder's 20 and a BUFx16f at the root, since eight levels took
+# the 5,962 registers to 263 ps at the slow corner.
+set clock_leaf_size 40
+set clock_root BUFx16f_ASAP7_75t_R
+lappend clock_buffers BUFx16f_ASAP7_75t_R
+
+# Most hold cells serve the chains' links, so placement's estimates are padded by 2 ps only. The repair on
+# extracted wires keeps 15 ps of setup in hand for the sign-off's extraction, which read the ports' paths up
+# to 10 ps slower.
+set hold_margin 2
+set routed_setup_margin 15
 
 set west_pins [concat beat_valid beat_sof [lsort -dictionary [port_names beat_data]]]
 set east_pins [concat set_valid set_restart [lsort -dictionary [port_names set_data]]]

@@ -12,7 +12,7 @@ buffer_ports
 
 # design rules, then timing
 estimate_parasitics -placement
-repair_design
+repair_design_rules
 repair_timing -setup
 detailed_placement
 check_placement

@@ -1,7 +1,9 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/pins.tcl
 set ::clock_tree_built 1
 load_stage $build/5_cts.odb
+source flow/$level.tcl
 set_propagated_clock [all_clocks]
 
 # global route
@@ -13,7 +15,7 @@ report_stage 5_grt
 # Timing is left to the repair on extracted wires. The global routes' estimates read the slow corner up to
 # 150 ps worse than extraction, and repairs against them only added cells.
 global_route -start_incremental
-repair_design
+repair_design_rules
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
 check_placement

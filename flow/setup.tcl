@@ -41,6 +41,14 @@ proc route_layers {} {
     set_wire_rc -clock -layers {M4 M5}
 }
 
+# scan_en is held by case analysis, which hides its net from design rule repair, so the case is lifted while the
+# rules are repaired. The flow times the functional mode, where scan_en is 0.
+proc repair_design_rules {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # Cut resistances as the platform's RC script gives them, so that extraction counts the vias as the sign-off does.
 proc cut_resistances {} {
     foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -57,7 +65,11 @@ proc save_stage {name} {
 # Flops without a scan twin stay barred, and so do the smallest sizes, whose pins are hard to reach.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
-# clock tree and repair behind it
+# clock tree and repair behind it, which a level's settings may change
 set clock_max_skew 10
+set clock_root BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 6
+set routed_setup_margin 5
+set routed_hold_margin 3
