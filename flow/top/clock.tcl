@@ -17,26 +17,6 @@ proc hold_clock_net {net layers} {
     [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
 }
 
-proc place_clock_buffer {cell net loads x y name} {
-    if {[llength $loads]} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-            -buffer_name $name -net_name $name]
-    } else {
-        set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
-            -buffer_name $name -net_name $name]
-    }
-    return [get_full_name $buffer]
-}
-
-# New clock buffers stand where they were asked for, off the sites; legalized, they stay there.
-proc settle_clock_buffers {buffers} {
-    settle_fences
-    detailed_placement
-    foreach buffer $buffers {
-        [[ord::get_db_block] findInst $buffer] setPlacementStatus FIRM
-    }
-}
-
 proc output_net {buffer} {
     get_nets -of_objects [get_pins $buffer/Y]
 }
@@ -149,27 +129,8 @@ set ::clock_tree_built 1
 read_sdc constraints/ofec_top.func.sdc
 estimate_parasitics -placement
 
-# balance
-# A register tap whose registers come more than 15 ps before the lanes' mean leaf gets buffers in front of
-# it, one at a time, until they do not. The taps' sizes are set on the routed estimates behind the global
-# route.
-foreach tap $register_taps {
-    set count 0
-    while {$count < 12} {
-        estimate_parasitics -placement
-        set gap [expr {[lanes_mean] - [mean [tap_arrivals $tap]]}]
-        if {$gap < 15.0} break
-        set inst [$block findInst $tap]
-        lassign [$inst getLocation] x y
-        unset_dont_touch [get_cells $tap]
-        set buffer [place_clock_buffer BUFx2_ASAP7_75t_R {} [list [get_pins $tap/A]] \
-            [expr {$x / double($dbu) - 1.0 - $count}] $spine_y clk_delay_${count}_[regsub -all {[^0-9]} $tap ""]]
-        set_dont_touch [get_cells $tap]
-        settle_clock_buffers [list $buffer]
-        set_dont_touch [get_cells $buffer]
-        incr count
-    }
-}
+# balance, again with sizes on the routed estimates behind the global route
+delay_taps
 detailed_placement
 estimate_parasitics -placement
 

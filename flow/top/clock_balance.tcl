@@ -1,5 +1,25 @@
 set clock_estimate {estimate_parasitics -placement}
 
+proc place_clock_buffer {cell net loads x y name} {
+    if {[llength $loads]} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+    } else {
+        set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+            -buffer_name $name -net_name $name]
+    }
+    return [get_full_name $buffer]
+}
+
+# New clock buffers stand where they were asked for, off the sites; legalized, they stay there.
+proc settle_clock_buffers {buffers} {
+    settle_fences
+    detailed_placement
+    foreach buffer $buffers {
+        [[ord::get_db_block] findInst $buffer] setPlacementStatus FIRM
+    }
+}
+
 proc late_arrival {pin} {
     set scene [expr {[llength [sta::scenes]] > 1 ? {-scene slow} : {}}]
     with_output_to_variable text { report_arrival {*}$scene -digits 3 $pin }
@@ -146,9 +166,7 @@ proc size_to {buffer measure} {
 }
 
 
-# Sizes of the taps: lane 2's against the other partition pins, the west one against the east one, and each
-# register tap against the lanes' mean leaf.
-proc size_taps {} {
+proc find_taps {} {
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -156,6 +174,37 @@ proc size_taps {} {
             dict set taps $kind $which $name
         }
     }
+    return $taps
+}
+
+# A register tap whose registers come more than 15 ps before the lanes' mean leaf gets BUFx2 cells in front
+# of it, one at a time, until they do not.
+proc delay_taps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach tap [dict values [dict get [find_taps] registers]] {
+        set count 0
+        while {$count < 12} {
+            {*}$::clock_estimate
+            set gap [expr {[lanes_mean] - [mean [tap_arrivals $tap]]}]
+            if {$gap < 15.0} break
+            lassign [[$block findInst $tap] getLocation] x y
+            unset_dont_touch [get_cells $tap]
+            set buffer [place_clock_buffer BUFx2_ASAP7_75t_R {} [list [get_pins $tap/A]] \
+                [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
+            set_dont_touch [get_cells $tap]
+            settle_clock_buffers [list $buffer]
+            set_dont_touch [get_cells $buffer]
+            incr count
+        }
+        puts "[format %-28s $tap] $count delay cells"
+    }
+}
+
+# Sizes of the taps: lane 2's against the other partition pins, the west one against the east one, and each
+# register tap against the lanes' mean leaf.
+proc size_taps {} {
+    set taps [find_taps]
     set partitions [dict get $taps partitions]
     foreach name [dict keys $partitions] {
         if {[string match centre* $name]} { set centre [dict get $partitions $name] }

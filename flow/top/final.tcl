@@ -35,6 +35,7 @@ save_stage 14_final
 write_verilog $results/14_final.v
 
 # parasitics, timing at both corners
+cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/14_final.spef
 foreach corner $corners {

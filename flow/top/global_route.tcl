@@ -23,10 +23,11 @@ check_placement -verbose
 global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \
     -congestion_report_file $results/reports/12_congestion.rpt -verbose
 
-# The clock taps take their sizes on the routed estimates, which came within 5 ps of the extracted
-# insertion where the placement's were 60 ps off.
+# The clock taps take their delay cells and sizes on the routed estimates, which came within 15 ps of the
+# extracted insertion where the placement's were 60 ps off.
 set clock_estimate {estimate_parasitics -global_routing}
 estimate_parasitics -global_routing
+delay_taps
 size_taps
 detailed_placement
 check_placement -verbose

@@ -131,6 +131,14 @@ proc settle_fences {} {
     puts "fences: $joined cells joined, $left left"
 }
 
+# The sign-off counts these resistances for the cuts, in ohms; the platform's setRC.tcl gives the timer its
+# own, and the technology LEF has none.
+proc cut_resistances {} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 # worst path of each kind at each corner
 proc report_corners {file} {
     set out [open $file w]
