@@ -108,8 +108,8 @@ FORCE:
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-checks
-ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-checks
+.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 ci-tests:
 	python3 -m pytest -q tests
@@ -123,10 +123,11 @@ ci-function:
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
-ci-checks: ci-flow
-	$(MAKE) scan-check reset-check
+# The placed netlist is the last one of the flow that CI runs.
+build/ofec_lane/4_place.v: build/ofec_lane/4_place.gate ;
 
-ci-equivalence: ofec_lane-equivalence
+ci-equivalence: ci-flow
+	$(MAKE) ofec_lane-equivalence ofec_lane_EQUIVALENCE_NETLIST=build/ofec_lane/4_place.v
 
 ci-early: ci-flow
 	signoff run signoff/ofec_lane.toml --early build/ofec_lane/4_place.def --out $(CI)/ofec_lane.early

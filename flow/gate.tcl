@@ -54,4 +54,6 @@ if {[llength $failures]} {
     puts "GATE FAIL: [llength $failures] problems in $stage"
     exit 1
 }
+# placed netlist, for the equivalence check of the flow through placement
+write_verilog $build/$stage.v
 puts "GATE PASS $stage"
