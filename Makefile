@@ -148,3 +148,32 @@ BUS_PLAN_RUN ?= the last routed top
 .PHONY: bus-plan
 bus-plan: build/top/14_final.def flow/top/bus_plan.py
 	python3 flow/top/bus_plan.py --def build/top/14_final.def --run "$(BUS_PLAN_RUN)" --out doc/bus_plan.rst
+
+# Sign-off of every level from the sources: the partitions to GDS and views, the top to GDS, the sign-off
+# command at each level, then the project's own checks. Every step runs even when one before it fails, and
+# the last one fails unless every level says SIGNOFF PASS and every check passes.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_LEVELS := ofec_lane ofec_gearbox ofec_top
+
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks
+signoff: signoff-layouts
+	-$(MAKE) signoff-runs
+	-$(MAKE) -k signoff-checks
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary.txt
+
+signoff-layouts: ofec_lane ofec_gearbox top-gds top-routed-picture
+
+signoff-runs:
+	-signoff run signoff/ofec_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_lane
+	-signoff run signoff/ofec_gearbox.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_gearbox
+	-signoff run signoff/ofec_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_top
+
+signoff-checks:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary.txt
+	-$(MAKE) scan-check && echo "scan-check PASS" >> build/checks/summary.txt || echo "scan-check FAIL" >> build/checks/summary.txt
+	-$(MAKE) reset-check && echo "reset-check PASS" >> build/checks/summary.txt || echo "reset-check FAIL" >> build/checks/summary.txt
+	-$(MAKE) flat-timing && echo "flat-timing PASS" >> build/checks/summary.txt || echo "flat-timing FAIL" >> build/checks/summary.txt
+	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
+	-$(MAKE) bus-plan && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
