@@ -27,10 +27,6 @@ ofec_top_EQUIVALENCE_STAGES ?= build/top/stages
 ofec_top_EQUIVALENCE_RTL ?= $(call design_files,ofec_top)
 ofec_top_EQUIVALENCE_BOXES := ofec_lane ofec_gearbox
 
-# placed netlists
-# The partitions' netlists are written beside their abstracts.
-build/ofec_lane/ofec_lane.v: build/ofec_lane/ofec_lane.lef ;
-build/ofec_gearbox/ofec_gearbox.v: build/ofec_gearbox/ofec_gearbox.lef ;
 
 # The top's flow leaves its last stage as a layout database only, so its netlist is written from that.
 build/top/ofec_top.v: $(ofec_top_EQUIVALENCE_LAYOUT) tools/equivalence/netlist.tcl
