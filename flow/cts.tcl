@@ -23,9 +23,11 @@ foreach inst [$block getInsts] {
 puts "banks: [llength $bank_clock_pins] clock pins taken off clk"
 
 # tree
-set leaf_size [expr {[info exists clock_leaf_size] ? [list -sink_clustering_size $clock_leaf_size] : {}}]
+set tree_options {}
+if {[info exists clock_leaf_size]} { lappend tree_options -sink_clustering_size $clock_leaf_size }
+if {[info exists clock_max_slew]} { lappend tree_options -max_slew $clock_max_slew }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew \
-    -no_inverters {*}$leaf_size
+    -no_inverters {*}$tree_options
 report_cts -out_file $build/5_cts_tree.rpt
 
 # banks on the register tree

@@ -51,5 +51,8 @@ result = pya.Layout()
 result.dbu = layout.dbu
 top_copy = result.create_cell(top.name)
 top_copy.copy_tree(top)
-result.write(gds_file)
+# Without timestamps the same database streams to the same file, which the top's sign-off compares.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print(f"wrote {gds_file}: {len(list(top_copy.each_inst()))} instances, top {top.name}")

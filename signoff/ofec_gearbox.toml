@@ -38,13 +38,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# the lanes' banks, for the top's testbench that tests the gearbox where it stands
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
+# the lanes' banks, for the top's testbench that tests the gearbox where it stands
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
