@@ -18,8 +18,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # payload from the gearbox
-set_input_delay {*}$outside -max 640 [get_ports {pay_valid pay_restart pay_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {pay_valid pay_restart pay_data[*]}]
+set_input_delay {*}$outside -max 640 [get_ports {pay_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {pay_data[*]}]
+# adv drives the banks' read address and the clock gates, so it gets more of the cycle inside the lane
+set_input_delay {*}$outside -max 500 [get_ports {pay_valid pay_restart}]
+set_input_delay {*}$outside -min 0 [get_ports {pay_valid pay_restart}]
 
 # coded rows to the output station
 set_output_delay {*}$outside -max 640 [get_ports {row_valid row_bstart row_data[*]}]

@@ -338,8 +338,12 @@ setup uncertainty, and the top the rest of the cycle.
 partition                   ports                 clock    input (ps)  output (ps)
 =========================== ===================== ======== =========== ==========
 gearbox                     ``beat_*``            clk      450
-gearbox                     ``set_*``, status     clk                  640
-lane                        ``pay_*``             clk      640
+gearbox                     ``set_data``, status  clk                  640
+gearbox                     ``set_valid``,        clk                  800
+                            ``set_restart``
+lane                        ``pay_data``          clk      640
+lane                        ``pay_valid``,        clk      500
+                            ``pay_restart``
 lane                        ``row_*``             clk                  640
 lane                        ``hist_out``          clk                  700
 lane                        ``hist_in``           clk      700
@@ -352,6 +356,12 @@ of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to
 in the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 +
 273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps on each side, and the top
 has 700 ps from a lane's ``hist_out`` pin to station A and from station B to a lane's ``hist_in`` pin.
+
+The adv signal (``set_valid`` to ``pay_valid``, with ``set_restart``) is split differently. In the gearbox
+it leaves straight from its register, which needs 113 ps. In the lane it selects the banks' read address
+and drives the clock gates' enables, which must meet the banks' 50 ps setup (with the 10% derate of
+their typical-only view) and, at the fast corner, their 50 ps hold with delay cells in the same path. The
+lane therefore keeps 413 ps and the top 387 ps for the wire to the farthest lane.
 
 Floorplan
 ---------

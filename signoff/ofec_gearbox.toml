@@ -25,7 +25,11 @@ name = ["beat_valid", "beat_sof", "beat_data"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
-name = ["set_valid", "set_restart", "set_data", "stat_accept", "stat_drop", "stat_slip", "stat_locked"]
+name = ["set_valid", "set_restart"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["set_data", "stat_accept", "stat_drop", "stat_slip", "stat_locked"]
 output_ns = [0.0, 0.640]
 
 [[timing.port]]

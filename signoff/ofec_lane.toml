@@ -21,7 +21,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["pay_valid", "pay_restart", "pay_data"]
+name = ["pay_valid", "pay_restart"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "pay_data"
 input_ns = [0.0, 0.640]
 
 [[timing.port]]
