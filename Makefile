@@ -117,9 +117,9 @@ ci-tests:
 	QUICK=1 tests/bench/run.sh --rows 1
 
 ci-function:
-	signoff run signoff/ofec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
-	signoff run signoff/ofec_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
-	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
+	signoff run signoff/ofec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
+	signoff run signoff/ofec_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
+	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
