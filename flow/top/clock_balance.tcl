@@ -218,3 +218,40 @@ proc size_taps {} {
         size_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
     }
 }
+
+# the threshold of a buffer of the tree that brings the measure nearest 0; a routed design keeps its wires,
+# since the three thresholds share one footprint
+proc threshold_to {buffer measure} {
+    set base [regsub {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells $buffer] ref_name] ""]
+    set best ""
+    foreach vt {R L SL} {
+        unset_dont_touch [get_cells $buffer]
+        replace_cell [get_cells $buffer] ${base}_ASAP7_75t_$vt
+        set_dont_touch [get_cells $buffer]
+        set gap [expr {abs([uplevel 1 $measure])}]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $vt $gap]
+        }
+    }
+    unset_dont_touch [get_cells $buffer]
+    replace_cell [get_cells $buffer] ${base}_ASAP7_75t_[lindex $best 0]
+    set_dont_touch [get_cells $buffer]
+    puts "[format %-28s $buffer] [format %-10s ${base}_[lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
+}
+
+# On extracted wires, by threshold alone: the west and east taps bring their pins nearest lane 2's, then each
+# register tap brings its registers nearest the lanes' mean leaf. Lane 2's own tap keeps its size, since the
+# detailed route left it the earliest of the five.
+proc threshold_taps {} {
+    set taps [find_taps]
+    set partitions [dict get $taps partitions]
+    foreach name [dict keys $partitions] {
+        if {[string match west* $name]} { set west [dict get $partitions $name] }
+        if {[string match east* $name]} { set east [dict get $partitions $name] }
+    }
+    threshold_to $east {expr {[mean [lmap name {u_lane1 u_lane3} { late_arrival $name/clk }]] - [late_arrival u_lane2/clk]}}
+    threshold_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] - [late_arrival u_lane2/clk]}}
+    foreach tap [dict values [dict get $taps registers]] {
+        threshold_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
+    }
+}

@@ -58,7 +58,11 @@ def main():
             cuts.append((f"channel after {name}", (x + width + following) / 2, "partitions", bottom, top))
     for index, name in enumerate(order):
         x, y = blocks[name]
-        cuts.append((f"corridor under {name}", x + sizes[name][0] / 2, "corridor", 0.0, bottom))
+        width = sizes[name][0]
+        cuts.append((f"corridor under {name}", x + width / 2, "corridor", 0.0, bottom))
+        if index + 1 < len(order):
+            following = blocks[order[index + 1]][0]
+            cuts.append((f"corridor after {name}", (x + width + following) / 2, "corridor", 0.0, bottom))
 
     # a net counts once in each gcell row where it crosses a cut
     crossings = set()

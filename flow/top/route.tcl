@@ -31,4 +31,10 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
 }
 check_placement -verbose
 
+# The taps' sizes were set on the routed estimates, and the detailed route still moved the partition pins
+# apart by up to 14 ps. A threshold changes a tap's delay without moving a wire.
+source flow/top/clock_balance.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+threshold_taps
+
 save_stage 13_route

@@ -120,7 +120,8 @@ $(TOP_BUILD)/reports/12_congestion_map.txt: $(TOP_BUILD)/12_global_route.odb flo
 	    $(TOP_BLOCK_LEFS)
 
 # detailed route, fill and the final reports at both corners on extracted wires
-$(TOP_BUILD)/13_route.odb: $(TOP_BUILD)/12_global_route.odb flow/top/route.tcl $(ROUTED_REPAIR_HOOK) $(TOP_COMMON)
+$(TOP_BUILD)/13_route.odb: $(TOP_BUILD)/12_global_route.odb flow/top/route.tcl flow/top/clock_balance.tcl \
+    $(ROUTED_REPAIR_HOOK) $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/route.tcl,$(TOP_BUILD)/13_route.log)
 
 $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.def &: $(TOP_BUILD)/13_route.odb flow/top/final.tcl \
