@@ -92,6 +92,28 @@ dict for {bank pins} $banks {
     puts [format "bank %s: clock pins on %s, fed from %s beside %s" $bank [$net getName] [$parent getName] [$best getName]]
     incr index
 }
+# registers clocked ahead of the tree
+# A register named in early_registers gets a buffer of its own beside it, fed from the net that feeds its leaf
+# buffer, which clocks it ahead of the registers around it by the leaf buffer's delay less its own.
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
+foreach name [expr {[info exists early_registers] ? $early_registers : {}}] {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    set parent [[$leaf findITerm A] getNet]
+    $clock_pin disconnect
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_early_$index]
+    set net [odb::dbNet_create $block clknet_early_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "register $name: clock on [$net getName], fed from [$parent getName] above [$leaf getName]"
+    incr index
+}
 global_connect
 detailed_placement
 

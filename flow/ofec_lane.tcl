@@ -6,9 +6,9 @@ set die_height 76.15
 set scan_chains 4
 set place_density 0.62
 
-# Supply strap pairs every 3.024 um, twice as dense as the gearbox's. At 6.048 um each bank channel held one
-# pair, and cells at the channels' edges, 4.8 um from it, dropped 0.61% of the supply.
-set strap_pitch 3.024
+# Supply strap pairs every 6.048 um, as in the gearbox. Denser straps (3.024 and 4.536 um) took so many M5
+# tracks from the bank channels that detailed routing no longer closed there.
+set strap_pitch 6.048
 
 # The banks fill most of the south edge, so the two channels between the bank pairs also bound the width. Each
 # channel holds its banks' output registers and the escapes of about 300 wires, so it is 10 um wide. At 6 um an
