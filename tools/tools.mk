@@ -11,6 +11,9 @@ synthesize = $(GATESYN) --run-record $(dir $(2))synth_record.json tools/synth.tc
 # repair on extracted wires, sourced by the route stage
 export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 
+# the top's layout settings that only laypnr has, sourced by flow/top/setup.tcl
+export TOP_LAYOUT_HOOK := tools/top_layout.tcl
+
 # $(call layout,LEVEL,SDC,SCRIPT,LOG): one stage script on the level's folder build/LEVEL
 layout = LEVEL=$(1) BUILD=build/$(1) SDC=$(2) $(LAYPNR) -exit $(3) > $(4) 2>&1
 
