@@ -13,7 +13,7 @@ create_ndr -name clock_spine -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M1:M
 
 proc hold_clock_net {net layers} {
     assign_ndr -ndr clock_spine -net [get_full_name $net]
-    set_net_routing -layers $layers $net
+    clock_net_layers $net $layers
     [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
 }
 
@@ -117,10 +117,10 @@ foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
     lappend gated [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 set tree_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $tree_cells -max_skew 20 -clk_nets $gated
+clock_tree_synthesis -buf_list $tree_cells {*}[tree_skew_options 20] -clk_nets $gated
 set nets [lmap buffer $register_taps { get_full_name [output_net $buffer] }]
 lappend nets [get_full_name [get_nets -of_objects [get_ports hclk]]]
-clock_tree_synthesis -buf_list $tree_cells -max_skew 10 -clk_nets $nets
+clock_tree_synthesis -buf_list $tree_cells {*}[tree_skew_options 10] -clk_nets $nets
 settle_fences
 detailed_placement
 

@@ -1,5 +1,8 @@
 set clock_estimate {estimate_parasitics -placement}
 
+# How much later than the lanes' mean leaf the register taps aim, for the estimates in use.
+set register_bias 0.0
+
 proc place_clock_buffer {cell net loads x y name} {
     if {[llength $loads]} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
@@ -145,12 +148,13 @@ proc lanes_mean {} {
         expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
     }]
 }
-# the size of a buffer of the tree that brings the measure nearest 0
-proc size_to {buffer measure} {
+# the size of a buffer of the tree that brings the measure nearest 0; small sizes slow the edge into a
+# partition's pin or a register tree, so the choice stops at BUFx6f
+proc size_to {buffer measure {cells {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f}}} {
     set best ""
-    foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    foreach cell $cells {
         unset_dont_touch [get_cells $buffer]
-        replace_cell [get_cells $buffer] ${cell}_ASAP7_75t_R
+        replace_cell [get_cells $buffer] ${cell}_ASAP7_75t_L
         set_dont_touch [get_cells $buffer]
         {*}$::clock_estimate
         set gap [expr {abs([uplevel 1 $measure])}]
@@ -159,7 +163,7 @@ proc size_to {buffer measure} {
         }
     }
     unset_dont_touch [get_cells $buffer]
-    replace_cell [get_cells $buffer] [lindex $best 0]_ASAP7_75t_R
+    replace_cell [get_cells $buffer] [lindex $best 0]_ASAP7_75t_L
     set_dont_touch [get_cells $buffer]
     {*}$::clock_estimate
     puts "[format %-28s $buffer] [format %-8s [lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
@@ -186,11 +190,11 @@ proc delay_taps {} {
         set count 0
         while {$count < 12} {
             {*}$::clock_estimate
-            set gap [expr {[lanes_mean] - [mean [tap_arrivals $tap]]}]
+            set gap [expr {[lanes_mean] + $::register_bias - [mean [tap_arrivals $tap]]}]
             if {$gap < 15.0} break
             lassign [[$block findInst $tap] getLocation] x y
             unset_dont_touch [get_cells $tap]
-            set buffer [place_clock_buffer BUFx2_ASAP7_75t_R {} [list [get_pins $tap/A]] \
+            set buffer [place_clock_buffer BUFx2_ASAP7_75t_L {} [list [get_pins $tap/A]] \
                 [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
             set_dont_touch [get_cells $tap]
             settle_clock_buffers [list $buffer]
@@ -215,7 +219,8 @@ proc size_taps {} {
     size_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
         - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
     foreach tap [dict values [dict get $taps registers]] {
-        size_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
+        size_to $tap {expr {[lanes_mean] + $::register_bias - [mean [tap_arrivals $tap]]}} \
+            {BUFx16f BUFx12f BUFx10 BUFx8}
     }
 }
 
@@ -239,19 +244,24 @@ proc threshold_to {buffer measure} {
     puts "[format %-28s $buffer] [format %-10s ${base}_[lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
 }
 
-# On extracted wires, by threshold alone: the west and east taps bring their pins nearest lane 2's, then each
-# register tap brings its registers nearest the lanes' mean leaf. Lane 2's own tap keeps its size, since the
-# detailed route left it the earliest of the five.
+# On extracted wires, by threshold alone: lane 2's tap against the other partition pins, the east and west
+# taps against the pins of the other side, then each register tap against the lanes' mean leaf. The taps
+# come out of the global route in LVT, so that each can go either way.
 proc threshold_taps {} {
     set taps [find_taps]
     set partitions [dict get $taps partitions]
     foreach name [dict keys $partitions] {
+        if {[string match centre* $name]} { set centre [dict get $partitions $name] }
         if {[string match west* $name]} { set west [dict get $partitions $name] }
         if {[string match east* $name]} { set east [dict get $partitions $name] }
     }
-    threshold_to $east {expr {[mean [lmap name {u_lane1 u_lane3} { late_arrival $name/clk }]] - [late_arrival u_lane2/clk]}}
-    threshold_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] - [late_arrival u_lane2/clk]}}
+    threshold_to $centre {expr {[late_arrival u_lane2/clk] - [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]}}
+    threshold_to $east {expr {[mean [lmap name {u_lane1 u_lane3} { late_arrival $name/clk }]] \
+        - [mean [lmap name {u_gearbox u_lane0 u_lane2} { late_arrival $name/clk }]]}}
+    threshold_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
+        - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
     foreach tap [dict values [dict get $taps registers]] {
         threshold_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
     }
 }
+

@@ -13,7 +13,7 @@ unset_dont_use {HB*xp67_ASAP7_75t_R}
 estimate_parasitics -global_routing
 read_sdc constraints/ofec_top.func.sdc
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 0 {*}[hold_missed_options]
 settle_fences
 detailed_placement
 check_placement -verbose
@@ -24,8 +24,10 @@ global_route -guide_file $results/12_global_route.guide -congestion_iterations 1
     -congestion_report_file $results/reports/12_congestion.rpt -verbose
 
 # The clock taps take their delay cells and sizes on the routed estimates, which came within 15 ps of the
-# extracted insertion where the placement's were 60 ps off.
+# extracted insertion at the partition pins where the placement's were 60 ps off. They put the register
+# trees about 20 ps later than extraction did, so the register taps aim 15 ps late here.
 set clock_estimate {estimate_parasitics -global_routing}
+set register_bias 15.0
 estimate_parasitics -global_routing
 delay_taps
 size_taps

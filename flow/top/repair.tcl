@@ -30,10 +30,10 @@ detailed_placement
 
 estimate_parasitics -placement
 
-# scan_en is held by case analysis, and would keep every one of its loads unbuffered without -case_ports
+# scan_en is held by case analysis, and would keep every one of its loads unbuffered
 set_max_fanout 24 [current_design]
 set_max_transition 320 [all_outputs]
-repair_design -case_ports
+repair_design {*}[case_port_options]
 repair_timing -setup -skip_pin_swap
 settle_fences
 detailed_placement

@@ -28,6 +28,16 @@ foreach corner $corners {
     }
 }
 
+# Settings that only the layout tool has come from its hook; without it the flow runs on plain commands.
+if {[info exists ::env(TOP_LAYOUT_HOOK)]} {
+    source $::env(TOP_LAYOUT_HOOK)
+} else {
+    proc clock_net_layers {net layers} {}
+    proc tree_skew_options {skew} { return {} }
+    proc hold_missed_options {} { return {} }
+    proc case_port_options {} { return {} }
+}
+
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def

@@ -22,7 +22,7 @@ TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block)
 TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/6_final.gds)
 TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
     TOP_BLOCK_FAST_LIBS="$(TOP_BLOCK_FAST_LIBS)"
-TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS)
+TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS) $(TOP_LAYOUT_HOOK)
 
 TOP_VIEWS := $(TOP_BUILD)/views.hash
 $(TOP_VIEWS): FORCE $(TOP_PLACEHOLDERS)
