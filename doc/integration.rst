@@ -15,15 +15,16 @@ mean arrival of the port's clock at the block's port registers, not from the clo
 that drives ``pay_*`` and the mapper that takes ``row_*`` must be clocked with the block's insertion delay
 to those registers at each corner.
 
-=============================== ========== ========== ==========
-insertion delay to port registers  SS (ps)    TT (ps)    FF (ps)
-=============================== ========== ========== ==========
-``clk``, payload input station  not yet measured
-``clk``, output port registers  not yet measured
-``hclk``, register block        not yet measured
-=============================== ========== ========== ==========
+============================================ ========== ========== ==========
+mean clock arrival at the port registers     SS (ps)    TT (ps)    FF (ps)
+============================================ ========== ========== ==========
+``clk``                                      443        326        259
+``hclk``                                     128        89         68
+============================================ ========== ========== ==========
 
-The table is filled from the first routed top and stands in the release notes of each hand-off.
+The figures are the timer's mean arrival at the registers that the port budgets count from, in the top's
+whole sign-off run 3 (layout of commit a0ca126). They move with every layout, and each hand-off states its
+own.
 
 Resets
 ------
