@@ -119,6 +119,106 @@ for each run that changed the design or the flow.
      - not run
      - 27,234 with the partitions
      - `top placement and congestion <top-congestion.rst>`_
+   * - L1
+     - lane
+     - 5a35410
+     - whole sign-off
+     - -34.2
+     - -597
+     - -20.6
+     - 0
+     - 0
+     - 1,016.6
+     - `partition back end <partition-backend.rst>`_
+   * - L2
+     - lane
+     - b8e4c58
+     - whole sign-off
+     - -14.9
+     - -85
+     - -16.0
+     - 0
+     - 0
+     - 1,080.4
+     - `partition back end <partition-backend.rst>`_
+   * - L3
+     - lane
+     - 710b7a4
+     - whole sign-off
+     - -22.3
+     - -94
+     - -26.5
+     - 0
+     - 0
+     - 1,073.9
+     - `partition back end <partition-backend.rst>`_
+   * - L4
+     - lane
+     - 9bfb3d4
+     - whole sign-off, OPEN
+     - -7.8
+     - -58
+     - +3.8
+     - 0
+     - 0
+     - 1,084.5
+     - `partition back end <partition-backend.rst>`_
+   * - B1
+     - gearbox
+     - 710b7a4
+     - whole sign-off
+     - +25.9
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,139.4
+     - `partition back end <partition-backend.rst>`_
+   * - B2
+     - gearbox
+     - 1310d69
+     - whole sign-off, record only open
+     - +27.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,176.8
+     - `partition back end <partition-backend.rst>`_
+   * - T4
+     - top
+     - 612bf5f
+     - whole sign-off
+     - +32.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,485
+     - `top back end <top-backend.rst>`_
+   * - T5
+     - top
+     - 5975f1d
+     - whole sign-off
+     - +36.5
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - not recorded
+     - `top back end <top-backend.rst>`_
+   * - T6
+     - top
+     - a0ca126
+     - whole sign-off
+     - +56.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,471
+     - `top back end <top-backend.rst>`_
 
-Hold is reported before the clock tree and is not repaired at placement. DRC is run after detailed
-routing, which no run has reached yet.
+Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
+setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed
+layout. Cell area is that of the level's own standard cells, without macros and partitions.
