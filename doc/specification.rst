@@ -367,33 +367,44 @@ Floorplan
 ---------
 
 The die is a rectangle of about 3:1 with its long side east-west, and data flows from west to east. The
-outline is fixed at RTL freeze from the first synthesis: each partition's core is its cell area with scan
-plus its macro area, over the starting utilization (0.52 in the lanes, 0.50 in the gearbox). The planned
-estimate is 420 x 140 um.
+outline was fixed at RTL freeze from the first synthesis: each partition's core is its cell area with scan
+plus its macro area, over the starting utilization (0.52 in the lanes, 0.50 in the gearbox).
+
+The lane is the binding case. Its four banks (8.36 x 33.6 um) stand along its south edge in two pairs,
+each pair facing a 10 um channel that holds the banks' output registers and the wires that leave them, so
+its core is 53.46 um wide whatever its area. Its cells with scan (895.6 um2) and banks (1,123.6 um2) fill
+52% of that width in 270 rows (72.9 um), which makes the partitions 76.15 um high. The gearbox takes the
+same height, and its 3,525.2 um2 at 50% give it a core 96.7 um wide.
 
 From the west edge:
 
-=============================== ============ =============================================================
-region                          size (um)    contents
-=============================== ============ =============================================================
-west strip                      10 wide      payload input port registers; the AHB-Lite register block at
-                                             its north end, next to its ports
-gearbox                         56 x 104     ``u_gearbox``, full partition height
-lanes                           71 x 104     ``u_lane0`` to ``u_lane3`` in a row
-east strip                      14 wide      output row station and output port registers
-plain channels                  10 wide      repeaters and stations of the payload and row buses
-corridor                        32 high      along the south edge under every partition: mesh stations,
-                                             clock trunk, scan and reset distribution
-=============================== ============ =============================================================
+=============================== ============== =============================================================
+region                          size (um)      contents
+=============================== ============== =============================================================
+west strip                      12.1 wide      payload input port registers; the bus side of the register
+                                               block at its north end, next to its ports
+gearbox                         98.9 x 76.15   ``u_gearbox``, full partition height
+lanes                           55.6 x 76.15   ``u_lane0`` to ``u_lane3`` in a row
+east strip                      18.0 wide      output row station and output port registers
+plain channels                  10.0 to 10.2   repeaters and stations of the payload and row buses
+corridor                        34.56 high     along the south edge under every partition: a station band
+                                               (12.96 um) with the mesh stations, the clk side of the
+                                               register block and the reset unit, and a mesh band (21.6 um)
+                                               that holds only the mesh wires
+north margin                    4.0 high       rows above the partitions
+=============================== ============== =============================================================
+
+With these the die is 392.3 x 116.6 um, 3.4:1. The plan's estimate was 420 x 140 um, with lanes of 71 x
+104 um drawn from an estimate of 23,000 cells a lane, where the first synthesis gave 4,906.
 
 The mesh runs in the corridor on M4 and M6 east-west, with M5 and M7 for the drops to the lanes' south
 pins. A link's stations sit at about a third and two thirds of its length, and a local link's two stations
 right below its lane. Eight links cross the middle of the die, about 540 wires with clock, reset and scan,
-against about 1,170 M4 and M6 tracks in the corridor. The corridor's straps and the top's M8 tie-downs
+against 450 M4 and 337 M6 tracks in the mesh band alone. The corridor's straps and the top's M8 tie-downs
 stay out of the band that the mesh uses, so that via stacks block none of its tracks. The payload and
 coded-row buses run over the partitions on M6, with M7 for north-south jogs, and their repeaters and
-stations sit in the plain channels, which get the top's rails and straps. Their peak is 1,026 wires between
-lane 3 and the east strip, against about 1,600 M6 tracks over the partitions. No feedthrough crosses a
+stations sit in the plain channels, which get the top's rails and straps. Their peak is about 1,000 wires across each lane,
+against 1,189 M6 tracks over a 76.15 um partition, so the router keeps only 5% of M6 in reserve there. No feedthrough crosses a
 lane.
 
 Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only. Each lane places its four
