@@ -397,15 +397,15 @@ north margin                    4.0 high       rows above the partitions
 With these the die is 392.3 x 116.6 um, 3.4:1. The plan's estimate was 420 x 140 um, with lanes of 71 x
 104 um drawn from an estimate of 23,000 cells a lane, where the first synthesis gave 4,906.
 
-The mesh runs in the corridor on M4 and M6 east-west, with M5 and M7 for the drops to the lanes' south
-pins. A link's stations sit at about a third and two thirds of its length, and a local link's two stations
-right below its lane. Eight links cross the middle of the die, about 540 wires with clock, reset and scan,
-against 450 M4 and 337 M6 tracks in the mesh band alone. The corridor's straps and the top's M8 tie-downs
-stay out of the band that the mesh uses, so that via stacks block none of its tracks. The payload and
-coded-row buses run over the partitions on M6, with M7 for north-south jogs, and their repeaters and
-stations sit in the plain channels, which get the top's rails and straps. Their peak is about 1,000 wires across each lane,
-against 1,189 M6 tracks over a 76.15 um partition, so the router keeps only 5% of M6 in reserve there. No feedthrough crosses a
-lane.
+The mesh runs in the corridor on M4 and M6 east-west, with M5 and M7 for the drops to the lanes' south pins.
+A link's stations sit at about a third and two thirds of its length, and a local link's two stations right
+below its lane. Eight links cross the middle of the die, about 540 wires with clock, reset and scan, against
+450 M4 and 337 M6 tracks in the mesh band alone. The corridor's straps and the top's M8 tie-downs stay out
+of the band that the mesh uses, so that via stacks block none of its tracks. The payload and coded-row buses
+run over the partitions on M6, with M7 for north-south jogs, and their repeaters and stations sit in the
+plain channels, which get the top's rails and straps. Their peak is about 1,000 wires across each lane,
+against 1,189 M6 tracks over a 76.15 um partition, so the router keeps only 5% of M6 in reserve there. No
+feedthrough crosses a lane.
 
 Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only. Each lane places its four
 SRAMs along its south edge, in R0 or MY, with their pins facing the logic, next to the ``hist_out`` and
