@@ -17,6 +17,12 @@ for file in "$kit"/asap7sc7p5t_*_RVT_*.v; do
     models+=("$copy")
   done
 done
+# physical cells without pins, in every threshold that the layout fills with
 models+=("$kit/empty.v")
+for vt in L SL; do
+  copy=$folder/empty_$vt.v
+  sed -E "s/(_ASAP7_75t)_R\b/\1_$vt/g" "$kit/empty.v" > "$copy"
+  models+=("$copy")
+done
 
 printf '%s\n' "${models[@]}" > "$folder/cells.f"
