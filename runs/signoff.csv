@@ -27,3 +27,18 @@ ofec_lane,setup_slack_ns,-0.007826
 ofec_lane,synth_cells,4907
 ofec_lane,timed_endpoints,7080
 ofec_lane,wire_length_um,69047.4
+ofec_top,bench_coded_bits_per_cycle,1024
+ofec_top,bench_payload_latency_cycles,12
+ofec_top,cell_area_um2,4471.12
+ofec_top,core_area_um2,45752.7
+ofec_top,die_area_um2,45752.7
+ofec_top,excepted_endpoints,1168
+ofec_top,exceptions,12
+ofec_top,hold_slack_ns,0.006219
+ofec_top,max_delays_ns,0.941
+ofec_top,period_ns,0.941
+ofec_top,power_mw,175.867
+ofec_top,setup_slack_ns,0.056738
+ofec_top,synth_cells,13067
+ofec_top,timed_endpoints,30383
+ofec_top,wire_length_um,563972
