@@ -1,0 +1,47 @@
+Flat timing and figures
+=======================
+
+Run F1, at commit ab2e4a5, read the whole sign-off runs L5, B3 and T7 (final netlists and their extracted
+parasitics, each partition's read once under every instance) and timed the top flat with the
+partitions as netlists, one session for each mode and corner (``make flat-timing figures``).
+
+=========== ======== =============== =============== ===============
+mode        corner   setup WNS (ps)  hold WNS (ps)   failing ends
+=========== ======== =============== =============== ===============
+func        slow     +52.6           +30.7           0
+func        fast     +302.8          +6.2            0
+shift       slow     +337.4          +30.7           0
+shift       fast     +633.4          +6.2            0
+=========== ======== =============== =============== ===============
+
+The worst setup path that crosses a boundary runs from lane 3's ``hist_out_q`` to station A of link
+3 to 2 (+65.4 ps). The 17 mesh inputs that the lane alone misses by 7.8 ps against its 700 ps budget meet
+flat, because the top delivers them earlier than the budget assumes.
+
+::
+
+    func   slow   setup     65.4  via u_lane3  u_lane3/hist_out_q[154]$_SDFF_PP0_/QN -> u_mesh.u_link_3_2.station_a[26]$_SDFF_PP0_/D
+    func   fast   hold      21.9  via u_lane3  u_lane3/row_q[92]$_SDFF_PP0_/QN -> u_out_station.gen_full_set.gen_quarter[3].quarter_q[92]$_DFF_P_/D
+    FLAT TIMING PASS
+
+Figures from the slow functional session:
+
+============================================== ============ ============== ========
+figure                                         measured     limit          result
+============================================== ============ ============== ========
+clock insertion, corner pin to flop or bank    519.5 ps     595 ps         pass
+clock skew, worst pair                         89.9 ps      100 ps         pass
+partition clock pins matched                   8.0 ps       10 ps          pass
+top registers against the lanes' mean          20.8 ps      15 ps          fail
+gearbox registers against the lanes' mean      7.0 ps       10 ps          pass
+hold buffer area, top / lane / gearbox         4.4 / 5.5 / 7.9%  under 8%  pass
+SLVT share, top / lane / gearbox / die         1.5 / 0.8 / 1.8 / 1.3%  32% pass
+plain channels                                 10.0 to 10.2 um  12 um     pass
+die aspect, 392.3 x 116.6 um                   3.36 : 1     about 3:1      pass
+============================================== ============ ============== ========
+
+The 15 ps of the top registers and the 10 ps of the partition pins are the plan's nominal skew budgets,
+which add up to the specification's 100 ps; the flat skew itself is within its limit. The aspect band
+that the script holds the die to (2.5 to 3.5) stands for the specification's "about 3:1". Each
+partition's own clock insertion (lane 255 ps, gearbox 241 ps, from their sign-off runs) is over the plan's
+240 ps, which no script judges, while the flat insertion meets the specification's 595 ps.
