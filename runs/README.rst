@@ -218,6 +218,50 @@ for each run that changed the design or the flow.
      - 0
      - 4,471
      - `top back end <top-backend.rst>`_
+   * - L5
+     - lane
+     - 0b42d4d
+     - whole sign-off, OPEN (slack, ir)
+     - -7.8
+     - -58
+     - +3.8
+     - 0
+     - 0
+     - 1,084.5
+     - `sign-off excerpt <excerpts/ofec_lane_signoff.txt>`_
+   * - B3
+     - gearbox
+     - 0b42d4d
+     - whole sign-off, PASS
+     - +27.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,176.8
+     - `sign-off excerpt <excerpts/ofec_gearbox_signoff.txt>`_
+   * - T7
+     - top
+     - 0b42d4d
+     - whole sign-off with record, OPEN (ir, levels)
+     - +56.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,471.1
+     - `sign-off excerpt <excerpts/ofec_top_signoff.txt>`_
+   * - F1
+     - flat, both levels
+     - ab2e4a5
+     - flat timing of L5, B3 and T7
+     - +52.6
+     - 0
+     - +6.2
+     - not applicable
+     - not applicable
+     - not applicable
+     - `flat timing <flat-timing.rst>`_
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed
