@@ -6,45 +6,69 @@ BCH(256,239) code in every cycle of its 1.0625 GHz clock (1,024 coded bits, 1.09
 history interleaved over four encoder lanes. It is built in ASAP7 as one top level with a gearbox and
 four identical lane partitions, each lane holding four 128x64 two-port SRAMs.
 
-![placed top level](runs/pictures/ofec_top_placed.png)
+![routed top level](runs/pictures/ofec_top_routed.png)
 
-The placed top level (run T3): west strip with the payload input registers, the gearbox, lanes 0 to 3,
-the east strip with the output row stations, and the corridor along the south edge that holds the
-history mesh.
+The routed top level (run T6): the west strip with the payload input registers, the gearbox, lanes 0 to 3
+with the payload and row buses over them on M6, the east strip with the output row stations, and the
+corridor along the south edge that holds the history mesh.
 
 ## Status
 
-The design is **not signed off**. Every level is placed at full size and meets setup at placement. The
-clock trees, routing, GDS and the whole sign-off runs are the next stage of work.
+The design is **not signed off**. All three levels are routed to GDS and have had whole runs of the
+sign-off command `signoff` at commit 0b42d4d: the gearbox gives **SIGNOFF PASS** (run B3), the lane
+**SIGNOFF OPEN** on its slack and supply drop (L5), and the top **SIGNOFF OPEN** on its supply drop and
+on the lane's open run (T7). Flat timing across both levels passes at both corners in both modes (F1). The
+open items stand in `signoff/pending` with their figures.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| main clock, setup at SS (placed, ideal clocks) | 941 ps | lane +32 ps, gearbox +66 ps, top +128 ps | P3, G3, T3 | 39c1892 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | B2 | cf61d80 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | B2 | cf61d80 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench | 0655fdb |
-| lane starting utilization | 52% | 52% (53.2% placed) | P3 | 39c1892 |
-| gearbox starting utilization | 50% | 50% (52.1% placed) | G3 | 39c1892 |
-| scan chains | at most 500 flops | lane 4 x 338, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | P3, G3, T3 | 39c1892 |
-| SLVT share | at most 32% of cells | lane 12.4%, gearbox 0.2% (placed) | P3, G3 | 39c1892 |
-| outline | about 3:1 | 392.3 x 114.5 um (3.4:1) | T3 | 39c1892 |
-| plain channels | at most 12 um | 10.2 um | T3 | 39c1892 |
-| clock insertion, skew, hold buffers, IR drop, flat timing, DRC, LVS | see the specification | not yet measured | | |
+RTL freeze: commit 1e2cd3e. Later RTL changes need a reason from a report, a review or a failing test.
+Die outline at freeze: 392.3 x 116.6 um (3.4:1), from the lanes' 52% and the gearbox's 50% starting
+utilization and the partition height of 76.15 um that the lane's four banks set
+([specification](doc/specification.rst), Floorplan; [run record](runs/partition-outline.rst)).
 
-Figures are from the runs listed in [runs/README.rst](runs/README.rst). What is still open stands in
-`signoff/pending` and in the table above.
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +52.6 ps | F1 |
+| hold at SS and FF, flat | 0 ps | +30.7 ps (SS), +6.2 ps (FF) | F1 |
+| setup at SS, each level alone on its budgets | 0 ps | gearbox +27.2, top +56.7, lane **-7.8** (17 mesh inputs) | B3, T7, L5 |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +337.4, hold +6.2 | F1 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 519.5 ps | F1 |
+| clock skew | 100 ps | 89.9 ps | F1 |
+| hold buffers | under 8% of cell area | top 4.4%, lane 5.5%, gearbox 7.9% | F1 |
+| SLVT | at most 32% of cells | 1.3% of the die (top 1.5%, lane 0.8%, gearbox 1.8%) | F1 |
+| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox within 0.5%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L5, T7 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L5, T7 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L5, T7 |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench, CI |
+| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | P2, G3 |
+| plain channels | at most 12 um | 10.0 to 10.2 um | F1 |
+| outline | about 3:1 | 3.36:1 | F1 |
+| scan chains | at most 500 flops | lane 4 x 338, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check |
+| DRC, LVS, routing, antennas | clean | clean at every level | B3, L5, T7 |
+
+The drop figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no negative
+added macro power, where the specification counts 3 mW, so they are pessimistic estimates. The top's drop
+is a real miss all the same: it sits in the tie-downs from the top's M8 to the lanes' M5 straps, whose
+number the lanes' strap pitch sets ([run record](runs/top-backend.rst)). Other open items: the top
+registers' clock is 20.8 ps from the lanes' mean against the plan's 15 ps; each partition's clock
+insertion (lane 255 ps, gearbox 241 ps) is over the plan's 240 ps; the interleave map works on 32-bit
+column groups, so two codewords share 32 bits ([design review](doc/design_review.rst), R2-1); and the
+locked planned cell counts are twice the statement of work's estimates. The scan shift check, the
+four-state reset check and the equivalence checks pass. Runs are listed in
+[runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst) gives each
+bus's stations, repeaters and layers as routed.
 
 ## Building and testing
 
 The project needs the installed sign-off command `signoff` (read `signoff help`), the ASAP7 platform under
-`$FLOW_HOME`, Verilator, Python 3.11 with pytest, and the four tools that [tools/README.rst](tools/README.rst)
-names, whose command lines are kept in `tools/`.
+`$FLOW_HOME`, OpenROAD and KLayout, Verilator, Python 3.11 with pytest, and the four tools that
+[tools/README.rst](tools/README.rst) names, whose command lines are kept in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, own benches, sign-off function checks at every level, the partitions through placement with their gate, equivalence, the early sign-off checks and the floorplan targets |
-| `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis through placement, with its abstract and picture |
-| `make top` | the top level through placement, with the partitions' abstracts |
+| `make ci` | the test command: model tests, own benches, the sign-off function checks at every level, the partitions through placement with their gate, equivalence of the lane's placed netlist, the early sign-off checks and the floorplan targets |
+| `make signoff` | every level to GDS, the sign-off command at every level, then the scan shift, four-state reset, flat timing, figures and bus plan scripts, with a summary that fails unless all pass |
+| `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis to GDS and its views for the top |
+| `make top-gds` | the top level to GDS with the partitions' layouts |
 | `make equivalence` | the last netlist of every level against its RTL |
 
 `.ci/run` installs what CI uses and calls `make ci`.
@@ -53,27 +77,27 @@ names, whose command lines are kept in `tools/`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (code, interleave, pipeline, floorplan, clocking, budgets), interface specification (ports, registers, resets), design review, integration notes |
+| `doc/` | specification (code, interleave, pipeline, floorplan, clocking, budgets), interface specification (ports, registers, resets), design review, integration notes, bus plan |
 | `rtl/` | SystemVerilog RTL, one module a file; `rtl/sim/` holds the SRAM's simulation model |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
-| `tests/` | model tests, generated test cases, the mesh latency bench, local bench scripts |
+| `tests/` | model tests, generated test cases, the mesh latency bench, the scan shift and four-state reset checks |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | floorplan, pins, grid, scan, placement and gate scripts, and `flow/top/` for the top level |
-| `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | the run table, run records and layout pictures |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing and view scripts; `flow/top/` for the top |
+| `signoff/` | sign-off configurations, locked limits, open items, flat timing and figures scripts |
+| `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | the tools' command lines, synthesis script, equivalence jobs and versions |
 
 ## Size against the estimates
 
-| level | estimate (cells) | synthesized (cells) | placed (cells, without taps) |
+| level | estimate (cells) | synthesized (cells) | placed at sign-off (cells) |
 |---|---|---|---|
-| lane | 23,000 | 4,906 | 5,413 |
-| gearbox | 18,000 | 18,433 | 19,951 |
-| top, own logic | 12,000 | 13,056 | about 14,900 |
+| lane | 23,000 | 4,902 | 7,238 |
+| gearbox | 18,000 | 18,385 | 26,176 |
+| top, own logic | 12,000 | 13,067 | 29,596 with taps and fill |
 
 ROWS_PER_LANE is 2, the top of its range. The lane is a fifth of its estimate because its two parity
-arrays map to about 2,000 XOR-type cells and its history lives in the four SRAMs, so the lane's
-registers (1,352) and parity logic are all that it holds. The gearbox and the top are within 10% of
-their estimates. The locked `cells` settings (46,000, 36,000 and 24,000) are twice the statement of work's
-estimates, which is listed as an open item.
+arrays map to about 2,000 XOR-type cells and its history lives in the four SRAMs, so its 1,352 registers
+and the parity logic are all that it holds. The gearbox and the top are near their estimates. The locked
+`cells` settings (46,000, 36,000 and 24,000) are twice the statement of work's estimates, which is listed
+as an open item.
