@@ -35,7 +35,7 @@ utilization and the partition height of 76.15 um that the lane's four banks set
 | clock skew | 100 ps | 89.9 ps | F1 |
 | hold buffers | under 8% of cell area | top 4.4%, lane 5.5%, gearbox 7.9% | F1 |
 | SLVT | at most 32% of cells | 1.3% of the die (top 1.5%, lane 0.8%, gearbox 1.8%) | F1 |
-| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox within 0.5%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L5, T7 |
+| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L5, T7 |
 | coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L5, T7 |
 | payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L5, T7 |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench, CI |
@@ -94,8 +94,10 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 |---|---|---|---|
 | lane | 23,000 | 4,902 | 7,238 |
 | gearbox | 18,000 | 18,385 | 26,176 |
-| top, own logic | 12,000 | 13,067 | 29,596 with taps and fill |
+| top, own logic | 12,000 | 13,067 | 29,596 |
 
+Placed cells leave out taps and fill. The top's count more than doubles from synthesis, mostly through the
+port buffers, the repeaters of the payload and row buses, the clock tree and 2,598 hold cells.
 ROWS_PER_LANE is 2, the top of its range. The lane is a fifth of its estimate because its two parity
 arrays map to about 2,000 XOR-type cells and its history lives in the four SRAMs, so its 1,352 registers
 and the parity logic are all that it holds. The gearbox and the top are near their estimates. The locked
