@@ -146,35 +146,24 @@ def main():
             if not station_a or not station_b:
                 print(f"link {source} to {destination}: stations not found", file=sys.stderr)
                 return 1
+            starts = []
+            for bit in range(64):
+                pin = f"hist_out[{64 * destination + bit}]"
+                starts.append((f"u_lane{source}", pin,
+                               lambda load, load_pin: load.startswith(prefix + "station_a") and load_pin == "D"))
+            for name in station_a:
+                starts.append((name, "QN", lambda load, load_pin: load.startswith(prefix + "station_b") and load_pin == "D"))
+            for name in station_b:
+                starts.append((name, "QN", lambda load, load_pin: load == f"u_lane{destination}" and load_pin.startswith("hist_in")))
             all_nets = []
             repeaters = 0
             gates = 0
             broken = 0
-            for bit in range(64):
-                pin = f"hist_out[{64 * destination + bit}]".replace("[", "\\[").replace("]", "\\]")
-                for candidate in (f"hist_out[{64 * destination + bit}]", pin):
-                    if (f"u_lane{source}", candidate) in design.pin_net:
-                        pin = candidate
-                        break
-                path, buffers, end = design.follow(f"u_lane{source}", pin,
-                                                   lambda load, load_pin: load.startswith(prefix + "station_a") and load_pin == "D")
+            for instance, pin, stop in starts:
+                path, cells, end = design.follow(instance, pin, stop)
                 all_nets += path
-                repeaters += sum(1 for name in buffers if BUFFER.match(components[name][0]))
-                gates += sum(1 for name in buffers if not BUFFER.match(components[name][0]))
-                broken += end is None
-            for name in station_a:
-                path, buffers, end = design.follow(name, "QN",
-                                                   lambda load, load_pin: load.startswith(prefix + "station_b") and load_pin == "D")
-                all_nets += path
-                repeaters += sum(1 for name in buffers if BUFFER.match(components[name][0]))
-                gates += sum(1 for name in buffers if not BUFFER.match(components[name][0]))
-                broken += end is None
-            for name in station_b:
-                path, buffers, end = design.follow(name, "QN",
-                                                   lambda load, load_pin: load == f"u_lane{destination}" and load_pin.startswith("hist_in"))
-                all_nets += path
-                repeaters += sum(1 for name in buffers if BUFFER.match(components[name][0]))
-                gates += sum(1 for name in buffers if not BUFFER.match(components[name][0]))
+                repeaters += sum(1 for cell in cells if BUFFER.match(components[cell][0]))
+                gates += sum(1 for cell in cells if not BUFFER.match(components[cell][0]))
                 broken += end is None
             if broken:
                 print(f"link {source} to {destination}: {broken} paths not traced", file=sys.stderr)
