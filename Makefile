@@ -177,3 +177,20 @@ signoff-checks:
 	-$(MAKE) flat-timing && echo "flat-timing PASS" >> build/checks/summary.txt || echo "flat-timing FAIL" >> build/checks/summary.txt
 	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
 	-$(MAKE) bus-plan && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
+
+# hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC by mode
+HANDOFF := build/top/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/ofec_top.lef $(HANDOFF)/ofec_top.fast.lib build/top/ofec_top.gds
+	cp build/top/ofec_top.gds $(HANDOFF)/ofec_top.gds
+	cp build/top/14_final.v $(HANDOFF)/ofec_top.v
+	cp build/top/14_final.spef $(HANDOFF)/ofec_top.spef
+	cp constraints/ofec_top.func.sdc constraints/ofec_top.shift.sdc constraints/ofec_top.sdc $(HANDOFF)/
+
+$(HANDOFF)/ofec_top.lef $(HANDOFF)/ofec_top.slow.lib &: build/top/14_final.odb flow/top/views.tcl flow/sdc_copy.tcl
+	mkdir -p $(HANDOFF)
+	TOP_CORNERS=slow $(call top_stage,flow/top/views.tcl,build/top/views_slow.log)
+
+$(HANDOFF)/ofec_top.fast.lib: build/top/14_final.odb flow/top/views.tcl flow/sdc_copy.tcl
+	mkdir -p $(HANDOFF)
+	TOP_CORNERS=fast $(call top_stage,flow/top/views.tcl,build/top/views_fast.log)

@@ -2,29 +2,10 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_db $build/6_final.odb
 
-# The views are timed without the input driver. write_timing_model would count the driving cell into every arc
-# from an input, and the top adds its own buffers' delay again.
+# views are timed without the input driver
+source flow/sdc_copy.tcl
 set copy $build/views/$level.[lindex $corners 0].sdc
-file mkdir [file dirname $copy]
-proc without_driver {file} {
-    set handle [open $file]
-    set lines [split [read $handle] "\n"]
-    close $handle
-    set text ""
-    foreach line $lines {
-        if {[string match "set_driving_cell *" $line]} continue
-        if {[regexp {^source (constraints/\S+)$} $line -> inner]} {
-            append text [without_driver $inner]
-            continue
-        }
-        append text $line "\n"
-    }
-    return $text
-}
-set text [without_driver $sdc]
-set handle [open $copy w]
-puts -nonewline $handle $text
-close $handle
+write_view_sdc $sdc $copy
 
 read_sdc $copy
 source $platform/setRC.tcl

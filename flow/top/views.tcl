@@ -1,0 +1,20 @@
+source flow/top/setup.tcl
+source flow/sdc_copy.tcl
+set ::clock_tree_built 1
+read_db $results/14_final.odb
+
+# hand-off views of the routed top, timed without the input driver
+set corner [lindex $corners 0]
+set handoff $results/handoff
+set copy $handoff/ofec_top.$corner.sdc
+write_view_sdc $::env(SDC) $copy
+read_sdc $copy
+source $platform/setRC.tcl
+read_spef $results/14_final.spef
+set_propagated_clock [all_clocks]
+
+# One corner is loaded in each session, since with several every view gets the slow clock-to-output.
+write_timing_model -library_name ofec_top_$corner $handoff/ofec_top.$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/ofec_top.lef
+}
