@@ -6,6 +6,26 @@ netlist, SPEF and SDC by mode. The block holds its own power grid up to M9, and 
 it from above. This page gives what the DSP's integration needs beyond the port list and register map of
 the interface specification.
 
+Views
+-----
+
+``make handoff`` collects the views of the routed top in ``build/top/handoff``:
+
+=============================== =================================================================
+file                            content
+=============================== =================================================================
+``ofec_top.gds``                layout with the partitions' layouts merged
+``ofec_top.lef``                abstract: pins, blockages and supply pins
+``ofec_top.slow.lib``           timing model at SS, 0.63 V, 100 C
+``ofec_top.fast.lib``           timing model at FF
+``ofec_top.v``                  routed netlist, the partitions as blocks
+``ofec_top.spef``               parasitics of the top's own wires
+``ofec_top*.sdc``               constraints by mode (func, shift) and the shared clock and port file
+=============================== =================================================================
+
+The timing models are written from an SDC without the input driver, one corner a session. The SRAM
+inside each lane has a typical view only, so paths through it are estimates at every corner.
+
 Clocks
 ------
 
