@@ -31,7 +31,8 @@ set_output_delay {*}$outside -min 0 [get_ports {row_valid row_bstart row_data[*]
 # history mesh
 set_output_delay {*}$outside -max 700 [get_ports {hist_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {hist_out[*]}]
-set_input_delay {*}$outside -max 700 [get_ports {hist_in[*]}]
+# Flat timing leaves the top's wire from station B over 150 ps in hand, so 20 ps of it moves into the lane.
+set_input_delay {*}$outside -max 680 [get_ports {hist_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hist_in[*]}]
 
 # registered reset

@@ -346,7 +346,7 @@ lane                        ``pay_valid``,        clk      500
                             ``pay_restart``
 lane                        ``row_*``             clk                  640
 lane                        ``hist_out``          clk                  700
-lane                        ``hist_in``           clk      700
+lane                        ``hist_in``           clk      680
 lane, gearbox               ``rst_n``             clk      450
 lane                        ``lane_id``           clk      static (tied at the top)
 =========================== ===================== ======== =========== ==========
@@ -354,8 +354,10 @@ lane                        ``lane_id``           clk      static (tied at the t
 An output budget of B ps leaves the partition 941 - 28 - B ps from its clock to the pin, and an input budget
 of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to ``pay_*`` that is 273 ps
 in the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 +
-273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps on each side, and the top
-has 700 ps from a lane's ``hist_out`` pin to station A and from station B to a lane's ``hist_in`` pin.
+273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps behind ``hist_out`` and 233 ps behind ``hist_in``, and the top has
+700 ps from a lane's ``hist_out`` pin to station A and 680 ps from station B to a lane's ``hist_in`` pin.
+The ``hist_in`` split moved 20 ps into the lane after the first flat timing run, in which every path from
+station B into a lane met with more than 150 ps in hand while the lane alone missed by 7.8 ps.
 
 The adv signal (``set_valid`` to ``pay_valid``, with ``set_restart``) is split differently. In the gearbox
 it leaves straight from its register, which needs 113 ps. In the lane it selects the banks' read address

@@ -38,7 +38,7 @@ output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "hist_in"
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = "rst_n"
