@@ -228,6 +228,17 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,084.5
+     - `partition back end <partition-backend.rst>`_
+   * - L6
+     - lane
+     - 2402339
+     - whole sign-off with record, OPEN (ir)
+     - +3.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 1,084.5
      - `sign-off excerpt <excerpts/ofec_lane_signoff.txt>`_
    * - B3
      - gearbox

@@ -105,3 +105,9 @@ SLVT share          0.8%        1.8%        32%
 Both clock trees are over their insertion budget. The bank's Liberty power is 5.86 mW at the workload,
 above the specified 3 mW, and the sign-off command takes no negative added power, so the lane's power and
 drop figures are pessimistic.
+
+L6 judged the layout of L4 again with the lane's mesh input budget at 680 ps instead of 700 ps. Flat timing
+(run F1) had every path from station B into a lane meeting with more than 150 ps in hand, so 20 ps of the
+top's share moved into the lane, and the 17 mesh inputs then met (+3.4 ps). The layout was not rebuilt
+with the new budget; a rebuild from this commit repairs against it. The lane is open on its supply drop
+alone.

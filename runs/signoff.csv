@@ -23,7 +23,7 @@ ofec_lane,exceptions,2
 ofec_lane,hold_slack_ns,0.003781
 ofec_lane,period_ns,0.941
 ofec_lane,power_mw,30.5923
-ofec_lane,setup_slack_ns,-0.007826
+ofec_lane,setup_slack_ns,0.003361
 ofec_lane,synth_cells,4907
 ofec_lane,timed_endpoints,7080
 ofec_lane,wire_length_um,69047.4

@@ -2,8 +2,8 @@ Sign-off excerpts
 =================
 
 Each file holds the check lines, the figures line and the verdict of one whole run of the sign-off
-command, cut from its log. The runs are at commit 0b42d4d, on the layouts that runs L4, B2 and T6 first
-judged.
+command, cut from its log. The gearbox's and the top's runs are at commit 0b42d4d and the lane's at 2402339, on the layouts that
+runs L4, B2 and T6 first judged.
 
 =============================== ====== ==============================================
 file                            run    command
