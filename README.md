@@ -15,9 +15,9 @@ corridor along the south edge that holds the history mesh.
 ## Status
 
 The design is **not signed off**. All three levels are routed to GDS and have had whole runs of the
-sign-off command `signoff` at commit 0b42d4d: the gearbox gives **SIGNOFF PASS** (run B3), the lane
-**SIGNOFF OPEN** on its slack and supply drop (L5), and the top **SIGNOFF OPEN** on its supply drop and
-on the lane's open run (T7). Flat timing across both levels passes at both corners in both modes (F1). The
+sign-off command `signoff`: the gearbox gives **SIGNOFF PASS** (run B3, commit 0b42d4d), the lane
+**SIGNOFF OPEN** on its supply drop alone (L6, commit 2402339), and the top **SIGNOFF OPEN** on its supply
+drop and on the lane's open run (T7, commit 0b42d4d). Flat timing across both levels passes at both corners in both modes (F1). The
 open items stand in `signoff/pending` with their figures.
 
 RTL freeze: commit 1e2cd3e. Later RTL changes need a reason from a report, a review or a failing test.
@@ -29,21 +29,22 @@ utilization and the partition height of 76.15 um that the lane's four banks set
 |---|---|---|---|
 | setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +52.6 ps | F1 |
 | hold at SS and FF, flat | 0 ps | +30.7 ps (SS), +6.2 ps (FF) | F1 |
-| setup at SS, each level alone on its budgets | 0 ps | gearbox +27.2, top +56.7, lane **-7.8** (17 mesh inputs) | B3, T7, L5 |
+| setup at SS, each level alone on its budgets | 0 ps | gearbox +27.2, top +56.7, lane +3.4 | B3, T7, L6 |
+| hold at FF, each level alone | 0 ps | gearbox +6.2, top +6.2, lane +3.8 | B3, T7, L6 |
 | scan shift mode at 100 MHz, flat | 0 ps | setup +337.4, hold +6.2 | F1 |
 | clock insertion, corner pin to any flop or SRAM | 595 ps | 519.5 ps | F1 |
 | clock skew | 100 ps | 89.9 ps | F1 |
 | hold buffers | under 8% of cell area | top 4.4%, lane 5.5%, gearbox 7.9% | F1 |
 | SLVT | at most 32% of cells | 1.3% of the die (top 1.5%, lane 0.8%, gearbox 1.8%) | F1 |
-| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L5, T7 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L5, T7 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L5, T7 |
+| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L6, T7 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L6, T7 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L6, T7 |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench, CI |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% | P2, G3 |
 | plain channels | at most 12 um | 10.0 to 10.2 um | F1 |
 | outline | about 3:1 | 3.36:1 | F1 |
 | scan chains | at most 500 flops | lane 4 x 338, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check |
-| DRC, LVS, routing, antennas | clean | clean at every level | B3, L5, T7 |
+| DRC, LVS, routing, antennas | clean | clean at every level | B3, L6, T7 |
 
 The drop figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no negative
 added macro power, where the specification counts 3 mW, so they are pessimistic estimates. The top's drop
