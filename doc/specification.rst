@@ -91,19 +91,19 @@ The loop from a row to the first row that reads it must close in 8 cycles, the s
 E is the edge at which the row register of set n is loaded; the stages hold when the encoder advances on
 every cycle.
 
-===== ======================================================================== =====
-edge  stage                                                                    level
-===== ======================================================================== =====
-E     row register of set n (``row_q``): SRAM write data and lane row port     lane
-E+1   SRAM write of set n                                                      lane
-E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0 to lane 0)    lane
-E+3   history output port register (``hist_out_q``)                            lane
-E+4   mesh station A                                                           top
-E+5   mesh station B                                                           top
+===== ======================================================================= =====
+edge  stage                                                                   level
+===== ======================================================================= =====
+E     row register of set n (``row_q``): SRAM write data and lane row port    lane
+E+1   SRAM write of set n                                                     lane
+E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0 to lane 0)   lane
+E+3   history output port register (``hist_out_q``)                           lane
+E+4   mesh station A                                                          top
+E+5   mesh station B                                                          top
 E+6   history input register (``hist_in_q``) and payload register (``pay_q``) lane
-E+7   parity stage 1                                                           lane
-E+8   row register of set n+8                                                  lane
-===== ======================================================================== =====
+E+7   parity stage 1                                                          lane
+E+8   row register of set n+8                                                 lane
+===== ======================================================================= =====
 
 The mesh latency is 3 cycles from ``hist_out_q`` to ``hist_in_q`` on all 16 links, the four local links
 included. No stage may be added inside the loop.
@@ -263,13 +263,13 @@ define ``OFEC_ROWS_PER_LANE`` (default 2), because partitions are instantiated w
 Clocks and resets
 -----------------
 
-================ ======== ============================================================
-clock            period   use
-================ ======== ============================================================
-clk              941 ps   main clock, every partition and the top's data path
-hclk             2.5 ns   AHB-Lite fabric clock, asynchronous to clk
-clk, hclk (shift) 10 ns   scan shift mode
-================ ======== ============================================================
+================== ======== ============================================================
+clock              period   use
+================== ======== ============================================================
+clk                941 ps   main clock, every partition and the top's data path
+hclk               2.5 ns   AHB-Lite fabric clock, asynchronous to clk
+clk, hclk (shift)  10 ns    scan shift mode
+================== ======== ============================================================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks, in both modes.
 
@@ -348,16 +348,17 @@ lane                        ``row_*``             clk                  640
 lane                        ``hist_out``          clk                  700
 lane                        ``hist_in``           clk      680
 lane, gearbox               ``rst_n``             clk      450
-lane                        ``lane_id``           clk      static (tied at the top)
+lane                        ``lane_id``           clk      450 (tied)
 =========================== ===================== ======== =========== ==========
 
 An output budget of B ps leaves the partition 941 - 28 - B ps from its clock to the pin, and an input budget
-of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to ``pay_*`` that is 273 ps
-in the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 +
-273 = 913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps behind ``hist_out`` and 233 ps behind ``hist_in``, and the top has
-700 ps from a lane's ``hist_out`` pin to station A and 680 ps from station B to a lane's ``hist_in`` pin.
-The ``hist_in`` split moved 20 ps into the lane after the first flat timing run, in which every path from
-station B into a lane met with more than 150 ps in hand while the lane alone missed by 7.8 ps.
+of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to ``pay_*`` that is 273 ps in
+the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 + 273 =
+913 ps, the period less the uncertainty). For the mesh, a lane keeps 213 ps behind ``hist_out`` and 233 ps
+behind ``hist_in``, and the top has 700 ps from a lane's ``hist_out`` pin to station A and 680 ps from
+station B to a lane's ``hist_in`` pin. The ``hist_in`` split moved 20 ps into the lane after the first flat
+timing run, in which every path from station B into a lane met with more than 150 ps in hand while the lane
+alone missed by 7.8 ps.
 
 The adv signal (``set_valid`` to ``pay_valid``, with ``set_restart``) is split differently. In the gearbox
 it leaves straight from its register, which needs 113 ps. In the lane it selects the banks' read address

@@ -30,7 +30,7 @@ for each run that changed the design or the flow.
      - trial: 3.2% of the die above capacity
      - not run
      - 2,070
-     - `partition outline <partition-outline.rst>`_
+     - `partition outline <partition-outline.rst>`__
    * - P1t
      - lane, 40.7 um wide (52% by area)
      - 4a30b13, trial settings
@@ -41,7 +41,7 @@ for each run that changed the design or the flow.
      - 35% of the die above capacity, 361% at the banks
      - not run
      - 2,070
-     - `partition outline <partition-outline.rst>`_
+     - `partition outline <partition-outline.rst>`__
    * - G1
      - gearbox, 72.2 x 104 um
      - 4a30b13
@@ -52,7 +52,7 @@ for each run that changed the design or the flow.
      - trial: 0.7% of the die above capacity
      - not run
      - 3,690
-     - `partition outline <partition-outline.rst>`_
+     - `partition outline <partition-outline.rst>`__
    * - P2
      - lane, 55.6 x 76.15 um
      - 473222c
@@ -63,7 +63,7 @@ for each run that changed the design or the flow.
      - not run
      - not run
      - 2,076
-     - `partition outline <partition-outline.rst>`_, `placement gate <placement-gate.rst>`_
+     - `partition outline <partition-outline.rst>`__, `placement gate <placement-gate.rst>`__
    * - P3
      - lane
      - 39c1892
@@ -96,7 +96,7 @@ for each run that changed the design or the flow.
      - 1,665
      - not run
      - not recorded
-     - `top placement and congestion <top-congestion.rst>`_
+     - `top placement and congestion <top-congestion.rst>`__
    * - T2
      - top, partitions 104 um tall
      - aecbeba
@@ -107,7 +107,7 @@ for each run that changed the design or the flow.
      - 22
      - not run
      - not recorded
-     - `top placement and congestion <top-congestion.rst>`_
+     - `top placement and congestion <top-congestion.rst>`__
    * - T3
      - top, partitions 76.15 um tall
      - 39c1892
@@ -118,7 +118,7 @@ for each run that changed the design or the flow.
      - 530
      - not run
      - 27,234 with the partitions
-     - `top placement and congestion <top-congestion.rst>`_
+     - `top placement and congestion <top-congestion.rst>`__
    * - L1
      - lane
      - 5a35410
@@ -129,7 +129,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,016.6
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - L2
      - lane
      - b8e4c58
@@ -140,7 +140,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,080.4
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - L3
      - lane
      - 710b7a4
@@ -151,7 +151,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,073.9
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - L4
      - lane
      - 9bfb3d4
@@ -162,7 +162,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,084.5
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - B1
      - gearbox
      - 710b7a4
@@ -173,7 +173,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,139.4
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - B2
      - gearbox
      - 1310d69
@@ -184,7 +184,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,176.8
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - T4
      - top
      - 612bf5f
@@ -195,7 +195,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,485
-     - `top back end <top-backend.rst>`_
+     - `top back end <top-backend.rst>`__
    * - T5
      - top
      - 5975f1d
@@ -206,7 +206,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - not recorded
-     - `top back end <top-backend.rst>`_
+     - `top back end <top-backend.rst>`__
    * - T6
      - top
      - a0ca126
@@ -217,7 +217,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,471
-     - `top back end <top-backend.rst>`_
+     - `top back end <top-backend.rst>`__
    * - L5
      - lane
      - 0b42d4d
@@ -228,7 +228,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,084.5
-     - `partition back end <partition-backend.rst>`_
+     - `partition back end <partition-backend.rst>`__
    * - L6
      - lane
      - 2402339
@@ -239,7 +239,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 1,084.5
-     - `sign-off excerpt <excerpts/ofec_lane_signoff.txt>`_
+     - `sign-off excerpt <excerpts/ofec_lane_signoff.txt>`__
    * - B3
      - gearbox
      - 0b42d4d
@@ -250,7 +250,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,176.8
-     - `sign-off excerpt <excerpts/ofec_gearbox_signoff.txt>`_
+     - `sign-off excerpt <excerpts/ofec_gearbox_signoff.txt>`__
    * - T7
      - top
      - 0b42d4d
@@ -261,7 +261,7 @@ for each run that changed the design or the flow.
      - 0
      - 0
      - 4,471.1
-     - `sign-off excerpt <excerpts/ofec_top_signoff.txt>`_
+     - `sign-off excerpt <excerpts/ofec_top_signoff.txt>`__
    * - F1
      - flat, both levels
      - ab2e4a5
@@ -272,7 +272,7 @@ for each run that changed the design or the flow.
      - not applicable
      - not applicable
      - not applicable
-     - `flat timing <flat-timing.rst>`_
+     - `flat timing <flat-timing.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

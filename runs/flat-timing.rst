@@ -26,19 +26,19 @@ flat, because the top delivers them earlier than the budget assumes.
 
 Figures from the slow functional session:
 
-============================================== ============ ============== ========
-figure                                         measured     limit          result
-============================================== ============ ============== ========
-clock insertion, corner pin to flop or bank    519.5 ps     595 ps         pass
-clock skew, worst pair                         89.9 ps      100 ps         pass
-partition clock pins matched                   8.0 ps       10 ps          pass
-top registers against the lanes' mean          20.8 ps      15 ps          fail
-gearbox registers against the lanes' mean      7.0 ps       10 ps          pass
-hold buffer area, top / lane / gearbox         4.4 / 5.5 / 7.9%  under 8%  pass
-SLVT share, top / lane / gearbox / die         1.5 / 0.8 / 1.8 / 1.3%  32% pass
-plain channels                                 10.0 to 10.2 um  12 um     pass
-die aspect, 392.3 x 116.6 um                   3.36 : 1     about 3:1      pass
-============================================== ============ ============== ========
+=========================================== ====================== ========= ======
+figure                                      measured               limit     result
+=========================================== ====================== ========= ======
+clock insertion, corner pin to flop or bank 519.5 ps               595 ps    pass
+clock skew, worst pair                      89.9 ps                100 ps    pass
+partition clock pins matched                8.0 ps                 10 ps     pass
+top registers against the lanes' mean       20.8 ps                15 ps     fail
+gearbox registers against the lanes' mean   7.0 ps                 10 ps     pass
+hold buffer area, top / lane / gearbox      4.4 / 5.5 / 7.9%       under 8%  pass
+SLVT share, top / lane / gearbox / die      1.5 / 0.8 / 1.8 / 1.3% 32%       pass
+plain channels                              10.0 to 10.2 um        12 um     pass
+die aspect, 392.3 x 116.6 um                3.36 : 1               about 3:1 pass
+=========================================== ====================== ========= ======
 
 The 15 ps of the top registers and the 10 ps of the partition pins are the plan's nominal skew budgets,
 which add up to the specification's 100 ps; the flat skew itself is within its limit. The aspect band
