@@ -175,33 +175,28 @@ def main():
                          str(repeaters), str(gates), f"{sum(lengths.values()) / 64:.0f}", layer_text(lengths)))
 
     # payload and row buses
-    buses = []
-    gearbox_nets = []
-    gearbox_repeaters = 0
-    for lane in range(LANES):
-        for bit in range(222):
-            pin = f"set_data[{222 * lane + bit}]"
-            path, buffers, end = design.follow("u_gearbox", pin, lambda load, load_pin: load == f"u_lane{lane}")
+    def trace_bus(starts, name):
+        nets_seen = []
+        repeaters = 0
+        for instance, pin, stop in starts:
+            path, cells, end = design.follow(instance, pin, stop)
             if end is None:
-                print(f"payload bit {pin} not traced", file=sys.stderr)
-                return 1
-            gearbox_nets += path
-            gearbox_repeaters += len(buffers)
-    lengths = design.lengths(gearbox_nets)
-    buses.append(("payload, gearbox to lanes", "888", str(gearbox_repeaters), layer_text(lengths)))
-    row_nets = []
-    row_repeaters = 0
-    for lane in range(LANES):
-        for bit in range(256):
-            path, buffers, end = design.follow(f"u_lane{lane}", f"row_data[{bit}]",
-                                               lambda load, load_pin: load.startswith("u_out_station") and load_pin == "D")
-            if end is None:
-                print(f"row bit {lane}/{bit} not traced", file=sys.stderr)
-                return 1
-            row_nets += path
-            row_repeaters += len(buffers)
-    lengths = design.lengths(row_nets)
-    buses.append(("coded rows, lanes to the output station", "1,024", str(row_repeaters), layer_text(lengths)))
+                print(f"{name}: {instance}/{pin} not traced", file=sys.stderr)
+                return None
+            nets_seen += path
+            repeaters += sum(1 for cell in cells if BUFFER.match(components[cell][0]))
+        return str(repeaters), layer_text(design.lengths(nets_seen))
+
+    payload = trace_bus([("u_gearbox", f"set_data[{222 * lane + bit}]",
+                          lambda load, load_pin, lane=lane: load == f"u_lane{lane}")
+                         for lane in range(LANES) for bit in range(222)], "payload")
+    rows_bus = trace_bus([(f"u_lane{lane}", f"row_data[{bit}]",
+                           lambda load, load_pin: load.startswith("u_out_station") and load_pin == "D")
+                          for lane in range(LANES) for bit in range(256)], "coded rows")
+    if payload is None or rows_bus is None:
+        return 1
+    buses = [("payload, gearbox to lanes", "888", *payload),
+             ("coded rows, lanes to the output station", "1,024", *rows_bus)]
 
     lines += [
         "Bus plan",
