@@ -39,7 +39,7 @@ utilization and the partition height of 76.15 um that the lane's four banks set
 | static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L6, T7 |
 | coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L6, T7 |
 | payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L6, T7 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench, commit 9ecc62e |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench in a clean CI run, commit 45ad238 |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% | P2, G3 |
 | plain channels | at most 12 um | 10.0 to 10.2 um | F1 |
 | outline | about 3:1 | 3.36:1 | F1 |
