@@ -98,11 +98,12 @@ has not been made yet says so.
      - The interleave map works on 32-bit column groups, so the 32 bits of one row's column group lie in
        the same two codewords. Three channel errors in such a group defeat both codewords (t = 2), and
        no iteration recovers them.
-     - Open. A map in which two codewords share at most one bit needs each row's bits spread over at
-       least 16 later sets, which one read of one 64-bit word per bank and set cannot give. It needs a
-       different history organisation and mesh, so it is an architecture change with its own review.
-     - Model test ``test_codewords_share_at_most_one_bit``, kept as an expected failure and listed as a
-       miss.
+     - Fixed. The map works on bits: each bank word is cut into sixteen 4-bit pieces, link k to j carries
+       pieces (q, j) of all four banks, and the destination delays piece q by q more sets, so the 16
+       delays of a source lane are distinct and two codewords share at most one bit. Banks, addresses,
+       the 8-cycle loop and the mesh are unchanged; each lane gains 384 delay registers.
+     - Model test ``test_codewords_share_at_most_one_bit``, which fails on the column-group map; the
+       bench's code checks against the model's sets.
    * - R2-2
      - serious
      - Port delays had no stated clock reference. Counted from the ``clk`` pin, rows would have to leave

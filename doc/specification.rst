@@ -55,34 +55,46 @@ codeword has zero syndromes S1 and S3 and even weight.
 Interleave and history
 ----------------------
 
-Row r of a set (r = 0 to 7) is computed by lane k = r / 2, as its row h = r mod 2. Column group g
-(g = 0 to 3) of a row is its bits 32g to 32g+31.
+Row r of a set (r = 0 to 7) is computed by lane k = r / 2, as its row h = r mod 2. Column c of a row
+(c = 0 to 127) lies in column group g = c / 32 and piece q = (c mod 32) / 8, and belongs to destination
+row c mod 8.
 
 Each lane has four history banks. Bank g of lane k holds, at address (n mod 128), the 64-bit word
 W(k, g, n) = {row 2k+1 of set n, bits 32g+31 to 32g; row 2k of set n, bits 32g+31 to 32g}, that is, row 2k
 in word bits [31:0] and row 2k+1 in word bits [63:32]. The four banks of the four lanes hold 128 sets, a
 history of 128 kbit.
 
-The word W(k, g, n) is read once, for destination lane g, when that lane computes set n + D(k, g), and it
-travels over mesh link k to g. The interleave map is
+The interleave map sends column c of row 2k+p of set n (p = 0 or 1) to row c mod 8 of set
+n + D(k, g) + q, with
 
-    D(k, g) = 8 + 7 (4g + k),    k, g in 0 to 3,
+    D(k, g) = 8 + 7 (4g + k),    k, g in 0 to 3.
 
-which gives the 16 distinct delays 8, 15, 22, ..., 113 sets. Destination row 2g+h of set m takes its old
-bits from every source lane k:
+D gives 16 delays from 8 to 113 sets, 7 apart, so for each source lane the 16 delays D(k, g) + q (8 to
+116) are distinct. Destination row 2j+h of set m (j = 0 to 3, h = 0 or 1) takes its old bits from every
+source lane k, bank g, piece q and source row p:
 
-    O[32k + b] = row 2k+h of set m - D(k, g), bit 32g + b,    b = 0 to 31.
+    O[32g + 8q + 2k + p] = row 2k+p of set m - D(k, g) - q, bit 32g + 8q + 2j + h.
 
-Every stored bit is read exactly once, so every bit lies in exactly two codewords: the one whose new half
-holds it, and one later codeword in whose old half it appears.
+Each destination row takes its 128 old bits from 128 different earlier rows, and the 128 bits of a row go
+to 128 different later rows. Every stored bit is read exactly once, so every bit lies in exactly two
+codewords, and two codewords share at most one bit. The map is this design's own. Conformance to the
+published open-FEC interleave is not checked, because that document is not available to the project.
 
-Until a source set exists, its bits read as zero: when m - D(k, g) < 0, the 32 bits from source lane k are
-zero. The SRAMs are not reset, so the zeroing is applied where the destination lane loads its history
-input register, from its own count of sets since the last restart.
+The word W(k, g, n) is read once, when the encoder computes set n + D(k, g), and it is cut into sixteen
+4-bit pieces. Piece (q, j) of bank g holds columns 32g + 8q + 2j and 32g + 8q + 2j + 1 of both rows, and
+mesh link k to j carries pieces (q, j) of all four banks. Bit L of the link (L = 0 to 63) is
 
-Note that the map is defined on column groups, not on bits. A row's 32 bits of one column group all go to
-the same later codeword, so two codewords share 32 bits. The design review lists this as an open finding
-with its consequence for error correction.
+    L = 16g + 4q + 2p + b:    row 2k+p of the word's set, column 32g + 8q + 2j + b,    b = 0 or 1,
+
+so every link carries a fixed 64-bit slice of the lane's 256-bit read word. The destination lane delays
+piece q by q more adv edges after its history input register, so a piece read for set n + D(k, g) is
+used for set n + D(k, g) + q. The delays hold 384 registers in each lane (64 for piece 1, 128 for piece 2
+and 192 for piece 3).
+
+Until a source set exists, its bits read as zero: bits for set m from source lane k, bank g and piece q
+are zero when m - D(k, g) - q < 0. The SRAMs are not reset, and the piece delays keep data from before a
+restart, so the zeroing is applied where the destination lane takes each piece into its parity arrays,
+from its own count of sets since the last restart.
 
 History loop and pipeline
 -------------------------
@@ -96,7 +108,7 @@ edge  stage                                                                   le
 ===== ======================================================================= =====
 E     row register of set n (``row_q``): SRAM write data and lane row port    lane
 E+1   SRAM write of set n                                                     lane
-E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0 to lane 0)   lane
+E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0)            lane
 E+3   history output port register (``hist_out_q``)                           lane
 E+4   mesh station A                                                          top
 E+5   mesh station B                                                          top
@@ -223,8 +235,10 @@ Lane
 Each lane holds four history banks (``fakeregfile_128x64`` behind the wrapper ``ofec_sram_2p``), the set
 counter and pointers, the start-up zeroing, two parity arrays (``ofec_parity``) and the row register. The
 bank write port writes the word W(k, g, n) of the row register's set. The bank read port of bank g reads
-address (m - D(lane_id, g)) mod 128 for the set m that will be loaded into the destination's
-``hist_in_q`` four adv edges later. ``hist_out`` carries bank g's word in bits [64g+63:64g].
+address (m - D(lane_id, g)) mod 128 for the set m that will be loaded into the destinations'
+``hist_in_q`` four adv edges later. ``hist_out`` carries link k to j in bits [64j+63:64j], in the order that
+the interleave gives. After ``hist_in_q`` the lane delays pieces 1 to 3 by one to three adv edges, and
+applies the start-up zeroing to each piece as it enters the parity arrays.
 
 Each parity array takes one row's 128 old bits and 111 payload bits and gives the 17 parity bits in two
 stages: partial XOR sums in parity stage 1, and their final XOR in front of the row register.
@@ -237,7 +251,7 @@ The top holds:
 * ``ofec_clkrst``: the reset synchronizer of ``rst_n`` and the registered resets of the partitions;
 * ``ofec_in_station``: the payload input port registers;
 * ``ofec_mesh``: 16 links of 64 bits, each with stations A and B, behind clock gates enabled by adv;
-  link k to g takes ``hist_out[64g+63:64g]`` of lane k and drives ``hist_in[64k+63:64k]`` of lane g;
+  link k to j takes ``hist_out[64j+63:64j]`` of lane k and drives ``hist_in[64k+63:64k]`` of lane j;
 * ``ofec_out_station``: the output row station and the output port registers;
 * ``ofec_regs``: the AHB-Lite register block, the configuration and counter crossings and the counters.
 
@@ -253,9 +267,11 @@ ports narrow with the parameter (``pay_data`` 111 x ROWS_PER_LANE bits, ``row_da
 
 At 1 the gearbox emits each set as two half-sets on two consecutive cycles. Half h carries the payload of
 row 2k+h in ``set_data[111k+110:111k]`` for lane k, and ``set_restart`` comes with half 0 of set 0. A lane
-computes row 2k+h in the cycle of half h. Its ``hist_out[32g+31:32g]`` carries the half of bank g's word that
-belongs to row 2k+h (word bits [32h+31:32h]), and its bank writes that half under the write mask. The
-mesh stations and ``hist_in_q`` advance on every half, so the mesh latency stays 3 cycles. The top's
+computes row 2k+h in the cycle of half h, and its bank writes that row's half of the word under the write
+mask. In half h, link k to j carries the bits of the link's slice with b = h, which are the old bits that
+destination row 2j+h needs: bit 8g + 2q + p of ``hist_out[32j+31:32j]`` is row 2k+p, column
+32g + 8q + 2j + h, of the word read in that half. The mesh stations and ``hist_in_q`` advance on every half,
+so the mesh latency stays 3 cycles, and a piece delay of q sets is 2q adv edges. The top's
 ports do not change: the output row station collects both halves and presents the whole set for one cycle.
 The parameter is set once for the whole design, as ``ROWS_PER_LANE`` in the package ``ofec_pkg``, from the
 define ``OFEC_ROWS_PER_LANE`` (default 2), because partitions are instantiated without parameter overrides.
