@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
-A second review later added cases R2-1 to R2-3. Each row gives the failing case, its severity, the fix now
+A second review later added cases R2-1 to R2-3, and a third, of the bit-level interleave that fixed R2-1,
+added R3-1 to R3-4. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. A row whose test or run
 has not been made yet says so.
 
@@ -122,3 +123,34 @@ has not been made yet says so.
        cleared only when the clk domain is unconfigured as well. Overlapping resets clear both.
      - bench runs ``reset_hclk``, ``reset_both`` and ``mode_writes``, and ``reset_clk`` for a write made
        during ``rst_n``, which found that the clk domain took the copy sent before the write.
+   * - R3-1
+     - serious
+     - The statement of work asks for the code's fixed interleave map, and the specification defines a map
+       of its own. Whether a standard open-FEC decoder expects row 0 of set 100, bit 0, as O[0] of row 0
+       of set 108 cannot be checked from the project's documents.
+     - Open. The published map is not available to the project, so the specification defines the map and
+       states that conformance to the published one is not checked. The README and the interface
+       specification say the same.
+     - None: no test can check conformance without the published map.
+   * - R3-2
+     - minor
+     - After a restart, sets of the old run are still written at their old indices while the banks read
+       for the new count. With the last old set 892 and new set 0 three edges later, lane 0 writes address
+       124 of bank 0 and reads address (4 - 8) mod 128 = 124 in the same cycle.
+     - The specification states the exception: such a read is always for a source set below 0, whose bits
+       are zeroed, and the write port is independent of the read port, so the write lands.
+     - Bench runs with restarts (relock and enable cycles) against the model's sets.
+   * - R3-3
+     - minor
+     - The read-to-write distance D - 7 to D - 4 holds at ROWS_PER_LANE = 2 only. At 1 lane 0 writes half 0
+       of set 200 while reading address 67 (set 195), a distance of D - 3.
+     - The specification gives D - 4 to D - 2 at ROWS_PER_LANE = 1. Addresses still never meet within a
+       run.
+     - The ROWS_PER_LANE = 1 bench run against the model.
+   * - R3-4
+     - minor
+     - The top's link ranges were written for 64-bit links, so at ROWS_PER_LANE = 1 they ran past bit 127
+       and the landing position in ``hist_in`` was not stated.
+     - Links are 32R bits, from ``hist_out[32Rj+32R-1:32Rj]`` to ``hist_in[32Rk+32R-1:32Rk]``, with the
+       same bit order at both ends.
+     - The ROWS_PER_LANE = 1 bench run against the model.

@@ -167,8 +167,8 @@ port                    dir   function
 ``row_valid``           out   ``row_data`` holds the lane's rows of a set
 ``row_bstart``          out   the set index is even
 ``row_data[128R-1:0]``  out   row 2k in bits [127:0], row 2k+1 in bits [255:128]
-``hist_out[128R-1:0]``  out   link to lane j in bits [64j+63:64j], bit order as the interleave gives (``hist_out_q``)
-``hist_in[128R-1:0]``   in    link from source lane k in bits [64k+63:64k]
+``hist_out[128R-1:0]``  out   link to lane j in bits [32Rj+32R-1:32Rj], in the interleave's bit order (``hist_out_q``)
+``hist_in[128R-1:0]``   in    link from source lane k in bits [32Rk+32R-1:32Rk]
 ``scan_en``             in    scan enable
 ``scan_in[3:0]``        in    chain inputs
 ``scan_out[3:0]``       out   chain outputs

@@ -138,8 +138,12 @@ lane's ``pay_valid`` pin and the enables of the clock gates of the mesh stations
   before the read that needs it.
 
 With sets written at the row index n and read for set m at address (m - D) mod 128, a read and a write in
-the same cycle are for sets that differ by D - 7 to D - 4, never a multiple of 128, so they never meet at
-one address.
+the same cycle are for sets that differ by D - 7 to D - 4 (D - 4 to D - 2 at ROWS_PER_LANE = 1), never a
+multiple of 128, so within one run they never meet at one address. After a restart the sets of the old run
+that are still in the parity pipeline are written at their old indices while the banks already read for the
+new count, so a read and a write can meet at one address. Such a read is always for a source set below 0,
+whose bits the start-up zeroing replaces, and the write port is independent of the read port, so the write
+lands and no coded row changes.
 
 Gearbox
 -------
@@ -250,8 +254,9 @@ The top holds:
 
 * ``ofec_clkrst``: the reset synchronizer of ``rst_n`` and the registered resets of the partitions;
 * ``ofec_in_station``: the payload input port registers;
-* ``ofec_mesh``: 16 links of 64 bits, each with stations A and B, behind clock gates enabled by adv;
-  link k to j takes ``hist_out[64j+63:64j]`` of lane k and drives ``hist_in[64k+63:64k]`` of lane j;
+* ``ofec_mesh``: 16 links of 32R bits (R is ROWS_PER_LANE), each with stations A and B, behind clock gates
+  enabled by adv; link k to j takes ``hist_out[32Rj+32R-1:32Rj]`` of lane k and drives
+  ``hist_in[32Rk+32R-1:32Rk]`` of lane j, with the same bit order at both ends;
 * ``ofec_out_station``: the output row station and the output port registers;
 * ``ofec_regs``: the AHB-Lite register block, the configuration and counter crossings and the counters.
 
@@ -270,7 +275,8 @@ row 2k+h in ``set_data[111k+110:111k]`` for lane k, and ``set_restart`` comes wi
 computes row 2k+h in the cycle of half h, and its bank writes that row's half of the word under the write
 mask. In half h, link k to j carries the bits of the link's slice with b = h, which are the old bits that
 destination row 2j+h needs: bit 8g + 2q + p of ``hist_out[32j+31:32j]`` is row 2k+p, column
-32g + 8q + 2j + h, of the word read in that half. The mesh stations and ``hist_in_q`` advance on every half,
+32g + 8q + 2j + h, of the word read in that half, and it lands at the same bit of the destination's
+``hist_in[32k+31:32k]``. The mesh stations and ``hist_in_q`` advance on every half,
 so the mesh latency stays 3 cycles, and a piece delay of q sets is 2q adv edges. The top's
 ports do not change: the output row station collects both halves and presents the whole set for one cycle.
 The parameter is set once for the whole design, as ``ROWS_PER_LANE`` in the package ``ofec_pkg``, from the
