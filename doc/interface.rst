@@ -2,7 +2,8 @@ Crestline-OFEC interface
 ========================
 
 This page specifies what is seen at the ports and registers of ``ofec_top``, and the ports of the two
-partitions. The code, the interleave and the pipeline are in the specification.
+partitions. The code, the interleave and the pipeline are in the specification. The interleave map is this
+design's own, and the coded rows are not checked for conformance to the published open-FEC interleave.
 
 Top-level ports
 ---------------
