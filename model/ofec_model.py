@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 from .code import PAYLOAD_BITS, ROW_BITS, encode_row
 from .gearbox import BEAT_BITS, BLOCK_BEATS, Beat, Gearbox
-from .interleave import ROWS_PER_SET, old_half
+from .interleave import ROWS_PER_SET, old_halves
 from .pattern import evenly_spread
 
 HISTORY_SETS = 128
@@ -71,7 +71,7 @@ class Lanes:
 
         index = self.set_count
         payload = [(payload_set.data >> (PAYLOAD_BITS * row)) & PAYLOAD_MASK for row in range(ROWS_PER_SET)]
-        old = [old_half(index, row, self.history) for row in range(ROWS_PER_SET)]
+        old = old_halves(index, self.history)
         rows = [encode_row(old[row], payload[row]) for row in range(ROWS_PER_SET)]
 
         self.history[index] = rows

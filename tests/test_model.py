@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model.code import (GENERATOR, M1, M3, PARITY_ROWS, check_bits, check_bits_by_division,
                         codeword, codeword_ok, encode_row, syndrome)
 from model.gf import alpha_power, clmul, degree, evaluate_binary, polymod
+from model.interleave import BANKS, LANES, PIECES, delay, reader_of, source_of
 from model.ofec_model import EncoderModel, run, sustained_stimulus
 from model.pattern import evenly_spread
 
@@ -17,23 +18,17 @@ SET_BITS = 888
 PAYLOAD_BITS = 111
 
 
-def delay(source_lane, group):
-    return 8 + 7 * (4 * group + source_lane)
-
-
 def coded_sets(records):
     return [record.coded for record in records if record.coded]
 
 
 def expected_old(sets_by_index, index, row):
-    group, half = divmod(row, 2)
+    # bit by bit through the map, from the emitted rows
     old = 0
-    for lane in range(4):
-        source = index - delay(lane, group)
-        if source < 0:
-            continue
-        bits = (sets_by_index[source].rows[2 * lane + half] >> (32 * group)) & 0xFFFFFFFF
-        old |= bits << (32 * lane)
+    for bit in range(128):
+        source_set, source_row, column = source_of(index, row, bit)
+        if source_set >= 0:
+            old |= (sets_by_index[source_set].rows[source_row] >> column & 1) << bit
     return old
 
 
@@ -311,16 +306,18 @@ def test_restart_zeroes_the_history(restart_by_align):
     assert sets[restart - 1].index > 128
     assert sets[restart].bstart
 
+    # every piece is zero until its own source set exists in the new run, then it is that set's
+    new_run = {coded.index: coded for coded in sets[restart:]}
+    zeroed = 0
     for coded in sets[restart:restart + 130]:
         for row in range(8):
-            group, half = divmod(row, 2)
-            for lane in range(4):
-                piece = (coded.old[row] >> (32 * lane)) & 0xFFFFFFFF
-                if coded.index < delay(lane, group):
-                    assert piece == 0
-                else:
-                    assert piece != 0
+            assert coded.old[row] == expected_old(new_run, coded.index, row)
+            zeroed += sum(source_of(coded.index, row, bit)[0] < 0 for bit in range(128))
             assert codeword_ok(codeword(coded.old[row], coded.rows[row]))
+    assert sets[restart].old == [0] * 8
+    assert sets[restart + 116].old[0] != 0
+    assert zeroed == 8 * 128 * sum(delay(lane, bank) + piece for lane in range(LANES)
+                                   for bank in range(BANKS) for piece in range(PIECES)) // 64
 
 
 def test_reset_loses_sets_in_flight_and_clears_counters():
@@ -345,38 +342,57 @@ def test_reset_loses_sets_in_flight_and_clears_counters():
 
 # interleave map
 
-def map_sources(sets):
-    sources = {}
+def column_group_source(set_index, row, old_bit):
+    # the map before design review R2-1, the bad input of the sharing check
+    group, half = divmod(row, 2)
+    lane, bit = divmod(old_bit, 32)
+    return set_index - (8 + 7 * (4 * group + lane)), 2 * lane + half, 32 * group + bit
+
+
+def map_readers(source_map, sets):
+    readers = {}
     for index in range(sets):
         for row in range(8):
-            group, half = divmod(row, 2)
-            for lane in range(4):
-                for bit in range(32):
-                    source = (index - delay(lane, group), 2 * lane + half, 32 * group + bit)
-                    sources.setdefault(source, []).append((index, row, 32 * lane + bit))
-    return sources
-
-
-def test_every_stored_bit_lies_in_two_codewords():
-    sources = map_sources(256)
-    for source_set in range(0, 256 - 113):
-        for row in range(8):
             for bit in range(128):
-                readers = sources.get((source_set, row, bit), [])
-                assert len(readers) == 1
-                assert readers[0][0] > source_set
+                readers.setdefault(source_map(index, row, bit), []).append((index, row, bit))
+    return readers
 
 
-@pytest.mark.xfail(strict=True, reason="design review R2-1: the column-group interleave places the "
-                   "32 bits of one row's column group in the same two codewords")
-def test_codewords_share_at_most_one_bit():
+def most_shared_bits(source_map, sets=256):
     shared = {}
-    for (source_set, source_row, _), readers in map_sources(256).items():
+    for (source_set, source_row, _), readers in map_readers(source_map, sets).items():
         for reader_set, reader_row, _ in readers:
             pair = ((source_set, source_row), (reader_set, reader_row))
             shared[pair] = shared.get(pair, 0) + 1
-    worst = max(shared.values())
+    return max(shared.values())
+
+
+def test_piece_delays_are_distinct():
+    for lane in range(LANES):
+        delays = sorted(delay(lane, bank) + piece for bank in range(BANKS) for piece in range(PIECES))
+        assert len(set(delays)) == 16
+        assert delays[0] >= 8
+    assert max(delay(lane, bank) for lane in range(LANES) for bank in range(BANKS)) + PIECES - 1 == 116
+
+
+def test_every_stored_bit_lies_in_two_codewords():
+    readers = map_readers(source_of, 256)
+    for source_set in range(0, 256 - 116):
+        for row in range(8):
+            for column in range(128):
+                found = readers.get((source_set, row, column), [])
+                assert len(found) == 1
+                assert found[0] == reader_of(source_set, row, column)
+                assert found[0][0] > source_set
+
+
+def test_codewords_share_at_most_one_bit():
+    worst = most_shared_bits(source_of)
     assert worst <= 1, f"two codewords share {worst} bits"
+
+
+def test_sharing_check_fails_on_the_column_group_map():
+    assert most_shared_bits(column_group_source) == 32
 
 
 # testbench cases
