@@ -17,9 +17,13 @@ module ofec_lane
   output logic [LANE_SCAN_CHAINS-1:0]           scan_out
 );
 
-  localparam int SLICE_BITS = GROUP_BITS * ROWS_PER_LANE;
   localparam int LANE_ROW_BITS = ROW_BITS * ROWS_PER_LANE;
   localparam int LANE_PAYLOAD_BITS = PAYLOAD_BITS * ROWS_PER_LANE;
+
+  // link pieces
+  localparam int PIECES = 4;
+  localparam int PIECE_BITS = 2 * ROWS_PER_LANE;
+  localparam int EDGES_PER_SET = ROWS_PER_SET / (LANES * ROWS_PER_LANE);
 
   // The word read after pay_q takes set j reaches hist_in_q four adv edges later, with set j + 2R.
   localparam int READ_AHEAD = 2 * ROWS_PER_LANE;
@@ -69,18 +73,6 @@ module ofec_lane
     end
   end
 
-  // start-up zeroing
-  logic [LANES-1:0] source_ready;
-  logic [LANE_ROW_BITS-1:0] hist_in_masked;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_source
-    index_t delay;
-
-    assign delay = index_t'(history_delay(k, int'(lane_id)));
-    assign source_ready[k] = ~pay_restart & (loaded_set >= {1'b0, delay});
-    assign hist_in_masked[SLICE_BITS*k +: SLICE_BITS] = hist_in[SLICE_BITS*k +: SLICE_BITS] & {SLICE_BITS{source_ready[k]}};
-  end
-
   // input registers
   logic [LANE_PAYLOAD_BITS-1:0] pay_q;
   logic pay_restart_q;
@@ -94,7 +86,58 @@ module ofec_lane
     end else begin
       pay_q <= pay_data;
       pay_restart_q <= pay_restart;
-      hist_in_q <= hist_in_masked;
+      hist_in_q <= hist_in;
+    end
+  end
+
+  // pieces of every link, by position
+  logic [LANES-1:0][LANES-1:0][PIECES-1:0][PIECE_BITS-1:0] link_bits;
+  logic [PIECES-1:0][LANES-1:0][LANES-1:0][PIECE_BITS-1:0] piece_in;
+  logic [PIECES-1:0][LANES-1:0][LANES-1:0][PIECE_BITS-1:0] piece;
+
+  assign link_bits = hist_in_q;
+
+  always_comb begin
+    for (int q = 0; q < PIECES; q++) begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int g = 0; g < LANES; g++) begin
+          piece_in[q][k][g] = link_bits[k][g][q];
+        end
+      end
+    end
+  end
+
+  assign piece[0] = piece_in[0];
+
+  // piece delays
+  for (genvar q = 1; q < PIECES; q++) begin : g_piece
+    localparam int DEPTH = q * EDGES_PER_SET;
+
+    logic [DEPTH-1:0][LANES-1:0][LANES-1:0][PIECE_BITS-1:0] delay_q;
+
+    always_ff @(posedge input_clk) begin
+      if (!rst_n) begin
+        delay_q <= '0;
+      end else begin
+        delay_q[0] <= piece_in[q];
+        for (int s = 1; s < DEPTH; s++) begin
+          delay_q[s] <= delay_q[s-1];
+        end
+      end
+    end
+
+    assign piece[q] = delay_q[DEPTH-1];
+  end
+
+  // start-up zeroing
+  // The piece delays keep sets from before a restart, so each piece is zeroed here until its source set exists.
+  logic [PIECES-1:0][LANES-1:0][LANES-1:0] source_ready;
+
+  for (genvar q = 0; q < PIECES; q++) begin : g_ready
+    for (genvar k = 0; k < LANES; k++) begin : g_source
+      for (genvar g = 0; g < LANES; g++) begin : g_bank
+        assign source_ready[q][k][g] = set_count_q >= index_t'(history_delay(k, g) + q);
+      end
     end
   end
 
@@ -123,10 +166,19 @@ module ofec_lane
   end
 
   for (genvar h = 0; h < ROWS_PER_LANE; h++) begin : g_row
-    logic [ROW_BITS-1:0] old_bits;
+    logic [LANES-1:0][PIECES-1:0][LANES-1:0][1:0] old_bits;
 
-    for (genvar k = 0; k < LANES; k++) begin : g_source
-      assign old_bits[GROUP_BITS*k +: GROUP_BITS] = hist_in_q[SLICE_BITS*k + GROUP_BITS*h +: GROUP_BITS];
+    // old bit 32g + 8q + 2k + p
+    always_comb begin
+      for (int g = 0; g < LANES; g++) begin
+        for (int q = 0; q < PIECES; q++) begin
+          for (int k = 0; k < LANES; k++) begin
+            for (int p = 0; p < 2; p++) begin
+              old_bits[g][q][k][p] = piece[q][k][g][ROWS_PER_LANE*p + h] & source_ready[q][k][g];
+            end
+          end
+        end
+      end
     end
 
     ofec_parity u_parity (
@@ -174,7 +226,11 @@ module ofec_lane
   logic [LANES-1:0][BANK_WORD_BITS-1:0] write_data;
   logic [LANES-1:0][BANK_WORD_BITS-1:0] write_mask;
   logic [LANES-1:0][BANK_WORD_BITS-1:0] read_data;
-  logic [LANE_ROW_BITS-1:0] hist_out_d;
+  logic [LANES-1:0][1:0][PIECES-1:0][LANES-1:0][1:0] read_word;
+  logic [LANES-1:0][LANES-1:0][PIECES-1:0][PIECE_BITS-1:0] hist_out_d;
+
+  // bank, row, piece, destination lane, column
+  assign read_word = read_data;
 
   if (ROWS_PER_LANE == 1) begin : g_half
     logic half_q;
@@ -206,7 +262,19 @@ module ofec_lane
     for (genvar g = 0; g < LANES; g++) begin : g_bank
       assign write_data[g] = {2{row_q[GROUP_BITS*g +: GROUP_BITS]}};
       assign write_mask[g] = {{GROUP_BITS{row_half_q}}, {GROUP_BITS{~row_half_q}}};
-      assign hist_out_d[GROUP_BITS*g +: GROUP_BITS] = half_q ? read_data[g][GROUP_BITS +: GROUP_BITS] : read_data[g][0 +: GROUP_BITS];
+    end
+
+    // column of the half in pay_q, which the word meets again in hist_in_q
+    always_comb begin
+      for (int j = 0; j < LANES; j++) begin
+        for (int g = 0; g < LANES; g++) begin
+          for (int q = 0; q < PIECES; q++) begin
+            for (int p = 0; p < 2; p++) begin
+              hist_out_d[j][g][q][p] = read_word[g][p][q][j][half_q];
+            end
+          end
+        end
+      end
     end
   end else begin : g_whole
     assign new_set = 1'b1;
@@ -217,7 +285,20 @@ module ofec_lane
         assign write_data[g][GROUP_BITS*h +: GROUP_BITS] = row_q[ROW_BITS*h + GROUP_BITS*g +: GROUP_BITS];
       end
       assign write_mask[g] = '1;
-      assign hist_out_d[BANK_WORD_BITS*g +: BANK_WORD_BITS] = read_data[g];
+    end
+
+    always_comb begin
+      for (int j = 0; j < LANES; j++) begin
+        for (int g = 0; g < LANES; g++) begin
+          for (int q = 0; q < PIECES; q++) begin
+            for (int p = 0; p < 2; p++) begin
+              for (int b = 0; b < ROWS_PER_LANE; b++) begin
+                hist_out_d[j][g][q][ROWS_PER_LANE*p + b] = read_word[g][p][q][j][b];
+              end
+            end
+          end
+        end
+      end
     end
   end
 

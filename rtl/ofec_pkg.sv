@@ -32,9 +32,9 @@ package ofec_pkg;
   localparam int SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_HCLK_SCAN_CHAINS + GEARBOX_SCAN_CHAINS
                                + LANES * LANE_SCAN_CHAINS;
 
-  // interleave map: delay in sets from source lane to destination lane
-  function automatic int history_delay(int source_lane, int destination_lane);
-    return SMALLEST_DELAY + DELAY_STEP * (LANES * destination_lane + source_lane);
+  // interleave map: delay in sets of a source lane's bank, before the piece delay
+  function automatic int history_delay(int source_lane, int bank);
+    return SMALLEST_DELAY + DELAY_STEP * (LANES * bank + source_lane);
   endfunction
 
 endpackage
