@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds ofec_tb in Verilator as sign-off does and runs every entry of the run list.
+# Builds ofec_tb in Verilator as sign-off does, with the mesh probe bound into the lanes, and runs every
+# entry of the run list.
 # usage: tests/bench/run.sh [--rows 1] [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -40,7 +41,8 @@ fi
 verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Irtl \
   --Mdir "$work/obj" -o ofec_tb \
-  tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}" > "$work/build.log" 2>&1 \
+  tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}" tests/bench/mesh_probe.sv \
+  > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 
 status=0

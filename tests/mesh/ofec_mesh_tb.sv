@@ -107,23 +107,23 @@ module ofec_mesh_tb;
       failures++;
     end
 
-    // every link k to g: hist_in_q of lane g, word k, follows hist_out_q of lane k, word g
+    // every link k to j: hist_in_q of lane j, word k, follows hist_out_q of lane k, word j
     for (int k = 0; k < 4; k++)
-      for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 4; j++) begin
         int fits[$];
         fits.delete();
         for (int latency = 1; latency <= LONGEST; latency++) begin
           bit same;
           same = 1;
           for (int c = FIRST_CHECKED; c < CYCLES; c++)
-            if (in_log[g][c][64*k +: 64] !== out_log[k][c - latency][64*g +: 64]) same = 0;
+            if (in_log[j][c][64*k +: 64] !== out_log[k][c - latency][64*j +: 64]) same = 0;
           if (same) fits.push_back(latency);
         end
         if (fits.size() == 1 && fits[0] == EXPECTED_LATENCY)
-          $display("link %0d to %0d: %0d cycles", k, g, fits[0]);
+          $display("link %0d to %0d: %0d cycles", k, j, fits[0]);
         else begin
           $display("MESH FAIL: link %0d to %0d fits latencies %p, expected exactly %0d",
-                   k, g, fits, EXPECTED_LATENCY);
+                   k, j, fits, EXPECTED_LATENCY);
           failures++;
         end
       end
