@@ -397,9 +397,11 @@ plus its macro area, over the starting utilization (0.52 in the lanes, 0.50 in t
 
 The lane is the binding case. Its four banks (8.36 x 33.6 um) stand along its south edge in two pairs,
 each pair facing a 10 um channel that holds the banks' output registers and the wires that leave them, so
-its core is 53.46 um wide whatever its area. Its cells with scan (895.6 um2) and banks (1,123.6 um2) fill
-52% of that width in 270 rows (72.9 um), which makes the partitions 76.15 um high. The gearbox takes the
-same height, and its 3,525.2 um2 at 50% give it a core 96.7 um wide.
+its core is 53.46 um wide whatever its area. Its cells with scan (1,107.8 um2, with the 384 piece-delay
+registers of the bit-level interleave) and banks (1,123.6 um2) fill 52% of that width in 298 rows
+(80.46 um), which makes the partitions 83.71 um high. The gearbox takes the same height, and its
+3,534.8 um2 at 50% give it a core 87.9 um wide. The outline was derived again by this rule at the RTL
+freeze that landed the bit-level interleave, from that commit's synthesis.
 
 From the west edge:
 

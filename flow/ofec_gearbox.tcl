@@ -1,6 +1,6 @@
 set utilization 0.50
 # partition height, set by the lane
-set die_height 76.15
+set die_height 83.71
 set scan_chains 16
 set place_density 0.60
 set strap_pitch 6.048

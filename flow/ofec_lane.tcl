@@ -1,8 +1,8 @@
 set utilization 0.52
 
 # Partition height, shared with the gearbox. The banks and their two channels fix the lane's core width at
-# 53.46 um, and 52% of that core holds the 2,019 um2 of cells and banks in 270 rows (72.9 um).
-set die_height 76.15
+# 53.46 um, and 52% of that core holds the 2,231 um2 of cells with scan and banks in 298 rows (80.46 um).
+set die_height 83.71
 set scan_chains 4
 set place_density 0.62
 
@@ -25,10 +25,23 @@ set west_pins [concat pay_valid pay_restart [lsort -dictionary [port_names pay_d
 set east_pins [concat row_valid row_bstart [lsort -dictionary [port_names row_data]]]
 
 # mesh bits in pairs, chain ports at their chains and the controls in the middle
-set mesh_pins {}
-foreach bit [lsort -dictionary [port_names hist_out]] {
+# Each link takes a slice of every bank's word, so the pins go in order of the bank that drives them, west to
+# east like the banks, and then by link. In plain bit order each bank's bits spread over the whole south edge,
+# and their wires under the banks left the south margin with more nets than tracks.
+set hist_bits [port_names hist_out]
+set link_bits [expr {[llength $hist_bits] / 4}]
+set bank_bits [expr {$link_bits / 4}]
+set ranked {}
+foreach bit $hist_bits {
     regexp {\[(\d+)\]} $bit -> index
-    lappend mesh_pins $bit "hist_in\[$index\]"
+    set link [expr {$index / $link_bits}]
+    set bank [expr {($index % $link_bits) / $bank_bits}]
+    lappend ranked [list $index [expr {($bank * 4 + $link) * $link_bits + $index % $link_bits}]]
+}
+set mesh_pins {}
+foreach entry [lsort -integer -index 1 $ranked] {
+    set index [lindex $entry 0]
+    lappend mesh_pins "hist_out\[$index\]" "hist_in\[$index\]"
 }
 set controls [lmap name [concat clk rst_n scan_en [port_names lane_id]] {list $name 0.5}]
 set south_pins [merge_at $mesh_pins [concat $controls [chain_ports $scan_chains]]]
