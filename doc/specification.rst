@@ -388,6 +388,28 @@ and drives the clock gates' enables, which must meet the banks' 50 ps setup (wit
 their typical-only view) and, at the fast corner, their 50 ps hold with delay cells in the same path. The
 lane therefore keeps 413 ps and the top 387 ps for the wire to the farthest lane.
 
+Size
+----
+
+The statement of work estimates the design at about 122,000 placed cells: 23,000 in each lane, 18,000 in
+the gearbox and 12,000 in the top's own logic. The planned sizes are corrected to what synthesis gives at
+the RTL freeze of the bit-level interleave. The lane is about a quarter of its estimate because its 128-set
+history lives in its four banks, so its own logic is 1,736 registers, the two parity arrays (about 2,000
+XOR-type cells) and the start-up zeroing.
+
+========= ================ ================= ===================
+level     estimate (cells) planned (cells)   registers
+========= ================ ================= ===================
+lane      23,000           6,092             1,736
+gearbox   18,000           18,385            5,962
+top       12,000           13,072            5,555
+========= ================ ================= ===================
+
+The sign-off configurations cap each level's count (``cells``) at twice its estimate (46,000, 36,000 and
+24,000), because synthesis settings alone move a count by about half. These are ceilings, not targets.
+Placement adds port buffers, repeaters, the clock trees and hold cells, and the placed counts are given
+with the runs.
+
 Floorplan
 ---------
 

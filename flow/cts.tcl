@@ -93,15 +93,19 @@ dict for {bank pins} $banks {
     incr index
 }
 # registers clocked ahead of the tree
-# A register named in early_registers gets a buffer of its own beside it, fed from the net that feeds its leaf
-# buffer, which clocks it ahead of the registers around it by the leaf buffer's delay less its own.
+# A register named in early_registers gets a buffer of its own beside it, fed from the net early_levels
+# buffers above its own clock net, which clocks it ahead of the registers around it by those buffers' delay
+# less its own. One level gains nothing where the register's leaf is a plain fanout buffer.
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 foreach name [expr {[info exists early_registers] ? $early_registers : {}}] {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
-    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-    set parent [[$leaf findITerm A] getNet]
+    set parent [$clock_pin getNet]
+    for {set level 0} {$level < $early_levels} {incr level} {
+        set leaf [[$parent getFirstOutput] getInst]
+        set parent [[$leaf findITerm A] getNet]
+    }
     $clock_pin disconnect
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_early_$index]
     set net [odb::dbNet_create $block clknet_early_$index]

@@ -18,8 +18,9 @@ set hold_margin 2
 set routed_setup_margin 15
 
 # adv leaves straight from these registers with 113 ps to the pins, of which the flop's clock-to-output takes
-# 85 ps at the slow corner, so they are clocked a buffer ahead of the free tree.
+# 85 ps at the slow corner, so they are clocked two buffers ahead of the free tree.
 set early_registers {u_control.set_valid$_SDFF_PP0_ u_control.set_restart$_SDFF_PP0_}
+set early_levels 2
 
 set west_pins [concat beat_valid beat_sof [lsort -dictionary [port_names beat_data]]]
 set east_pins [concat set_valid set_restart [lsort -dictionary [port_names set_data]]]
