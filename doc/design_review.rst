@@ -21,7 +21,7 @@ has not been made yet says so.
      - ``rst_n`` mid-traffic holds adv low, so registers behind the adv clock gates get no edge; the
        read pointer keeps a stale value and every later row is wrong (X in a four-state run).
      - Set counter and pointers use enables, not clock gates. The history clock gates also open during
-       reset. Start-up zeroing is applied at ``hist_in_q``.
+       reset. Start-up zeroing is applied to each piece at the parity inputs.
      - bench runs ``reset_clk`` and ``enable``; gate-level runs from random and all-ones starts; the
        four-state reset check (``tests/reset_x``), which passes on the RTL and the netlists.
    * - DR-2

@@ -240,8 +240,8 @@ Each lane holds four history banks (``fakeregfile_128x64`` behind the wrapper ``
 counter and pointers, the start-up zeroing, two parity arrays (``ofec_parity``) and the row register. The
 bank write port writes the word W(k, g, n) of the row register's set. The bank read port of bank g reads
 address (m - D(lane_id, g)) mod 128 for the set m that will be loaded into the destinations'
-``hist_in_q`` four adv edges later. ``hist_out`` carries link k to j in bits [64j+63:64j], in the order that
-the interleave gives. After ``hist_in_q`` the lane delays pieces 1 to 3 by one to three adv edges, and
+``hist_in_q`` four adv edges later. ``hist_out`` carries link k to j in bits [32Rj+32R-1:32Rj], in the order that
+the interleave gives. After ``hist_in_q`` the lane delays pieces 1 to 3 by one to three sets, and
 applies the start-up zeroing to each piece as it enters the parity arrays.
 
 Each parity array takes one row's 128 old bits and 111 payload bits and gives the 17 parity bits in two
