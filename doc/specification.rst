@@ -432,19 +432,21 @@ region                          size (um)      contents
 =============================== ============== =============================================================
 west strip                      12.1 wide      payload input port registers; the bus side of the register
                                                block at its north end, next to its ports
-gearbox                         98.9 x 76.15   ``u_gearbox``, full partition height
-lanes                           55.6 x 76.15   ``u_lane0`` to ``u_lane3`` in a row
-east strip                      18.0 wide      output row station and output port registers
+gearbox                         90.1 x 83.71   ``u_gearbox``, full partition height
+lanes                           55.6 x 83.71   ``u_lane0`` to ``u_lane3`` in a row
+east strip                      18.3 wide      output row station and output port registers
 plain channels                  10.0 to 10.2   repeaters and stations of the payload and row buses
 corridor                        34.56 high     along the south edge under every partition: a station band
                                                (12.96 um) with the mesh stations, the clk side of the
                                                register block and the reset unit, and a mesh band (21.6 um)
                                                that holds only the mesh wires
-north margin                    4.0 high       rows above the partitions
+north margin                    4.85 high      rows above the partitions
 =============================== ============== =============================================================
 
-With these the die is 392.3 x 116.6 um, 3.4:1. The plan's estimate was 420 x 140 um, with lanes of 71 x
-104 um drawn from an estimate of 23,000 cells a lane, where the first synthesis gave 4,906.
+With these the die is 383.184 x 123.12 um (47,177.6 um2), 3.11:1, as run T8's floorplan gives it from the
+partitions' abstracts at the RTL freeze of the bit-level interleave. The first outline, before the piece
+delays, was 392.3 x 116.6 um. The plan's estimate was 420 x 140 um, with lanes of 71 x 104 um drawn from an
+estimate of 23,000 cells a lane.
 
 The mesh runs in the corridor on M4 and M6 east-west, with M5 and M7 for the drops to the lanes' south pins.
 A link's stations sit at about a third and two thirds of its length, and a local link's two stations right
@@ -453,7 +455,7 @@ below its lane. Eight links cross the middle of the die, about 540 wires with cl
 of the band that the mesh uses, so that via stacks block none of its tracks. The payload and coded-row buses
 run over the partitions on M6, with M7 for north-south jogs, and their repeaters and stations sit in the
 plain channels, which get the top's rails and straps. Their peak is about 1,000 wires across each lane,
-against 1,189 M6 tracks over a 76.15 um partition, so the router keeps only 5% of M6 in reserve there. No
+against 1,307 M6 tracks over an 83.71 um partition, so the router keeps only 5% of M6 in reserve there. No
 feedthrough crosses a lane.
 
 Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only. Each lane places its four
