@@ -79,15 +79,17 @@ build/$(1)/6_final.hash: build/$(1)/5_route.odb FORCE
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/6_final.hash
 	CORNERS="slow fast" $$(call layout,$(1),constraints/$(1).func.sdc,flow/final.tcl,build/$(1)/6_final.log)
 
-build/$(1)/6_final.gds: build/$(1)/6_final.def flow/gds.py
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/gds.py flow/stream_gds.py
 	klayout -zz -r flow/gds.py -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ > build/$(1)/6_final_gds.log 2>&1
 
 # views for the top, one corner a session; the top reads the slow one as LEVEL.lib
-build/$(1)/$(1).lef build/$(1)/$(1).v build/$(1)/$(1).slow.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+$(1)_VIEW_INPUTS := build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl flow/sdc_copy.tcl $(FLOW_COMMON) \
+    constraints/$(1).func.sdc constraints/$(1).sdc
+build/$(1)/$(1).lef build/$(1)/$(1).v build/$(1)/$(1).slow.lib &: $$($(1)_VIEW_INPUTS)
 	CORNERS=slow $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_slow.log)
-build/$(1)/$(1).typical.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+build/$(1)/$(1).typical.lib: $$($(1)_VIEW_INPUTS)
 	CORNERS=typical $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_typical.log)
-build/$(1)/$(1).fast.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/views.tcl
+build/$(1)/$(1).fast.lib: $$($(1)_VIEW_INPUTS)
 	CORNERS=fast $$(call layout,$(1),constraints/$(1).func.sdc,flow/views.tcl,build/$(1)/views_fast.log)
 build/$(1)/$(1).lib: build/$(1)/$(1).slow.lib
 	cp $$< $$@
@@ -178,19 +180,80 @@ signoff-checks:
 	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
 	-$(MAKE) bus-plan && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
 
-# hand-off views of the top: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC by mode
-HANDOFF := build/top/handoff
+# Hand-off views of the top and of the partitions as the top uses them, from their routed databases. Each
+# GDS is streamed a second time, and the manifest fails unless both streams are equal byte for byte and the
+# top's database is newer than the partitions' views that it read.
+HANDOFF := build/handoff
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_FILES :=
+
 .PHONY: handoff
-handoff: $(HANDOFF)/ofec_top.lef $(HANDOFF)/ofec_top.fast.lib build/top/ofec_top.gds
-	cp build/top/ofec_top.gds $(HANDOFF)/ofec_top.gds
-	cp build/top/14_final.v $(HANDOFF)/ofec_top.v
-	cp build/top/14_final.spef $(HANDOFF)/ofec_top.spef
-	cp constraints/ofec_top.func.sdc constraints/ofec_top.shift.sdc constraints/ofec_top.sdc $(HANDOFF)/
+handoff: $(foreach level,$(LEVELS),$(level)-views $(level)-gds) $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/ofec_top.lef $(HANDOFF)/ofec_top.slow.lib &: build/top/14_final.odb flow/top/views.tcl flow/sdc_copy.tcl
-	mkdir -p $(HANDOFF)
-	TOP_CORNERS=slow $(call top_stage,flow/top/views.tcl,build/top/views_slow.log)
+# $(call handoff_copy,LEVEL,FILE,SOURCE)
+define handoff_copy
+$(HANDOFF)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
+endef
 
-$(HANDOFF)/ofec_top.fast.lib: build/top/14_final.odb flow/top/views.tcl flow/sdc_copy.tcl
-	mkdir -p $(HANDOFF)
-	TOP_CORNERS=fast $(call top_stage,flow/top/views.tcl,build/top/views_fast.log)
+# The mode constraints are handed off with the files that they source inlined.
+define handoff_level
+$(eval $(call handoff_copy,$(1),$(1).gds,$(2)))
+$(eval $(call handoff_copy,$(1),$(1).lef,$(3)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(1),$(1).$(corner).lib,$(4).$(corner).lib)))
+$(eval $(call handoff_copy,$(1),$(1).v,$(5)))
+$(eval $(call handoff_copy,$(1),$(1).spef,$(6)))
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(1),$(mode))))
+endef
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc constraints/$(1).sdc flow/sdc_copy.tcl
+	tclsh flow/sdc_copy.tcl constraints/$(1).$(2).sdc $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(2).sdc
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),build/$(level)/6_final.gds,build/$(level)/$(level).lef,\
+    build/$(level)/$(level),build/$(level)/$(level).v,build/$(level)/6_final.spef)))
+$(eval $(call handoff_level,ofec_top,$(TOP_BUILD)/ofec_top.gds,$(TOP_BUILD)/ofec_top.lef,$(TOP_BUILD)/ofec_top,\
+    $(TOP_BUILD)/14_final.v,$(TOP_BUILD)/14_final.spef))
+
+$(TOP_BUILD)/14_final.v $(TOP_BUILD)/14_final.spef: $(TOP_BUILD)/14_final.odb ;
+
+# views of the top, one corner a session; the slow session writes the abstract too
+TOP_BLOCK_TYPICAL_LIBS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/$(block).typical.lib)
+TOP_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/ofec_top.$(corner).arrival)
+
+define top_view
+$(TOP_BUILD)/ofec_top.$(1).lib $(TOP_VIEW_DIR)/ofec_top.$(1).arrival $(if $(filter slow,$(1)),$(TOP_BUILD)/ofec_top.lef) &: \
+    $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.spef flow/top/views.tcl flow/sdc_copy.tcl $(TOP_COMMON) \
+    $(TOP_VIEWS) $(TOP_BLOCK_TYPICAL_LIBS)
+	TOP_CORNERS=$(1) TOP_BLOCK_TYPICAL_LIBS="$(TOP_BLOCK_TYPICAL_LIBS)" \
+	    $$(call top_stage,flow/top/views.tcl,$(TOP_BUILD)/views_$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
+
+# second streams, after the first and from the same inputs
+$(HANDOFF_CHECK)/ofec_top.gds: $(TOP_BUILD)/14_final.def flow/top/stream.py flow/stream_gds.py $(TOP_VIEWS) \
+    $(TOP_BLOCK_GDS) | $(TOP_BUILD)/ofec_top.gds
+	@mkdir -p $(@D)
+	klayout -zz -r flow/top/stream.py -rd def_file=$(TOP_BUILD)/14_final.def -rd gds_file=$@ \
+	    -rd block_lefs="$(TOP_BLOCK_LEFS)" -rd block_gds="$(TOP_BLOCK_GDS)" > $(HANDOFF_CHECK)/ofec_top.log 2>&1
+
+$(foreach level,$(LEVELS),$(HANDOFF_CHECK)/$(level).gds): $(HANDOFF_CHECK)/%.gds: build/%/6_final.def flow/gds.py \
+    flow/stream_gds.py | build/%/6_final.gds
+	@mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def_file=build/$*/6_final.def -rd gds_file=$@ > $(HANDOFF_CHECK)/$*.log 2>&1
+
+HANDOFF_LEVELS := ofec_top $(LEVELS)
+HANDOFF_TWINS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds:$(HANDOFF_CHECK)/$(level).gds)
+HANDOFF_DATABASES := $(TOP_BUILD)/14_final.odb $(foreach level,$(LEVELS),build/$(level)/6_final.odb)
+
+$(HANDOFF)/manifest.txt: flow/handoff_manifest.py $(HANDOFF_FILES) $(subst :, ,$(HANDOFF_TWINS)) $(TOP_ARRIVALS) \
+    $(TOP_VIEWS)
+	python3 flow/handoff_manifest.py --folder $(HANDOFF) --out $@ $(addprefix --expect ,$(HANDOFF_FILES)) \
+	    $(addprefix --twin ,$(HANDOFF_TWINS)) --built-after $(TOP_BUILD)/14_final.odb:$(TOP_VIEWS) \
+	    $(addprefix --database ,$(HANDOFF_DATABASES)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--arrival $(corner):$(TOP_VIEW_DIR)/ofec_top.$(corner).arrival)

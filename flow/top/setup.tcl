@@ -4,10 +4,11 @@ set results $::env(BUILD)
 set_thread_count 4
 
 # Up to placement the slow corner alone is read (SS, 0.63 V, 100 C). From the clock tree on, stages that
-# set TOP_CORNERS to "slow fast" repair hold at the fast corner (FF) as well.
+# set TOP_CORNERS to "slow fast" repair hold at the fast corner (FF) as well. The typical corner serves the
+# hand-off views alone.
 set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
-set corner_codes {slow SS fast FF}
-set block_libs {slow TOP_BLOCK_LIBS fast TOP_BLOCK_FAST_LIBS}
+set corner_codes {slow SS typical TT fast FF}
+set block_libs {slow TOP_BLOCK_LIBS typical TOP_BLOCK_TYPICAL_LIBS fast TOP_BLOCK_FAST_LIBS}
 if {[llength $corners] > 1} {
     define_corners {*}$corners
 }

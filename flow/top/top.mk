@@ -129,7 +129,7 @@ $(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.def &: $(TOP_BUILD)/13_route.odb
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/final.tcl,$(TOP_BUILD)/14_final.log)
 
 # The partitions' layouts are read where the partition flow leaves them.
-$(TOP_BUILD)/ofec_top.gds: $(TOP_BUILD)/14_final.def flow/top/stream.py $(TOP_VIEWS)
+$(TOP_BUILD)/ofec_top.gds: $(TOP_BUILD)/14_final.def flow/top/stream.py flow/stream_gds.py $(TOP_VIEWS) $(TOP_BLOCK_GDS)
 	klayout -zz -r flow/top/stream.py -rd def_file=$(TOP_BUILD)/14_final.def -rd gds_file=$@ \
 	    -rd block_lefs="$(TOP_BLOCK_LEFS)" -rd block_gds="$(TOP_BLOCK_GDS)" > $(TOP_BUILD)/stream.log 2>&1
 

@@ -5,8 +5,7 @@ read_db $results/14_final.odb
 
 # hand-off views of the routed top, timed without the input driver
 set corner [lindex $corners 0]
-set handoff $results/handoff
-set copy $handoff/ofec_top.$corner.sdc
+set copy $results/views/ofec_top.$corner.sdc
 write_view_sdc $::env(SDC) $copy
 read_sdc $copy
 source $platform/setRC.tcl
@@ -14,7 +13,15 @@ read_spef $results/14_final.spef
 set_propagated_clock [all_clocks]
 
 # One corner is loaded in each session, since with several every view gets the slow clock-to-output.
-write_timing_model -library_name ofec_top_$corner $handoff/ofec_top.$corner.lib
+write_timing_model -library_name ofec_top_$corner $results/ofec_top.$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/ofec_top.lef
+    write_abstract_lef -bloat_occupied_layers $results/ofec_top.lef
 }
+
+# Mean clock arrival at the registers, from which the port delays count. The session has no input driver,
+# so the figure counts from the clock pin.
+set out [open $results/views/ofec_top.$corner.arrival w]
+foreach clock {clk hclk} {
+    puts $out "$clock [format %.1f [mean_clock_arrival $clock]]"
+}
+close $out
