@@ -14,7 +14,22 @@ set_propagated_clock [all_clocks]
 
 # One corner is loaded in each session, since with several every view gets the slow clock-to-output.
 write_timing_model -library_name ofec_top_$corner $results/ofec_top.$corner.lib
+
+# The bumps land on the M9 straps, so the abstract gets them as supply pins beside the edge stubs that the
+# grid makes. Nothing is saved from this session, so the layout keeps its own pins.
 if {$corner eq "slow"} {
+    set block [ord::get_db_block]
+    foreach net {VDD VSS} {
+        set bterm [$block findBTerm $net]
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $pin setPlacementStatus FIRM
+            }
+        }
+    }
     write_abstract_lef -bloat_occupied_layers $results/ofec_top.lef
 }
 
