@@ -273,6 +273,18 @@ for each run that changed the design or the flow.
      - not applicable
      - not applicable
      - `flat timing <flat-timing.rst>`__
+   * - H1
+     - every level, hand-off views
+     - c5fcede
+     - ``make handoff`` on the layouts judged in L6, B3 and T7: views at SS, TT and FF, each GDS streamed
+       twice with equal bytes, mean clock arrival at the top's registers
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `integration notes <../doc/integration.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

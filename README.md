@@ -71,7 +71,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top level to GDS with the partitions' layouts |
 | `make equivalence` | the last netlist of every level against its RTL |
-| `make handoff` | the hand-off views of the top: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make handoff` | the hand-off views of the top and of both partitions in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, with a manifest of their checksums ([integration notes](doc/integration.rst)) |
 
 `.ci/run` installs what CI uses and calls `make ci`.
 
