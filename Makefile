@@ -188,6 +188,8 @@ HANDOFF_CHECK := build/handoff_check
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_FILES :=
 
+# The partitions come first, so that the top's flow copies their views rather than placeholders. This
+# order holds in a serial make.
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(level)-views $(level)-gds) $(HANDOFF)/manifest.txt
 
