@@ -273,7 +273,7 @@ for each run that changed the design or the flow.
      - not applicable
      - not applicable
      - `flat timing <flat-timing.rst>`__
-   * - H1
+   * - V1
      - every level, hand-off views
      - c5fcede
      - ``make handoff`` on the layouts judged in L6, B3 and T7: views at SS, TT and FF, each GDS streamed
