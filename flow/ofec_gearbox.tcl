@@ -1,3 +1,7 @@
+# The queue's four gated entries are placed bit by bit side by side. Chains cut by location alone went from one
+# entry's subtree to another's at most of their links, and 2,549 of those links took a hold cell.
+set sweep_clock_branches 1
+
 set utilization 0.50
 # partition height, set by the lane
 set die_height 76.15
@@ -11,9 +15,8 @@ set clock_leaf_size 40
 set clock_root BUFx16f_ASAP7_75t_R
 lappend clock_buffers BUFx16f_ASAP7_75t_R
 
-# Most hold cells serve the chains' links, so placement's estimates are padded by 2 ps only. The repair on
-# extracted wires keeps 15 ps of setup in hand for the sign-off's extraction, which read the ports' paths up
-# to 10 ps slower.
+# The repair on extracted wires keeps 3 ps of hold in hand, so placement's estimates are padded by 2 ps only. It
+# also keeps 15 ps of setup in hand for the sign-off's extraction, which read the ports' paths up to 10 ps slower.
 set hold_margin 2
 set routed_setup_margin 15
 

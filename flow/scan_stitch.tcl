@@ -7,6 +7,10 @@ set db [ord::get_db]
 proc flop_x {inst} { ord::dbu_to_microns [lindex [$inst getLocation] 0] }
 proc flop_y {inst} { ord::dbu_to_microns [lindex [$inst getLocation] 1] }
 
+proc sort_by {position insts direction} {
+    lmap pair [lsort -real -index 0 $direction [lmap inst $insts { list [$position $inst] $inst }]] { lindex $pair 1 }
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -46,10 +50,31 @@ foreach {edge chains} $plan {
     for {set strip 0} {$strip < $chains} {incr strip} {
         set members [lrange $flops [expr {$strip * $count / $chains}] [expr {($strip + 1) * $count / $chains - 1}]]
         if {[llength $members] > 500} { error "chain $chain would hold [llength $members] flops" }
-        set half [expr {[llength $members] / 2}]
-        set up [lsort -command {apply {{a b} {expr {[flop_y $a] < [flop_y $b] ? -1 : [flop_y $a] > [flop_y $b] ? 1 : 0}}}} [lrange $members 0 [expr {$half - 1}]]]
-        set down [lsort -decreasing -command {apply {{a b} {expr {[flop_y $a] < [flop_y $b] ? -1 : [flop_y $a] > [flop_y $b] ? 1 : 0}}}} [lrange $members $half end]]
-        set order [concat $up $down]
+
+        # With sweep_clock_branches set, each clock branch of the strip is swept in turn, alternately up and
+        # down, so that a link leaves its branch only where a sweep ends. A link between two gated branches sees
+        # the skew and derates of two separate subtrees. The last branch, or the only one, goes up the west half
+        # and down the east half where a single sweep would end the chain at the north edge.
+        set branches [dict create]
+        foreach inst $members {
+            set branch [expr {[info exists sweep_clock_branches] && $sweep_clock_branches ? [[[$inst findITerm CLK] getNet] getName] : "all"}]
+            dict lappend branches $branch $inst
+        }
+        set names [lsort [dict keys $branches]]
+        set order {}
+        set up 1
+        foreach name $names {
+            set branch [dict get $branches $name]
+            if {$name eq [lindex $names end] && $up} {
+                set branch [sort_by flop_x $branch -increasing]
+                set half [expr {[llength $branch] / 2}]
+                lappend order {*}[sort_by flop_y [lrange $branch 0 [expr {$half - 1}]] -increasing]
+                lappend order {*}[sort_by flop_y [lrange $branch $half end] -decreasing]
+            } else {
+                lappend order {*}[sort_by flop_y $branch [expr {$up ? "-increasing" : "-decreasing"}]]
+                set up [expr {!$up}]
+            }
+        }
 
         set scan_in "scan_in\[$chain\]"
         set scan_out "scan_out\[$chain\]"
