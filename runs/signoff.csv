@@ -1,18 +1,18 @@
 name,figure,value
 ofec_gearbox,bench_coded_bits_per_cycle,1024
 ofec_gearbox,bench_payload_latency_cycles,12
-ofec_gearbox,cell_area_um2,4176.78
+ofec_gearbox,cell_area_um2,4001.61
 ofec_gearbox,core_area_um2,7070.13
 ofec_gearbox,die_area_um2,7549.82
 ofec_gearbox,excepted_endpoints,0
 ofec_gearbox,exceptions,2
-ofec_gearbox,hold_slack_ns,0.00618
+ofec_gearbox,hold_slack_ns,0.004459
 ofec_gearbox,period_ns,0.941
-ofec_gearbox,power_mw,18.8431
-ofec_gearbox,setup_slack_ns,0.027217
+ofec_gearbox,power_mw,18.6371
+ofec_gearbox,setup_slack_ns,0.012435
 ofec_gearbox,synth_cells,18385
 ofec_gearbox,timed_endpoints,25676
-ofec_gearbox,wire_length_um,224685
+ofec_gearbox,wire_length_um,222697
 ofec_lane,bench_coded_bits_per_cycle,1024
 ofec_lane,bench_payload_latency_cycles,12
 ofec_lane,cell_area_um2,1084.49
