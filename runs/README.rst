@@ -285,6 +285,72 @@ for each run that changed the design or the flow.
      - not applicable
      - not applicable
      - `integration notes <../doc/integration.rst>`__
+   * - H1
+     - gearbox
+     - 0b42d4d (layout of B3)
+     - analysis: hold cells traced, tree stage again without hold repair
+     - +27.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,176.8
+     - `hold cells <hold-cells.rst>`__
+   * - H2
+     - gearbox, chains swept by clock branch in every level
+     - 1a07a1d, trial settings
+     - route, sign-off slack only
+     - +12.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,001.6
+     - `hold cells <hold-cells.rst>`__
+   * - H3
+     - lane, same trial
+     - 1a07a1d, trial settings
+     - detailed route, failed
+     - not judged
+     - not judged
+     - not judged
+     - 43
+     - 392
+     - not recorded
+     - `hold cells <hold-cells.rst>`__
+   * - H4
+     - gearbox
+     - 08c30e7
+     - whole sign-off, PASS
+     - +12.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,001.6
+     - `hold cells <hold-cells.rst>`__
+   * - H5
+     - lane
+     - 08c30e7
+     - detailed route, stopped (not converging)
+     - not judged
+     - not judged
+     - not judged
+     - 21
+     - 73 to 414
+     - not recorded
+     - `hold cells <hold-cells.rst>`__
+   * - H6
+     - gearbox, chains swept after the timing-driven placement
+     - 08c30e7, trial script (not committed)
+     - route
+     - -14.6 (flow's estimate)
+     - not recorded
+     - +3.2 (flow's estimate)
+     - not recorded
+     - 0
+     - 4,074.1
+     - `hold cells <hold-cells.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed
