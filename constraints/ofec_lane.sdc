@@ -21,7 +21,7 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 640 [get_ports {pay_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {pay_data[*]}]
 # adv drives the banks' read address and the clock gates, so it gets more of the cycle inside the lane
-set_input_delay {*}$outside -max 500 [get_ports {pay_valid pay_restart}]
+set_input_delay {*}$outside -max 470 [get_ports {pay_valid pay_restart}]
 set_input_delay {*}$outside -min 0 [get_ports {pay_valid pay_restart}]
 
 # coded rows to the output station

@@ -364,7 +364,7 @@ gearbox                     ``set_data``, status  clk                  640
 gearbox                     ``set_valid``,        clk                  800
                             ``set_restart``
 lane                        ``pay_data``          clk      640
-lane                        ``pay_valid``,        clk      500
+lane                        ``pay_valid``,        clk      470
                             ``pay_restart``
 lane                        ``row_*``             clk                  640
 lane                        ``hist_out``          clk                  700
@@ -386,7 +386,9 @@ The adv signal (``set_valid`` to ``pay_valid``, with ``set_restart``) is split d
 it leaves straight from its register, which needs 113 ps. In the lane it selects the banks' read address
 and drives the clock gates' enables, which must meet the banks' 50 ps setup (with the 10% derate of
 their typical-only view) and, at the fast corner, their 50 ps hold with delay cells in the same path. The
-lane therefore keeps 413 ps and the top 387 ps for the wire to the farthest lane.
+lane therefore keeps 443 ps and the top 357 ps for the wire to the farthest lane. The split was 413 and 387
+ps until the lane, rebuilt for the bit-level interleave, met these paths with 5.6 ps in hand while the top
+met its part with 214 ps (run T8), so 30 ps moved into the lane.
 
 Size
 ----
