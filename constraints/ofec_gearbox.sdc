@@ -22,7 +22,7 @@ set_input_delay {*}$outside -min 0 [get_ports {beat_valid beat_sof beat_data[*]}
 set_output_delay {*}$outside -max 640 [get_ports {set_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {set_data[*]}]
 # adv leaves straight from its register, so the lanes get the time it does not need here
-set_output_delay {*}$outside -max 800 [get_ports {set_valid set_restart}]
+set_output_delay {*}$outside -max 780 [get_ports {set_valid set_restart}]
 set_output_delay {*}$outside -min 0 [get_ports {set_valid set_restart}]
 
 # status pulses to the counters

@@ -361,7 +361,7 @@ partition                   ports                 clock    input (ps)  output (p
 =========================== ===================== ======== =========== ==========
 gearbox                     ``beat_*``            clk      450
 gearbox                     ``set_data``, status  clk                  640
-gearbox                     ``set_valid``,        clk                  800
+gearbox                     ``set_valid``,        clk                  780
                             ``set_restart``
 lane                        ``pay_data``          clk      640
 lane                        ``pay_valid``,        clk      470
@@ -383,12 +383,13 @@ timing run, in which every path from station B into a lane met with more than 15
 alone missed by 7.8 ps.
 
 The adv signal (``set_valid`` to ``pay_valid``, with ``set_restart``) is split differently. In the gearbox
-it leaves straight from its register, which needs 113 ps. In the lane it selects the banks' read address
+it leaves straight from its register, which needs 133 ps. In the lane it selects the banks' read address
 and drives the clock gates' enables, which must meet the banks' 50 ps setup (with the 10% derate of
 their typical-only view) and, at the fast corner, their 50 ps hold with delay cells in the same path. The
-lane therefore keeps 443 ps and the top 357 ps for the wire to the farthest lane. The split was 413 and 387
-ps until the lane, rebuilt for the bit-level interleave, met these paths with 5.6 ps in hand while the top
-met its part with 214 ps (run T8), so 30 ps moved into the lane.
+lane therefore keeps 443 ps and the top 337 ps for the wire to the farthest lane. The split was 113, 413 and
+387 ps until the partitions, rebuilt for the bit-level interleave, met their parts with 4.7 ps (gearbox) and
+5.6 ps (lane) in hand while the top met its part with 214 ps (run T8), so 20 ps moved into the gearbox and
+30 ps into the lane.
 
 Size
 ----

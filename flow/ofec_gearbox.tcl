@@ -20,7 +20,7 @@ lappend clock_buffers BUFx16f_ASAP7_75t_R
 set hold_margin 2
 set routed_setup_margin 15
 
-# adv leaves straight from these registers with 113 ps to the pins, of which the flop's clock-to-output takes
+# adv leaves straight from these registers with 133 ps to the pins, of which the flop's clock-to-output takes
 # 85 ps at the slow corner, so they are clocked two buffers ahead of the free tree.
 set early_registers {u_control.set_valid$_SDFF_PP0_ u_control.set_restart$_SDFF_PP0_}
 set early_levels 2
