@@ -113,9 +113,12 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
+# The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
+# cannot reach inside the design, so this run is where the mesh latency is measured.
 ci-tests:
 	python3 -m pytest -q tests
 	tests/mesh/run.sh
+	QUICK=1 tests/bench/run.sh workload
 	QUICK=1 tests/bench/run.sh --rows 1
 
 ci-function:
