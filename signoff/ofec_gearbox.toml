@@ -26,7 +26,7 @@ input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["set_valid", "set_restart"]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = ["set_data", "stat_accept", "stat_drop", "stat_slip", "stat_locked"]

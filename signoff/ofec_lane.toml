@@ -22,7 +22,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["pay_valid", "pay_restart"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = "pay_data"
