@@ -63,14 +63,18 @@ foreach side {west east centre} names {{u_gearbox u_lane0} {u_lane1 u_lane3} {u_
 }
 
 # register taps
-# The top's registers are fed by taps along the station band, one for each group: the west strip with the
-# band under the gearbox, the band under lanes 0 and 1, under lanes 2 and 3, and the east strip. Two
-# trunk buffers beside the spine's end drive them, so the root net carries three loads and the partition
+# The top's registers are fed by taps along the station band, one for each stretch under a partition: the
+# west strip with the band under the gearbox, the band under each lane, and the east strip. The band holds
+# the mesh's clock gates and a few free registers of the reset unit, which the tree builder clocks about
+# 100 ps after the gates through a delay branch. With one tap under two lanes it hung free registers 140 um
+# apart on one such branch, reached them over wires of up to 156 um, and they came 35 ps late. Two trunk
+# buffers beside the spine's end drive the taps, so the root net carries three loads and the partition
 # pins stay early. Left to start at the port, the tree builder built levels of weak cells on long wires,
 # 430 ps from the spine's end to the registers.
-set lanes [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} { $block findInst $name }]
-set bounds [list [expr {[lindex [[lindex $lanes 0] getLocation] 0] / double($dbu)}] $middle \
-    [expr {[[[lindex $lanes 3] getBBox] xMax] / double($dbu)}]]
+set bounds [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    expr {[lindex [[$block findInst $name] getLocation] 0] / double($dbu)}
+}]
+lappend bounds [expr {[[[$block findInst u_lane3] getBBox] xMax] / double($dbu)}]
 set groups {}
 foreach pin [get_pins -of_objects $root -filter "direction == input"] {
     set inst [$block findInst [get_full_name [$pin instance]]]
@@ -82,11 +86,18 @@ foreach pin [get_pins -of_objects $root -filter "direction == input"] {
     }
     dict lappend groups $group [list $pin $x]
 }
+set centres {}
+foreach group [dict keys $groups] {
+    set sinks [dict get $groups $group]
+    dict set centres $group [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+}
 set trunks {}
-foreach side {west east} offset {-1.0 1.0} members {{0 1} {2 3}} {
+foreach side {west east} offset {-1.0 1.0} {
     set loads {}
-    foreach group $members {
-        lappend loads {*}[lmap sink [dict get $groups $group] { lindex $sink 0 }]
+    dict for {group centre} $centres {
+        if {($centre < $middle) == ($side eq "west")} {
+            lappend loads {*}[lmap sink [dict get $groups $group] { lindex $sink 0 }]
+        }
     }
     set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $root $loads [expr {$middle + $offset}] $spine_y \
         clk_trunk_$side]
@@ -96,10 +107,9 @@ foreach side {west east} offset {-1.0 1.0} members {{0 1} {2 3}} {
 set register_taps {}
 foreach group [lsort -integer [dict keys $groups]] {
     set sinks [dict get $groups $group]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
     set trunk_net [get_nets -of_objects [lindex $sinks 0 0]]
     set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $trunk_net [lmap sink $sinks { lindex $sink 0 }] \
-        $x $spine_y clk_registers_$group]
+        [dict get $centres $group] $spine_y clk_registers_$group]
     hold_clock_net [output_net $buffer] M5-M7
     lappend register_taps $buffer
 }
