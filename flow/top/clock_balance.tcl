@@ -43,7 +43,7 @@ proc report_clock_balance {file} {
         if {![[$inst getMaster] isBlock]} continue
         set name [$inst getName]
         set arrival [late_arrival $name/clk]
-        set inside [partition_insertion [[$inst getMaster] getName]]
+        set inside [partition_insertion $name]
         lappend pins $arrival
         if {[string match u_lane* $name]} {
             lappend lanes [expr {$arrival + $inside}]
@@ -73,21 +73,35 @@ proc report_clock_balance {file} {
     close $out
 }
 
-# first value of the max_clock_tree_path table on the clock pin of the partition's view
-proc partition_insertion {master} {
+# A partition's insertion is the max_clock_tree_path arc of its view at the slew on its clock pin. The
+# lanes' pins see 40 to 60 ps, which adds about 19 ps to the arc's value at a sharp edge.
+proc partition_insertion {instance} {
+    set master [[[[ord::get_db_block] findInst $instance] getMaster] getName]
+    set slew [get_property [get_pins $instance/clk] slew_max_rise]
     foreach lib $::env(TOP_BLOCK_LIBS) {
         if {[lindex [split [file tail $lib] .] 0] ne $master} continue
         set file [open $lib]
         set text [read $file]
         close $file
-        if {[regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"\s*([-0-9.eE]+)} $text -> value]} {
-            if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-                set value [expr {$value * 1000.0}]
-            }
-            return $value
+        if {![regexp {max_clock_tree_path\s*;[^\}]*?cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]*)"} $text -> \
+                template values]} {
+            error "no max_clock_tree_path arc in $lib"
         }
+        set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+        set values [split [string map {" " ""} $values] ,]
+        if {$template eq "scalar"} {
+            return [expr {[lindex $values 0] * $scale}]
+        }
+        regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"} $template] $text -> slews
+        set slews [split [string map {" " ""} $slews] ,]
+        set index 0
+        while {$index < [llength $slews] - 2 && $slew * 1.0 / $scale > [lindex $slews [expr {$index + 1}]]} { incr index }
+        lassign [lrange $slews $index $index+1] low high
+        lassign [lrange $values $index $index+1] first second
+        set share [expr {($slew / $scale - $low) / ($high - $low)}]
+        return [expr {($first + $share * ($second - $first)) * $scale}]
     }
-    return 0.0
+    error "no timing view of $master"
 }
 
 # register clock pins behind a buffer of the tree, through buffers, inverters and clock gates
@@ -145,7 +159,7 @@ proc mean {values} {
 }
 proc lanes_mean {} {
     mean [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
-        expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
+        expr {[late_arrival $name/clk] + [partition_insertion $name]}
     }]
 }
 # the size of a buffer of the tree that brings the measure nearest 0; small sizes slow the edge into a
