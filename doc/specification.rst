@@ -439,13 +439,18 @@ to each partition's clock pin on its south edge and to the top's register groups
 keeps most of the latency common to launch and capture, so OCV adds little skew. The gated branches of the
 mesh stations are built and balanced with the free ones, and SRAM clock pins join the register tree.
 
-Insertion delay and skew are judged at SS with the 5% derates and pessimism removal.
+Insertion delay and skew are judged at SS with the 5% derates and pessimism removal. A partition's
+insertion is the mean arrival at its registers after its clock pin. In its own sign-off run the pin has the
+edge that its constraints give it, while at the top the taps bring edges of 40 to 60 ps, which add 20 to
+30 ps inside each partition. The top registers are therefore matched to the lanes' registers as the lanes'
+views give them at the slew on each pin.
 
 ============================================= ============= ==============
 budget                                        nominal (ps)  derated (ps)
 ============================================= ============= ==============
-insertion, corner pin to a partition pin      280
-insertion inside a partition                  240
+insertion, corner pin to a partition pin      235
+insertion inside a partition, at the top      285
+insertion inside a partition, its own run     260
 insertion, corner pin to any flop or SRAM     520           546 (limit 595)
 partition clock pins matched within           10
 skew inside a partition                       40
@@ -453,6 +458,14 @@ gearbox insertion matched to the lanes'       10
 top registers against the lanes' mean         15
 worst pair                                    65            about 95 (limit 100)
 ============================================= ============= ==============
+
+The split of the insertion between the top and the partitions follows the routed trees. The spine and
+taps reach the partition pins in 218 to 227 ps, the partitions' trees take 271 to 280 ps behind them at the
+top, and 241 ps (gearbox) and 255 ps (lane) in their own runs, with the clock gates near the root and the
+free branches built as deep as the gated ones (flat timing of run K1 at commit 1ecc914, and the
+partitions' sign-off runs B3 and L6). The shares were first set at 280 ps to the pins and 240 ps inside,
+before any tree was built. They are now 235 and 285 ps, and their sum, which the limit binds, stays at
+520 ps.
 
 Partition timing views are written from routed blocks, one corner a session, from an SDC without
 ``set_driving_cell``, and skew is measured flat.

@@ -30,9 +30,9 @@ GEARBOX = dict(
 # clock to output, or setup at the input, in ps: what each port budget leaves inside the partition
 PERIOD, UNCERTAINTY = 941, 28
 
-# The tree inside a partition is budgeted at 240 ps, and the top's tree balances its registers against the
-# partitions' pins plus that insertion.
-INSERTION = 240
+# The tree inside a partition is budgeted at 285 ps behind the top's taps, and the top's tree balances its
+# registers against the partitions' pins plus that insertion.
+INSERTION = 285
 def inside(budget):
     return PERIOD - UNCERTAINTY - budget
 
