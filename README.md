@@ -32,8 +32,8 @@ utilization and the partition height of 76.15 um that the lane's four banks set
 | setup at SS, each level alone on its budgets | 0 ps | gearbox +27.2, top +56.7, lane +3.4 | B3, T7, L6 |
 | hold at FF, each level alone | 0 ps | gearbox +6.2, top +6.2, lane +3.8 | B3, T7, L6 |
 | scan shift mode at 100 MHz, flat | 0 ps | setup +337.4, hold +6.2 | F1 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 519.5 ps | F1 |
-| clock skew | 100 ps | 89.9 ps | F1 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 516.9 ps | K1 (flat) |
+| clock skew | 100 ps | 72.7 ps | K1 (flat) |
 | hold buffers | under 8% of cell area | top 4.4%, lane 5.5%, gearbox 7.9% | F1 |
 | SLVT | at most 32% of cells | 1.3% of the die (top 1.5%, lane 0.8%, gearbox 1.8%) | F1 |
 | static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L6, T7 |
@@ -49,12 +49,12 @@ utilization and the partition height of 76.15 um that the lane's four banks set
 The drop figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no negative
 added macro power, where the specification counts 3 mW, so they are pessimistic estimates. The top's drop
 is a real miss all the same: it sits in the tie-downs from the top's M8 to the lanes' M5 straps, whose
-number the lanes' strap pitch sets ([run record](runs/top-backend.rst)). Other open items: the top
-registers' clock is 20.8 ps from the lanes' mean against the plan's 15 ps; each partition's clock
-insertion (lane 255 ps, gearbox 241 ps) is over the plan's 240 ps; the interleave map works on 32-bit
-column groups, so two codewords share 32 bits ([design review](doc/design_review.rst), R2-1); and the
-locked planned cell counts are twice the statement of work's estimates. The scan shift check, the
-four-state reset check and the equivalence checks pass. Runs are listed in
+number the lanes' strap pitch sets ([run record](runs/top-backend.rst)). Other open items: the interleave
+map works on 32-bit column groups, so two codewords share 32 bits ([design review](doc/design_review.rst),
+R2-1); and the locked planned cell counts are twice the statement of work's estimates. The scan shift
+check, the four-state reset check and the equivalence checks pass. The top's clock tree was rebuilt in run
+K1 at commit 1ecc914 ([record](runs/clock-tree.rst)), whose flat figures and sign-off slack and clock
+checks pass; it has not had a whole sign-off run yet. Runs are listed in
 [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst) gives each
 bus's stations, repeaters and layers as routed.
 
