@@ -99,6 +99,7 @@ foreach side {west east} offset {-1.0 1.0} {
             lappend loads {*}[lmap sink [dict get $groups $group] { lindex $sink 0 }]
         }
     }
+    if {![llength $loads]} continue
     set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $root $loads [expr {$middle + $offset}] $spine_y \
         clk_trunk_$side]
     hold_clock_net [output_net $buffer] M5-M7
