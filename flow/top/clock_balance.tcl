@@ -238,44 +238,79 @@ proc size_taps {} {
     }
 }
 
-# the threshold of a buffer of the tree that brings the measure nearest 0; a routed design keeps its wires,
-# since the three thresholds share one footprint
-proc threshold_to {buffer measure} {
+# A routed design keeps its wires when a buffer of the tree changes threshold, since the three share one
+# footprint.
+proc set_threshold {buffer threshold} {
     set base [regsub {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells $buffer] ref_name] ""]
-    set best ""
-    foreach vt {R L SL} {
-        unset_dont_touch [get_cells $buffer]
-        replace_cell [get_cells $buffer] ${base}_ASAP7_75t_$vt
-        set_dont_touch [get_cells $buffer]
-        set gap [expr {abs([uplevel 1 $measure])}]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $vt $gap]
-        }
-    }
     unset_dont_touch [get_cells $buffer]
-    replace_cell [get_cells $buffer] ${base}_ASAP7_75t_[lindex $best 0]
+    replace_cell [get_cells $buffer] ${base}_ASAP7_75t_$threshold
     set_dont_touch [get_cells $buffer]
-    puts "[format %-28s $buffer] [format %-10s ${base}_[lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
 }
 
-# On extracted wires, by threshold alone: lane 2's tap against the other partition pins, the east and west
-# taps against the pins of the other side, then each register tap against the lanes' mean leaf. The taps
-# come out of the global route in LVT, so that each can go either way.
+# On extracted wires, by threshold alone, the partition taps are chosen together, and each register tap
+# for the lanes' mean that they give. The choice is the one with the least of the partition pins' spread
+# and the gap between the top registers' mean and the lanes' mean. Chosen one tap at a time, lane 2's tap
+# kept R before the east tap went to L, and the pins ended 9.8 ps apart where together they come within
+# 3.2 ps. A register tap's threshold does not move the partition pins, so each is measured once.
 proc threshold_taps {} {
     set taps [find_taps]
-    set partitions [dict get $taps partitions]
-    foreach name [dict keys $partitions] {
-        if {[string match centre* $name]} { set centre [dict get $partitions $name] }
-        if {[string match west* $name]} { set west [dict get $partitions $name] }
-        if {[string match east* $name]} { set east [dict get $partitions $name] }
-    }
-    threshold_to $centre {expr {[late_arrival u_lane2/clk] - [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]}}
-    threshold_to $east {expr {[mean [lmap name {u_lane1 u_lane3} { late_arrival $name/clk }]] \
-        - [mean [lmap name {u_gearbox u_lane0 u_lane2} { late_arrival $name/clk }]]}}
-    threshold_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
-        - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
-    foreach tap [dict values [dict get $taps registers]] {
-        threshold_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
-    }
-}
+    set partitions [dict values [dict get $taps partitions]]
+    set registers [dict values [dict get $taps registers]]
+    set thresholds {R L SL}
 
+    # register taps at each threshold
+    set counts {}
+    set arrivals {}
+    foreach tap $registers {
+        foreach threshold $thresholds {
+            set_threshold $tap $threshold
+            set times [tap_arrivals $tap]
+            dict set counts $tap [llength $times]
+            dict set arrivals $tap $threshold [mean $times]
+        }
+    }
+
+    # every choice of the partition taps
+    set choices {{}}
+    foreach tap $partitions {
+        set longer {}
+        foreach choice $choices {
+            foreach threshold $thresholds {
+                lappend longer [concat $choice $threshold]
+            }
+        }
+        set choices $longer
+    }
+    set best ""
+    foreach choice $choices {
+        foreach tap $partitions threshold $choice {
+            set_threshold $tap $threshold
+        }
+        set pins [lmap name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]
+        set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+        set target [lanes_mean]
+        set picks {}
+        set sum 0.0
+        set count 0
+        foreach tap $registers {
+            set pick [lindex [lsort -real -index 1 [lmap threshold $thresholds {
+                list $threshold [expr {abs([dict get $arrivals $tap $threshold] - $target)}]
+            }]] 0 0]
+            lappend picks $pick
+            set sum [expr {$sum + [dict get $arrivals $tap $pick] * [dict get $counts $tap]}]
+            incr count [dict get $counts $tap]
+        }
+        set gap [expr {$sum / $count - $target}]
+        set cost [expr {max($spread, abs($gap))}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $choice $picks $spread $gap]
+        }
+    }
+
+    lassign $best cost choice picks spread gap
+    foreach tap [concat $partitions $registers] threshold [concat $choice $picks] {
+        set_threshold $tap $threshold
+        puts "[format %-28s $tap] [get_property [get_cells $tap] ref_name]"
+    }
+    puts [format "partition pins within %.1f ps, top registers %+.1f ps from the lanes' mean" $spread $gap]
+}
