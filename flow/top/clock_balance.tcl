@@ -248,10 +248,10 @@ proc set_threshold {buffer threshold} {
 }
 
 # On extracted wires, by threshold alone, the partition taps are chosen together, and each register tap
-# for the lanes' mean that they give. The choice is the one with the least of the partition pins' spread
-# and the gap between the top registers' mean and the lanes' mean. Chosen one tap at a time, lane 2's tap
-# kept R before the east tap went to L, and the pins ended 9.8 ps apart where together they come within
-# 3.2 ps. A register tap's threshold does not move the partition pins, so each is measured once.
+# for the lanes' mean that they give. The choice uses least of the budgets for the partition pins' spread
+# (10 ps), the gearbox's leaf against the lanes' mean (10 ps) and the top registers' mean against it (15 ps).
+# Chosen one tap at a time, lane 2's tap kept R before the east tap went to L, and the pins ended 9.8 ps
+# apart. A register tap's threshold does not move the partition pins, so each is measured once.
 proc threshold_taps {} {
     set taps [find_taps]
     set partitions [dict values [dict get $taps partitions]]
@@ -301,16 +301,18 @@ proc threshold_taps {} {
             incr count [dict get $counts $tap]
         }
         set gap [expr {$sum / $count - $target}]
-        set cost [expr {max($spread, abs($gap))}]
+        set gearbox [expr {[late_arrival u_gearbox/clk] + [partition_insertion u_gearbox] - $target}]
+        set cost [expr {max($spread / 10.0, abs($gearbox) / 10.0, abs($gap) / 15.0)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $choice $picks $spread $gap]
+            set best [list $cost $choice $picks $spread $gearbox $gap]
         }
     }
 
-    lassign $best cost choice picks spread gap
+    lassign $best cost choice picks spread gearbox gap
     foreach tap [concat $partitions $registers] threshold [concat $choice $picks] {
         set_threshold $tap $threshold
         puts "[format %-28s $tap] [get_property [get_cells $tap] ref_name]"
     }
-    puts [format "partition pins within %.1f ps, top registers %+.1f ps from the lanes' mean" $spread $gap]
+    puts [format "partition pins within %.1f ps; against the lanes' mean, gearbox %+.1f ps, top registers %+.1f ps" \
+        $spread $gearbox $gap]
 }
