@@ -95,6 +95,32 @@ trees (specification, Clock tree): 235 ps to the partition pins, 285 ps inside a
 and 260 ps in its own run, where the lane's 255 ps and the gearbox's 241 ps had missed the first 240 ps.
 The partition flow is unchanged.
 
+Thresholds after the route
+--------------------------
+
+K1 left the partition pins 9.1 ps apart, because the route stage chose each partition tap's threshold in
+turn: lane 2's tap kept R before the east tap went to L. K2 (commit 4819db5) chose the three together for
+the least of the pins' spread and the top registers' gap, and the gearbox then came 12.7 ps early in flat
+timing (FAIL). K3 (commit 92f63d8) weighs the pins' spread, the gearbox's leaf and the top registers' mean
+each against its budget (10, 10 and 15 ps).
+
+=============================================== ========== ========== ==========
+flat figure                                     K1         K2         K3
+=============================================== ========== ========== ==========
+clock insertion, worst flop or bank             516.9 ps   516.9 ps   516.9 ps
+clock skew, worst pair                          72.7 ps    75.6 ps    72.7 ps
+partition clock pins matched                    9.1 ps     8.2 ps     9.4 ps
+top registers against the lanes' mean           1.6 ps     1.2 ps     1.9 ps
+gearbox registers against the lanes' mean       8.5 ps     12.7 ps    4.5 ps
+hold WNS, FF                                    +6.9 ps    +5.7 ps    +6.9 ps
+sign-off setup / hold slack                     +83.0 / +7.5            +74.3 / +7.5
+=============================================== ========== ========== ==========
+
+K3 passes the sign-off's slack and clocks checks (42 and 16 items). The flow's estimate of the pins'
+spread (8.3 ps) reads about 1 ps under flat timing's, and in K3 lane 2's registers come 12 ps before
+the other lanes', where in K1 the lanes' registers lay within 4.5 ps. The figures elsewhere in this
+record are those of K1.
+
 Not checked
 -----------
 
