@@ -43,7 +43,7 @@ proc report_clock_balance {file} {
         if {![[$inst getMaster] isBlock]} continue
         set name [$inst getName]
         set arrival [late_arrival $name/clk]
-        set inside [partition_insertion [[$inst getMaster] getName]]
+        set inside [partition_insertion $name]
         lappend pins $arrival
         if {[string match u_lane* $name]} {
             lappend lanes [expr {$arrival + $inside}]
@@ -73,21 +73,35 @@ proc report_clock_balance {file} {
     close $out
 }
 
-# first value of the max_clock_tree_path table on the clock pin of the partition's view
-proc partition_insertion {master} {
+# A partition's insertion is the max_clock_tree_path arc of its view at the slew on its clock pin. The
+# lanes' pins see 40 to 60 ps, which adds about 19 ps to the arc's value at a sharp edge.
+proc partition_insertion {instance} {
+    set master [[[[ord::get_db_block] findInst $instance] getMaster] getName]
+    set slew [get_property [get_pins $instance/clk] slew_max_rise]
     foreach lib $::env(TOP_BLOCK_LIBS) {
         if {[lindex [split [file tail $lib] .] 0] ne $master} continue
         set file [open $lib]
         set text [read $file]
         close $file
-        if {[regexp {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"\s*([-0-9.eE]+)} $text -> value]} {
-            if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-                set value [expr {$value * 1000.0}]
-            }
-            return $value
+        if {![regexp {max_clock_tree_path\s*;[^\}]*?cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]*)"} $text -> \
+                template values]} {
+            error "no max_clock_tree_path arc in $lib"
         }
+        set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+        set values [split [string map {" " ""} $values] ,]
+        if {$template eq "scalar"} {
+            return [expr {[lindex $values 0] * $scale}]
+        }
+        regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"} $template] $text -> slews
+        set slews [split [string map {" " ""} $slews] ,]
+        set index 0
+        while {$index < [llength $slews] - 2 && $slew * 1.0 / $scale > [lindex $slews [expr {$index + 1}]]} { incr index }
+        lassign [lrange $slews $index $index+1] low high
+        lassign [lrange $values $index $index+1] first second
+        set share [expr {($slew / $scale - $low) / ($high - $low)}]
+        return [expr {($first + $share * ($second - $first)) * $scale}]
     }
-    return 0.0
+    error "no timing view of $master"
 }
 
 # register clock pins behind a buffer of the tree, through buffers, inverters and clock gates
@@ -145,7 +159,7 @@ proc mean {values} {
 }
 proc lanes_mean {} {
     mean [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {
-        expr {[late_arrival $name/clk] + [partition_insertion ofec_lane]}
+        expr {[late_arrival $name/clk] + [partition_insertion $name]}
     }]
 }
 # the size of a buffer of the tree that brings the measure nearest 0; small sizes slow the edge into a
@@ -224,44 +238,81 @@ proc size_taps {} {
     }
 }
 
-# the threshold of a buffer of the tree that brings the measure nearest 0; a routed design keeps its wires,
-# since the three thresholds share one footprint
-proc threshold_to {buffer measure} {
+# A routed design keeps its wires when a buffer of the tree changes threshold, since the three share one
+# footprint.
+proc set_threshold {buffer threshold} {
     set base [regsub {_ASAP7_75t_(R|L|SL)$} [get_property [get_cells $buffer] ref_name] ""]
-    set best ""
-    foreach vt {R L SL} {
-        unset_dont_touch [get_cells $buffer]
-        replace_cell [get_cells $buffer] ${base}_ASAP7_75t_$vt
-        set_dont_touch [get_cells $buffer]
-        set gap [expr {abs([uplevel 1 $measure])}]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $vt $gap]
-        }
-    }
     unset_dont_touch [get_cells $buffer]
-    replace_cell [get_cells $buffer] ${base}_ASAP7_75t_[lindex $best 0]
+    replace_cell [get_cells $buffer] ${base}_ASAP7_75t_$threshold
     set_dont_touch [get_cells $buffer]
-    puts "[format %-28s $buffer] [format %-10s ${base}_[lindex $best 0]] [format %5.1f [lindex $best 1]] ps off"
 }
 
-# On extracted wires, by threshold alone: lane 2's tap against the other partition pins, the east and west
-# taps against the pins of the other side, then each register tap against the lanes' mean leaf. The taps
-# come out of the global route in LVT, so that each can go either way.
+# On extracted wires, by threshold alone, the partition taps are chosen together, and each register tap
+# for the lanes' mean that they give. The choice uses least of the budgets for the partition pins' spread
+# (10 ps), the gearbox's leaf against the lanes' mean (10 ps) and the top registers' mean against it (15 ps).
+# Chosen one tap at a time, lane 2's tap kept R before the east tap went to L, and the pins ended 9.8 ps
+# apart. A register tap's threshold does not move the partition pins, so each is measured once.
 proc threshold_taps {} {
     set taps [find_taps]
-    set partitions [dict get $taps partitions]
-    foreach name [dict keys $partitions] {
-        if {[string match centre* $name]} { set centre [dict get $partitions $name] }
-        if {[string match west* $name]} { set west [dict get $partitions $name] }
-        if {[string match east* $name]} { set east [dict get $partitions $name] }
-    }
-    threshold_to $centre {expr {[late_arrival u_lane2/clk] - [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]}}
-    threshold_to $east {expr {[mean [lmap name {u_lane1 u_lane3} { late_arrival $name/clk }]] \
-        - [mean [lmap name {u_gearbox u_lane0 u_lane2} { late_arrival $name/clk }]]}}
-    threshold_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
-        - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
-    foreach tap [dict values [dict get $taps registers]] {
-        threshold_to $tap {expr {[lanes_mean] - [mean [tap_arrivals $tap]]}}
-    }
-}
+    set partitions [dict values [dict get $taps partitions]]
+    set registers [dict values [dict get $taps registers]]
+    set thresholds {R L SL}
 
+    # register taps at each threshold
+    set counts {}
+    set arrivals {}
+    foreach tap $registers {
+        foreach threshold $thresholds {
+            set_threshold $tap $threshold
+            set times [tap_arrivals $tap]
+            dict set counts $tap [llength $times]
+            dict set arrivals $tap $threshold [mean $times]
+        }
+    }
+
+    # every choice of the partition taps
+    set choices {{}}
+    foreach tap $partitions {
+        set longer {}
+        foreach choice $choices {
+            foreach threshold $thresholds {
+                lappend longer [concat $choice $threshold]
+            }
+        }
+        set choices $longer
+    }
+    set best ""
+    foreach choice $choices {
+        foreach tap $partitions threshold $choice {
+            set_threshold $tap $threshold
+        }
+        set pins [lmap name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]
+        set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+        set target [lanes_mean]
+        set picks {}
+        set sum 0.0
+        set count 0
+        foreach tap $registers {
+            set pick [lindex [lsort -real -index 1 [lmap threshold $thresholds {
+                list $threshold [expr {abs([dict get $arrivals $tap $threshold] - $target)}]
+            }]] 0 0]
+            lappend picks $pick
+            set sum [expr {$sum + [dict get $arrivals $tap $pick] * [dict get $counts $tap]}]
+            incr count [dict get $counts $tap]
+        }
+        set gap [expr {$sum / $count - $target}]
+        set gearbox [expr {[late_arrival u_gearbox/clk] + [partition_insertion u_gearbox] - $target}]
+        set cost [expr {max($spread / 10.0, abs($gearbox) / 10.0, abs($gap) / 15.0)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $choice $picks $spread $gearbox $gap]
+        }
+    }
+
+    lassign $best cost choice picks spread gearbox gap
+    foreach tap [concat $partitions $registers] threshold [concat $choice $picks] {
+        set_threshold $tap $threshold
+        puts "[format %-28s $tap] [get_property [get_cells $tap] ref_name]"
+    }
+    puts [format "partition pins within %.1f ps; against the lanes' mean, gearbox %+.1f ps, top registers %+.1f ps" \
+        $spread $gearbox $gap]
+}
