@@ -351,6 +351,50 @@ for each run that changed the design or the flow.
      - 0
      - 4,074.1
      - `hold cells <hold-cells.rst>`__
+   * - K0
+     - flat, both levels, layouts of T7, L6 and B3
+     - 1a07a1d
+     - flat timing and figures
+     - +52.6
+     - 0
+     - +6.2
+     - not applicable
+     - not applicable
+     - not applicable
+     - `clock tree <clock-tree.rst>`__
+   * - K1
+     - top, clock tree rebuilt
+     - 1ecc914
+     - clock tree to GDS, flat timing, sign-off slack and clocks
+     - +83.0
+     - 0
+     - +7.5
+     - 1 (M6, free tracks left)
+     - 0
+     - 4,457.6
+     - `clock tree <clock-tree.rst>`__
+   * - K2
+     - top, thresholds chosen together
+     - 4819db5
+     - clock tree to GDS, flat timing, FAIL (gearbox 12.7 ps)
+     - +52.6 flat
+     - 0
+     - +5.7 flat
+     - not recorded
+     - 0
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - K3
+     - top, thresholds against the budgets
+     - 92f63d8
+     - clock tree to GDS, flat timing, sign-off slack and clocks
+     - +74.3
+     - 0
+     - +7.5
+     - not recorded
+     - 0
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed
