@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
+# rows of cuts under each M8 strap in the top's own tie-downs, rows of cuts in the M5 to M7 array at the
+# middle of each partition strap, and the widest M7 strap over a partition strap
+set top_tie_rows 6
+set middle_rows 6
+set m7_max_width 0.544
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -32,12 +38,67 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default cuts between M6 and M7 stand closer than the V6 spacing, and those between M8 and M9
 # break the wire rules, so both get a wider pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
+# Six rows of cuts under each M8 strap: with two, the tie-downs of the top's own straps in the channels and
+# strips carried up to 0.76 mA through 14 ohms each, which put the top's own cells 2.2% (VDD) and 3.0% (VSS)
+# below the supply with the partitions drawing nothing (run IR1). The channels' M6 is a third used.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.12 -max_rows $top_tie_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.12
 
-# partitions: their M5 straps tie to the M8 straps above them
-define_pdn_grid -name partitions -macro -cells {ofec_lane ofec_gearbox} -voltage_domains CORE -halo 1.0
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
+# Partitions. Their M5 straps tie to the M8 straps above them, as before, and each gets an M7 strap laid over
+# it for its whole height, widened away from the strap of the other net beside it, and tied to every M8 strap
+# of its net that it crosses. The sign-off's analysis draws a partition's current from the middle of each of
+# its supply pins, so one array of cuts from the M5 strap to the M7 strap stands at the middle of each strap,
+# where pdngen centres the cuts of two parallel straps' overlap. M7 runs the same way as M5 and is nearly free
+# over the partitions; V7 closes no M6 track, and the middle arrays close the same M6 tracks over every
+# strap of a partition (one band at its middle height). Pin positions, pitch and width come from each
+# partition's abstract, so the grid follows any outline and strap pitch.
+proc pin_straps {master net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    foreach mpin [[$master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M5"} {
+                lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            }
+        }
+    }
+    return [lsort -real -index 0 $boxes]
+}
+foreach cell {ofec_lane ofec_gearbox} {
+    set master [[ord::get_db] findMaster $cell]
+    define_pdn_grid -name partition_$cell -macro -cells $cell -voltage_domains CORE -halo 1.0
+    add_pdn_connect -grid partition_$cell -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
+    set vdd [pin_straps $master VDD]
+    set vss [pin_straps $master VSS]
+    if {[llength $vdd] < 2 || [llength $vss] < 1} {
+        error "$cell: its abstract has too few M5 supply straps for the M7 straps over them"
+    }
+    set pitch [expr {[lindex $vdd 1 0] - [lindex $vdd 0 0]}]
+    lassign [lindex $vdd 0] vdd_left vdd_right
+    lassign [lindex $vss 0] vss_left vss_right
+    # M7 takes the widths of its width table only; the widest that leaves the pair's gap and the M7 spacing
+    # between neighbouring pairs is used
+    set gap [expr {$vdd_left > $vss_right ? $vdd_left - $vss_right : $vss_left - $vdd_right}]
+    set room [expr {($pitch - $gap) / 2.0 - 0.2}]
+    set width 0.032
+    foreach allowed {0.16 0.288 0.416 0.544} {
+        if {$allowed <= min($room, $m7_max_width)} { set width $allowed }
+    }
+    # offsets name the strap's centre line from the partition's origin: each M7 strap starts at its M5
+    # strap's edge away from the other net and reaches across the M5 strap
+    if {$vdd_left > $vss_right} {
+        set vdd_centre [expr {$vdd_left + $width / 2.0}]
+        set vss_centre [expr {$vss_right - $width / 2.0}]
+    } else {
+        set vdd_centre [expr {$vdd_right - $width / 2.0}]
+        set vss_centre [expr {$vss_left + $width / 2.0}]
+    }
+    puts "$cell: M7 straps $width um wide over the M5 straps every $pitch um (VDD at $vdd_centre, VSS at $vss_centre)"
+    add_pdn_stripe -grid partition_$cell -layer M7 -width $width -pitch $pitch -offset $vdd_centre -nets {VDD}
+    add_pdn_stripe -grid partition_$cell -layer M7 -width $width -pitch $pitch -offset $vss_centre -nets {VSS}
+    add_pdn_connect -grid partition_$cell -layers {M5 M7} -cut_pitch 0.12 -max_rows $middle_rows
+    add_pdn_connect -grid partition_$cell -layers {M7 M8} -cut_pitch 0.12
+}
 
 pdngen
 
