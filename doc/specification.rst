@@ -466,6 +466,45 @@ at most 10 um apart for each net over the lanes' SRAM band. The supply is fed at
 each rail, standing for the DSP's bump array. Each bump is a set of source points across its footprint on
 the M9 straps, and these are the only sources in the IR analysis. The 3% static drop is shared out as 2.5%
 for the top and 0.5% for each partition, because the top's grid carries the whole current while a
-partition's drop from its own straps is a few tenths of a percent. Each SRAM is counted at 3 mW at full
-load, its Liberty's power and the added macro power together. Figures that rest on the SRAM's abstract
-model are estimates.
+partition's drop from its own straps is a few tenths of a percent. Each SRAM is estimated at 3 mW at full
+load, but the drop is judged with each SRAM at its Liberty power, 5.86 mW in the lane's sign-off run
+(mostly internal power of its two clock pins), because the sign-off command adds macro power and cannot
+take any off; that figure bounds the 3 mW case. Every power and drop figure rests on the SRAM's abstract
+model and is an estimate.
+
+Supply drop budget
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures power and drop at the typical corner (TT, 0.7 V) on the workload. A lane
+draws 30.59 mW there, 23.44 mW of it in its four SRAMs, so 43.7 mA flows in each of VDD and VSS. The top's
+2.5% is 17.5 mV, which allows 0.40 ohm per net from the bumps to a lane's pins; with the M8 and M9 mesh
+taking about 0.3% (2.1 mV), 0.35 ohm is left for the way from M8 down to the lane's M5 straps. The kit's
+technology LEF gives no via resistance, so the sign-off command and the extraction take the kit's
+``setRC.tcl`` values: V5 11.8 ohm, V6 8.2 ohm and V7 8.2 ohm a cut, and M5 0.463, M7 0.401 ohm a square. One
+tie-down column from M8 to M5 is 28.2 ohm; with two rows of cuts on a 0.12 um strap, 14.1 ohm.
+
+Spread evenly, 0.35 ohm needs 28.2 / 0.35 = 81 parallel cut columns per net over a lane, fewer than the
+126 of the 63 two-row tie-downs that a lane had with 6.048 um straps. The analysis does not spread it: it
+draws a partition's current at the middle of each of its supply pins (each pin shape's centre joins the
+instance's node), so a lane's 4.86 mA a strap run along the 0.12 um M5 strap, 3.86 ohm a micron, from the
+tie-downs at the M8 crossings to the middle. With the lane where it stands the nearest M8 strap of VDD is
+1.2 um and those of VSS 3.8 and 6.2 um from the middle, which is what put the lanes' pins 9.6% (VDD) and
+10.5% (VSS) down; a resistance model of one strap gives 56 and 72 mV from the tie-downs alone. At 4.86 mA
+a strap, 15.4 mV allows 3.2 ohm from M8 to each pin's middle, so the cuts have to stand at the middle: at
+20 ohm a cut column for V5 and V6, ten or more cut columns there, fed from M8 by an M7 strap over the M5
+strap (V7 closes no M6 track), and fewer if the strap is wider, since a wider strap takes more columns of
+cuts across it on the same M6 tracks and is itself less resistive.
+
+Each row of cuts on the 0.12 um pitch closes about two M6 tracks (0.064 um pitch) at the strap it stands on,
+plus about two for the spacing around it. Over a lane there are 1,189 M6 tracks, of which the payload and
+row buses used up to 751 in run T6.
+
+================================================= ================== ===========================
+arrangement                                       cut columns a net  M6 tracks closed per strap
+================================================= ================== ===========================
+two rows at each M8 crossing, M8 every 10 um      126                60 (15 crossings x 4)
+four rows, M8 every 5 um                          540                240; buses overflowed by 19
+all 13 rows under a 1.6 um M8 strap               819                375
+two rows at M8, six-row middle array on M7 strap  126 + 54           72 (one 12-track band)
+same, straps 0.216 um wide (two cut columns)      252 + 108          72 (same band)
+================================================= ================== ===========================
