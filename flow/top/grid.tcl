@@ -5,10 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
-# rows of cuts under each M8 strap in the top's own tie-downs, rows of cuts in the M5 to M7 array at the
-# middle of each partition strap, and the widest M7 strap over a partition strap
-set top_tie_rows 6
-set middle_rows 6
+# rows of cuts under each M8 strap in the top's own tie-downs, the width of the top's own M5 straps, rows of
+# cuts in the M5 to M7 array at the middle of each partition strap, and the widest M7 strap over a partition
+# strap
+set top_tie_rows 2
+set top_strap_width 0.312
+set middle_rows 12
 set m7_max_width 0.544
 
 # supplies
@@ -31,16 +33,18 @@ set keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M5 -width $top_strap_width -spacing [expr {2.7 - $top_strap_width}] -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default cuts between M6 and M7 stand closer than the V6 spacing, and those between M8 and M9
 # break the wire rules, so both get a wider pitch.
-# Six rows of cuts under each M8 strap: with two, the tie-downs of the top's own straps in the channels and
-# strips carried up to 0.76 mA through 14 ohms each, which put the top's own cells 2.2% (VDD) and 3.0% (VSS)
-# below the supply with the partitions drawing nothing (run IR1). The channels' M6 is a third used.
+# With two rows of cuts on 0.12 um straps the top's own tie-downs in the channels and strips carried up to
+# 0.76 mA through 14 ohm each, which put the top's own cells 2.2% (VDD) and 3.0% (VSS) below the supply with
+# the partitions drawing nothing. Six rows overflowed the global route by 26 tracks in the north margin and
+# a channel (run IR1), so the straps are 0.312 um wide instead, which takes three columns of cuts across
+# each on the same M6 tracks (run IR2).
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.12 -max_rows $top_tie_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.12
 
@@ -67,7 +71,6 @@ proc pin_straps {master net} {
 foreach cell {ofec_lane ofec_gearbox} {
     set master [[ord::get_db] findMaster $cell]
     define_pdn_grid -name partition_$cell -macro -cells $cell -voltage_domains CORE -halo 1.0
-    add_pdn_connect -grid partition_$cell -layers {M5 M8} -cut_pitch 0.12 -max_rows 2
     set vdd [pin_straps $master VDD]
     set vss [pin_straps $master VSS]
     if {[llength $vdd] < 2 || [llength $vss] < 1} {
@@ -96,11 +99,99 @@ foreach cell {ofec_lane ofec_gearbox} {
     puts "$cell: M7 straps $width um wide over the M5 straps every $pitch um (VDD at $vdd_centre, VSS at $vss_centre)"
     add_pdn_stripe -grid partition_$cell -layer M7 -width $width -pitch $pitch -offset $vdd_centre -nets {VDD}
     add_pdn_stripe -grid partition_$cell -layer M7 -width $width -pitch $pitch -offset $vss_centre -nets {VSS}
-    add_pdn_connect -grid partition_$cell -layers {M5 M7} -cut_pitch 0.12 -max_rows $middle_rows
     add_pdn_connect -grid partition_$cell -layers {M7 M8} -cut_pitch 0.12
 }
 
 pdngen
+
+# The cuts from a partition's M5 straps up to the M7 straps over them are laid here, not by pdngen: for two
+# parallel straps pdngen makes one via whose M5 and M7 shapes run the whole overlap, and it names the via by
+# its cut array alone, so straps a few nm shorter got a via that overhangs their ends into the partition's
+# obstruction, and pdngen removed those (PDN-0195). Each stack here is one via from M5 to M6 and one from M6
+# to M7 with shapes around their cuts only, on the kit's 0.12 um cut pitch and enclosures (those of pdngen's
+# two-row tie-downs), as many cut columns as the strap is wide. Every strap gets a two-row stack where it
+# meets an M8 strap of its net, as before, and a stack of middle_rows rows at its middle, where the
+# sign-off's analysis draws the partition's current.
+proc stack_vias {rows columns strap} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set name "partition_stack_${rows}_${columns}_[expr {round($strap * 1000)}]"
+    if {[set lower [$block findVia ${name}_v5]] ne "NULL"} { return [list $lower [$block findVia ${name}_v6]] }
+    set dbu [$block getDbUnitsPerMicron]
+    set um {{value} { upvar dbu dbu; expr {round($value * $dbu)} }}
+    set half_x [expr {($columns - 1) * 0.06}]
+    set half_y [expr {($rows - 1) * 0.06}]
+    set lower [odb::dbVia_create $block ${name}_v5]
+    set upper [odb::dbVia_create $block ${name}_v6]
+    odb::dbBox_create $lower [$tech findLayer M5] [apply $um [expr {-$strap / 2}]] [apply $um [expr {-$half_y - 0.027}]] \
+        [apply $um [expr {$strap / 2}]] [apply $um [expr {$half_y + 0.027}]]
+    odb::dbBox_create $lower [$tech findLayer M6] [apply $um [expr {-$half_x - 0.027}]] [apply $um [expr {-$half_y - 0.027}]] \
+        [apply $um [expr {$half_x + 0.027}]] [apply $um [expr {$half_y + 0.027}]]
+    odb::dbBox_create $upper [$tech findLayer M6] [apply $um [expr {-$half_x - 0.027}]] [apply $um [expr {-$half_y - 0.027}]] \
+        [apply $um [expr {$half_x + 0.027}]] [apply $um [expr {$half_y + 0.027}]]
+    odb::dbBox_create $upper [$tech findLayer M7] [apply $um [expr {-$half_x - 0.016}]] [apply $um [expr {-$half_y - 0.027}]] \
+        [apply $um [expr {$half_x + 0.016}]] [apply $um [expr {$half_y + 0.027}]]
+    for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {$row * 0.12 - $half_y}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$column * 0.12 - $half_x}]
+            odb::dbBox_create $lower [$tech findLayer V5] [apply $um [expr {$x - 0.012}]] [apply $um [expr {$y - 0.016}]] \
+                [apply $um [expr {$x + 0.012}]] [apply $um [expr {$y + 0.016}]]
+            odb::dbBox_create $upper [$tech findLayer V6] [apply $um [expr {$x - 0.016}]] [apply $um [expr {$y - 0.016}]] \
+                [apply $um [expr {$x + 0.016}]] [apply $um [expr {$y + 0.016}]]
+        }
+    }
+    return [list $lower $upper]
+}
+set stacks 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {ofec_lane ofec_gearbox}} continue
+    set transform [$inst getTransform]
+    foreach net {VDD VSS} {
+        set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        # the M8 straps of the net over the partition
+        set crossings {}
+        foreach other [[$block findNet $net] getSWires] {
+            foreach box [$other getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                lappend crossings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                set rect [$box getBox]
+                $transform apply $rect
+                set strap [expr {[$rect dx] / double($dbu)}]
+                set columns [expr {max(1, int(floor(($strap - 0.024 - 0.022) / 0.12 + 1e-6)) + 1)}]
+                set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+                set middle [expr {([$rect yMin] + [$rect yMax]) / 2}]
+                set places [list [list $middle $middle_rows]]
+                # a crossing stack that would overlap the middle array is left out, since the two arrays' cuts
+                # then short (the gearbox's middle lies 0.2 um from an M8 strap)
+                set clearance [expr {(($middle_rows + 2) * 0.06 + 0.2) * $dbu}]
+                foreach crossing $crossings {
+                    lassign $crossing left low right high
+                    if {$right < [$rect xMax] || $left > [$rect xMin]} continue
+                    set y [expr {($low + $high) / 2}]
+                    if {$y - 0.2 * $dbu < [$rect yMin] || $y + 0.2 * $dbu > [$rect yMax]} continue
+                    if {abs($y - $middle) < $clearance} continue
+                    lappend places [list $y 2]
+                }
+                foreach place $places {
+                    lassign $place y rows
+                    foreach via [stack_vias $rows $columns $strap] { odb::dbSBox_create $swire $via $x $y STRIPE }
+                    incr stacks
+                }
+            }
+        }
+    }
+}
+puts "partitions: $stacks stacks from M5 to M7"
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net -dont_require_terminals]} { error "$net is not in one piece after the partitions' stacks" }
+}
 
 odb::dbObstruction_destroy $keepout
 
