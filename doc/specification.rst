@@ -544,8 +544,8 @@ strap (V7 closes no M6 track), and fewer if the strap is wider, since a wider st
 cuts across it on the same M6 tracks and is itself less resistive.
 
 Each row of cuts on the 0.12 um pitch closes about two M6 tracks (0.064 um pitch) at the strap it stands on,
-plus about two for the spacing around it. Over a lane there are 1,189 M6 tracks, of which the payload and
-row buses used up to 751 in run T6.
+plus about two for the spacing around it. Over a lane there were 1,189 M6 tracks in the first outline, of
+which the payload and row buses used up to 751 in run T6, and the taller partitions have 1,307.
 
 ================================================= ================== ===========================
 arrangement                                       cut columns a net  M6 tracks closed per strap
@@ -556,3 +556,9 @@ all 13 rows under a 1.6 um M8 strap               819                375
 two rows at M8, six-row middle array on M7 strap  126 + 54           72 (one 12-track band)
 same, straps 0.216 um wide (two cut columns)      252 + 108          72 (same band)
 ================================================= ================== ===========================
+
+The grid built is the last arrangement but one with the lanes' straps every 4.536 um: each partition strap
+has an M7 strap over it, a twelve-row stack from M5 to M7 at its middle (one band of about 25 M6 tracks at
+the partition's middle height) and a two-row stack at each M8 crossing of its net, and the top's own
+straps are 0.312 um wide. With a quarter more straps each carries a quarter less current. Run IR2 measured
+1.87% (VDD) and 1.69% (VSS) at the top and 0.26% and 0.28% in the lane (run record, Supply drop).

@@ -147,7 +147,10 @@ def parse(folder):
     found = {"crossing": []}
     for line in text.splitlines():
         words = line.split()
-        if words[0] in ("crossing_setup", "crossing_hold"):
+        if words[0] in ("group_setup", "group_hold"):
+            found.setdefault("groups", {})[(words[0].split("_")[1], words[1])] = \
+                None if words[2] == "none" else float(words[2])
+        elif words[0] in ("crossing_setup", "crossing_hold"):
             found["crossing"].append([words[0].split("_")[1], float(words[1])] + words[2:])
         elif len(words) == 2 and re.fullmatch(r"-?[\d.]+(e-?\d+)?", words[1]):
             found[words[0]] = float(words[1])
@@ -235,6 +238,17 @@ def main():
                 failed.append(f"{mode}/{corner} no {check} path across a boundary")
             for path in paths[:3]:
                 print(f"{mode:<6} {corner:<6} {check:<5} {path[1]:>8.1f}  via {path[2]}  {path[3]} -> {path[4]}")
+
+    print("\nworst paths through each partition port group (ps)")
+    for (mode, corner), found in results.items():
+        groups = found.get("groups", {})
+        if not groups:
+            print(f"{mode:<6} {corner:<6} no port group figures")
+            failed.append(f"{mode}/{corner} no port group figures")
+            continue
+        for (check, group), slack in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+            shown = "none through it" if slack is None else f"{slack:>8.1f}"
+            print(f"{mode:<6} {corner:<6} {check:<5} {group:<18} {shown}")
 
     for clock, pin in results.get(("func", "slow"), {}).get("reference", []):
         print(f"port budgets of {clock} count from {pin} (the register nearest the mean arrival of every level)")

@@ -107,6 +107,32 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# worst paths through each port group of the partitions, for the budget table
+set port_groups {
+    lane_pay_data {u_lane*/pay_data[*]}
+    lane_adv {u_lane*/pay_valid u_lane*/pay_restart}
+    lane_rows {u_lane*/row_valid u_lane*/row_bstart u_lane*/row_data[*]}
+    lane_hist_out {u_lane*/hist_out[*]}
+    lane_hist_in {u_lane*/hist_in[*]}
+    lane_rst_n {u_lane*/rst_n}
+    gearbox_beat {u_gearbox/beat_*}
+    gearbox_set_data {u_gearbox/set_data[*] u_gearbox/stat_*}
+    gearbox_adv {u_gearbox/set_valid u_gearbox/set_restart}
+    gearbox_rst_n {u_gearbox/rst_n}
+}
+foreach {group patterns} $port_groups {
+    set pins [get_pins -quiet $patterns]
+    foreach {check side} {setup max hold min} {
+        set slack none
+        if {[llength $pins]} {
+            foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                set slack [format %.2f [get_property $end slack]]
+            }
+        }
+        puts $summary "group_$check $group $slack"
+    }
+}
+
 # clock arrivals at every flop and bank clock pin of clk
 if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
     set sinks [all_registers -clock clk -edge_triggered -clock_pins]
