@@ -6,10 +6,12 @@ set die_height 83.71
 set scan_chains 4
 set place_density 0.62
 
-# Supply strap pairs every 4.536 um, so that each bank channel holds more than one pair. At 6.048 um the port
-# buffers at the foot of the west channel were 4 um from the channel's only pair and dropped 0.55%. The denser
-# pitch had not routed while the mesh pins stood in plain bit order, which crowded the south edge.
-set strap_pitch 4.536
+# Supply strap pairs every 3.024 um, so that each bank channel holds several pairs and each strap carries little
+# current into the top's cuts at its middle. At 6.048 um the port buffers at the foot of the west channel were
+# 4 um from the channel's only pair and dropped 0.55%, and at 4.536 um the top's cuts at the straps' middles
+# held the lanes at 2.6% against the top's 2.5%. The denser pitches had not routed while the mesh pins stood in
+# plain bit order, which crowded the south edge.
+set strap_pitch 3.024
 
 # The banks fill most of the south edge, so the two channels between the bank pairs also bound the width. Each
 # channel holds its banks' output registers and the escapes of about 300 wires, so it is 10 um wide. At 6 um an

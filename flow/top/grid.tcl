@@ -10,7 +10,8 @@ set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 # strap
 set top_tie_rows 2
 set top_strap_width 0.312
-set middle_rows 12
+set middle_stacks 3
+set middle_rows 5
 set m7_max_width 0.544
 
 # supplies
@@ -34,8 +35,18 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $top_strap_width -spacing [expr {2.7 - $top_strap_width}] -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2
+# The M8 pair of VDD and VSS straddles the middle height of the lanes' supply pins, where the sign-off's
+# analysis draws their current, so that each net reaches the middle stacks over at most 1.4 um of M7. The
+# pair stands 1.2 um apart, the deck's spacing of wide M8 plus margin.
+set lane_inst [$block findInst u_lane0]
+set pin_box [lindex [[lindex [[[$lane_inst getMaster] findMTerm VDD] getMPins] 0] getGeometry] 0]
+set pin_middle [expr {([lindex [$lane_inst getLocation] 1] + ([$pin_box yMin] + [$pin_box yMax]) / 2.0) / $dbu}]
+set m8_offset [expr {fmod($pin_middle - 2.2, 10.0)}]
+puts [format "M8 pairs every 10 um around y %.3f (offset %.3f)" $pin_middle $m8_offset]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 10.0 -offset $m8_offset
+# M9 is as wide as the wide-metal spacing lets it be. The VDD bumps stand 17 um north and south of the lanes'
+# middle, and with 1.6 um straps the walk along M9 from them held the lanes' VDD at 3.07% (run IR3).
+add_pdn_stripe -grid top -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset 1.2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default cuts between M6 and M7 stand closer than the V6 spacing, and those between M8 and M9
@@ -110,8 +121,8 @@ pdngen
 # obstruction, and pdngen removed those (PDN-0195). Each stack here is one via from M5 to M6 and one from M6
 # to M7 with shapes around their cuts only, on the kit's 0.12 um cut pitch and enclosures (those of pdngen's
 # two-row tie-downs), as many cut columns as the strap is wide. Every strap gets a two-row stack where it
-# meets an M8 strap of its net, as before, and a stack of middle_rows rows at its middle, where the
-# sign-off's analysis draws the partition's current.
+# meets an M8 strap of its net, as before, and middle_stacks stacks of middle_rows rows at its middle, where
+# the sign-off's analysis draws the partition's current.
 proc stack_vias {rows columns strap} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -167,10 +178,16 @@ foreach inst [$block getInsts] {
                 set columns [expr {max(1, int(floor(($strap - 0.024 - 0.022) / 0.12 + 1e-6)) + 1)}]
                 set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
                 set middle [expr {([$rect yMin] + [$rect yMax]) / 2}]
-                set places [list [list $middle $middle_rows]]
-                # a crossing stack that would overlap the middle array is left out, since the two arrays' cuts
-                # then short (the gearbox's middle lies 0.2 um from an M8 strap)
-                set clearance [expr {(($middle_rows + 2) * 0.06 + 0.2) * $dbu}]
+                # M6 may be at most 0.64 um wide across its direction, so the middle array is several stacks of
+                # five rows, one row's pitch apart
+                set step [expr {($middle_rows + 1) * 0.12}]
+                set places {}
+                for {set stack 0} {$stack < $middle_stacks} {incr stack} {
+                    set offset [expr {($stack - ($middle_stacks - 1) / 2.0) * $step * $dbu}]
+                    lappend places [list [expr {round($middle + $offset)}] $middle_rows]
+                }
+                # a crossing stack that would overlap the middle stacks is left out, since their cuts then short
+                set clearance [expr {(($middle_stacks - 1) / 2.0 * $step + ($middle_rows + 2) * 0.06 + 0.2) * $dbu}]
                 foreach crossing $crossings {
                     lassign $crossing left low right high
                     if {$right < [$rect xMax] || $left > [$rect xMin]} continue
