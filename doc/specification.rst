@@ -509,8 +509,8 @@ Power
 -----
 
 Partitions build rails on M1 and M2 and straps on M5, which are their supply pins. The top has its own rails
-and M5 straps in its strips, channels and corridor, and a mesh on M8 and M9 joined to the M5 straps below,
-at most 10 um apart for each net over the lanes' SRAM band. The supply is fed at bumps on a 40 um pitch for
+and M5 straps in its strips, channels and corridor, and a mesh on M8 and M9 joined to its own M5 straps
+and, through M7 straps laid over them, to the partitions' M5 straps. The supply is fed at bumps on a 40 um pitch for
 each rail, standing for the DSP's bump array. Each bump is a set of source points across its footprint on
 the M9 straps, and these are the only sources in the IR analysis. The 3% static drop is shared out as 2.5%
 for the top and 0.5% for each partition, because the top's grid carries the whole current while a
@@ -557,8 +557,10 @@ two rows at M8, six-row middle array on M7 strap  126 + 54           72 (one 12-
 same, straps 0.216 um wide (two cut columns)      252 + 108          72 (same band)
 ================================================= ================== ===========================
 
-The grid built is the last arrangement but one with the lanes' straps every 4.536 um: each partition strap
-has an M7 strap over it, a twelve-row stack from M5 to M7 at its middle (one band of about 25 M6 tracks at
-the partition's middle height) and a two-row stack at each M8 crossing of its net, and the top's own
-straps are 0.312 um wide. With a quarter more straps each carries a quarter less current. Run IR2 measured
-1.87% (VDD) and 1.69% (VSS) at the top and 0.26% and 0.28% in the lane (run record, Supply drop).
+The grid built gives each partition strap an M7 strap over it, three five-row stacks from M5 to M7 at its
+middle (M6 may be at most 0.64 um wide across its direction) and a two-row stack at each M8 crossing of its
+net. The M8 pairs (1.6 um, 1.2 um apart, every 10 um) straddle the lanes' middle height, the M9 straps are
+3.0 um wide (the widest that the wide-metal spacing lets a pair take in 8 um), the top's own straps are
+0.312 um wide, and the lanes' straps stand every 3.024 um, so each carries half the current of the 6.048 um
+pitch. The drop is then 1.48% (VDD) and 1.35% (VSS) at the top and 0.19% and 0.21% in the lane (runs IR5
+and L11, run record Supply drop).

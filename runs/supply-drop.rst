@@ -1,7 +1,7 @@
 Supply drop
 ===========
 
-Runs IR0 to IR2 at the top and the lane's strap pitch. The drop is the sign-off command's own figure
+Runs IR0 to IR5 at the top and the lane's strap pitch. The drop is the sign-off command's own figure
 (``signoff run ... --only ir``), at TT on the workload, with each bank at its Liberty power of 5.86 mW. The
 budget behind the fixes is derived in the specification (Power, Supply drop budget).
 
@@ -34,27 +34,49 @@ bank channel holds more than one pair and each strap carries a quarter less curr
 failed to route in run L4, but that was while the mesh pins stood in plain bit order and crowded the south
 edge; with the pins in bank order (run L8) the lane routes clean at 4.536 um. One crossing stack of each
 gearbox strap overlapped its middle array, 0.2 um away, and shorted 31 cuts on V5 and V6 in detailed
-routing; such crossings are left out.
+routing; such crossings are left out. A first ``--only ir`` run read 1.87% and 1.69%, but it drew only
+56 mW in all, since the partitions' whole runs it takes their power from were stale then. The whole run
+T9 on the same layout, which counts each lane at 31.72 mW and the gearbox at 18.69 mW (183 mW in all),
+read 3.05% (VDD) and 1.89% (VSS), both at the lanes' middles, and failed DRC on the twelve-row stacks:
+
+::
+
+    fail drop/VDD: 3.0483 % (at most 2.5), 21.3 mV at u_lane3 (336.924, 76.95)
+    fail rule/M6.W.2: 12 of 'Max. vertical width of M6 : 640nm' at (296.21, 76.95) in ofec_top, ...
+
+IR3 splits each middle array into three stacks of five rows, a row's pitch apart, so that no M6 pad is wider
+than 0.64 um across, and moves the M8 pairs so that they straddle the lanes' middle (1.2 um apart, the
+deck's wide-metal spacing with margin). DRC passed, and the drop stayed at 3.07% (VDD). The voltage map
+showed why VDD and VSS differ: the VSS bumps stand 3 um from the lanes' middle height and the VDD bumps 17
+um north and south of it, so VDD walks along M9. IR4 widens M9 to 3.0 um, as wide as the wide-metal
+spacing lets a pair stand in 8 um, and reads 2.60%. The cells of the channels beside lane 3 then stood at
+5 to 6.5 mV, against 18.2 mV at the lane's node, so most of the drop was in the cuts from M7 down to the
+lanes' straps: one column of V5 on a 0.12 um strap. IR5 takes the lane's straps to 3.024 um, which gives
+half as many cuts again and a third less current a strap, and the lane routes clean at that pitch too.
 
 ================================ ================ ================ ======================================
-run                              top VDD / VSS    lane VDD / VSS   routing
+run                              top VDD / VSS    lane VDD / VSS   routing, DRC
 ================================ ================ ================ ======================================
 IR0 (layouts of T7, L6)          9.64% / 10.49%   0.59% / 0.62%    clean
 IR1                              4.99% / 4.40%    not rebuilt      global route 26 tracks over
-IR2                              1.87% / 1.69%    0.26% / 0.28%    detailed route clean at both levels
+T9 (whole run, IR2's layout)     3.05% / 1.89%    0.26% / 0.28%    route clean, DRC fails M6.W.2
+IR3                              3.07% / passes   not rebuilt      route clean, DRC passes
+IR4                              2.60% / passes   not rebuilt      route clean
+IR5                              1.48% / 1.35%    0.19% / 0.21%    route clean at both levels
 limit                            2.5%             0.5%
 ================================ ================ ================ ======================================
 
 ::
 
-    drop/VDD: 1.8684 % (at most 2.5), 13.1 mV at port_buffer16422 (382.941, 92.61)
-    drop/VSS: 1.6917 % (at most 2.5), 11.8 mV at clk_partitions_east18521 (271.296, 11.34)
-    drop/VDD: 0.25957 % (at most 0.5), 1.82 mV at _06611_ (18.09, 9.99)              (lane)
-    drop/VSS: 0.27914 % (at most 0.5), 1.95 mV at clkbuf_bank_2 (36.828, 37.26)       (lane)
+    drop/VDD 1.4829 % (at most 2.5), 10.4 mV at _16087_ (382.887, 119.61)
+    drop/VSS 1.3489 % (at most 2.5), 9.44 mV at port_buffer13814 (0.216, 62.64)
+    drop/VDD 0.18929 % (at most 0.5), 1.32 mV at clkbuf_bank_1 (19.872, 36.99)          (lane, L11)
+    drop/VSS 0.21286 % (at most 0.5), 1.49 mV at clkbuf_bank_0 (9.936, 37.8)            (lane, L11)
 
-After IR2 the worst points are no longer at the lanes but at the east strip's port buffers and a clock
-buffer in the corridor. The global route of IR2 ends 32 tracks over its adjusted capacity on 30 gcell
-edges, with no edge short of physical tracks, and detailed routing closes with no violation.
+After IR5 the worst points are no longer at the lanes but at the top's own cells at the die's edges. The
+global route of IR5 ends 77 tracks over its adjusted capacity on 68 gcell edges, with no edge short of
+physical tracks, and detailed routing closes with no violation. The whole runs that judge the final grid
+are L11 and T10 in the run table.
 
 A lane with 0.216 um straps (two cut columns, at 6.048 um) was also tried in IR1's worktree. Its detailed
 routing left 83 violations near the south-edge pins, which still stood in plain bit order, and it was not
