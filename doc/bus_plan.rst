@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-This page is written by ``flow/top/bus_plan.py`` from the routed top of run T6 (layout of commit a0ca126). It gives what
+This page is written by ``flow/top/bus_plan.py`` from the routed top of run T10 at commit 2fdb1ed. It gives what
 the layout holds, traced from each bus's driving pin to its register, not what was planned.
 
 History mesh
@@ -23,117 +23,117 @@ gating in front of the station registers, and wire length is for one bit from pi
      - wire a bit (um)
      - layers
    * - 0 to 0
-     - 139, 8
-     - 139, 9
-     - 152
+     - 137, 10
+     - 137, 11
+     - 126
      - 128
-     - 103
-     - M5 34%, M4 24%, M3 15%, M6 11%, M2 9%, M7 7%
+     - 85
+     - M5 42%, M4 21%, M3 18%, M6 9%, M2 7%
    * - 0 to 1
-     - 179, 7
-     - 190, 7
-     - 328
-     - 128
-     - 185
-     - M6 30%, M5 20%, M7 19%, M3 15%, M4 11%
+     - 170, 8
+     - 179, 8
+     - 246
+     - 130
+     - 172
+     - M6 28%, M5 23%, M4 19%, M7 13%, M3 12%
    * - 0 to 2
-     - 200, 7
-     - 238, 9
-     - 277
+     - 191, 7
+     - 228, 9
+     - 373
      - 128
-     - 184
-     - M6 28%, M4 26%, M5 19%, M7 12%, M3 10%, M2 6%
+     - 243
+     - M6 33%, M4 22%, M5 19%, M7 11%, M3 10%
    * - 0 to 3
-     - 222, 7
-     - 276, 7
-     - 382
+     - 208, 8
+     - 275, 10
+     - 485
      - 128
-     - 271
-     - M6 45%, M7 16%, M4 16%, M5 11%, M3 7%, M2 5%
+     - 319
+     - M6 40%, M4 19%, M5 14%, M7 13%, M3 8%, M2 5%
    * - 1 to 0
-     - 185, 6
-     - 171, 11
-     - 234
+     - 178, 7
+     - 160, 10
+     - 283
      - 128
-     - 152
-     - M6 30%, M5 22%, M4 21%, M3 12%, M7 9%, M2 5%
+     - 166
+     - M6 26%, M4 25%, M5 23%, M3 11%, M7 10%, M2 5%
    * - 1 to 1
-     - 209, 6
-     - 209, 7
-     - 136
-     - 129
-     - 100
-     - M5 38%, M7 18%, M3 15%, M6 15%, M4 9%
+     - 204, 5
+     - 204, 6
+     - 142
+     - 128
+     - 107
+     - M5 36%, M6 17%, M3 16%, M4 14%, M7 11%
    * - 1 to 2
-     - 245, 6
-     - 259, 6
-     - 235
+     - 234, 6
+     - 244, 6
+     - 193
      - 128
-     - 123
-     - M5 27%, M6 19%, M4 17%, M3 17%, M7 13%, M2 7%
+     - 164
+     - M6 29%, M5 24%, M4 19%, M7 13%, M3 10%
    * - 1 to 3
-     - 265, 8
-     - 300, 9
-     - 264
-     - 128
-     - 177
-     - M4 27%, M6 26%, M5 20%, M3 11%, M7 9%, M2 7%
-   * - 2 to 0
-     - 228, 7
-     - 192, 8
-     - 299
-     - 128
-     - 202
-     - M6 32%, M4 27%, M5 15%, M7 13%, M3 8%, M2 5%
-   * - 2 to 1
-     - 251, 6
-     - 235, 8
-     - 237
-     - 128
-     - 131
-     - M5 25%, M4 22%, M6 19%, M3 14%, M7 13%, M2 7%
-   * - 2 to 2
-     - 285, 6
-     - 285, 7
-     - 146
-     - 128
-     - 96
-     - M5 39%, M3 18%, M6 16%, M7 13%, M4 10%
-   * - 2 to 3
-     - 309, 8
-     - 316, 9
-     - 249
-     - 128
-     - 124
-     - M5 31%, M4 22%, M6 19%, M3 16%, M2 6%, M7 5%
-   * - 3 to 0
-     - 275, 8
-     - 214, 9
-     - 404
-     - 129
-     - 268
-     - M6 41%, M7 18%, M4 17%, M5 12%, M3 7%
-   * - 3 to 1
-     - 294, 8
-     - 255, 8
-     - 260
+     - 256, 8
+     - 297, 9
+     - 338
      - 128
      - 210
-     - M6 32%, M4 24%, M5 16%, M7 14%, M3 7%, M2 6%
+     - M6 37%, M4 22%, M5 17%, M3 10%, M7 9%, M2 5%
+   * - 2 to 0
+     - 219, 7
+     - 183, 7
+     - 363
+     - 128
+     - 247
+     - M6 34%, M4 22%, M5 17%, M7 13%, M3 8%, M2 6%
+   * - 2 to 1
+     - 244, 7
+     - 231, 8
+     - 257
+     - 128
+     - 168
+     - M6 27%, M5 22%, M4 21%, M3 12%, M7 12%, M2 5%
+   * - 2 to 2
+     - 272, 6
+     - 273, 7
+     - 129
+     - 128
+     - 98
+     - M5 37%, M6 17%, M3 16%, M4 16%, M7 10%
+   * - 2 to 3
+     - 301, 7
+     - 311, 8
+     - 293
+     - 128
+     - 189
+     - M4 23%, M5 22%, M6 21%, M7 17%, M3 12%, M2 5%
+   * - 3 to 0
+     - 267, 7
+     - 206, 9
+     - 679
+     - 128
+     - 344
+     - M6 39%, M4 18%, M7 17%, M5 12%, M3 9%, M2 6%
+   * - 3 to 1
+     - 285, 7
+     - 249, 8
+     - 466
+     - 128
+     - 257
+     - M6 33%, M4 22%, M5 19%, M7 12%, M3 8%, M2 5%
    * - 3 to 2
-     - 318, 5
-     - 303, 6
-     - 437
-     - 128
-     - 159
-     - M6 23%, M7 22%, M5 17%, M3 16%, M4 14%, M2 7%
+     - 309, 7
+     - 290, 8
+     - 330
+     - 129
+     - 175
+     - M6 25%, M5 22%, M4 21%, M7 13%, M3 13%, M2 6%
    * - 3 to 3
-     - 349, 10
-     - 350, 11
-     - 267
+     - 338, 10
+     - 338, 11
+     - 129
      - 128
-     - 199
-     - M6 30%, M7 28%, M5 17%, M4 11%, M3 10%
+     - 83
+     - M5 42%, M4 19%, M3 18%, M6 12%, M2 6%
 
 Payload and coded-row buses
 ---------------------------
@@ -147,9 +147,9 @@ Payload and coded-row buses
      - layers
    * - payload, gearbox to lanes
      - 888
-     - 2664
-     - M6 65%, M4 10%, M5 9%, M7 8%, M3 6%
+     - 3360
+     - M6 44%, M7 22%, M5 11%, M4 11%, M3 7%, M2 6%
    * - coded rows, lanes to the output station
      - 1,024
-     - 2661
-     - M6 58%, M4 14%, M7 12%, M2 7%, M5 5%
+     - 3430
+     - M6 46%, M7 23%, M4 12%, M2 7%, M5 7%, M3 5%

@@ -373,6 +373,26 @@ lane, gearbox               ``rst_n``             clk      450
 lane                        ``lane_id``           clk      450 (tied)
 =========================== ===================== ======== =========== ==========
 
+The same port delays apply in the shift mode, against the 10 ns shift clock, and the chain ports of the
+partitions carry 200 ps in the functional mode and 4,000 ps in the shift mode. Flat timing across both
+levels with extracted parasitics (run F2, commit 2fdb1ed) gives the worst path through each group:
+
+============================== ============ ============ ============ ============
+ports                          func setup   func hold    shift setup  shift hold
+                               SS (ps)      FF (ps)      SS (ps)      FF (ps)
+============================== ============ ============ ============ ============
+lane ``pay_data``              +33.0        +118.5       +9,092.0     +118.5
+lane ``pay_valid``, restart    +128.9       +108.5       +9,187.9     +108.5
+lane ``row_*``                 +54.8        +19.0        +9,113.8     +19.0
+lane ``hist_out``              +29.1        +20.4        +9,088.1     +20.4
+lane ``hist_in``               +222.3       +52.1        +9,281.3     +52.1
+lane ``rst_n``                 +154.7       +98.0        +9,213.7     +98.0
+gearbox ``beat_*``             +98.2        +30.9        +9,157.2     +30.9
+gearbox ``set_data``, status   +33.0        +99.6        +9,092.0     +99.6
+gearbox ``set_valid``, restart +128.9       +108.5       +9,187.9     +108.5
+gearbox ``rst_n``              +446.2       +45.8        +9,505.2     +45.8
+============================== ============ ============ ============ ============
+
 An output budget of B ps leaves the partition 941 - 28 - B ps from its clock to the pin, and an input budget
 of B ps leaves it 941 - 28 - B ps from the pin to its register. For ``set_*`` to ``pay_*`` that is 273 ps in
 the gearbox, 273 ps in the lane, and 367 ps for the top's wire and repeaters between them (273 + 367 + 273 =
@@ -562,5 +582,5 @@ middle (M6 may be at most 0.64 um wide across its direction) and a two-row stack
 net. The M8 pairs (1.6 um, 1.2 um apart, every 10 um) straddle the lanes' middle height, the M9 straps are
 3.0 um wide (the widest that the wide-metal spacing lets a pair take in 8 um), the top's own straps are
 0.312 um wide, and the lanes' straps stand every 3.024 um, so each carries half the current of the 6.048 um
-pitch. The drop is then 1.48% (VDD) and 1.35% (VSS) at the top and 0.19% and 0.21% in the lane (runs IR5
+pitch. The drop is then 1.93% (VDD) and 1.38% (VSS) at the top and 0.19% and 0.21% in the lane (whole runs T10
 and L11, run record Supply drop).

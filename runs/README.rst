@@ -395,6 +395,215 @@ for each run that changed the design or the flow.
      - 0
      - not recorded
      - `clock tree <clock-tree.rst>`__
+   * - L7
+     - lane, new outline, pins in bit order
+     - a03e80e trial
+     - detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 11
+     - not recorded
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - L8
+     - lane, pins in bank order
+     - a03e80e
+     - whole sign-off, drop open
+     - +5.6 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - 0
+     - 1,301.9
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - L9
+     - lane, adv budget 443 ps
+     - 9493333
+     - final report
+     - +5.7 (flow)
+     - 0
+     - +8.7 (flow)
+     - 0
+     - 0
+     - 1,316.7
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - L10
+     - lane, straps 4.536 um
+     - cefed3d
+     - whole sign-off, SIGNOFF PASS
+     - +23.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,319.5
+     - `supply drop <supply-drop.rst>`__
+   * - L11
+     - lane, straps 3.024 um
+     - 2fdb1ed
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +20.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 1,294.0
+     - `supply drop <supply-drop.rst>`__
+   * - B4
+     - gearbox, new outline
+     - a03e80e
+     - final report
+     - -11.8 (flow)
+     - not recorded
+     - not read
+     - 0
+     - 0
+     - not recorded
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - B5
+     - gearbox, adv registers two levels early
+     - d5dd55b
+     - final report
+     - +4.9 (flow)
+     - 0
+     - +5.6 (flow)
+     - 0
+     - 0
+     - not recorded
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - B6
+     - gearbox, chains by clock branch
+     - bc5d5ef
+     - final report
+     - +4.7 (flow)
+     - 0
+     - +2.4 (flow)
+     - 0
+     - 0
+     - not recorded
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - B7
+     - gearbox, adv budget 133 ps
+     - 9493333
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +51.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,040.2
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - T8
+     - top, new outline
+     - d5dd55b
+     - GDS
+     - +105.7 (flow)
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - `rebuild for the bit-level interleave <interleave-rebuild.rst>`__
+   * - IR0
+     - top, layouts of T7
+     - 1a07a1d
+     - sign-off ir only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - IR1
+     - top, M7 straps and middle arrays
+     - 7896c21
+     - global route, sign-off ir only
+     - not run
+     - not run
+     - not run
+     - 26
+     - not run
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - T9
+     - top, own stacks (IR2)
+     - 18d09cd
+     - whole sign-off, FAIL on ir and drc
+     - not recorded
+     - 0
+     - not recorded
+     - 32 (adjusted capacity)
+     - 12 (M6.W.2)
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - IR3
+     - top, split stacks, M8 pairs at the middle
+     - 2fdb1ed trial
+     - route, sign-off ir and drc
+     - not run
+     - not run
+     - not run
+     - 107 (adjusted capacity)
+     - 0
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - IR4
+     - top, M9 3.0 um
+     - 2fdb1ed trial
+     - route, sign-off ir only
+     - not run
+     - not run
+     - not run
+     - 107 (adjusted capacity)
+     - not run
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - IR5
+     - top, lane straps 3.024 um
+     - 2fdb1ed
+     - route, sign-off ir only
+     - not run
+     - not run
+     - not run
+     - 77 (adjusted capacity)
+     - not run
+     - not recorded
+     - `supply drop <supply-drop.rst>`__
+   * - T10
+     - top
+     - 2fdb1ed
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +26.4
+     - 0
+     - +4.0
+     - 77 (adjusted capacity)
+     - 0
+     - 4,721.5
+     - `supply drop <supply-drop.rst>`__
+   * - V2
+     - every level, hand-off views
+     - 2fdb1ed
+     - make handoff on L11, B7, T10
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `integration notes <../doc/integration.rst>`__
+   * - F2
+     - flat, both levels, runs L11, B7, T10
+     - 2fdb1ed
+     - flat timing and figures
+     - +29.1
+     - 0
+     - +4.0
+     - not applicable
+     - not applicable
+     - not applicable
+     - `flat timing <flat-timing.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -45,3 +45,33 @@ which add up to the specification's 100 ps; the flat skew itself is within its l
 that the script holds the die to (2.5 to 3.5) stands for the specification's "about 3:1". Each
 partition's own clock insertion (lane 255 ps, gearbox 241 ps, from their sign-off runs) is over the plan's
 240 ps, which no script judges, while the flat insertion meets the specification's 595 ps.
+
+Run F2
+------
+
+F2 is flat timing and the figures on the whole sign-off runs L11, B7 and T10 (commit 2fdb1ed), after the
+bit-level interleave, the taller outline, the top's new clock taps and the new grid. Timing passes in both
+modes at both corners; the figures fail on the clock skew.
+
+====== ====== ============ ============
+mode   corner setup (ps)   hold (ps)
+====== ====== ============ ============
+func   SS     +29.1        +32.6
+func   FF     +290.1       +4.0
+shift  SS     +363.5       +31.1
+shift  FF     +646.6       +4.0
+====== ====== ============ ============
+
+::
+
+    clock insertion, corner pin to any flop or bank                  528.1 ps  <= 595 ps   PASS
+    clock skew, worst pair                                           113.4 ps  <= 100 ps   FAIL
+    partition clock pins matched                                      18.8 ps  <= 10 ps    FAIL
+    gearbox registers against the lanes' mean                         43.0 ps  <= 10 ps    FAIL
+    worst pair: u_gearbox/u_pack.set_data[505]$_DFF_P_/QN to u_lane2/pay_q[61]$_SDFF_PP0_/D
+
+The gearbox's registers have a mean insertion of 520.5 ps against 465.9 to 487.5 ps in the lanes. Its own
+tree grew after its chains were ordered by clock branch on the taller outline (runs B6 and B7), while the
+top's taps for the partition pins were chosen against the lanes and the gearbox's earlier view. No run
+has fixed this yet. The worst setup path across a boundary is lane 3's ``hist_out`` into station A of link
+3 to 0 (+29.1 ps), and the worst port group of each partition is in the specification (Port budgets).

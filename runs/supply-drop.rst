@@ -62,7 +62,8 @@ IR1                              4.99% / 4.40%    not rebuilt      global route 
 T9 (whole run, IR2's layout)     3.05% / 1.89%    0.26% / 0.28%    route clean, DRC fails M6.W.2
 IR3                              3.07% / passes   not rebuilt      route clean, DRC passes
 IR4                              2.60% / passes   not rebuilt      route clean
-IR5                              1.48% / 1.35%    0.19% / 0.21%    route clean at both levels
+IR5 (``--only ir``)              1.48% / 1.35%    0.19% / 0.21%    route clean at both levels
+T10 (whole run, IR5's layout)    1.93% / 1.38%    0.19% / 0.21%    SIGNOFF PASS at every level
 limit                            2.5%             0.5%
 ================================ ================ ================ ======================================
 
@@ -73,7 +74,9 @@ limit                            2.5%             0.5%
     drop/VDD 0.18929 % (at most 0.5), 1.32 mV at clkbuf_bank_1 (19.872, 36.99)          (lane, L11)
     drop/VSS 0.21286 % (at most 0.5), 1.49 mV at clkbuf_bank_0 (9.936, 37.8)            (lane, L11)
 
-After IR5 the worst points are no longer at the lanes but at the top's own cells at the die's edges. The
+The whole run T10 counts each lane at its own run's 31.71 mW and reads 1.93% (VDD, 13.5 mV at u_lane3) and
+1.38% (VSS); the ``--only ir`` figure of IR5 is lower because its partition runs were not yet the final
+ones. The
 global route of IR5 ends 77 tracks over its adjusted capacity on 68 gcell edges, with no edge short of
 physical tracks, and detailed routing closes with no violation. The whole runs that judge the final grid
 are L11 and T10 in the run table.

@@ -8,55 +8,62 @@ four identical lane partitions, each lane holding four 128x64 two-port SRAMs.
 
 ![routed top level](runs/pictures/ofec_top_routed.png)
 
-The routed top level (run T6): the west strip with the payload input registers, the gearbox, lanes 0 to 3
-with the payload and row buses over them on M6, the east strip with the output row stations, and the
-corridor along the south edge that holds the history mesh.
+The routed top level (run T10, commit 2fdb1ed): the west strip with the payload input registers, the
+gearbox, lanes 0 to 3 with the payload and row buses over them on M6, the east strip with the output row
+stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-The design is **not signed off**. All three levels are routed to GDS and have had whole runs of the
-sign-off command `signoff`: the gearbox gives **SIGNOFF PASS** (run B3, commit 0b42d4d), the lane
-**SIGNOFF OPEN** on its supply drop alone (L6, commit 2402339), and the top **SIGNOFF OPEN** on its supply
-drop and on the lane's open run (T7, commit 0b42d4d). Flat timing across both levels passes at both corners in both modes (F1). The
-open items stand in `signoff/pending` with their figures.
+Every level gives **SIGNOFF PASS** in a whole run of the sign-off command `signoff` on the layouts of
+commit 2fdb1ed: the lane (run L11), the gearbox (B7, whose layout and scripts are unchanged since 9493333)
+and the top (T10), with `runs/signoff.csv` recorded from these runs. The project's own checks were run on
+the same layouts: scan shift through every chain, the four-state reset check, flat timing across both
+levels pass (run F2). The figures script fails on one target: the flat clock skew is 113.4 ps against
+100 ps, with the gearbox's registers 43.0 ps after the lanes' mean and the partition clock pins 18.8 ps
+apart. It stands in `signoff/pending` with its cause, so the design is **not signed off** as a whole.
 
-RTL freeze: commit 1e2cd3e. Later RTL changes need a reason from a report, a review or a failing test.
-Die outline at freeze: 392.3 x 116.6 um (3.4:1), from the lanes' 52% and the gearbox's 50% starting
-utilization and the partition height of 76.15 um that the lane's four banks set
-([specification](doc/specification.rst), Floorplan; [run record](runs/partition-outline.rst)).
+Not done in this state: `make signoff` from a clean checkout. The runs above used the same commands on the
+layouts that `make` built in a working checkout; CI passed on a clean clone of commit 2fdb1ed (12.5
+minutes). No release run was made, because the outline goal (`die_area_um2`) is not yet among the locked
+limits.
+
+RTL freeze: commit 5576841, which lands the bit-level interleave (design review R2-1). The die outline was
+derived again at that freeze: 383.184 x 123.12 um (47,177.6 um2, 3.11:1), from the lanes' 52% and the
+gearbox's 50% starting utilization and the partition height of 83.71 um that the lane's four banks set
+([specification](doc/specification.rst), Floorplan; [run record](runs/interleave-rebuild.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +52.6 ps | F1 |
-| hold at SS and FF, flat | 0 ps | +30.7 ps (SS), +6.2 ps (FF) | F1 |
-| setup at SS, each level alone on its budgets | 0 ps | gearbox +27.2, top +56.7, lane +3.4 | B3, T7, L6 |
-| hold at FF, each level alone | 0 ps | gearbox +6.2, top +6.2, lane +3.8 | B3, T7, L6 |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +337.4, hold +6.2 | F1 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 516.9 ps | K1 (flat) |
-| clock skew | 100 ps | 72.7 ps | K1 (flat) |
-| hold buffers | under 8% of cell area | top 4.4%, lane 5.5%, gearbox 7.9% | F1 |
-| SLVT | at most 32% of cells | 1.3% of the die (top 1.5%, lane 0.8%, gearbox 1.8%) | F1 |
-| static IR drop | 3%: 2.5% top, 0.5% a partition | gearbox 0.32%; lane **0.59% / 0.62%**; top **9.64% / 10.49%** (estimates, see below) | B3, L6, T7 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in B3, L6, T7 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in B3, L6, T7 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh bench in a clean CI run, commit 45ad238 |
-| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | P2, G3 |
-| plain channels | at most 12 um | 10.0 to 10.2 um | F1 |
-| outline | about 3:1 | 3.36:1 | F1 |
-| scan chains | at most 500 flops | lane 4 x 338, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L6, B3 and T7 |
-| DRC, LVS, routing, antennas | clean | clean at every level | B3, L6, T7 |
+| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +29.1 ps | F2 |
+| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.0 ps (FF) | F2 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +26.4 | L11, B7, T10 |
+| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.0 | L11, B7, T10 |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +363.5, hold +4.0 | F2 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 528.1 ps | F2 |
+| clock skew | 100 ps | **113.4 ps** (open) | F2 |
+| hold buffers | under 8% of cell area | +32.6 ps (SS), +4.0 ps (FF)CELLS | F2 |
+| SLVT | at most 32% of cells | 5.3% of the die (top 2.2%, lane 10.6%, gearbox 2.3%) | F2 |
+| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.38%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T10, L11, B7 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T10 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T10 |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 2fdb1ed |
+| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 |
+| plain channels | at most 12 um | 10.0 to 10.2 um | F2 |
+| outline | about 3:1 | 3.11:1 | F2 |
+| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T10 |
+| DRC, LVS, routing | clean | clean at every level | L11, B7, T10 |
+| placed cells | about 122,000 (statement of work) | 88,981 (top 32,174, lanes 4 x 8,166, gearbox 24,143) | T10, L11, B7 |
 
-The drop figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no negative
-added macro power, where the specification counts 3 mW, so they are pessimistic estimates. The top's drop
-is a real miss all the same: it sits in the tie-downs from the top's M8 to the lanes' M5 straps, whose
-number the lanes' strap pitch sets ([run record](runs/top-backend.rst)). Other open items: the interleave
-map works on 32-bit column groups, so two codewords share 32 bits ([design review](doc/design_review.rst),
-R2-1); and the locked planned cell counts are twice the statement of work's estimates. The scan shift
-check, the four-state reset check and the equivalence checks pass. The top's clock tree was rebuilt in run
-K1 at commit 1ecc914 ([record](runs/clock-tree.rst)), whose flat figures and sign-off slack and clock
-checks pass; it has not had a whole sign-off run yet. Runs are listed in
-[runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst) gives each
-bus's stations, repeaters and layers as routed.
+The drop and power figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no
+negative added macro power, where the specification counts 3 mW. They rest on the banks' abstract model
+and are pessimistic estimates. The sign-off bench cannot reach inside the design, so the mesh latency is
+measured by the top-level bench's own workload run, which binds a probe into the lanes.
+
+Open items: the interleave map is the design's own, and conformance to the published open-FEC interleave is
+not checked, since that document is not available to the project ([design review](doc/design_review.rst),
+R3-1). Mutant survivors that no legal port sequence can show are listed in `tests/bench/README.rst`. Runs
+are listed in [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst)
+gives each bus's stations, repeaters and layers as routed in T10.
 
 ## Building and testing
 
@@ -94,14 +101,15 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 
 | level | estimate (cells) | synthesized (cells) | placed at sign-off (cells) |
 |---|---|---|---|
-| lane | 23,000 | 4,902 | 7,238 |
-| gearbox | 18,000 | 18,385 | 26,176 |
-| top, own logic | 12,000 | 13,067 | 29,596 |
+| lane | 23,000 | 6,088 | 8,166 |
+| gearbox | 18,000 | 18,385 | 24,143 |
+| top, own logic | 12,000 | 13,068 | 32,174 |
+| whole design | about 122,000 | 55,805 | 88,981 |
 
-Placed cells leave out taps and fill. The top's count more than doubles from synthesis, mostly through the
-port buffers, the repeaters of the payload and row buses, the clock tree and 2,598 hold cells.
-ROWS_PER_LANE is 2, the top of its range. The lane is a fifth of its estimate because its two parity
-arrays map to about 2,000 XOR-type cells and its history lives in the four SRAMs, so its 1,352 registers
-and the parity logic are all that it holds. The gearbox and the top are near their estimates. The locked
-`cells` settings (46,000, 36,000 and 24,000) are twice the statement of work's estimates, which is listed
-as an open item.
+Counts are the sign-off command's (runs L11, B7 and T10); placed cells leave out taps and fill. The top's
+count more than doubles from synthesis, mostly through the port buffers, the repeaters of the payload and
+row buses, the clock tree and hold cells. ROWS_PER_LANE is 2, the top of its range. The lane is about a
+quarter of its estimate because its history lives in the four SRAMs, so its 1,736 registers, its two parity
+arrays (about 2,000 XOR-type cells) and the start-up zeroing are all that it holds. The specification
+(Size) gives the planned sizes as synthesis makes them; the sign-off `cells` settings are ceilings at twice
+each estimate.
