@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
-# rows of cuts under each M8 strap in the top's own tie-downs, the width of the top's own M5 straps, rows of
-# cuts in the M5 to M7 array at the middle of each partition strap, and the widest M7 strap over a partition
-# strap
+# rows of cuts under each M8 strap in the top's own tie-downs, the width of the top's own M5 straps, the
+# stacks and their rows of cuts from M5 to M7 at the middle of each partition strap, and the widest M7 strap
+# over a partition strap
 set top_tie_rows 2
 set top_strap_width 0.312
 set middle_stacks 3
@@ -62,10 +62,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.12
 # Partitions. Their M5 straps tie to the M8 straps above them, as before, and each gets an M7 strap laid over
 # it for its whole height, widened away from the strap of the other net beside it, and tied to every M8 strap
 # of its net that it crosses. The sign-off's analysis draws a partition's current from the middle of each of
-# its supply pins, so one array of cuts from the M5 strap to the M7 strap stands at the middle of each strap,
-# where pdngen centres the cuts of two parallel straps' overlap. M7 runs the same way as M5 and is nearly free
-# over the partitions; V7 closes no M6 track, and the middle arrays close the same M6 tracks over every
-# strap of a partition (one band at its middle height). Pin positions, pitch and width come from each
+# its supply pins, so the cuts from the M5 strap to the M7 strap stand at the middle of each strap (laid after
+# pdngen, below). M7 runs the same way as M5 and is nearly free over the partitions; V7 closes no M6 track,
+# and the middle stacks close the same M6 tracks over every strap of a partition (one band at its middle
+# height). Pin positions, pitch and width come from each
 # partition's abstract, so the grid follows any outline and strap pitch.
 proc pin_straps {master net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
