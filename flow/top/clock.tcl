@@ -39,10 +39,14 @@ set root $net
 hold_clock_net $root M6-M7
 
 # partition pins
-# The west tap stands halfway between the gearbox's and lane 0's pins and the east one under lane 2, both
-# in the top row of the station band, and each drives its pins straight. Lane 2's pin right above the east
-# tap would come 17 ps before those of lanes 1 and 3, 65 um away, so it has a tap of its own halfway from
-# the spine's end, whose wire to the pin is about as long as theirs, sized once the tree stands.
+# The lanes' taps stand in the top row of the station band and drive their pins straight: one under lane 0,
+# one halfway between lanes 1 and 3, and one for lane 2, whose pin right above the east tap would come 17 ps
+# before those of lanes 1 and 3, 65 um away; it stands halfway from the spine's end, so that its wire to the
+# pin is about as long as theirs. The gearbox's tree takes about 40 ps more than a lane's behind its pin
+# (its 5,962 registers behind four gated queue entries that span the whole partition, against a lane's 1,736),
+# so its pin is clocked that much earlier: its tap hangs on the spine ahead of the middle buffer, where the
+# spine passes nearest the gearbox, and stands below the gearbox's pin. On a tap shared with lane 0, the
+# gearbox's registers came 43 ps after the lanes' in flat timing whatever the tap's size.
 set tap_y [expr {$station_top - 1.62}]
 set pin_x {}
 foreach name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} {
@@ -50,7 +54,7 @@ foreach name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} {
     dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
 set partition_taps {}
-foreach side {west east centre} names {{u_gearbox u_lane0} {u_lane1 u_lane3} {u_lane2}} {
+foreach side {gearbox west east centre} names {{u_gearbox} {u_lane0} {u_lane1 u_lane3} {u_lane2}} {
     set xs [lmap name $names { dict get $pin_x $name }]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
     if {$side eq "centre"} {
@@ -58,6 +62,11 @@ foreach side {west east centre} names {{u_gearbox u_lane0} {u_lane1 u_lane3} {u_
     }
     set buffer [place_clock_buffer BUFx16f_ASAP7_75t_R $root [lmap name $names { get_pins $name/clk }] \
         $x $tap_y clk_partitions_$side]
+    if {$side eq "gearbox"} {
+        set input [[$block findInst $buffer] findITerm A]
+        $input disconnect
+        $input connect [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $spine end]/A]]]]
+    }
     hold_clock_net [output_net $buffer] M5-M7
     lappend partition_taps $buffer
 }

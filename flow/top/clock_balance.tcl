@@ -3,6 +3,15 @@ set clock_estimate {estimate_parasitics -placement}
 # How much later than the lanes' mean leaf the register taps aim, for the estimates in use.
 set register_bias 0.0
 
+# How much later than the lanes' mean leaf the gearbox's leaf aims. A partition's leaf here is its view's
+# max_clock_tree_path arc at the slew on its pin, while the figures take the mean of its registers with 5%
+# derates. A lane's registers sit further below its arc than the gearbox's, and in flat timing the gearbox's
+# registers came 11.2 and 11.3 ps later against the lanes' than this flow's leaves said (runs K5 and K6).
+# Aimed 6 ps early, they came 4.5 ps late (K7). The full 11 ps is not taken, because the worst pair of the
+# die is the top's enable register into the gearbox's adv registers, which its tree clocks two levels early,
+# and that pair widens with every ps that the gearbox is clocked earlier.
+set gearbox_bias -6.0
+
 proc place_clock_buffer {cell net loads x y name} {
     if {[llength $loads]} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
@@ -32,12 +41,14 @@ proc late_arrival {pin} {
     return ""
 }
 
-# Insertion from the corner pin to every partition pin, and the top's registers against the lanes' mean.
+# Insertion from the corner pin to every partition pin, the lanes' pins' spread, and the gearbox's and the top's
+# registers against the lanes' mean.
 # A partition's own insertion is the max_clock_tree_path of its view.
 proc report_clock_balance {file} {
     set out [open $file w]
     puts $out [format "%-12s %10s %10s %10s" pin pin_ps inside_ps leaf_ps]
     set lanes {}
+    set lane_pins {}
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -47,6 +58,9 @@ proc report_clock_balance {file} {
         lappend pins $arrival
         if {[string match u_lane* $name]} {
             lappend lanes [expr {$arrival + $inside}]
+            lappend lane_pins $arrival
+        } else {
+            set gearbox [expr {$arrival + $inside}]
         }
         puts $out [format "%-12s %10.1f %10.1f %10.1f" $name $arrival $inside [expr {$arrival + $inside}]]
     }
@@ -64,9 +78,10 @@ proc report_clock_balance {file} {
     set high [tcl::mathfunc::max {*}$registers]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     puts $out ""
-    puts $out [format "partition pins      %6.1f to %6.1f ps, spread %5.1f" [tcl::mathfunc::min {*}$pins] \
-        [tcl::mathfunc::max {*}$pins] [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    puts $out [format "lanes' pins         %6.1f to %6.1f ps, spread %5.1f" [tcl::mathfunc::min {*}$lane_pins] \
+        [tcl::mathfunc::max {*}$lane_pins] [expr {[tcl::mathfunc::max {*}$lane_pins] - [tcl::mathfunc::min {*}$lane_pins]}]]
     puts $out [format "lanes' leaf mean    %6.1f ps" $lane_mean]
+    puts $out [format "gearbox's leaf      %+6.1f ps against the lanes' mean" [expr {$gearbox - $lane_mean}]]
     puts $out [format "top registers       %6.1f to %6.1f ps, mean %6.1f, %d registers" $low $high $mean \
         [llength $registers]]
     puts $out [format "against lanes' mean %+6.1f to %+6.1f ps" [expr {$low - $lane_mean}] [expr {$high - $lane_mean}]]
@@ -219,19 +234,62 @@ proc delay_taps {} {
     }
 }
 
-# Sizes of the taps: lane 2's against the other partition pins, the west one against the east one, and each
-# register tap against the lanes' mean leaf.
+# How early a partition tap clocks its pins, in ps: a lane tap against the latest lane pin, and the gearbox's
+# tap for its leaf against the lanes' mean leaf.
+proc partition_tap_lead {tap} {
+    set loads [lmap pin [tap_sinks $tap] { lindex [split $pin /] 0 }]
+    if {$loads eq "u_gearbox"} {
+        return [expr {[lanes_mean] + $::gearbox_bias - [late_arrival u_gearbox/clk] - [partition_insertion u_gearbox]}]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap name {u_lane0 u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]
+    return [expr {$latest - [mean [lmap name $loads { late_arrival $name/clk }]]}]
+}
+
+# A partition tap that clocks its pins more than 10 ps early gets BUFx2 cells in front of it, one at a time,
+# until it does not; the sizes then take the rest. Lanes first, since the gearbox aims at their mean. The
+# gearbox's tap hangs on the spine ahead of the middle buffer and came 56 ps early on the routed estimates,
+# and lane 0's tap, with one pin, 31 ps before lanes 1 and 3.
+proc delay_partition_taps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set partitions [dict get [find_taps] partitions]
+    set order [lsort -command {apply {{a b} {expr {[string match gearbox* $a] - [string match gearbox* $b]}}}} \
+        [dict keys $partitions]]
+    foreach name $order {
+        set tap [dict get $partitions $name]
+        set count 0
+        while {$count < 8} {
+            {*}$::clock_estimate
+            if {[partition_tap_lead $tap] < 10.0} break
+            lassign [[$block findInst $tap] getLocation] x y
+            unset_dont_touch [get_cells $tap]
+            set buffer [place_clock_buffer BUFx2_ASAP7_75t_L {} [list [get_pins $tap/A]] \
+                [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
+            set_dont_touch [get_cells $tap]
+            settle_clock_buffers [list $buffer]
+            set_dont_touch [get_cells $buffer]
+            incr count
+        }
+        puts "[format %-28s $tap] $count delay cells, [format %+.1f [partition_tap_lead $tap]] ps early"
+    }
+}
+
+# Sizes of the taps: lane 2's against the other lanes' pins, lane 0's against lanes 1 to 3, the gearbox's
+# leaf against the lanes' mean leaf, and each register tap against that mean.
 proc size_taps {} {
     set taps [find_taps]
     set partitions [dict get $taps partitions]
     foreach name [dict keys $partitions] {
         if {[string match centre* $name]} { set centre [dict get $partitions $name] }
         if {[string match west* $name]} { set west [dict get $partitions $name] }
+        if {[string match gearbox* $name]} { set gearbox [dict get $partitions $name] }
     }
-    set ::others [mean [lmap name {u_gearbox u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]
+    set ::others [mean [lmap name {u_lane0 u_lane1 u_lane3} { late_arrival $name/clk }]]
     size_to $centre {expr {[late_arrival u_lane2/clk] - $::others}}
-    size_to $west {expr {[mean [lmap name {u_gearbox u_lane0} { late_arrival $name/clk }]] \
+    size_to $west {expr {[late_arrival u_lane0/clk] \
         - [mean [lmap name {u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]]}}
+    size_to $gearbox {expr {[late_arrival u_gearbox/clk] + [partition_insertion u_gearbox] - [lanes_mean] \
+        - $::gearbox_bias}}
     foreach tap [dict values [dict get $taps registers]] {
         size_to $tap {expr {[lanes_mean] + $::register_bias - [mean [tap_arrivals $tap]]}} \
             {BUFx16f BUFx12f BUFx10 BUFx8}
@@ -248,7 +306,7 @@ proc set_threshold {buffer threshold} {
 }
 
 # On extracted wires, by threshold alone, the partition taps are chosen together, and each register tap
-# for the lanes' mean that they give. The choice uses least of the budgets for the partition pins' spread
+# for the lanes' mean that they give. The choice uses least of the budgets for the lanes' pins' spread
 # (10 ps), the gearbox's leaf against the lanes' mean (10 ps) and the top registers' mean against it (15 ps).
 # Chosen one tap at a time, lane 2's tap kept R before the east tap went to L, and the pins ended 9.8 ps
 # apart. A register tap's threshold does not move the partition pins, so each is measured once.
@@ -286,7 +344,7 @@ proc threshold_taps {} {
         foreach tap $partitions threshold $choice {
             set_threshold $tap $threshold
         }
-        set pins [lmap name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]
+        set pins [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} { late_arrival $name/clk }]
         set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
         set target [lanes_mean]
         set picks {}
@@ -301,7 +359,8 @@ proc threshold_taps {} {
             incr count [dict get $counts $tap]
         }
         set gap [expr {$sum / $count - $target}]
-        set gearbox [expr {[late_arrival u_gearbox/clk] + [partition_insertion u_gearbox] - $target}]
+        set gearbox [expr {[late_arrival u_gearbox/clk] + [partition_insertion u_gearbox] - $target \
+            - $::gearbox_bias}]
         set cost [expr {max($spread / 10.0, abs($gearbox) / 10.0, abs($gap) / 15.0)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $choice $picks $spread $gearbox $gap]
@@ -313,6 +372,6 @@ proc threshold_taps {} {
         set_threshold $tap $threshold
         puts "[format %-28s $tap] [get_property [get_cells $tap] ref_name]"
     }
-    puts [format "partition pins within %.1f ps; against the lanes' mean, gearbox %+.1f ps, top registers %+.1f ps" \
+    puts [format "lanes' pins within %.1f ps; gearbox %+.1f ps from its aim, top registers %+.1f ps from the lanes' mean" \
         $spread $gearbox $gap]
 }

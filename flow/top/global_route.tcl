@@ -29,6 +29,7 @@ global_route -guide_file $results/12_global_route.guide -congestion_iterations 1
 set clock_estimate {estimate_parasitics -global_routing}
 set register_bias 15.0
 estimate_parasitics -global_routing
+delay_partition_taps
 delay_taps
 size_taps
 detailed_placement

@@ -154,13 +154,16 @@ def main():
     else:
         judge("clock skew, worst pair", skew[0], "ps", skew[0] <= limits["skew_ps"],
               f"<= {limits['skew_ps']} ps")
+    # The lanes' pins are matched to each other. The gearbox's pin is clocked earlier by the difference of its
+    # tree and a lane's, and is judged by its registers below.
     if sorted(pins) != sorted(PARTITIONS):
-        rows.append(("partition clock pins matched", f"{len(pins)} of 5 found", f"<= {limits['pin_match_ps']} ps", "FAIL"))
+        rows.append(("lane clock pins matched", f"{len(pins)} of 5 partition pins found",
+                     f"<= {limits['lane_pin_match_ps']} ps", "FAIL"))
     else:
-        arrivals = [mean(times) for times in pins.values()]
+        arrivals = [mean(pins[name]) for name in LANES]
         spread = max(arrivals) - min(arrivals)
-        judge("partition clock pins matched", spread, "ps", spread <= limits["pin_match_ps"],
-              f"<= {limits['pin_match_ps']} ps")
+        judge("lane clock pins matched", spread, "ps", spread <= limits["lane_pin_match_ps"],
+              f"<= {limits['lane_pin_match_ps']} ps")
     groups = {}
     for pin, (_, _, late) in flops.items():
         groups.setdefault(level_of(pin), []).append(late)
