@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-This page is written by ``flow/top/bus_plan.py`` from the routed top of run T10 at commit 2fdb1ed. It gives what
+This page is written by ``flow/top/bus_plan.py`` from the routed top of run T11 at commit 868c61e. It gives what
 the layout holds, traced from each bus's driving pin to its register, not what was planned.
 
 History mesh
@@ -25,115 +25,115 @@ gating in front of the station registers, and wire length is for one bit from pi
    * - 0 to 0
      - 137, 10
      - 137, 11
-     - 126
+     - 202
      - 128
-     - 85
-     - M5 42%, M4 21%, M3 18%, M6 9%, M2 7%
+     - 88
+     - M5 40%, M4 22%, M3 19%, M6 9%, M2 8%
    * - 0 to 1
      - 170, 8
      - 179, 8
-     - 246
+     - 250
      - 130
-     - 172
-     - M6 28%, M5 23%, M4 19%, M7 13%, M3 12%
+     - 173
+     - M6 28%, M5 22%, M4 19%, M3 13%, M7 12%, M2 6%
    * - 0 to 2
      - 191, 7
      - 228, 9
-     - 373
+     - 364
      - 128
-     - 243
-     - M6 33%, M4 22%, M5 19%, M7 11%, M3 10%
+     - 246
+     - M6 32%, M4 22%, M5 19%, M7 12%, M3 10%
    * - 0 to 3
      - 208, 8
      - 275, 10
-     - 485
+     - 439
      - 128
-     - 319
-     - M6 40%, M4 19%, M5 14%, M7 13%, M3 8%, M2 5%
+     - 315
+     - M6 39%, M4 20%, M5 14%, M7 13%, M3 8%, M2 6%
    * - 1 to 0
      - 178, 7
      - 160, 10
-     - 283
+     - 271
      - 128
      - 166
-     - M6 26%, M4 25%, M5 23%, M3 11%, M7 10%, M2 5%
+     - M4 25%, M6 25%, M5 23%, M3 12%, M7 10%, M2 5%
    * - 1 to 1
      - 204, 5
      - 204, 6
-     - 142
+     - 141
      - 128
      - 107
-     - M5 36%, M6 17%, M3 16%, M4 14%, M7 11%
+     - M5 36%, M3 17%, M6 16%, M4 15%, M7 11%
    * - 1 to 2
      - 234, 6
      - 244, 6
-     - 193
+     - 194
      - 128
-     - 164
-     - M6 29%, M5 24%, M4 19%, M7 13%, M3 10%
+     - 163
+     - M6 28%, M5 26%, M4 20%, M7 12%, M3 11%
    * - 1 to 3
      - 256, 8
      - 297, 9
-     - 338
+     - 317
      - 128
-     - 210
-     - M6 37%, M4 22%, M5 17%, M3 10%, M7 9%, M2 5%
+     - 212
+     - M6 34%, M4 25%, M5 18%, M3 9%, M7 9%, M2 5%
    * - 2 to 0
      - 219, 7
      - 183, 7
-     - 363
+     - 326
      - 128
-     - 247
-     - M6 34%, M4 22%, M5 17%, M7 13%, M3 8%, M2 6%
+     - 244
+     - M6 34%, M4 22%, M5 17%, M7 13%, M3 8%, M2 5%
    * - 2 to 1
      - 244, 7
      - 231, 8
-     - 257
+     - 227
      - 128
      - 168
-     - M6 27%, M5 22%, M4 21%, M3 12%, M7 12%, M2 5%
+     - M6 26%, M4 22%, M5 22%, M3 13%, M7 12%, M2 6%
    * - 2 to 2
      - 272, 6
      - 273, 7
      - 129
      - 128
      - 98
-     - M5 37%, M6 17%, M3 16%, M4 16%, M7 10%
+     - M5 37%, M6 18%, M3 17%, M4 15%, M7 9%
    * - 2 to 3
      - 301, 7
      - 311, 8
-     - 293
+     - 285
      - 128
      - 189
-     - M4 23%, M5 22%, M6 21%, M7 17%, M3 12%, M2 5%
+     - M4 23%, M5 23%, M6 21%, M7 17%, M3 11%, M2 5%
    * - 3 to 0
      - 267, 7
      - 206, 9
-     - 679
+     - 496
      - 128
-     - 344
-     - M6 39%, M4 18%, M7 17%, M5 12%, M3 9%, M2 6%
+     - 333
+     - M6 41%, M7 17%, M4 17%, M5 13%, M3 7%
    * - 3 to 1
      - 285, 7
      - 249, 8
-     - 466
+     - 387
      - 128
-     - 257
-     - M6 33%, M4 22%, M5 19%, M7 12%, M3 8%, M2 5%
+     - 256
+     - M6 35%, M4 20%, M5 17%, M7 14%, M3 8%
    * - 3 to 2
      - 309, 7
      - 290, 8
-     - 330
+     - 272
      - 129
-     - 175
-     - M6 25%, M5 22%, M4 21%, M7 13%, M3 13%, M2 6%
+     - 173
+     - M6 25%, M5 23%, M4 21%, M7 13%, M3 12%, M2 5%
    * - 3 to 3
      - 338, 10
      - 338, 11
-     - 129
+     - 130
      - 128
      - 83
-     - M5 42%, M4 19%, M3 18%, M6 12%, M2 6%
+     - M5 41%, M4 19%, M3 18%, M6 12%, M2 6%
 
 Payload and coded-row buses
 ---------------------------
@@ -147,9 +147,9 @@ Payload and coded-row buses
      - layers
    * - payload, gearbox to lanes
      - 888
-     - 3360
-     - M6 44%, M7 22%, M5 11%, M4 11%, M3 7%, M2 6%
+     - 3382
+     - M6 44%, M7 23%, M5 11%, M4 11%, M3 7%, M2 5%
    * - coded rows, lanes to the output station
      - 1,024
-     - 3430
-     - M6 46%, M7 23%, M4 12%, M2 7%, M5 7%, M3 5%
+     - 3318
+     - M6 46%, M7 23%, M4 11%, M2 7%, M5 7%

@@ -103,19 +103,19 @@ The loop from a row to the first row that reads it must close in 8 cycles, the s
 E is the edge at which the row register of set n is loaded; the stages hold when the encoder advances on
 every cycle.
 
-===== ======================================================================= =====
-edge  stage                                                                   level
-===== ======================================================================= =====
-E     row register of set n (``row_q``): SRAM write data and lane row port    lane
-E+1   SRAM write of set n                                                     lane
-E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0)            lane
-E+3   history output port register (``hist_out_q``)                           lane
-E+4   mesh station A                                                          top
-E+5   mesh station B                                                          top
-E+6   history input register (``hist_in_q``) and payload register (``pay_q``) lane
-E+7   parity stage 1                                                          lane
-E+8   row register of set n+8                                                 lane
-===== ======================================================================= =====
+===== =========================================================================== =====
+edge  stage                                                                       level
+===== =========================================================================== =====
+E     row register of set n (``row_q``): SRAM write data and lane row port        lane
+E+1   SRAM write of set n                                                         lane
+E+2   SRAM read of the word that set n+8 needs (bank 0 of lane 0)                 lane
+E+3   history output port register (``hist_out_q``)                               lane
+E+4   mesh station A                                                              top
+E+5   mesh station B                                                              top
+E+6   history input register (``hist_in_q``) and payload register (``pay_q``)     lane
+E+7   parity stage 1                                                              lane
+E+8   row register of set n+8                                                     lane
+===== =========================================================================== =====
 
 The mesh latency is 3 cycles from ``hist_out_q`` to ``hist_in_q`` on all 16 links, the four local links
 included. No stage may be added inside the loop.
@@ -375,22 +375,23 @@ lane                        ``lane_id``           clk      450 (tied)
 
 The same port delays apply in the shift mode, against the 10 ns shift clock, and the chain ports of the
 partitions carry 200 ps in the functional mode and 4,000 ps in the shift mode. Flat timing across both
-levels with extracted parasitics (run F2, commit 2fdb1ed) gives the worst path through each group:
+levels with extracted parasitics (run F3: the top of commit 868c61e, run T11, on the partitions of L11 and B7)
+gives the worst path through each group:
 
 ============================== ============ ============ ============ ============
 ports                          func setup   func hold    shift setup  shift hold
                                SS (ps)      FF (ps)      SS (ps)      FF (ps)
 ============================== ============ ============ ============ ============
-lane ``pay_data``              +33.0        +118.5       +9,092.0     +118.5
-lane ``pay_valid``, restart    +128.9       +108.5       +9,187.9     +108.5
-lane ``row_*``                 +54.8        +19.0        +9,113.8     +19.0
-lane ``hist_out``              +29.1        +20.4        +9,088.1     +20.4
-lane ``hist_in``               +222.3       +52.1        +9,281.3     +52.1
-lane ``rst_n``                 +154.7       +98.0        +9,213.7     +98.0
-gearbox ``beat_*``             +98.2        +30.9        +9,157.2     +30.9
-gearbox ``set_data``, status   +33.0        +99.6        +9,092.0     +99.6
-gearbox ``set_valid``, restart +128.9       +108.5       +9,187.9     +108.5
-gearbox ``rst_n``              +446.2       +45.8        +9,505.2     +45.8
+lane ``pay_data``              +56.4        +89.2        +9,115.4     +89.2
+lane ``pay_valid``, restart    +89.1        +77.9        +9,148.1     +77.9
+lane ``row_*``                 +27.2        +14.7        +9,086.2     +14.7
+lane ``hist_out``              +30.3        +25.3        +9,089.3     +25.3
+lane ``hist_in``               +327.3       +51.4        +9,386.3     +51.4
+lane ``rst_n``                 +178.7       +96.5        +9,237.7     +96.5
+gearbox ``beat_*``             +142.1       +56.4        +9,201.1     +56.4
+gearbox ``set_data``, status   +56.4        +65.7        +9,115.4     +65.7
+gearbox ``set_valid``, restart +89.1        +77.9        +9,148.1     +77.9
+gearbox ``rst_n``              +407.2       +72.7        +9,466.2     +72.7
 ============================== ============ ============ ============ ============
 
 An output budget of B ps leaves the partition 941 - 28 - B ps from its clock to the pin, and an input budget
@@ -496,31 +497,42 @@ mesh stations are built and balanced with the free ones, and SRAM clock pins joi
 
 Insertion delay and skew are judged at SS with the 5% derates and pessimism removal. A partition's
 insertion is the mean arrival at its registers after its clock pin. In its own sign-off run the pin has the
-edge that its constraints give it, while at the top the taps bring edges of 40 to 60 ps, which add 20 to
-30 ps inside each partition. The top registers are therefore matched to the lanes' registers as the lanes'
+edge that its constraints give it, while at the top the taps bring edges of 20 to 60 ps, which add up to 10
+ps inside each partition. The top registers are therefore matched to the lanes' registers as the lanes'
 views give them at the slew on each pin.
 
-============================================= ============= ==============
-budget                                        nominal (ps)  derated (ps)
-============================================= ============= ==============
-insertion, corner pin to a partition pin      235
-insertion inside a partition, at the top      285
-insertion inside a partition, its own run     260
-insertion, corner pin to any flop or SRAM     520           546 (limit 595)
-partition clock pins matched within           10
-skew inside a partition                       40
-gearbox insertion matched to the lanes'       10
-top registers against the lanes' mean         15
-worst pair                                    65            about 95 (limit 100)
-============================================= ============= ==============
+The gearbox's tree is about 40 ps longer than a lane's: 5,962 registers, most of them behind four gated
+queue entries that each span the whole partition, against a lane's 1,736 registers and four banks. Its
+view's ``max_clock_tree_path`` arc is 282 ps at a sharp edge against the lane's 241 ps. Its pin is therefore
+clocked about 40 ps before the lanes' pins, from a tap of its own on the spine ahead of the middle buffer,
+so that its registers, not its pin, meet the lanes'. Matching all five pins, as first planned, put the
+gearbox's registers 43 ps after the lanes' and the worst pair at 113.4 ps (flat timing of run F2).
 
-The split of the insertion between the top and the partitions follows the routed trees. The spine and
-taps reach the partition pins in 218 to 227 ps, the partitions' trees take 271 to 280 ps behind them at the
-top, and 241 ps (gearbox) and 255 ps (lane) in their own runs, with the clock gates near the root and the
-free branches built as deep as the gated ones (flat timing of run K1 at commit 1ecc914, and the
-partitions' sign-off runs B3 and L6). The shares were first set at 280 ps to the pins and 240 ps inside,
-before any tree was built. They are now 235 and 285 ps, and their sum, which the limit binds, stays at
-520 ps.
+============================================= ============ =====================
+budget                                        budget (ps)  flat, run K8 (ps)
+============================================= ============ =====================
+insertion, corner pin to a lane pin           250          244.7 to 246.7
+insertion, corner pin to the gearbox pin      210          205.0
+insertion inside a lane, at the top           260          241.4 to 253.9
+insertion inside the gearbox, at the top      300          293.7
+insertion inside a lane, its own run          240          231.8 (L11, flow)
+insertion inside the gearbox, its own run     285          277.7 (B7, flow)
+insertion, corner pin to any flop or SRAM     limit 595    518.3
+lane clock pins matched within                10           2.0
+skew inside a partition                       40           not reported
+gearbox registers against the lanes' mean     10           4.8
+top registers against the lanes' mean         15           6.2
+worst pair                                    limit 100    90.8
+============================================= ============ =====================
+
+The figures are those of the figures script on flat timing of run K8 (the top at commit 868c61e on the
+partitions' runs L11 and B7), at SS with the derates; the partitions' own-run figures are their flows'
+extracted means without derates. The shares were first set at 280 ps to the pins and 240 ps inside, before
+any tree was built, then at 235 and 285 ps from the trees of run K1, with all five pins matched; they are
+now set per partition as above. The worst pair is the top's enable register into the gearbox's adv
+registers, which the gearbox's tree clocks two levels early (Port budgets), so clocking the gearbox earlier
+still would widen it: the top aims the gearbox's registers 6 ps before the lanes' by its own estimate,
+which flat timing reads about 11 ps later.
 
 Partition timing views are written from routed blocks, one corner a session, from an SDC without
 ``set_driving_cell``, and skew is measured flat.

@@ -604,6 +604,105 @@ for each run that changed the design or the flow.
      - not applicable
      - not applicable
      - `flat timing <flat-timing.rst>`__
+   * - K4
+     - top, gearbox tap on the spine
+     - trial on fa5301a, not committed
+     - detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not run
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - K5
+     - top, partition taps with delay cells
+     - trial on fa5301a, not committed
+     - final; flat timing and figures; sign-off slack and clocks only
+     - +8.4 (flat)
+     - 0
+     - +0.2 (flat, FF)
+     - not recorded
+     - not run
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - K6
+     - top, thresholds before the repair, gearbox aimed 6 ps early
+     - trial on fa5301a, not committed
+     - final; flat timing and figures (gearbox 18.9 ps, FAIL)
+     - +28.5 (flat)
+     - 0
+     - +5.4 (flat, FF)
+     - not recorded
+     - not run
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - K7
+     - top, thresholds before and after the repair
+     - trial on fa5301a, not committed
+     - final; flat timing (hold FAIL) and figures
+     - +28.9 (flat)
+     - 0
+     - -0.1 (flat, FF)
+     - not recorded
+     - not run
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - K8
+     - top, routed hold margin 8 ps
+     - 868c61e
+     - final; flat timing and figures pass
+     - +27.2 (flat)
+     - 0
+     - +4.6 (flat, FF)
+     - not recorded
+     - not run
+     - not recorded
+     - `clock tree <clock-tree.rst>`__
+   * - T11
+     - top, gearbox pin on its own tap
+     - 868c61e
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +21.4
+     - 0
+     - +4.8
+     - 94 (adjusted capacity)
+     - 0
+     - 4,678.6
+     - `clock tree <clock-tree.rst>`__
+   * - F3
+     - flat, both levels, runs L11, B7, T11
+     - 868c61e
+     - flat timing and figures, all pass
+     - +27.2
+     - 0
+     - +4.6
+     - not applicable
+     - not applicable
+     - not applicable
+     - `flat timing <flat-timing.rst>`__
+   * - V3
+     - every level, hand-off views
+     - 868c61e
+     - make handoff on L11, B7, T11
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `integration notes <../doc/integration.rst>`__
+   * - S1
+     - every level, clean checkout
+     - 868c61e
+     - make signoff: SIGNOFF PASS at every level, own checks pass
+     - lane +20.3, gearbox +51.2, top +21.4
+     - 0
+     - lane +5.6, gearbox +7.6, top +4.8
+     - as L11, B7, T11
+     - 0
+     - as L11, B7, T11
+     - `sign-off excerpts <excerpts/README.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

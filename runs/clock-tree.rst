@@ -104,17 +104,17 @@ the least of the pins' spread and the top registers' gap, and the gearbox then c
 timing (FAIL). K3 (commit 92f63d8) weighs the pins' spread, the gearbox's leaf and the top registers' mean
 each against its budget (10, 10 and 15 ps).
 
-=============================================== ========== ========== ==========
-flat figure                                     K1         K2         K3
-=============================================== ========== ========== ==========
-clock insertion, worst flop or bank             516.9 ps   516.9 ps   516.9 ps
-clock skew, worst pair                          72.7 ps    75.6 ps    72.7 ps
-partition clock pins matched                    9.1 ps     8.2 ps     9.4 ps
-top registers against the lanes' mean           1.6 ps     1.2 ps     1.9 ps
-gearbox registers against the lanes' mean       8.5 ps     12.7 ps    4.5 ps
-hold WNS, FF                                    +6.9 ps    +5.7 ps    +6.9 ps
-sign-off setup / hold slack                     +83.0 / +7.5            +74.3 / +7.5
-=============================================== ========== ========== ==========
+=============================================== ============== ============== ==============
+flat figure                                     K1             K2             K3
+=============================================== ============== ============== ==============
+clock insertion, worst flop or bank             516.9 ps       516.9 ps       516.9 ps
+clock skew, worst pair                          72.7 ps        75.6 ps        72.7 ps
+partition clock pins matched                    9.1 ps         8.2 ps         9.4 ps
+top registers against the lanes' mean           1.6 ps         1.2 ps         1.9 ps
+gearbox registers against the lanes' mean       8.5 ps         12.7 ps        4.5 ps
+hold WNS, FF                                    +6.9 ps        +5.7 ps        +6.9 ps
+sign-off setup / hold slack                     +83.0 / +7.5                  +74.3 / +7.5
+=============================================== ============== ============== ==============
 
 K3 passes the sign-off's slack and clocks checks (42 and 16 items). The flow's estimate of the pins'
 spread (8.3 ps) reads about 1 ps under flat timing's, and in K3 lane 2's registers come 12 ps before
@@ -131,3 +131,68 @@ M6 at lane 0's west edge, with free tracks left (T7 ended with none), and the de
 violations. The partition pins now match within 9.1 ps and the gearbox within 8.5 ps of the lanes, each
 under its 10 ps budget by a thin margin. The lane is to be rebuilt with about 384 more flops, and both the
 lane's own insertion and these figures have to be measured again on it.
+
+Gearbox pin
+-----------
+
+Runs K4 to K8 rebuild the top from the clock tree to its final stage on the partitions' layouts of runs L11
+and B7, each judged by flat timing and the figures script (``flat.py --layout ofec_top=build/top/14_final.def``
+on the partitions' whole sign-off runs). K5 was also judged by ``signoff run signoff/ofec_top.toml --only
+slack,clocks``.
+
+Cause. In flat timing of run F2 the gearbox's registers came 43.0 ps after the lanes' mean and the worst
+pair was 113.4 ps. The gearbox's tree is longer than a lane's: 5,962 registers, most of them behind four
+gated queue entries that each span the partition, against 1,736 in a lane. Its view's
+``max_clock_tree_path`` arc is 282.2 ps at a sharp edge against the lane's 240.9 ps, and its own run puts
+the registers' mean at 277.7 ps against the lane's 231.8 ps (B7 and L11, flow reports at SS). Its path
+runs two buffers, a leaf driver, the clock gate and three levels behind it. The gearbox shared the west tap
+with lane 0, so the top could not clock its pin earlier than lane 0's: the thresholds chosen after the
+route traded the two budgets against each other and left the lanes' pins 16.7 ps apart and the gearbox 43
+ps late.
+
+Fix. The gearbox's pin gets a tap of its own, fed from the spine ahead of the middle buffer, where the
+spine passes nearest the gearbox, and lane 0 keeps the west tap alone. The specification's budgets follow
+(Clock tree): the lanes' pins are matched, and the gearbox's pin is clocked by the difference of the
+trees, so that its registers meet the lanes'. The figures script now judges the lanes' pins rather than
+all five; on the layouts of F2 it reads 16.7 ps and fails.
+
+========= =================================================================================================
+run       change and what it showed
+========= =================================================================================================
+K4        own tap for the gearbox on the spine, no delay cells: on the global route's estimates the
+          gearbox's leaf came 55.6 ps before the lanes' mean at the smallest tap size, and lane 0's pin,
+          alone on its tap, 31 ps before lanes 1 and 3. Stopped in the detailed route.
+K5        partition taps take BUFx2 cells to the latest lane pin, the gearbox's to the lanes' mean leaf
+          (two, one, two and four): flat skew 87.1 ps, gearbox +9.0 ps, lane pins 2.2 ps, all figures pass;
+          but flat hold at FF +0.2 ps and sign-off slack +7.4 / +0.23 ps. The thresholds chosen after
+          the repair on extracted wires had moved the top's worst hold from +7.2 to +1.9 ps in the flow.
+K6        thresholds chosen before that repair only, and the gearbox aimed 6 ps early: flat setup +28.5,
+          hold FF +5.4 ps, but the repair's new wires moved the clock, and the gearbox came 18.9 ps late
+          (FAIL).
+K7        thresholds chosen before and after the repair: gearbox +4.5 ps, skew 91.2 ps, figures pass;
+          flat hold at FF -0.1 ps on a scan link between two mesh stations (FAIL).
+K8        the top's routed hold margin from 3 to 8 ps: all 17 figures pass, flat hold at FF +4.8 ps.
+========= =================================================================================================
+
+The flow's own estimate of the gearbox against the lanes differs from flat timing by 11.2, 11.3 and 11.3 ps
+in K5, K6 and K7, because the flow reads each partition's leaf from its arc while the figures take its
+registers' mean with derates. The gearbox aims 6 ps early, not 11: the worst pair of the die is the top's
+enable register into the gearbox's adv registers, which its own tree clocks two levels early, and that
+pair widens with every ps the gearbox is clocked earlier (87.1 ps at +9.0 in K5, 91.2 ps at +4.5 in K7).
+
+Flat timing and figures, run K8 (commit 868c61e), at SS with the derates:
+
+=============================================== ============ ============ ============
+figure                                          F2           K5           K8
+=============================================== ============ ============ ============
+clock insertion, worst flop or bank             528.1 ps     518.7 ps     518.3 ps
+clock skew, worst pair                          113.4 ps     87.1 ps      90.8 ps
+lane clock pins matched                         16.7 ps      2.2 ps       2.0 ps
+gearbox registers against the lanes' mean       43.0 ps      9.0 ps       4.8 ps
+top registers against the lanes' mean           6.6 ps       6.3 ps       6.2 ps
+flat setup WNS, SS                              +29.1 ps     +8.4 ps      +27.2 ps
+flat hold WNS, SS / FF                          +32.6 / +4.0 +32.6 / +0.2 +32.6 / +4.8
+hold cells, top                                 4.7%         4.7%         4.8%
+=============================================== ============ ============ ============
+
+Not checked here: K4 to K8 had no whole sign-off run; that of the K8 layout is run T11.

@@ -75,3 +75,37 @@ tree grew after its chains were ordered by clock branch on the taller outline (r
 top's taps for the partition pins were chosen against the lanes and the gearbox's earlier view. No run
 has fixed this yet. The worst setup path across a boundary is lane 3's ``hist_out`` into station A of link
 3 to 0 (+29.1 ps), and the worst port group of each partition is in the specification (Port budgets).
+
+Run F3
+------
+
+F3 is flat timing and the figures (``make -k flat-timing figures``) on the whole sign-off runs L11, B7 and
+T11, the top of commit 868c61e with the gearbox's pin on its own tap (clock tree record, Gearbox pin).
+Timing passes in both modes at both corners, and all 17 figures pass.
+
+====== ====== ============ ============
+mode   corner setup (ps)   hold (ps)
+====== ====== ============ ============
+func   SS     +27.2        +32.6
+func   FF     +299.9       +4.8
+shift  SS     +369.9       +30.9
+shift  FF     +655.1       +4.6
+====== ====== ============ ============
+
+::
+
+    clock insertion, corner pin to any flop or bank                  518.3 ps  <= 595 ps   PASS
+    clock skew, worst pair                                            90.8 ps  <= 100 ps   PASS
+    lane clock pins matched                                            2.0 ps  <= 10 ps    PASS
+    top registers against the lanes' mean                              6.2 ps  <= 15 ps    PASS
+    gearbox registers against the lanes' mean                          4.8 ps  <= 10 ps    PASS
+    FIGURES PASS: 17 of 17 figures within their limits
+    worst pair: u_regs.u_control.enable_q$_SDFFE_PP0P_/QN to u_gearbox/u_control.set_restart$_SDFF_PP0_/D
+
+The worst setup path across a boundary is a lane's ``row_*`` into the east strip's output stations
+(+27.2 ps), since the lanes are now clocked about 20 ps later than in F2 while the top's registers stay
+at the lanes' mean. The worst hold at FF lies inside the top: in the functional mode (+4.8 ps) on a scan
+link between two mesh stations, in shift mode (+4.6 ps) from ``scan_in[1]`` into the first register of its
+chain in the west strip. The figures of F3 equal those of the trial run K8 on
+the same layout. The same scripts on a clean checkout of 868c61e, in ``make signoff`` (run S1), gave the
+same figures.

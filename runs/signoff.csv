@@ -29,16 +29,16 @@ ofec_lane,timed_endpoints,8616
 ofec_lane,wire_length_um,69965.1
 ofec_top,bench_coded_bits_per_cycle,1024
 ofec_top,bench_payload_latency_cycles,12
-ofec_top,cell_area_um2,4721.46
+ofec_top,cell_area_um2,4678.61
 ofec_top,core_area_um2,47177.6
 ofec_top,die_area_um2,47177.6
 ofec_top,excepted_endpoints,1168
 ofec_top,exceptions,12
-ofec_top,hold_slack_ns,0.003989
+ofec_top,hold_slack_ns,0.004784
 ofec_top,max_delays_ns,0.941
 ofec_top,period_ns,0.941
-ofec_top,power_mw,182.714
-ofec_top,setup_slack_ns,0.026378
+ofec_top,power_mw,182.551
+ofec_top,setup_slack_ns,0.021398
 ofec_top,synth_cells,13068
 ofec_top,timed_endpoints,30383
-ofec_top,wire_length_um,658113
+ofec_top,wire_length_um,656366

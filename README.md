@@ -8,24 +8,39 @@ four identical lane partitions, each lane holding four 128x64 two-port SRAMs.
 
 ![routed top level](runs/pictures/ofec_top_routed.png)
 
-The routed top level (run T10, commit 2fdb1ed): the west strip with the payload input registers, the
+The routed top level (run T11, commit 868c61e): the west strip with the payload input registers, the
 gearbox, lanes 0 to 3 with the payload and row buses over them on M6, the east strip with the output row
 stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-Every level gives **SIGNOFF PASS** in a whole run of the sign-off command `signoff` on the layouts of
-commit 2fdb1ed: the lane (run L11), the gearbox (B7, whose layout and scripts are unchanged since 9493333)
-and the top (T10), with `runs/signoff.csv` recorded from these runs. The project's own checks were run on
-the same layouts: scan shift through every chain, the four-state reset check, flat timing across both
-levels pass (run F2). The figures script fails on one target: the flat clock skew is 113.4 ps against
-100 ps, with the gearbox's registers 43.0 ps after the lanes' mean and the partition clock pins 18.8 ps
-apart. It stands in `signoff/pending` with its cause, so the design is **not signed off** as a whole.
+Figures below are from commit 868c61e. The partitions' runs L11 and B7 were made at commit 2fdb1ed, on
+layouts that commit 868c61e rebuilds byte for byte (run S1).
 
-Not done in this state: `make signoff` from a clean checkout. The runs above used the same commands on the
-layouts that `make` built in a working checkout; CI passed on a clean clone of commit 2fdb1ed (12.5
-minutes). No release run was made, because the outline goal (`die_area_um2`) is not yet among the locked
-limits.
+**Closed.** `make signoff` on a fresh clone of commit 868c61e, with an empty `build` folder, gives
+**SIGNOFF PASS** at every level (the lane, the gearbox and the top) and passes every project check: scan
+shift through every chain, the four-state reset check, flat timing across both levels at both corners in
+both modes, the figures (insertion, skew, hold cells, SLVT, channels, outline) and the bus plan (run S1,
+35.6 minutes; [excerpt](runs/excerpts/make_signoff_clean.txt)). It rebuilt every layout from the sources,
+and its final DEFs and the top's GDS are byte for byte those of the whole sign-off runs L11 (lane), B7
+(gearbox) and T11 (top), whose figures are recorded in `runs/signoff.csv`. `signoff/pending` has no rows
+and has been removed.
+
+The last open figure, the flat clock skew (113.4 ps in run F2 against 100 ps), was fixed at its cause: the
+gearbox's tree is about 40 ps longer than a lane's, and its clock pin shared a tap with lane 0's. The
+gearbox now has its own tap, clocked that much earlier, and flat skew is 90.8 ps (run F3;
+[clock tree record](runs/clock-tree.rst), Gearbox pin). The specification's clock budgets were re-derived
+per partition from the routed trees ([specification](doc/specification.rst), Clock tree).
+
+**Open.** No release run was made and no release is tagged: the outline goal (`die_area_um2`) is not among
+the locked limits. The interleave map is the design's own, and conformance to the published open-FEC map is
+not checked (below).
+
+**Thin margins**, stated rather than waived: the gearbox's registers sit 4.8 ps from the lanes' mean
+against a 10 ps budget, the worst pair is 90.8 ps against 100 ps, and the worst hold is +4.6 ps flat at FF
+and +4.8 ps in the top's own run. The partition taps' delay cells are added one at a time against the
+latest lane pin, and the tap of lanes 1 and 3 took one after lane 0's had overtaken it, so the lanes' pins
+came about 20 ps later than in F2; insertion still has 77 ps in hand (518.3 ps against 595 ps).
 
 RTL freeze: commit 5576841, which lands the bit-level interleave (design review R2-1). The die outline was
 derived again at that freeze: 383.184 x 123.12 um (47,177.6 um2, 3.11:1), from the lanes' 52% and the
@@ -34,25 +49,25 @@ gearbox's 50% starting utilization and the partition height of 83.71 um that the
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +29.1 ps | F2 |
-| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.0 ps (FF) | F2 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +26.4 | L11, B7, T10 |
-| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.0 | L11, B7, T10 |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +363.5, hold +4.0 | F2 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 528.1 ps | F2 |
-| clock skew | 100 ps | **113.4 ps** (open) | F2 |
-| hold buffers | under 8% of cell area | +32.6 ps (SS), +4.0 ps (FF)CELLS | F2 |
-| SLVT | at most 32% of cells | 5.3% of the die (top 2.2%, lane 10.6%, gearbox 2.3%) | F2 |
-| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.38%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T10, L11, B7 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T10 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T10 |
+| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +27.2 ps | F3 |
+| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.8 ps (FF) | F3 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +21.4 | L11, B7, T11 |
+| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.8 | L11, B7, T11 |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +369.9, hold +4.6 | F3 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 518.3 ps | F3 |
+| clock skew | 100 ps | 90.8 ps | F3 |
+| hold buffers | under 8% of cell area | top 4.8%, lane 3.1%, gearbox 4.7% | F3 |
+| SLVT | at most 32% of cells | 5.3% of the die (top 2.1%, lane 10.6%, gearbox 2.3%) | F3 |
+| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 2fdb1ed |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 |
-| plain channels | at most 12 um | 10.0 to 10.2 um | F2 |
-| outline | about 3:1 | 3.11:1 | F2 |
-| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T10 |
-| DRC, LVS, routing | clean | clean at every level | L11, B7, T10 |
-| placed cells | about 122,000 (statement of work) | 88,981 (top 32,174, lanes 4 x 8,166, gearbox 24,143) | T10, L11, B7 |
+| plain channels | at most 12 um | 10.0 to 10.2 um | F3 |
+| outline | about 3:1 | 3.11:1 | F3 |
+| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 |
+| DRC, LVS, routing | clean | clean at every level | L11, B7, T11 |
+| placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 |
 
 The drop and power figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no
 negative added macro power, where the specification counts 3 mW. They rest on the banks' abstract model
@@ -63,7 +78,7 @@ Open items: the interleave map is the design's own, and conformance to the publi
 not checked, since that document is not available to the project ([design review](doc/design_review.rst),
 R3-1). Mutant survivors that no legal port sequence can show are listed in `tests/bench/README.rst`. Runs
 are listed in [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst)
-gives each bus's stations, repeaters and layers as routed in T10.
+gives each bus's stations, repeaters and layers as routed in T11.
 
 ## Building and testing
 
@@ -103,10 +118,10 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 |---|---|---|---|
 | lane | 23,000 | 6,088 | 8,166 |
 | gearbox | 18,000 | 18,385 | 24,143 |
-| top, own logic | 12,000 | 13,068 | 32,174 |
-| whole design | about 122,000 | 55,805 | 88,981 |
+| top, own logic | 12,000 | 13,068 | 31,535 |
+| whole design | about 122,000 | 55,805 | 88,342 |
 
-Counts are the sign-off command's (runs L11, B7 and T10); placed cells leave out taps and fill. The top's
+Counts are the sign-off command's (runs L11, B7 and T11); placed cells leave out taps and fill. The top's
 count more than doubles from synthesis, mostly through the port buffers, the repeaters of the payload and
 row buses, the clock tree and hold cells. ROWS_PER_LANE is 2, the top of its range. The lane is about a
 quarter of its estimate because its history lives in the four SRAMs, so its 1,736 registers, its two parity
