@@ -154,6 +154,20 @@ BUS_PLAN_RUN ?= the last routed top
 bus-plan: build/top/14_final.def flow/top/bus_plan.py
 	python3 flow/top/bus_plan.py --def build/top/14_final.def --run "$(BUS_PLAN_RUN)" --out doc/bus_plan.rst
 
+# The sign-off's check writes the bus plan into build/checks and fails unless the committed one says the
+# same after its opening paragraph, which names the run.
+BUS_PLAN_BODY = awk 'body; /^$$/ { blank++; if (blank == 2) body = 1 }'
+.PHONY: bus-plan-check
+bus-plan-check: build/top/14_final.def flow/top/bus_plan.py
+	@mkdir -p build/checks
+	python3 flow/top/bus_plan.py --def build/top/14_final.def --run "$(BUS_PLAN_RUN)" --out build/checks/bus_plan.rst
+	@$(BUS_PLAN_BODY) doc/bus_plan.rst > build/checks/bus_plan.committed
+	@$(BUS_PLAN_BODY) build/checks/bus_plan.rst > build/checks/bus_plan.built
+	@test -s build/checks/bus_plan.built || { echo "BUS PLAN FAIL: the written plan has no body"; exit 1; }
+	@diff build/checks/bus_plan.committed build/checks/bus_plan.built > build/checks/bus_plan.diff \
+	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's" \
+	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from the layout (build/checks/bus_plan.diff); make bus-plan writes it"; exit 1; }
+
 # Sign-off of every level from the sources: the partitions to GDS and views, the top to GDS, the sign-off
 # command at each level, then the project's own checks. Every step runs even when one before it fails, and
 # the last one fails unless every level says SIGNOFF PASS and every check passes.
@@ -181,7 +195,7 @@ signoff-checks:
 	-$(MAKE) reset-check && echo "reset-check PASS" >> build/checks/summary.txt || echo "reset-check FAIL" >> build/checks/summary.txt
 	-$(MAKE) flat-timing && echo "flat-timing PASS" >> build/checks/summary.txt || echo "flat-timing FAIL" >> build/checks/summary.txt
 	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
-	-$(MAKE) bus-plan && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
+	-$(MAKE) bus-plan-check && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
 
 # Hand-off views of the top and of the partitions as the top uses them, from their routed databases. Each
 # GDS is streamed a second time, and the manifest fails unless both streams are equal byte for byte and the

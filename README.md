@@ -21,7 +21,7 @@ layouts that commit 868c61e rebuilds byte for byte (run S1).
 **SIGNOFF PASS** at every level (the lane, the gearbox and the top) and passes every project check: scan
 shift through every chain, the four-state reset check, flat timing across both levels at both corners in
 both modes, the figures (insertion, skew, hold cells, SLVT, channels, outline) and the bus plan (run S1,
-35.6 minutes; [excerpt](runs/excerpts/make_signoff_clean.txt)). It rebuilt every layout from the sources,
+35.6 minutes; [excerpt](runs/excerpts/make_signoff_clean.txt)). Its bus plan step still rewrote `doc/bus_plan.rst` in the clone, which then differed from the committed page only in the run named at its head; the step now writes into `build/checks` and compares. It rebuilt every layout from the sources,
 and its final DEFs and the top's GDS are byte for byte those of the whole sign-off runs L11 (lane), B7
 (gearbox) and T11 (top), whose figures are recorded in `runs/signoff.csv`. `signoff/pending` has no rows
 and has been removed.
@@ -89,7 +89,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, own benches, the sign-off function checks at every level, the partitions through placement with their gate, equivalence of the lane's placed netlist, the early sign-off checks and the floorplan targets |
-| `make signoff` | every level to GDS, the sign-off command at every level, then the scan shift, four-state reset, flat timing, figures and bus plan scripts, with a summary that fails unless all pass |
+| `make signoff` | every level to GDS, the sign-off command at every level, then the scan shift, four-state reset, flat timing and figures scripts and a check that `doc/bus_plan.rst` is the routed top's (written to `build/checks`; `make bus-plan` rewrites the committed page), with a summary that fails unless all pass |
 | `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top level to GDS with the partitions' layouts |
 | `make equivalence` | the last netlist of every level against its RTL |
