@@ -46,7 +46,7 @@ hold_clock_net $root M6-M7
 # (its 5,962 registers behind four gated queue entries that span the whole partition, against a lane's 1,736),
 # so its pin is clocked that much earlier: its tap hangs on the spine ahead of the middle buffer, where the
 # spine passes nearest the gearbox, and stands below the gearbox's pin. On a tap shared with lane 0, the
-# gearbox's registers came 43 ps after the lanes' in flat timing whatever the tap's size.
+# gearbox's registers came 43 ps after the lanes' in flat timing (run F2).
 set tap_y [expr {$station_top - 1.62}]
 set pin_x {}
 foreach name {u_gearbox u_lane0 u_lane1 u_lane2 u_lane3} {

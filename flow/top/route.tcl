@@ -24,7 +24,8 @@ check_antennas
 # apart by up to 14 ps. A threshold changes a tap's delay without moving a wire. The thresholds are chosen
 # ahead of the repair on extracted wires, so that it repairs against the clock as it will stand: chosen only
 # after it, they moved the worst hold in the top from +7.2 to +1.9 ps and the worst setup from +6.6 to +2.1
-# ps. The repair's new wires move the clock too (the gearbox's leaf by 10 ps), so they are chosen again after it.
+# ps. The repair's new wires move the clock too (the gearbox's leaf by 14 ps in run K6), so they are chosen
+# again after it.
 source flow/top/clock_balance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 threshold_taps
