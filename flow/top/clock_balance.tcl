@@ -210,24 +210,29 @@ proc find_taps {} {
     return $taps
 }
 
+# one BUFx2 delay cell in front of a tap, 1 um west of it
+proc delay_tap {tap} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findInst $tap] getLocation] x y
+    unset_dont_touch [get_cells $tap]
+    set buffer [place_clock_buffer BUFx2_ASAP7_75t_L {} [list [get_pins $tap/A]] \
+        [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
+    set_dont_touch [get_cells $tap]
+    settle_clock_buffers [list $buffer]
+    set_dont_touch [get_cells $buffer]
+}
+
 # A register tap whose registers come more than 15 ps before the lanes' mean leaf gets BUFx2 cells in front
 # of it, one at a time, until they do not.
 proc delay_taps {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     foreach tap [dict values [dict get [find_taps] registers]] {
         set count 0
         while {$count < 12} {
             {*}$::clock_estimate
             set gap [expr {[lanes_mean] + $::register_bias - [mean [tap_arrivals $tap]]}]
             if {$gap < 15.0} break
-            lassign [[$block findInst $tap] getLocation] x y
-            unset_dont_touch [get_cells $tap]
-            set buffer [place_clock_buffer BUFx2_ASAP7_75t_L {} [list [get_pins $tap/A]] \
-                [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
-            set_dont_touch [get_cells $tap]
-            settle_clock_buffers [list $buffer]
-            set_dont_touch [get_cells $buffer]
+            delay_tap $tap
             incr count
         }
         puts "[format %-28s $tap] $count delay cells"
@@ -250,8 +255,6 @@ proc partition_tap_lead {tap} {
 # gearbox's tap hangs on the spine ahead of the middle buffer and came 56 ps early on the routed estimates,
 # and lane 0's tap, with one pin, 31 ps before lanes 1 and 3.
 proc delay_partition_taps {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set partitions [dict get [find_taps] partitions]
     set order [lsort -command {apply {{a b} {expr {[string match gearbox* $a] - [string match gearbox* $b]}}}} \
         [dict keys $partitions]]
@@ -261,13 +264,7 @@ proc delay_partition_taps {} {
         while {$count < 8} {
             {*}$::clock_estimate
             if {[partition_tap_lead $tap] < 10.0} break
-            lassign [[$block findInst $tap] getLocation] x y
-            unset_dont_touch [get_cells $tap]
-            set buffer [place_clock_buffer BUFx2_ASAP7_75t_L {} [list [get_pins $tap/A]] \
-                [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] clk_delay]
-            set_dont_touch [get_cells $tap]
-            settle_clock_buffers [list $buffer]
-            set_dont_touch [get_cells $buffer]
+            delay_tap $tap
             incr count
         }
         puts "[format %-28s $tap] $count delay cells, [format %+.1f [partition_tap_lead $tap]] ps early"
