@@ -703,6 +703,17 @@ for each run that changed the design or the flow.
      - 0
      - as L11, B7, T11
      - `sign-off excerpts <excerpts/README.rst>`__
+   * - S2
+     - every level, clean checkout
+     - cc434d5
+     - make signoff: SIGNOFF PASS at every level, own checks pass
+     - lane +20.3, gearbox +51.2, top +21.4
+     - 0
+     - lane +5.6, gearbox +7.6, top +4.8
+     - as L11, B7, T11
+     - 0
+     - as L11, B7, T11
+     - `sign-off excerpts <excerpts/README.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

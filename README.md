@@ -15,20 +15,19 @@ stations, and the corridor along the south edge that holds the history mesh.
 ## Status
 
 Figures below are from commit 868c61e. The partitions' runs L11 and B7 were made at commit 2fdb1ed, on
-layouts that commit 868c61e rebuilds byte for byte (run S1).
+layouts that commits 868c61e and cc434d5 rebuild byte for byte (runs S1 and S2).
 
-**Closed.** `make signoff` on a fresh clone of commit 868c61e, with an empty `build` folder, gives **SIGNOFF
+**Closed.** `make signoff` on a fresh clone of commit cc434d5, with an empty `build` folder, gives **SIGNOFF
 PASS** at every level (the lane, the gearbox and the top) and passes every project check: scan shift through
 every chain, the four-state reset check, flat timing across both levels at both corners in both modes, the
-figures (insertion, skew, hold cells, SLVT, channels, outline) and the bus plan (run S1, 35.6 minutes;
-[excerpt](runs/excerpts/make_signoff_clean.txt)). Its bus plan step still rewrote `doc/bus_plan.rst` in the
-clone, which then differed from the committed page only in the run named at its head; the step now writes
-into `build/checks` and compares. It rebuilt every layout from the sources, and its final DEFs and the top's
-GDS are byte for byte those of the whole sign-off runs L11 (lane), B7 (gearbox) and T11 (top), whose figures
-are recorded in `runs/signoff.csv`. `signoff/pending` has no rows and has been removed. CI (`.ci/run` with
-an empty HOME) passed on a clean clone of commit eaac54e in 15.2 minutes; the later commits change the
-sign-off's bus plan step, comments and documents, none of which `make ci` exercises beyond reading the
-Makefile.
+figures (insertion, skew, hold cells, SLVT, channels, outline) and the check that the committed bus plan is
+the layout's (run S2, 36.6 minutes; [excerpt](runs/excerpts/make_signoff_clean.txt)); run S1 on commit
+868c61e gave the same. Each rebuilt every layout from the sources, and the final DEFs and the top's GDS are
+byte for byte those of the whole sign-off runs L11 (lane), B7 (gearbox) and T11 (top), whose figures are
+recorded in `runs/signoff.csv`. `signoff/pending` has no rows and has been removed. CI (`.ci/run` with an
+empty HOME) passed on a clean clone of commit 098bf7f in 14.8 minutes (and of eaac54e in 15.2); the one
+later commit before this page's, cc434d5, changes the top's clock script, which `make ci` does not run, and
+S2 shows it leaves the layout unchanged.
 
 The last open figure, the flat clock skew (113.4 ps in run F2 against 100 ps), was fixed at its cause: the
 gearbox's tree is about 40 ps longer than a lane's, and its clock pin shared a tap with lane 0's. The
@@ -65,7 +64,7 @@ gearbox's 50% starting utilization and the partition height of 83.71 um that the
 | static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 |
 | coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 |
 | payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of eaac54e |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 098bf7f |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 |
 | plain channels | at most 12 um | 10.0 to 10.2 um | F3 |
 | outline | about 3:1 | 3.11:1 | F3 |
