@@ -33,7 +33,11 @@ The last open figure, the flat clock skew (113.4 ps in run F2 against 100 ps), w
 gearbox's tree is about 40 ps longer than a lane's, and its clock pin shared a tap with lane 0's. The
 gearbox now has its own tap, clocked that much earlier, and flat skew is 90.8 ps (run F3;
 [clock tree record](runs/clock-tree.rst), Gearbox pin). The specification's clock budgets were re-derived
-per partition from the routed trees ([specification](doc/specification.rst), Clock tree).
+per partition from the routed trees ([specification](doc/specification.rst), Clock tree). With them the
+figures script's pin figure covers the lanes' four clock pins only (10 ps, as before); the gearbox's pin,
+which is now meant to come about 40 ps earlier, is judged through its registers against the lanes' mean
+(10 ps) and the worst pair (100 ps), whose limits are unchanged. On the layouts of F2 the new pin figure
+reads 16.7 ps and fails.
 
 **Open.** No release run was made and no release is tagged: the outline goal (`die_area_um2`) is not among
 the locked limits. The interleave map is the design's own, and conformance to the published open-FEC map is
