@@ -714,6 +714,61 @@ for each run that changed the design or the flow.
      - 0
      - as L11, B7, T11
      - `sign-off excerpts <excerpts/README.rst>`__
+   * - S3
+     - every level, clean checkout
+     - 37c4503
+     - make signoff: SIGNOFF PASS at every level, own checks pass
+     - lane +20.3, gearbox +51.2, top +21.4
+     - 0
+     - lane +5.6, gearbox +7.6, top +4.8
+     - as L11, B7, T11
+     - 0
+     - as L11, B7, T11
+     - `release 1.0 <release-1.0.rst>`__
+   * - V4
+     - every level, hand-off views
+     - 37c4503
+     - make handoff on S3: 27 views, manifest equal to V3's
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `release 1.0 <release-1.0.rst>`__
+   * - R1-lane
+     - lane, release run
+     - 37c4503
+     - signoff --release on S3's layout: SIGNOFF PASS, 28 passed
+     - +20.3
+     - 0
+     - +5.6
+     - as L11
+     - 0
+     - 1,294.0
+     - `release 1.0 <release-1.0.rst>`__
+   * - R1-gearbox
+     - gearbox, release run
+     - 37c4503
+     - signoff --release on S3's layout: SIGNOFF PASS, 27 passed
+     - +51.2
+     - 0
+     - +7.6
+     - as B7
+     - 0
+     - 4,040.2
+     - `release 1.0 <release-1.0.rst>`__
+   * - R1-top
+     - top, release run
+     - 37c4503
+     - signoff --release on S3's layout: SIGNOFF PASS, 30 passed, die area 47,177.6 um2 (goal at most 47,178)
+     - +21.4
+     - 0
+     - +4.8
+     - as T11
+     - 0
+     - 4,678.6
+     - `release 1.0 <release-1.0.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

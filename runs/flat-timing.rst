@@ -108,4 +108,5 @@ at the lanes' mean. The worst hold at FF lies inside the top: in the functional 
 link between two mesh stations, in shift mode (+4.6 ps) from ``scan_in[1]`` into the first register of its
 chain in the west strip. The figures of F3 equal those of the trial run K8 on
 the same layout. The same scripts on a clean checkout of 868c61e, in ``make signoff`` (run S1), gave the
-same figures.
+same figures, and so did ``make signoff`` on a fresh clone of commit 37c4503, run S3 of release 1.0, in all
+eight timing figures and all 17 figures (release record).

@@ -14,24 +14,25 @@ stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-Figures below are from commit 868c61e. The partitions' runs L11 and B7 were made at commit 2fdb1ed, on
-layouts that commits 868c61e and cc434d5 rebuild byte for byte (runs S1 and S2).
+Figures below are from commit 868c61e, whose layouts commits cc434d5 and 37c4503 rebuild byte for byte
+(runs S1, S2 and S3). The partitions' runs L11 and B7 were made at commit 2fdb1ed, on layouts that those
+commits rebuild byte for byte too.
 
-**Closed.** `make signoff` on a fresh clone of commit cc434d5, with an empty `build` folder, gives **SIGNOFF
-PASS** at every level (the lane, the gearbox and the top) and passes every project check: scan shift through
-every chain, the four-state reset check, flat timing across both levels at both corners in both modes, the
-figures (insertion, skew, hold cells, SLVT, channels, outline) and the check that the committed bus plan is
-the layout's (run S2, 36.6 minutes; [excerpt](runs/excerpts/make_signoff_clean.txt)); run S1 on commit
-868c61e gave the same. Each rebuilt every layout from the sources, and the final DEFs and the top's GDS are
-byte for byte those of the whole sign-off runs L11 (lane), B7 (gearbox) and T11 (top), whose figures are
-recorded in `runs/signoff.csv`. `signoff/pending` has no rows and has been removed. CI (`.ci/run` with an
-empty HOME) passed on a clean clone of commit 098bf7f in 14.8 minutes (and of eaac54e in 15.2); the one
-later commit before this page's, cc434d5, changes the top's clock script, which `make ci` does not run, and
-S2 shows it leaves the layout unchanged.
+**Closed.** Release 1.0 is commit 37c4503 (below). `make signoff` on a fresh clone of it, with an empty
+`build` folder, gives **SIGNOFF PASS** at every level (the lane, the gearbox and the top) and passes every
+project check: scan shift through every chain, the four-state reset check, flat timing across both levels
+at both corners in both modes, the figures (insertion, skew, hold cells, SLVT, channels, outline) and the
+check that the committed bus plan is the layout's (run S3, 38.2 minutes;
+[excerpt](runs/excerpts/make_signoff_clean.txt)). The sign-off command's release runs on S3's layouts give
+**SIGNOFF PASS** at every level, with the locked limits compared and the outline goal met (runs R1-lane,
+R1-gearbox, R1-top). S3's final DEFs and GDS are byte for byte those of the whole sign-off runs L11 (lane),
+B7 (gearbox) and T11 (top), whose figures are recorded in `runs/signoff.csv`, and every figure of S3 equals
+this page's ([release record](runs/release-1.0.rst)). `signoff/pending` has no rows and does not exist. CI
+(`.ci/run` with an empty HOME) passed on a fresh clone of 37c4503 in 13.9 minutes.
 
-The last open figure, the flat clock skew (113.4 ps in run F2 against 100 ps), was fixed at its cause: the
-gearbox's tree is about 40 ps longer than a lane's, and its clock pin shared a tap with lane 0's. The
-gearbox now has its own tap, clocked that much earlier, and flat skew is 90.8 ps (run F3;
+The last open figure of the closure, the flat clock skew (113.4 ps in run F2 against 100 ps), was fixed at
+its cause: the gearbox's tree is about 40 ps longer than a lane's, and its clock pin shared a tap with lane
+0's. The gearbox now has its own tap, clocked that much earlier, and flat skew is 90.8 ps (run F3;
 [clock tree record](runs/clock-tree.rst), Gearbox pin). The specification's clock budgets were re-derived
 per partition from the routed trees ([specification](doc/specification.rst), Clock tree). With them the
 figures script's pin figure covers the lanes' four clock pins only (10 ps, as before); the gearbox's pin,
@@ -39,15 +40,20 @@ which is now meant to come about 40 ps earlier, is judged through its registers 
 (10 ps) and the worst pair (100 ps), whose limits are unchanged. On the layouts of F2 the new pin figure
 reads 16.7 ps and fails.
 
-**Open.** No release run was made and no release is tagged: the outline goal (`die_area_um2`) is not among
-the locked limits. The interleave map is the design's own, and conformance to the published open-FEC map is
-not checked (below).
+**Open.** The interleave map is the design's own, and conformance to the published open-FEC map is not
+checked (below).
 
 **Thin margins**, stated rather than waived: the gearbox's registers sit 4.8 ps from the lanes' mean
 against a 10 ps budget, the worst pair is 90.8 ps against 100 ps, and the worst hold is +4.6 ps flat at FF
 and +4.8 ps in the top's own run. The partition taps' delay cells are added one at a time against the
 latest lane pin, and the tap of lanes 1 and 3 took one after lane 0's had overtaken it, so the lanes' pins
 came about 20 ps later than in F2; insertion still has 77 ps in hand (518.3 ps against 595 ps).
+
+**Sampled checks.** The sign-off command runs its DRC deck on a sample of 10 um windows: 36 of the lane's
+54, 36 of the gearbox's 90 and 102 of the top's 507 in S3 and in the release runs, which draw the same
+windows. Further draws of the same check on S3's layouts (seed 2 at every level, seed 3 at the top) passed
+too ([release record](runs/release-1.0.rst), DRC draws); how many distinct windows all draws cover was not
+counted, so some windows may be in none of them.
 
 RTL freeze: commit 5576841, which lands the bit-level interleave (design review R2-1). The die outline was
 derived again at that freeze: 383.184 x 123.12 um (47,177.6 um2, 3.11:1), from the lanes' 52% and the
@@ -73,7 +79,7 @@ gearbox's 50% starting utilization and the partition height of 83.71 um that the
 | plain channels | at most 12 um | 10.0 to 10.2 um | F3 |
 | outline | about 3:1 | 3.11:1 | F3 |
 | scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 |
-| DRC, LVS, routing | clean | clean at every level | L11, B7, T11 |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sampled windows, above) | L11, B7, T11, S3, R1 |
 | placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 |
 
 The drop and power figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no
@@ -86,6 +92,32 @@ not checked, since that document is not available to the project ([design review
 R3-1). Mutant survivors that no legal port sequence can show are listed in `tests/bench/README.rst`. Runs
 are listed in [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst)
 gives each bus's stations, repeaters and layers as routed in T11.
+
+## Release 1.0
+
+Release 1.0 is commit 37c4503, tagged `v1.0`. Its build and runs are recorded in the
+[release record](runs/release-1.0.rst), with an item-by-item comparison of their figures with this page.
+
+| run | what was run, on commit 37c4503 | verdict |
+|---|---|---|
+| S3 | `make signoff` on a fresh clone with an empty `build` folder, 38.2 minutes | SIGNOFF PASS at the lane, the gearbox and the top; scan, reset, flat timing, figures and bus plan checks PASS |
+| V4 | `make handoff` on the same clone | 27 views with their checksums in `build/handoff/manifest.txt` ([copy](runs/excerpts/handoff_manifest.txt)), equal to those of V3 |
+| R1-lane | `signoff run signoff/ofec_lane.toml --release` on S3's layouts | SIGNOFF PASS, 28 passed ([excerpt](runs/excerpts/release_ofec_lane.txt)) |
+| R1-gearbox | `signoff run signoff/ofec_gearbox.toml --release` on S3's layouts | SIGNOFF PASS, 27 passed ([excerpt](runs/excerpts/release_ofec_gearbox.txt)) |
+| R1-top | `signoff run signoff/ofec_top.toml --release` on S3's layouts | SIGNOFF PASS, 30 passed, `die_area_um2` 47,177.6 um2 against at most 47,178 ([excerpt](runs/excerpts/release_ofec_top.txt)) |
+| CI | `.ci/run` with an empty HOME on a fresh clone | passed, 13.9 minutes |
+
+The hand-off views are the GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of the
+top and of both partitions as the top uses them ([integration notes](doc/integration.rst)); V4's manifest
+gives the mean clock arrival at the registers at SS, TT and FF as 452.5, 331.7 and 263.1 ps (clk) and
+101.8, 75.1 and 59.5 ps (hclk).
+
+Open at the release: conformance of the interleave map to the published open-FEC interleave (design review,
+R3-1); the thin margins above (gearbox registers 4.8 of 10 ps, worst pair 90.8 of 100 ps, hold +4.6 ps flat
+at FF in F3 and S3, +4.8 ps in T11 and R1-top); the drop and power figures (top 1.93% / 1.39% and 182.6 mW
+in T11 and R1-top), which are estimates resting on the banks' Liberty power and abstract model; the order in
+which the partition taps take their delay cells, which left the lanes' pins about 20 ps later than needed
+(F3, S3); and the DRC windows outside the sign-off command's sample.
 
 ## Building and testing
 
