@@ -21,6 +21,7 @@ R1-lane     ``signoff run signoff/ofec_lane.toml --release -j 4``           SIGN
 R1-gearbox  ``signoff run signoff/ofec_gearbox.toml --release -j 4``        SIGNOFF PASS, 27 passed
 R1-top      ``signoff run signoff/ofec_top.toml --release -j 8``            SIGNOFF PASS, 30 passed
 CI          ``.ci/run`` with an empty HOME on a fresh clone of 37c4503      passed, 13.9 minutes
+CI          the same on a fresh clone of 7bca208 (this record)              passed, 14.6 minutes
 ==========  ==============================================================  ======================
 
 The release runs were started in the project's own checkout at 37c4503 (clean working tree), with its

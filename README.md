@@ -105,7 +105,7 @@ Release 1.0 is commit 37c4503, tagged `v1.0`. Its build and runs are recorded in
 | R1-lane | `signoff run signoff/ofec_lane.toml --release` on S3's layouts | SIGNOFF PASS, 28 passed ([excerpt](runs/excerpts/release_ofec_lane.txt)) |
 | R1-gearbox | `signoff run signoff/ofec_gearbox.toml --release` on S3's layouts | SIGNOFF PASS, 27 passed ([excerpt](runs/excerpts/release_ofec_gearbox.txt)) |
 | R1-top | `signoff run signoff/ofec_top.toml --release` on S3's layouts | SIGNOFF PASS, 30 passed, `die_area_um2` 47,177.6 um2 against at most 47,178 ([excerpt](runs/excerpts/release_ofec_top.txt)) |
-| CI | `.ci/run` with an empty HOME on a fresh clone | passed, 13.9 minutes |
+| CI | `.ci/run` with an empty HOME on a fresh clone | passed, 13.9 minutes (and on commit 7bca208, which adds the release record, in 14.6) |
 
 The hand-off views are the GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of the
 top and of both partitions as the top uses them ([integration notes](doc/integration.rst)); V4's manifest
