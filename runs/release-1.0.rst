@@ -29,7 +29,10 @@ The release runs were started in the project's own checkout at 37c4503 (clean wo
 the locked limits. In S3 itself, whose clone stood in a folder with no locked limits beside it, the sign-off
 command's ``lock`` check was not applicable at each level ("nothing was compared"), so S3's levels count
 one check fewer than the release runs; the release runs' ``lock`` check passed at every level (2 of 2
-items). Each release run's ``record`` check compared its figures with ``runs/signoff.csv`` and passed
+items). A first start of the release runs inside the clone was stopped after about two minutes, before any
+verdict, when its log showed ``lock`` not applicable there; a start with ``--record`` as well was refused by
+the command (a release compares its figures with the record and cannot write it). Each release run's
+``record`` check compared its figures with ``runs/signoff.csv`` and passed
 (lane 16 of 16, gearbox 16 of 16, top 17 of 17). The excerpts are in ``runs/excerpts`` (``release_*.txt``
 and ``make_signoff_clean.txt``); the manifest of V4 is ``runs/excerpts/handoff_manifest.txt``, copied from
 ``build/handoff/manifest.txt``, which ``flow/handoff_manifest.py`` generates.

@@ -14,9 +14,9 @@ stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-Figures below are from commit 868c61e, whose layouts commits cc434d5 and 37c4503 rebuild byte for byte
-(runs S1, S2 and S3). The partitions' runs L11 and B7 were made at commit 2fdb1ed, on layouts that those
-commits rebuild byte for byte too.
+Figures below are from commit 868c61e (run T11 and flat run F3). Clean builds of commits 868c61e, cc434d5
+and 37c4503 (runs S1, S2 and S3) rebuild its layouts byte for byte. The partitions' runs L11 and B7 were
+made at commit 2fdb1ed, on layouts that those builds rebuild byte for byte too.
 
 **Closed.** Release 1.0 is commit 37c4503 (below). `make signoff` on a fresh clone of it, with an empty
 `build` folder, gives **SIGNOFF PASS** at every level (the lane, the gearbox and the top) and passes every
