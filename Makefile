@@ -3,6 +3,7 @@ include tools/equivalence.mk
 include flow/top/top.mk
 include tests/checks.mk
 include signoff/figures.mk
+include eco/eco.mk
 
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
