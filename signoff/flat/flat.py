@@ -34,8 +34,8 @@ def show(path):
     return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
 
 
-def whole_run(level):
-    run = ROOT / "build" / "signoff" / level
+def whole_run(level, folder=None):
+    run = ROOT / (folder or Path("build") / "signoff" / level)
     report = run / "report.json"
     if not report.exists():
         return None
@@ -167,6 +167,8 @@ def main():
     parser.add_argument("--out", default="build/flat", help="folder of the sessions and reports")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
                         help="time this layout in place of the level's whole sign-off run")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="take the level from this whole sign-off run in place of build/signoff/LEVEL")
     parser.add_argument("--estimate", action="store_true",
                         help="let a placed layout in, with parasitics estimated from placement (a trial only)")
     parser.add_argument("--jobs", type=int, default=4)
@@ -174,11 +176,17 @@ def main():
     out = ROOT / options.out
     out.mkdir(parents=True, exist_ok=True)
     chosen = dict(item.split("=", 1) for item in options.layout)
+    runs_chosen = dict(item.split("=", 1) for item in options.run)
 
     # inputs of each level
     inputs, missing = {}, []
     for level in LEVELS:
         try:
+            if level in runs_chosen:
+                inputs[level] = whole_run(level, runs_chosen[level])
+                if inputs[level] is None:
+                    raise Missing(f"{level}: no whole sign-off run under {runs_chosen[level]}")
+                continue
             inputs[level] = (None if level in chosen else whole_run(level)) or \
                 from_layout(level, layout_of(level, chosen), out, options.estimate)
         except Missing as fault:
