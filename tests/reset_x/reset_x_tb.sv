@@ -6,6 +6,10 @@ module reset_x_tb;
   localparam int HRESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 64;
   localparam int WAIT_LIMIT = 20;
+  localparam logic [11:0] MODE = 12'h000;
+  localparam logic [11:0] SNAPSHOT = 12'h00c;
+  localparam logic [11:0] ACCEPTED = 12'h010;
+  localparam string COUNTER_NAMES [4] = '{"ACCEPTED", "ENCODED", "DROPPED", "SLIPS"};
 
   // Every input is unknown until the sequence below drives it.
   logic clk, rst_n, pay_valid, pay_sof;
@@ -53,6 +57,33 @@ module reset_x_tb;
   realtime first_unknown [string];
   int failures;
 
+  // One AHB-Lite transfer. hready follows hreadyout through the data phase, as the bus drives it, so that
+  // a transfer with wait states is not cut short.
+  task automatic transfer(input logic [11:0] address, input logic write, output logic [31:0] data,
+                          output int waits);
+    @(posedge hclk);
+    #0.3ns;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #0.3ns;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
+      hready = hreadyout;
+      @(posedge hclk);
+      #0.3ns;
+      waits++;
+    end
+    hready = 1'b1;
+    @(negedge hclk);
+    data = hrdata;
+  endtask
+
   function automatic void note(string name, logic value);
     if (!$isunknown(value)) return;
     if (!unknown_cycles.exists(name)) begin
@@ -78,7 +109,10 @@ module reset_x_tb;
 
   initial begin
     logic [31:0] mode;
+    logic [31:0] counts [4];
+    logic [31:0] ignored;
     int waits;
+    int longest;
     realtime start;
 
     // both resets together for their minimum lengths, as at power-up
@@ -109,26 +143,20 @@ module reset_x_tb;
 
     // idle traffic, then one read of MODE
     repeat (IDLE_CYCLES) @(posedge clk);
-    @(posedge hclk);
-    #0.3ns;
-    hsel = 1'b1;
-    htrans = 2'b10;
-    haddr = 12'h000;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    @(posedge hclk);
-    #0.3ns;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    waits = 0;
-    while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
-      @(posedge hclk);
-      #0.3ns;
-      waits++;
-    end
-    @(negedge hclk);
-    mode = hrdata;
+    transfer(MODE, 1'b0, mode, waits);
+    longest = waits;
     $display("MODE read %h after %0d wait states", mode, waits);
+    repeat (16) @(posedge clk);
+
+    // a snapshot with hwdata unknown, then the four counters
+    transfer(SNAPSHOT, 1'b1, ignored, waits);
+    longest = waits > longest ? waits : longest;
+    $display("SNAPSHOT written after %0d wait states", waits);
+    foreach (counts[index]) begin
+      transfer(ACCEPTED + 12'(4 * index), 1'b0, counts[index], waits);
+      longest = waits > longest ? waits : longest;
+      $display("%s read %h after %0d wait states", COUNTER_NAMES[index], counts[index], waits);
+    end
     repeat (16) @(posedge clk);
 
     failures = 0;
@@ -140,13 +168,19 @@ module reset_x_tb;
       $display("unknown: hrdata %b on the MODE read", mode);
       failures++;
     end
-    if (waits >= WAIT_LIMIT) begin
-      $display("the MODE read took %0d wait states", waits);
+    foreach (counts[index]) begin
+      if ($isunknown(counts[index])) begin
+        $display("unknown: hrdata %b on the %s read", counts[index], COUNTER_NAMES[index]);
+        failures++;
+      end
+    end
+    if (longest >= WAIT_LIMIT) begin
+      $display("a transfer took %0d wait states", longest);
       failures++;
     end
-    $display("RESETX %s  16 clk and 2 hclk controls checked from %0.3f ns to %0.3f ns", failures ? "FAIL" : "PASS",
-             start, $realtime);
-    if (failures) $error("%0d unknown controls", failures);
+    $display("RESETX %s  16 clk and 2 hclk controls and 5 reads checked from %0.3f ns to %0.3f ns",
+             failures ? "FAIL" : "PASS", start, $realtime);
+    if (failures) $error("%0d checks failed", failures);
     $finish;
   end
 endmodule

@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 view=${1:?usage: tests/reset_x/run.sh rtl|netlist}
-work=build/checks/reset_x/$view
+work=${RESETX_WORK:-build/checks/reset_x}/$view
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -15,19 +15,22 @@ fail() {
 }
 
 # sources: the kit's models serve the clock gate in the RTL too
-tests/scan/cells.sh "$work/cells"
+tests/scan/cells.sh "$work/cells" || fail "no cell models"
 case $view in
   rtl)
-    design=${RESETX_RTL:-$(python3 -c 'import json; print("\n".join(json.load(open("designs/ofec_top.json"))["files"]))')}
+    description=${RESETX_DESIGN:-designs/ofec_top.json}
+    design=${RESETX_RTL:-$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+      "$description")} || fail "no files in $description"
     ;;
   netlist)
-    top=${RESETX_TOP_NETLIST:-build/top/1_synth.v}
+    top=${RESETX_TOP_NETLIST:-build/top/14_final.v}
     design=$(printf '%s\n' build/ofec_lane/ofec_lane.v build/ofec_gearbox/ofec_gearbox.v "$top")
     ;;
   *)
     fail "unknown view"
     ;;
 esac
+[[ -n $design ]] || fail "no sources"
 for file in $design; do
   [[ -s $file ]] || fail "missing $file"
   [[ $view == rtl ]] || echo "netlist $file ($(date -r "$file" '+%F %T'))"
@@ -37,10 +40,21 @@ done
   realpath rtl/sim/fakeregfile_128x64.sv $design tests/reset_x/reset_x_tb.sv
 } > "$work/files.f"
 
+# every cell of the netlists needs a model, fill, taps and hold buffers included
+if [[ $view == netlist ]]; then
+  xargs cat < "$work/files.f" | grep -oE '^\s*(module|primitive)\s+[A-Za-z_][A-Za-z0-9_$]*' | awk '{print $2}' |
+    sort -u > "$work/modules.txt"
+  grep -hoE '^\s*[A-Za-z_][A-Za-z0-9_$]*\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(' $design | awk '{print $1}' |
+    grep -vxE 'module|input|output|inout|wire|reg|assign' | sort | uniq -c | awk '{print $2, $1}' > "$work/cells.txt"
+  missing=$(awk '{print $1}' "$work/cells.txt" | comm -23 - "$work/modules.txt")
+  [[ -z $missing ]] || fail "no model for $(echo $missing)"
+  echo "cells: $(wc -l < "$work/cells.txt") kinds, $(awk '{n += $2} END {print n}' "$work/cells.txt") instances, all modelled"
+fi
+
 start=$EPOCHREALTIME
 make -s --no-print-directory -f tools/simulate.mk simulation FILES="$work/files.f" TOP=reset_x_tb LOG="$work/run.log"
 status=$?
-grep -E "^(resets|MODE|unknown|the MODE|RESETX)" "$work/run.log"
+grep -E "^(resets|MODE|SNAPSHOT|ACCEPTED|ENCODED|DROPPED|SLIPS|unknown|a transfer|RESETX)" "$work/run.log"
 if [[ $status != 0 ]] || ! grep -q "^RESETX PASS" "$work/run.log"; then
   grep -iE "error|fatal" "$work/run.log" | head -5
   fail "see $work/run.log"
