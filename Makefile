@@ -3,7 +3,6 @@ include tools/equivalence.mk
 include flow/top/top.mk
 include tests/checks.mk
 include signoff/figures.mk
-include eco/eco.mk
 
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -159,21 +158,24 @@ bus-plan: build/top/14_final.def flow/top/bus_plan.py
 # same after its opening paragraph, which names the run.
 BUS_PLAN_BODY = awk 'body; /^$$/ { blank++; if (blank == 2) body = 1 }'
 .PHONY: bus-plan-check
-bus-plan-check: build/top/14_final.def flow/top/bus_plan.py
+BUS_PLAN_DEF ?= build/top/14_final.def
+BUS_PLAN_CHECK ?= build/checks/bus_plan
+bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 	@mkdir -p build/checks
-	python3 flow/top/bus_plan.py --def build/top/14_final.def --run "$(BUS_PLAN_RUN)" --out build/checks/bus_plan.rst
-	@$(BUS_PLAN_BODY) doc/bus_plan.rst > build/checks/bus_plan.committed
-	@$(BUS_PLAN_BODY) build/checks/bus_plan.rst > build/checks/bus_plan.built
-	@test -s build/checks/bus_plan.built || { echo "BUS PLAN FAIL: the written plan has no body"; exit 1; }
-	@diff build/checks/bus_plan.committed build/checks/bus_plan.built > build/checks/bus_plan.diff \
-	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's" \
-	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from the layout (build/checks/bus_plan.diff); make bus-plan writes it"; exit 1; }
+	python3 flow/top/bus_plan.py --def $(BUS_PLAN_DEF) --run "$(BUS_PLAN_RUN)" --out $(BUS_PLAN_CHECK).rst
+	@$(BUS_PLAN_BODY) doc/bus_plan.rst > $(BUS_PLAN_CHECK).committed
+	@$(BUS_PLAN_BODY) $(BUS_PLAN_CHECK).rst > $(BUS_PLAN_CHECK).built
+	@test -s $(BUS_PLAN_CHECK).built || { echo "BUS PLAN FAIL: the written plan has no body"; exit 1; }
+	@diff $(BUS_PLAN_CHECK).committed $(BUS_PLAN_CHECK).built > $(BUS_PLAN_CHECK).diff \
+	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's ($(BUS_PLAN_DEF))" \
+	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
 
-# Sign-off of every level from the sources: the partitions to GDS and views, the top to GDS, the sign-off
-# command at each level, then the project's own checks. Every step runs even when one before it fails, and
-# the last one fails unless every level says SIGNOFF PASS and every check passes.
+# Sign-off of every level from the sources: the partitions to GDS and views, the top of release 1.0 to
+# GDS and the ECO of release 1.1 on it, the sign-off command at each level and on the ECO'd top, then the
+# project's own checks on both tops. Every step runs even when one before it fails, and the last one fails
+# unless every configuration says SIGNOFF PASS and every check passes.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_LEVELS := ofec_lane ofec_gearbox ofec_top
+SIGNOFF_LEVELS := ofec_lane ofec_gearbox ofec_top ofec_top_eco
 
 .PHONY: signoff signoff-layouts signoff-runs signoff-checks
 signoff: signoff-layouts
@@ -183,11 +185,13 @@ signoff: signoff-layouts
 	    build/checks/summary.txt
 
 signoff-layouts: ofec_lane ofec_gearbox top-gds top-routed-picture
+	$(MAKE) eco
 
 signoff-runs:
 	-signoff run signoff/ofec_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_lane
 	-signoff run signoff/ofec_gearbox.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_gearbox
 	-signoff run signoff/ofec_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_top
+	-signoff run signoff/ofec_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_top_eco
 
 signoff-checks:
 	@mkdir -p build/checks
@@ -197,6 +201,13 @@ signoff-checks:
 	-$(MAKE) flat-timing && echo "flat-timing PASS" >> build/checks/summary.txt || echo "flat-timing FAIL" >> build/checks/summary.txt
 	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
 	-$(MAKE) bus-plan-check && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
+	-$(MAKE) eco-frozen-check && echo "eco frozen-list PASS" >> build/checks/summary.txt || echo "eco frozen-list FAIL" >> build/checks/summary.txt
+	-$(MAKE) scan-check-eco && echo "eco scan-check PASS" >> build/checks/summary.txt || echo "eco scan-check FAIL" >> build/checks/summary.txt
+	-$(MAKE) reset-check-eco && echo "eco reset-check PASS" >> build/checks/summary.txt || echo "eco reset-check FAIL" >> build/checks/summary.txt
+	-$(MAKE) flat-timing-eco && echo "eco flat-timing PASS" >> build/checks/summary.txt || echo "eco flat-timing FAIL" >> build/checks/summary.txt
+	-$(MAKE) figures-eco && echo "eco figures PASS" >> build/checks/summary.txt || echo "eco figures FAIL" >> build/checks/summary.txt
+	-$(MAKE) bus-plan-check BUS_PLAN_DEF=build/eco/14_final.def BUS_PLAN_CHECK=build/checks/bus_plan_eco \
+	    && echo "eco bus-plan PASS" >> build/checks/summary.txt || echo "eco bus-plan FAIL" >> build/checks/summary.txt
 
 # Hand-off views of the top and of the partitions as the top uses them, from their routed databases. Each
 # GDS is streamed a second time, and the manifest fails unless both streams are equal byte for byte and the
@@ -277,3 +288,6 @@ $(HANDOFF)/manifest.txt: flow/handoff_manifest.py $(HANDOFF_FILES) $(subst :, ,$
 	    $(addprefix --twin ,$(HANDOFF_TWINS)) --built-after $(TOP_BUILD)/14_final.odb:$(TOP_VIEWS) \
 	    $(addprefix --database ,$(HANDOFF_DATABASES)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--arrival $(corner):$(TOP_VIEW_DIR)/ofec_top.$(corner).arrival)
+
+# release 1.1, made as an ECO on the top of release 1.0
+include eco/eco.mk

@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 level=${1:?usage: tests/scan/run.sh LEVEL}
-work=build/checks/scan/$level
+work=${SCAN_WORK:-build/checks/scan}/$level
 rm -rf "$work"
 mkdir -p "$work"
 
