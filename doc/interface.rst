@@ -67,14 +67,18 @@ address   register      access reset value  fields
 0x008     STATUS        ro     0x0000_0000  [0] BUSY: a transfer to the clk domain is in progress.
                                             [1] READY: the clk domain is out of reset and configured
 0x00C     SNAPSHOT      wo                  a write copies the four counters below; reads 0
-0x010     ACCEPTED      ro     0            beats accepted, at the last snapshot
-0x014     ENCODED       ro     0            sets encoded, at the last snapshot
-0x018     DROPPED       ro     0            beats dropped, at the last snapshot
-0x01C     SLIPS         ro     0            alignment slips, at the last snapshot
+0x010     ACCEPTED      ro     0            beats accepted in the interval that the last snapshot ended
+0x014     ENCODED       ro     0            sets encoded in that interval
+0x018     DROPPED       ro     0            beats dropped in that interval
+0x01C     SLIPS         ro     0            alignment slips in that interval
 ========= ============= ====== ============ ===========================================================
 
-Unused bits read 0. The four counters are 32 bits wide, count in the clk domain, wrap at 2^32 and are
-cleared only by the clk domain's reset.
+Unused bits read 0. The four counters are 32 bits wide and count in the clk domain. Each counts the events
+since the previous snapshot, or since the clk domain's reset, and one that reaches 0xFFFF_FFFF holds that
+value until the next snapshot or reset. An interval that overflowed therefore reads as all ones. This is the
+behaviour of release 1.1. In release 1.0 the counters counted from the clk domain's reset, wrapped at 2^32
+and were not restarted by a snapshot. At full load ENCODED wraps there every 4.04 s and ACCEPTED every
+4.66 s.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -99,10 +103,12 @@ next misaligned ``pay_sof``.
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
-A write to SNAPSHOT asks the clk domain to copy the four counters in one cycle, and then copies that
-snapshot to the hclk side. The write's data phase waits until the copy is complete, so a read that follows
-returns the new snapshot. While the clk domain is not configured, the write completes without wait states
-and sets the four copies to 0, the counters' value in that state.
+A write to SNAPSHOT asks the clk domain to copy the four counters in one cycle and restart them in the same
+cycle, and then copies that snapshot to the hclk side. An event in the cycle of the copy is counted in the
+new interval, so every event is counted in exactly one interval and the readings of successive snapshots
+add up to the events between them. The write's data phase waits until the copy is complete, so a read that
+follows returns the new snapshot. While the clk domain is not configured, the write completes without wait
+states, sets the four copies to 0, the counters' value in that state, and restarts nothing.
 
 Wait states are bounded: a transfer to the clk domain takes at most 10 hclk cycles while both clocks run.
 
