@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=mode_writes",
       "+test=registers",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=snapshots"
     ]
   },
   "spec": "doc/specification.rst",

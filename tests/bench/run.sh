@@ -1,21 +1,31 @@
 #!/usr/bin/env bash
 # Builds ofec_tb in Verilator as sign-off does, with the mesh probe bound into the lanes, and runs every
 # entry of the run list.
-# usage: tests/bench/run.sh [--rows 1] [test ...]
+# usage: tests/bench/run.sh [--design FILE] [--rows 1] [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+design=designs/ofec_top.json
 rows=2
-if [[ "${1:-}" == "--rows" ]]; then
-  rows=$2
+while [[ "${1:-}" == --* ]]; do
+  case $1 in
+    --design) design=$2 ;;
+    --rows) rows=$2 ;;
+    *) echo "unknown option $1"; exit 1 ;;
+  esac
   shift 2
-fi
+done
+[[ -f $design ]] || { echo "no design description $design"; exit 1; }
 
 # the run list and files of the sign-off configuration
-design=designs/ofec_top.json
-mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
-mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['files']))")
+field() {
+  python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); print('\n'.join($1))" "$design"
+}
+mapfile -t runs < <(field "d['bench']['plusargs']")
+mapfile -t rtl < <(field "d['files']")
+mapfile -t bench < <(field "d['bench']['files']")
+# include folders: those of the RTL files, then the design's and the bench's own
+mapfile -t include < <(field "dict.fromkeys([os.path.dirname(f) for f in d['files']] + d['inc'] + d['bench']['inc'])")
 if [[ $rows == 1 ]]; then
   runs=("+test=workload")
 fi
@@ -29,7 +39,11 @@ if [[ $# -gt 0 ]]; then
   runs=("${selected[@]}")
 fi
 
+# another design builds in a folder of its own
 work=build/bench/r$rows
+if [[ $design != designs/ofec_top.json ]]; then
+  work=build/bench/$(basename "$design" .json)/r$rows
+fi
 mkdir -p "$work"
 # QUICK=1 compiles without optimisation, for short edit-and-run loops
 quick=()
@@ -39,7 +53,7 @@ if [[ -n "${QUICK:-}" ]]; then
   mkdir -p "$work"
 fi
 verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-  +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb -Irtl \
+  +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb "${include[@]/#/-I}" \
   --Mdir "$work/obj" -o ofec_tb \
   tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}" tests/bench/mesh_probe.sv \
   > "$work/build.log" 2>&1 \
