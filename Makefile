@@ -115,8 +115,10 @@ ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 # The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
 # cannot reach inside the design, so this run is where the mesh latency is measured.
-ci-tests:
+ci-tests: eco-sources
 	python3 -m pytest -q tests
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	tests/counters/run.sh
 	tests/mesh/run.sh
 	QUICK=1 tests/bench/run.sh workload
 	QUICK=1 tests/bench/run.sh --rows 1
@@ -125,6 +127,8 @@ ci-function:
 	signoff run signoff/ofec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
 	signoff run signoff/ofec_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
 	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
+	$(MAKE) eco-sources
+	signoff run signoff/ofec_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top_eco
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
@@ -202,6 +206,7 @@ signoff-checks:
 	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
 	-$(MAKE) bus-plan-check && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
 	-$(MAKE) eco-frozen-check && echo "eco frozen-list PASS" >> build/checks/summary.txt || echo "eco frozen-list FAIL" >> build/checks/summary.txt
+	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary.txt || echo "eco counters unit bench FAIL" >> build/checks/summary.txt
 	-$(MAKE) scan-check-eco && echo "eco scan-check PASS" >> build/checks/summary.txt || echo "eco scan-check FAIL" >> build/checks/summary.txt
 	-$(MAKE) reset-check-eco && echo "eco reset-check PASS" >> build/checks/summary.txt || echo "eco reset-check FAIL" >> build/checks/summary.txt
 	-$(MAKE) flat-timing-eco && echo "eco flat-timing PASS" >> build/checks/summary.txt || echo "eco flat-timing FAIL" >> build/checks/summary.txt

@@ -42,3 +42,18 @@ ofec_top,setup_slack_ns,0.021398
 ofec_top,synth_cells,13068
 ofec_top,timed_endpoints,30383
 ofec_top,wire_length_um,656366
+ofec_top_eco,bench_coded_bits_per_cycle,1024
+ofec_top_eco,bench_payload_latency_cycles,12
+ofec_top_eco,cell_area_um2,4689.69
+ofec_top_eco,core_area_um2,47177.6
+ofec_top_eco,die_area_um2,47177.6
+ofec_top_eco,excepted_endpoints,1696
+ofec_top_eco,exceptions,12
+ofec_top_eco,hold_slack_ns,0.004784
+ofec_top_eco,max_delays_ns,0.941
+ofec_top_eco,period_ns,0.941
+ofec_top_eco,power_mw,182.556
+ofec_top_eco,setup_slack_ns,0.021398
+ofec_top_eco,synth_cells,13118
+ofec_top_eco,timed_endpoints,30383
+ofec_top_eco,wire_length_um,658378
