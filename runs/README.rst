@@ -769,6 +769,127 @@ for each run that changed the design or the flow.
      - 0
      - 4,678.6
      - `release 1.0 <release-1.0.rst>`__
+   * - X1
+     - top, ECO trial
+     - de61c4d, scratch
+     - ECO stage: new cells placed at the mean of their nets' pins, moved up to 138 um
+     - -437.2 (stage report)
+     - -39,734
+     - +6.4
+     - none
+     - 0
+     - not judged
+     - `ECO counters <eco-counters.rst>`__
+   * - X2
+     - top, ECO trial
+     - de61c4d, scratch
+     - ECO stage: legalization failed (DPL-0036), new cells outside the registers' fence
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not judged
+     - `ECO counters <eco-counters.rst>`__
+   * - X3
+     - top, ECO trial
+     - de61c4d, scratch
+     - ECO stage: cells in the fence; the cones loaded the reset register's own net
+     - -132.4 (stage report)
+     - -10,289
+     - +6.4
+     - none
+     - 0
+     - not judged
+     - `ECO counters <eco-counters.rst>`__
+   * - X4
+     - top, ECO trial
+     - de61c4d, scratch
+     - ECO stage: inputs from local buffered copies
+     - +6.2 (stage report)
+     - 0
+     - +6.4
+     - none
+     - 0
+     - not judged
+     - `ECO counters <eco-counters.rst>`__
+   * - E1
+     - top, release 1.1 ECO
+     - de61c4d (layout), 666adcf (run)
+     - make eco (X4's layout byte for byte); whole sign-off of the ECO's configuration: SIGNOFF PASS, 30 passed; 603 cells added, 445 removed, 0 moved, 1,367 nets rerouted
+     - +21.4
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 4,689.7
+     - `ECO counters <eco-counters.rst>`__
+   * - F4
+     - flat, release 1.1
+     - 666adcf
+     - flat timing on E1 and the partitions' whole runs: PASS, 17 figures PASS (skew 93.7 ps, insertion 519.2 ps)
+     - +27.2
+     - 0
+     - +3.2 (shift, FF)
+     - as E1
+     - 0
+     - as E1
+     - `ECO counters <eco-counters.rst>`__
+   * - S4
+     - every level and the ECO, clean checkout
+     - 5d99cf4
+     - make signoff: SIGNOFF PASS at the lane, the gearbox, the top and the ECO'd top, own checks pass on both tops
+     - lane +20.3, gearbox +51.2, top +21.4, ECO'd top +21.4
+     - 0
+     - lane +5.6, gearbox +7.6, top +4.8, ECO'd top +4.8
+     - as L11, B7, T11, E1
+     - 0
+     - as L11, B7, T11, E1
+     - `release 1.1 <release-1.1.rst>`__
+   * - V5
+     - every level, hand-off views of both releases
+     - 5d99cf4
+     - make handoff: release 1.0's views equal V4's, release 1.1's in build/handoff_1.1
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `release 1.1 <release-1.1.rst>`__
+   * - R2-lane
+     - lane, release run
+     - 5d99cf4
+     - signoff --release: SIGNOFF PASS, 28 passed
+     - +20.3
+     - 0
+     - +5.6
+     - as L11
+     - 0
+     - 1,294.0
+     - `release 1.1 <release-1.1.rst>`__
+   * - R2-gearbox
+     - gearbox, release run
+     - 5d99cf4
+     - signoff --release: SIGNOFF PASS, 27 passed
+     - +51.2
+     - 0
+     - +7.6
+     - as B7
+     - 0
+     - 4,040.2
+     - `release 1.1 <release-1.1.rst>`__
+   * - R2-eco
+     - ECO'd top, release run
+     - 5d99cf4
+     - signoff --release on the ECO's configuration: SIGNOFF PASS, 31 passed, goals 7 of 7
+     - +21.4
+     - 0
+     - +4.8
+     - as E1
+     - 0
+     - 4,689.7
+     - `release 1.1 <release-1.1.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -127,7 +127,9 @@ whole runs of the same build. The worst flat hold at FF is an input port path in
 from the mean clock arrival at the registers. That arrival and the partitions' clock pins came about 0.9 ps
 later after the ECO, and the worst pair of the skew 2.9 ps wider. The two rerouted clock leaf nets are the
 only change to the clock's wiring that was found; the 0.9 ps at the partition pins was not traced further.
-All 17 figures pass.
+All 17 figures pass. In E1's own run the static drop (1.93% on VDD, 1.39% on VSS) and the cell area
+(4,689.7 um2 against 4,678.6) follow, and power on the workload is 182.56 mW against 182.55, an estimate on
+the banks' Liberty power as in 1.0.
 
 Other checks on the ECO'd top: scan shift through its 15 chains (lengths as in 1.0), the four-state reset
 check on its final netlist, the bus plan (unchanged, the ECO touched no mesh or bus net), and the removed

@@ -14,11 +14,23 @@ stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-Figures below are from commit 868c61e (run T11 and flat run F3). Clean builds of commits 868c61e, cc434d5
-and 37c4503 (runs S1, S2 and S3) rebuild its layouts byte for byte. The partitions' runs L11 and B7 were
-made at commit 2fdb1ed, on layouts that those builds rebuild byte for byte too.
+Figures below are from two releases. Release 1.0's come from commit 868c61e (run T11 and flat run F3), whose
+layouts clean builds of commits 868c61e, cc434d5, 37c4503 and 5d99cf4 (runs S1 to S4) rebuild byte for
+byte; the partitions' runs L11 and B7 were made at commit 2fdb1ed, on layouts that those builds rebuild
+byte for byte too. Release 1.1's come from the ECO'd top's whole sign-off run E1 and flat run F4, on the
+layout that `make eco` builds from commit de61c4d on, and S4 rebuilt them byte for byte at commit 5d99cf4.
 
-**Closed.** Release 1.0 is commit 37c4503 (below). `make signoff` on a fresh clone of it, with an empty
+**Closed: release 1.1** (commit 5d99cf4, below). The counters restart at each snapshot and hold at all
+ones, made as an ECO on release 1.0's routed top ([ECO record](runs/eco-counters.rst)). `make signoff` on a
+fresh clone of it, with an empty `build` folder, gives **SIGNOFF PASS** at the lane, the gearbox, the top of
+release 1.0 and the ECO'd top, and every project check passes on both tops (run S4, 44 minutes;
+[excerpt](runs/excerpts/make_signoff_1.1.txt)). The ECO's configuration keeps ports, pins, pin order,
+outline and placement against release 1.0, proves the ECO'd netlist equal to the patched RTL (`equiv`) and
+against the patched RTL (`rtl`), and meets its own goals: 603 cells added (at most 650), 445 removed (at
+most 445), none moved (at most 0) and 1,367 nets rerouted (at most 1,500). The release runs give
+**SIGNOFF PASS** on the ECO's configuration, the lane and the gearbox ([release record](runs/release-1.1.rst)).
+
+**Closed: release 1.0** (commit 37c4503, below). `make signoff` on a fresh clone of it, with an empty
 `build` folder, gives **SIGNOFF PASS** at every level (the lane, the gearbox and the top) and passes every
 project check: scan shift through every chain, the four-state reset check, flat timing across both levels
 at both corners in both modes, the figures (insertion, skew, hold cells, SLVT, channels, outline) and the
@@ -41,13 +53,20 @@ which is now meant to come about 40 ps earlier, is judged through its registers 
 reads 16.7 ps and fails.
 
 **Open.** The interleave map is the design's own, and conformance to the published open-FEC map is not
-checked (below).
+checked (below). The layout holds no spare cells, so a change after masks needs new base layers, as the
+ECO of release 1.1 did. Counter mutants that act only at 2^16 events or more in one interval on SLIPS and
+DROPPED, or at 0xFFFF_0000 and more on any counter, are shown by the counter unit bench alone
+(`tests/bench/README.rst`).
 
 **Thin margins**, stated rather than waived: the gearbox's registers sit 4.8 ps from the lanes' mean
 against a 10 ps budget, the worst pair is 90.8 ps against 100 ps, and the worst hold is +4.6 ps flat at FF
 and +4.8 ps in the top's own run. The partition taps' delay cells are added one at a time against the
 latest lane pin, and the tap of lanes 1 and 3 took one after lane 0's had overtaken it, so the lanes' pins
-came about 20 ps later than in F2; insertion still has 77 ps in hand (518.3 ps against 595 ps).
+came about 20 ps later than in F2; insertion still has 77 ps in hand (518.3 ps against 595 ps). In release
+1.1 the worst pair is 93.7 ps and the worst flat hold at FF +3.9 ps (functional) and +3.2 ps (shift), both
+on input port paths whose budgets count from the registers' mean clock arrival, which moved 0.8 ps later.
+The router rerouted two of the top's clock leaf nets beside the counters; the 0.9 ps by which the partition
+pins' arrival moved was not traced further (F4, S4).
 
 **Sampled checks.** The sign-off command runs its DRC deck on a sample of 10 um windows: 36 of the lane's
 54, 36 of the gearbox's 90 and 102 of the top's 507 in S3 and in the release runs, which draw the same
@@ -60,27 +79,27 @@ derived again at that freeze: 383.184 x 123.12 um (47,177.6 um2, 3.11:1), from t
 gearbox's 50% starting utilization and the partition height of 83.71 um that the lane's four banks set
 ([specification](doc/specification.rst), Floorplan; [run record](runs/interleave-rebuild.rst)).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +27.2 ps | F3 |
-| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.8 ps (FF) | F3 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +21.4 | L11, B7, T11 |
-| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.8 | L11, B7, T11 |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +369.9, hold +4.6 | F3 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 518.3 ps | F3 |
-| clock skew | 100 ps | 90.8 ps | F3 |
-| hold buffers | under 8% of cell area | top 4.8%, lane 3.1%, gearbox 4.7% | F3 |
-| SLVT | at most 32% of cells | 5.3% of the die (top 2.1%, lane 10.6%, gearbox 2.3%) | F3 |
-| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 098bf7f |
-| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 |
-| plain channels | at most 12 um | 10.0 to 10.2 um | F3 |
-| outline | about 3:1 | 3.11:1 | F3 |
-| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 |
-| DRC, LVS, routing | clean | clean at every level (DRC on the sampled windows, above) | L11, B7, T11, S3, R1 |
-| placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 |
+| target | limit | release 1.0 | run | release 1.1 (ECO'd top) | run |
+|---|---|---|---|---|---|
+| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +27.2 ps | F3 | +27.2 ps | F4 |
+| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.8 ps (FF) | F3 | +32.6 ps (SS), +3.9 ps (FF) | F4 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +21.4 | L11, B7, T11 | top +21.4 (partitions unchanged) | E1 |
+| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.8 | L11, B7, T11 | top +4.8 | E1 |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +369.9, hold +4.6 | F3 | setup +369.3, hold +3.2 | F4 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 518.3 ps | F3 | 519.2 ps | F4 |
+| clock skew | 100 ps | 90.8 ps | F3 | 93.7 ps | F4 |
+| hold buffers | under 8% of cell area | top 4.8%, lane 3.1%, gearbox 4.7% | F3 | top 4.8%, lane 3.1%, gearbox 4.7% | F4 |
+| SLVT | at most 32% of cells | 5.3% of the die (top 2.1%, lane 10.6%, gearbox 2.3%) | F3 | 5.3% of the die (top 2.2%) | F4 |
+| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 | top 1.93% / 1.39% | E1 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 | 1,024 | bench in E1 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 | 12 cycles | bench in E1 |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 098bf7f | unchanged (the ECO touched no mesh net) | bus plan check on E1's layout |
+| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 | unchanged | partitions of 1.0 |
+| plain channels | at most 12 um | 10.0 to 10.2 um | F3 | 10.0 to 10.2 um | F4 |
+| outline | about 3:1 | 3.11:1 | F3 | 3.11:1, die 47,177.6 um2 (goal at most 47,178) | F4, E1 |
+| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 | top 14 x 385 to 386 and 1 x 150 (unchanged) | scan shift check on E1's layout |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sampled windows, above) | L11, B7, T11, S3, R1 | clean (DRC on the sampled windows) | E1 |
+| placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 | top 31,693 (+158 over 1.0) | E1 |
 
 The drop and power figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no
 negative added macro power, where the specification counts 3 mW. They rest on the banks' abstract model
@@ -92,6 +111,29 @@ not checked, since that document is not available to the project ([design review
 R3-1). Mutant survivors that no legal port sequence can show are listed in `tests/bench/README.rst`. Runs
 are listed in [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst)
 gives each bus's stations, repeaters and layers as routed in T11.
+
+## Release 1.1
+
+Release 1.1 is commit 5d99cf4, tagged `v1.1`. Its build and runs are recorded in the
+[release record](runs/release-1.1.rst), with an item-by-item comparison of their figures with this page, and
+the ECO itself in the [ECO record](runs/eco-counters.rst).
+
+| run | what was run, on commit 5d99cf4 | verdict |
+|---|---|---|
+| S4 | `make signoff` on a fresh clone with an empty `build` folder, 44 minutes | SIGNOFF PASS at the lane, the gearbox, the top of release 1.0 and the ECO'd top; scan, reset, flat timing, figures and bus plan checks PASS on both tops, the ECO's removed-cell list and the counter unit bench PASS; release 1.0's layouts byte for byte those of S3 |
+| V5 | `make handoff` on the same clone | release 1.0's 27 views equal to V4's; release 1.1's 27 views in `build/handoff_1.1` ([manifest](runs/excerpts/handoff_manifest_1.1.txt)) |
+| R2-lane | `signoff run signoff/ofec_lane.toml --release` | SIGNOFF PASS, 28 passed ([excerpt](runs/excerpts/release_1.1_ofec_lane.txt)) |
+| R2-gearbox | `signoff run signoff/ofec_gearbox.toml --release` | SIGNOFF PASS, 27 passed ([excerpt](runs/excerpts/release_1.1_ofec_gearbox.txt)) |
+| R2-eco | `signoff run signoff/ofec_top_eco.toml --release` | SIGNOFF PASS, 31 passed, goals 7 of 7, frozen against release 1.0 passed ([excerpt](runs/excerpts/release_1.1_ofec_top_eco.txt)) |
+| CI | `.ci/run` with an empty HOME on a fresh clone | CI_RESULT |
+
+The release runs ran in the project's checkout on a build of the same commit whose layouts equal S4's byte
+for byte. Nothing changes at the ports; the hand-off of release 1.1 replaces the top's GDS, netlist, SPEF
+and timing models, and its mean clock arrival at the registers is 453.3, 332.3 and 263.6 ps for clk at SS,
+TT and FF ([integration notes](doc/integration.rst)).
+
+Open at release 1.1: all that release 1.0 left open (below), the thin margins above, the counter mutants
+shown by the unit bench alone, and a layout with no spare cells.
 
 ## Release 1.0
 
@@ -128,11 +170,12 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, own benches, the sign-off function checks at every level, the partitions through placement with their gate, equivalence of the lane's placed netlist, the early sign-off checks and the floorplan targets |
-| `make signoff` | every level to GDS, the sign-off command at every level, then the scan shift, four-state reset, flat timing and figures scripts and a check that `doc/bus_plan.rst` is the routed top's (written to `build/checks`; `make bus-plan` rewrites the committed page), with a summary that fails unless all pass |
+| `make signoff` | every level of release 1.0 to GDS and the ECO of release 1.1 on its top, the sign-off command at every level and on the ECO'd top, then on both tops the scan shift, four-state reset, flat timing and figures scripts and a check that `doc/bus_plan.rst` is the routed top's (written to `build/checks`; `make bus-plan` rewrites the committed page), with the counter unit bench and a check of the ECO's removed-cell list, and a summary that fails unless all pass |
+| `make eco` | release 1.1: the patches of `eco/` applied to a copy of the sources, the patched RTL synthesized, the ECO stage on the released top's routed database, its GDS and pictures in `build/eco` ([eco/README.rst](eco/README.rst)) |
 | `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top level to GDS with the partitions' layouts |
 | `make equivalence` | the last netlist of every level against its RTL |
-| `make handoff` | the hand-off views of the top and of both partitions in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, with a manifest of their checksums ([integration notes](doc/integration.rst)) |
+| `make handoff` | the hand-off views of the top and of both partitions, release 1.0 in `build/handoff` and release 1.1 in `build/handoff_1.1`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, each with a manifest of their checksums ([integration notes](doc/integration.rst)) |
 
 `.ci/run` installs what CI uses and calls `make ci`.
 
@@ -144,9 +187,10 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | `rtl/` | SystemVerilog RTL, one module a file; `rtl/sim/` holds the SRAM's simulation model |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
-| `tests/` | model tests, generated test cases, the mesh latency bench, the scan shift and four-state reset checks |
+| `tests/` | model tests, generated test cases, the mesh latency bench, the counter unit bench of release 1.1, the scan shift and four-state reset checks |
+| `eco/` | release 1.1: the patches to the RTL, the bench and the model, and the make rules of the ECO |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing and view scripts; `flow/top/` for the top |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing and view scripts; `flow/top/` for the top, `flow/eco/` for the ECO stage |
 | `signoff/` | sign-off configurations, locked limits, open items, flat timing and figures scripts |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | the tools' command lines, synthesis script, equivalence jobs and versions |
