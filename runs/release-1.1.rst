@@ -20,7 +20,7 @@ V5          ``make handoff`` on the same clone, after S4 (0.7 minutes)      27 f
 R2-lane     ``signoff run signoff/ofec_lane.toml --release -j 4``           SIGNOFF PASS, 28 passed
 R2-gearbox  ``signoff run signoff/ofec_gearbox.toml --release -j 4``        SIGNOFF PASS, 27 passed
 R2-eco      ``signoff run signoff/ofec_top_eco.toml --release -j 4``        SIGNOFF PASS, 31 passed
-CI          ``.ci/run`` with an empty HOME on a fresh clone of 5d99cf4      see the README
+CI          ``.ci/run`` with an empty HOME on a fresh clone of 5d99cf4      passed, 15.2 minutes
 ==========  ==============================================================  ======================
 
 S4 built release 1.0 at every level, then the ECO (the patches applied to a copy of the sources, the

@@ -125,7 +125,7 @@ the ECO itself in the [ECO record](runs/eco-counters.rst).
 | R2-lane | `signoff run signoff/ofec_lane.toml --release` | SIGNOFF PASS, 28 passed ([excerpt](runs/excerpts/release_1.1_ofec_lane.txt)) |
 | R2-gearbox | `signoff run signoff/ofec_gearbox.toml --release` | SIGNOFF PASS, 27 passed ([excerpt](runs/excerpts/release_1.1_ofec_gearbox.txt)) |
 | R2-eco | `signoff run signoff/ofec_top_eco.toml --release` | SIGNOFF PASS, 31 passed, goals 7 of 7, frozen against release 1.0 passed ([excerpt](runs/excerpts/release_1.1_ofec_top_eco.txt)) |
-| CI | `.ci/run` with an empty HOME on a fresh clone | CI_RESULT |
+| CI | `.ci/run` with an empty HOME on a fresh clone | passed, 15.2 minutes (with the ECO configuration's function checks, the patched model's tests and the counter unit bench) |
 
 The release runs ran in the project's checkout on a build of the same commit whose layouts equal S4's byte
 for byte. Nothing changes at the ports; the hand-off of release 1.1 replaces the top's GDS, netlist, SPEF
