@@ -24,25 +24,36 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
  
    function automatic int run_number(string name);
      foreach (run_names[i]) if (run_names[i] == name) return i;
-@@ -274,6 +277,7 @@
+@@ -274,6 +277,9 @@
    int sof_random_percent = 0;
    int force_first = -1;
    int force_last = -1;
-+  int beats_left = -1;
++  int slip_target = -1;
++  int slip_base = 0;
++  bit sof_pending = 0;
    int next_id = 0;
    int beat_cycle[$];
    int beats_sent = 0;
-@@ -345,7 +349,9 @@
+@@ -360,6 +366,10 @@
+           sof_count++;
+         end
+         if (sof_random_percent > 0 && rand_below(100) < sof_random_percent) sof = 1;
++
++        // The reference has decided every beat but the one in the input station, so a pay_sof is held back
++        // while that beat's slip could reach the target.
++        if (slip_target >= 0) sof = cands[0].slips - slip_base + sof_pending < slip_target;
        end
-       default: pv = 0;
-     endcase
-+    if (beats_left == 0) pv = 0;
-     if (k >= force_first && k <= force_last) pv = 1;
-+    if (pv && beats_left > 0) beats_left--;
+       beat_store.push_back(data);
+       beat_cycle.push_back(k);
+@@ -375,6 +385,7 @@
+     end
+     pay_valid = pv;
+     pay_sof = sof;
++    sof_pending = pv && sof;
+     pay_data = data;
  
-     if (pv) begin
-       id = next_id++;
-@@ -535,7 +541,13 @@
+     // configuration window: one more candidate takes the new value in this cycle
+@@ -535,7 +546,13 @@
    int last_waits = 0;
    int snap_first = 0;
    int snap_last = 0;
@@ -57,7 +68,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
  
    always @(posedge hclk) hreset_edges <= hresetn ? 0 : hreset_edges + 1;
  
-@@ -555,7 +567,54 @@
+@@ -555,7 +572,54 @@
      end
    endfunction
  
@@ -113,7 +124,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
      if (op.write) begin
        case (op.addr[11:2])
          10'd0: begin
-@@ -570,8 +629,7 @@
+@@ -570,8 +634,7 @@
          end
          10'd3: begin
            if (verbose) $display("snapshot written in cycle %0d", cyc);
@@ -123,7 +134,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
          end
          default: ;
        endcase
-@@ -614,6 +672,7 @@
+@@ -614,6 +677,7 @@
        sample = hrdata;
        if (!hresetn) begin
          aborted = 1;
@@ -131,7 +142,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
          bus_idle();
          break;
        end
-@@ -628,7 +687,7 @@
+@@ -628,7 +692,7 @@
          if (waits > WAIT_LIMIT)
            fail($sformatf("transfer to %h took %0d wait states", ops[d].addr, waits));
          if (waits > last_waits) last_waits = waits;
@@ -140,7 +151,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
        end
        waits = 0;
        if (i < ops.size()) begin
-@@ -708,27 +767,15 @@
+@@ -708,27 +772,15 @@
  
    // snapshot and counters, against every candidate
    task automatic check_counters(string what);
@@ -176,7 +187,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
    endtask
  
    // resets
-@@ -762,6 +809,7 @@
+@@ -762,6 +814,7 @@
      $display("rst_n released in cycle %0d with MODE %0d%0d RELOCK %0d", cyc, held_align, held_enable, held_relock);
    endtask
  
@@ -184,7 +195,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
    task automatic hclk_reset(int cycles);
      @(posedge hclk);
      #0.3;
-@@ -769,7 +817,9 @@
+@@ -769,7 +822,9 @@
      repeat (cycles) @(posedge hclk);
      #0.3;
      hresetn = 1;
@@ -195,7 +206,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
    endtask
  
    task automatic power_up();
-@@ -1189,7 +1239,7 @@
+@@ -1189,7 +1244,7 @@
            repeat (8) @(posedge hclk);
            #0.3;
            hresetn = 1;
@@ -204,7 +215,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
          end
          begin
            // rst_n falls overlap hclk cycles before hresetn rises, or with it when overlap is 99
-@@ -1383,10 +1433,11 @@
+@@ -1383,10 +1438,11 @@
      ops.push_back(op(0, SNAPSHOT));
      ops.push_back(op(1, BLOCK_ALIGN, 32'h1));
      ops.push_back(op(0, BLOCK_ALIGN));
@@ -217,7 +228,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
        if (rdata[0] !== 32'h3) fail($sformatf("STATUS read %h right after a MODE write, READY and BUSY expected", rdata[0]));
        rdata.delete(0);
        if (rdata[0] !== 32'h1) fail($sformatf("back-to-back MODE read %h", rdata[0]));
-@@ -1395,15 +1446,6 @@
+@@ -1395,15 +1451,6 @@
        if (rdata[3] !== 32'h0) fail($sformatf("back-to-back unmapped read %h", rdata[3]));
        if (rdata[8] !== 32'h0) fail($sformatf("back-to-back SNAPSHOT read %h", rdata[8]));
        if (rdata[9][0] !== 1'b1) fail($sformatf("back-to-back BLOCK_ALIGN read %h", rdata[9]));
@@ -233,7 +244,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
      end
  
      // transfers that must not be taken: IDLE, BUSY, not selected, hready low
-@@ -1436,6 +1478,155 @@
+@@ -1436,6 +1483,162 @@
      check_counters("after the case");
    endtask
  
@@ -253,16 +264,12 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
 +    snap_what = "snapshot";
 +  endtask
 +
-+  // n beats of the evenly spread pattern
-+  task automatic send_beats(int n);
-+    int dropped = cands[0].dropped;
-+    beats_left = n;
-+    start_spread(0);
-+    wait (beats_left == 0);
-+    traffic = IDLE;
-+    beats_left = -1;
-+    stop_traffic();
-+    if (cands[0].dropped != dropped) fail($sformatf("%0d of %0d beats dropped", cands[0].dropped - dropped, n));
++  // full load with pay_sof on every beat until SLIPS counts n since the last snapshot
++  task automatic send_slips(int n);
++    slip_base = cands[0].slips;
++    slip_target = n;
++    traffic = FULL;
++    while (cands[0].slips - slip_base != n) @(posedge clk);
 +  endtask
 +
 +  task automatic test_snapshots();
@@ -367,29 +374,40 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
 +      fail("the snapshots across rst_n did not give both a copy and 0");
 +
 +    // carry into the upper half
-+    set_mode(1, 0);
-+    restart_encoder(0);
++    set_mode(1, 1);
 +    check_counters("before the carry");
-+    send_beats(65536);
-+    check_counters("after 65,536 beats");
-+    if (copies_read[0] !== 32'h0001_0000 || copies_read[1] <= 32'h0001_0000)
-+      fail($sformatf("ACCEPTED %h and ENCODED %h after 65,536 beats", copies_read[0], copies_read[1]));
++    start = '{cands[0].accepted, cands[0].encoded, cands[0].dropped, cands[0].slips};
++    send_slips(65536);
++    while (cands[0].accepted - start[0] <= 66000) @(posedge clk);
++    stop_traffic();
++    slip_target = -1;
++    check_counters("after 65,536 slips");
++    $display("carry: ACCEPTED %0d ENCODED %0d DROPPED %0d SLIPS %0d", copies_read[0], copies_read[1], copies_read[2],
++             copies_read[3]);
++    if (copies_read[3] !== 32'h0001_0000 || copies_read[0] <= 32'h0001_0000 || copies_read[1] <= 32'h0001_0000)
++      fail($sformatf("SLIPS %h, ACCEPTED %h and ENCODED %h after 65,536 slips", copies_read[3], copies_read[0],
++                     copies_read[1]));
 +
 +    // rst_n with the carry flag set
-+    send_beats(65535);
++    send_slips(65535);
++    stop_traffic();
++    slip_target = -1;
 +    clk_reset(16, 0.2, 0.5);
 +    wait_cycles(40);
++    sof_random_percent = 10;
 +    start_spread(3);
-+    wait_cycles(100);
++    wait_cycles(200);
++    sof_random_percent = 0;
 +    stop_traffic();
-+    check_counters("after rst_n at ACCEPTED 0x0000_FFFF");
++    check_counters("after rst_n at SLIPS 0x0000_FFFF");
++    if (copies_read[3] == 0) fail("no slip after rst_n");
 +    $display("snapshots compared %0d", snapshots_checked);
 +  endtask
 +
    initial begin
      string message;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1443,6 +1634,10 @@
+@@ -1443,6 +1646,10 @@
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 5;
      rand_state = mix32(seed);
@@ -400,7 +418,7 @@ diff -ru a/tb/ofec_tb.sv b/tb/ofec_tb.sv
      foreach (stall_before[i]) stall_before[i] = 0;
      foreach (stall_phase[i]) stall_phase[i] = 0;
      foreach (gap_count[i]) gap_count[i] = 0;
-@@ -1467,6 +1662,7 @@
+@@ -1467,6 +1674,7 @@
        "mode_writes": test_mode_writes();
        "registers": test_registers();
        "model_case": test_model_case();

@@ -79,8 +79,8 @@ at the registers that V5's release 1.1 manifest gives is 453.3, 332.3 and 263.6 
 FF (release 1.0: 452.5, 331.7, 263.1) and unchanged for hclk.
 
 The sign-off's mutants check drew the same survivors in S4, E1 and R2-eco: ``u_clkrst.gearbox_rst_q`` stuck
-at 1, known from release 1.0, and ``u_regs.u_counters.low_full_q[3]`` stuck at 0, which only shows after
-65,536 slips in one interval. Both are listed in ``tests/bench/README.rst``, and the counter unit bench was
+at 1, known from release 1.0, and ``u_regs.u_counters.low_full_q[3]`` read as 0 in ``full``, so that SLIPS
+wraps at all ones instead of holding, which no port sequence reaches. Both are listed in ``tests/bench/README.rst``, and the counter unit bench was
 seen to fail on the second.
 
 Found: no figure differs from the README. Not run: the DRC windows outside the sign-off command's sample,
