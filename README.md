@@ -54,9 +54,10 @@ reads 16.7 ps and fails.
 
 **Open.** The interleave map is the design's own, and conformance to the published open-FEC map is not
 checked (below). The layout holds no spare cells, so a change after masks needs new base layers, as the
-ECO of release 1.1 did. Counter mutants that act only at 2^16 events or more in one interval on SLIPS and
-DROPPED, or at 0xFFFF_0000 and more on any counter, are shown by the counter unit bench alone
-(`tests/bench/README.rst`).
+ECO of release 1.1 did. Counter mutants that act only at 0xFFFF_0000 and more on any counter (saturation), and
+on DROPPED's carry into its upper half, are shown by the counter unit bench alone (`tests/bench/README.rst`).
+At release 1.1 the carry of SLIPS was in that list too; the bench patch of commit 236a55c adds carry
+steps of SLIPS to the snapshots run, and the sign-off's function checks pass with it (run B2).
 
 **Thin margins**, stated rather than waived: the gearbox's registers sit 4.8 ps from the lanes' mean
 against a 10 ps budget, the worst pair is 90.8 ps against 100 ps, and the worst hold is +4.6 ps flat at FF
