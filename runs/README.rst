@@ -890,6 +890,17 @@ for each run that changed the design or the flow.
      - 0
      - 4,689.7
      - `release 1.1 <release-1.1.rst>`__
+   * - B2
+     - ECO'd top, bench of 236a55c
+     - 236a55c
+     - signoff --only lock,design,bench,coverage,mutants,gatesim on the ECO's configuration: 6 passed; survivors gearbox_rst_q stuck at 1 and SLIPS's saturation term
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - `release 1.1 <release-1.1.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed
