@@ -86,7 +86,8 @@ seen to fail on the second.
 After the release, commit 236a55c changed the bench patch alone: the snapshots run now takes SLIPS past
 65,536 slips and holds 0x0000_FFFF through ``rst_n``. Run B2 (``signoff run signoff/ofec_top_eco.toml
 --only lock,design,bench,coverage,mutants,gatesim -j 8``) passed all six checks with it and drew the same
-two survivors. The layouts and every other figure of this record are unchanged by it.
+two survivors, and CI on a fresh clone of 67eb9fd passed in 15.6 minutes. The layouts and every other
+figure of this record are unchanged by it.
 
 Found: no figure differs from the README. Not run: the DRC windows outside the sign-off command's sample,
 as in release 1.0.

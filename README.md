@@ -57,7 +57,7 @@ checked (below). The layout holds no spare cells, so a change after masks needs 
 ECO of release 1.1 did. Counter mutants that act only at 0xFFFF_0000 and more on any counter (saturation), and
 on DROPPED's carry into its upper half, are shown by the counter unit bench alone (`tests/bench/README.rst`).
 At release 1.1 the carry of SLIPS was in that list too; the bench patch of commit 236a55c adds carry
-steps of SLIPS to the snapshots run, and the sign-off's function checks pass with it (run B2).
+steps of SLIPS to the snapshots run, and the sign-off's function checks pass with it (run B2); CI on a fresh clone of 67eb9fd, which holds it, passed in 15.6 minutes.
 
 **Thin margins**, stated rather than waived: the gearbox's registers sit 4.8 ps from the lanes' mean
 against a 10 ps budget, the worst pair is 90.8 ps against 100 ps, and the worst hold is +4.6 ps flat at FF
