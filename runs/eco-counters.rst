@@ -42,6 +42,11 @@ them and added no buffer. No register was added, so no scan chain and no clock n
 The region of the ECO, 30.8 x 14.3 um in the die's southwest corner inside the station band's fence:
 new cells in red, cells of the start database in grey, fill in blue (``make eco-pictures``, run E1).
 
+.. image:: pictures/ofec_top_eco_routed.png
+
+The routed ECO'd top (``build/eco/ofec_top_routed.png`` of run S4, scaled to 900 pixels), which at this
+scale looks like release 1.0's.
+
 Runs
 ----
 
