@@ -321,6 +321,10 @@ stitched after the first global placement. Clock gates are ``ICGx1_ASAP7_75t_R``
 ``ofec_clock_gate``, with ``scan_en`` on the test enable. A chain never ends on a synchronizer's first
 stage.
 
+The spare flip-flops of release 1.2 are the one exception to full scan. They stay off the chains, since
+joining them would rewire existing nets, and the scan check takes the list of them as the only flip-flops
+allowed off the chains (Spare cells).
+
 ========== ======== ===================== ======================================
 level      chains   top scan bits         flip-flops a chain at most
 ========== ======== ===================== ======================================
@@ -596,3 +600,113 @@ net. The M8 pairs (1.6 um, 1.2 um apart, every 10 um) straddle the lanes' middle
 0.312 um wide, and the lanes' straps stand every 3.024 um, so each carries half the current of the 6.048 um
 pitch. The drop is then 1.93% (VDD) and 1.38% (VSS) at the top and 0.19% and 0.21% in the lane (whole runs T10
 and L11, run record Supply drop).
+
+Spare cells
+-----------
+
+From release 1.2 every level carries groups of spare cells spread over its cell area, so that a small
+fix after masks can be made in metal alone. The spares take sites that fill and decap cells held in the
+released layouts, and no start cell, wire or pin moves to make room for them.
+
+Groups
+~~~~~~
+
+Every group holds the same 17 cells. The types follow what the fixes of this design have needed: release
+1.1's counter change added 603 cells, 207 of them ``INVx1`` and most of the rest AO, OA and OR gates
+(``AO21x1`` 57, ``AO32x1`` 48, ``AO221x1`` 39, ``OA211x2`` 27), and the levels' own netlists are
+dominated by ``BUFx2``, ``INVx1``, ``AO32x1`` (5,978 in the gearbox), ``XOR2x2`` (547 in a lane's parity
+arrays) and the top's hold cell ``HB1xp67``.
+
+=========== ========================= =====================================================
+cell        master                    use
+=========== ========================= =====================================================
+inv1        ``INVx1_ASAP7_75t_R``     inversion, the most common cell of every fix
+inv3        ``INVx3_ASAP7_75t_R``     a stronger inverter for a longer net
+buf2        ``BUFx2_ASAP7_75t_R``     buffering, repeaters
+buf4        ``BUFx4_ASAP7_75t_R``     a stronger buffer
+nand2       ``NAND2x1_ASAP7_75t_R``   two-input logic
+nor2        ``NOR2x1_ASAP7_75t_R``    two-input logic
+aoi21       ``AOI21x1_ASAP7_75t_R``   and-or-invert, a mux leg
+oai21       ``OAI21x1_ASAP7_75t_R``   or-and-invert
+ao21        ``AO21x1_ASAP7_75t_R``    and-or, the ECO's most used complex gate
+ao32        ``AO32x1_ASAP7_75t_R``    and-or, the gearbox's select logic
+oa211       ``OA211x2_ASAP7_75t_R``   or-and
+xor2        ``XOR2x2_ASAP7_75t_R``    parity and compare
+hold        ``HB1xp67_ASAP7_75t_R``   hold delay
+flop0/flop1 ``SDFHx1_ASAP7_75t_R``    the design's scan flip-flop, two a group
+tie_low     ``TIELOx1_ASAP7_75t_R``   drives every input of the group
+tie_high    ``TIEHIx1_ASAP7_75t_R``   a constant 1 for a later fix, output open
+=========== ========================= =====================================================
+
+A group is 7.61 um of row and 2.05 um2. Its cells are named ``spare_gNN_CELL`` (``spare_g03_nand2``), and
+the net from its low tie is ``spare_gNN_low``. Every input of the group, the flip-flops' ``D``, ``SI``,
+``SE`` and ``CLK`` included, is tied low, and every output is left open. The spares and ties are
+``dont_touch`` in the final database, and a later change clears that on the cells that it uses.
+
+A spare flip-flop's clock pin is tied low, so it is on no clock tree and stays off the scan chains (Scan).
+A change that uses one disconnects ``CLK`` from the tie net and joins it to the nearest leaf net of the
+existing tree. Leaf nets serve up to 34 sinks in a lane, 40 in the gearbox and 41 at the top, so one more
+sink adds its pin and a few microns of wire to a leaf, which moves that leaf's arrival by about a
+picosecond. The change then joins the flop to the nearest chain of its clock by taking the next flop's
+``SI`` onto the spare's ``QN``, which lengthens that chain by one (434 of 500 in a lane, 373 in the gearbox,
+386 at the top) and inverts the rest of it.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+About 2% of each level's standard cells are spares. The groups stand at the centres of as many clusters
+of the level's registers (k-means from a farthest-point start, so the plan repeats exactly), so their pitch
+follows the register density. Each group's cells take the free sites nearest its centre, in rows outside
+the top's mesh band, whose rows stay empty.
+
+============ ============== ====== ============ ========== =================== =================
+level        standard cells groups spare cells  tie cells  share of the cells  share of the area
+============ ============== ====== ============ ========== =================== =================
+lane         8,166          10     150          20         2.1%                1.6%
+gearbox      24,143         28     420          56         2.0%                1.4%
+top          31,693         37     555          74         2.0%                1.6%
+============ ============== ====== ============ ========== =================== =================
+
+Every register of a level must have a complete group within 25 um, measured from the register's centre to
+the farthest cell of the group. The released layouts leave room for that in every region. In a lane, the
+registers of each 10 um bank channel stand up to 33 um from the rows above the banks, so each channel
+holds groups of its own. The channels' rows are three quarters full and no free span there takes a whole
+group (7.61 um), so a group's cells spread over a few neighbouring rows. The counts below are from the
+released layouts (``flow/spares/room.py``), with the share of M2 and M3 track length that no signal wire
+takes.
+
+============ ===================== ========= ========== ========== ============ ====== ======
+level        region                registers free sites free share longest span M2     M3
+============ ===================== ========= ========== ========== ============ ====== ======
+lane         above the banks       1,168     104,690    62.0%      49.8 um      87.2%  85.9%
+lane         west bank channel     297       4,354      24.4%      5.0 um       85.8%  44.4%
+lane         east bank channel     271       4,744      26.4%      5.9 um       86.7%  44.5%
+gearbox      core                  5,962     205,945    42.5%      48.6 um      77.8%  74.0%
+top          west strip            1,176     10,123     15.0%      7.0 um       84.6%  79.0%
+top          east strip            2,052     31,466     30.0%      4.8 um       86.5%  81.8%
+top          station band          2,327     230,634    67.7%      49.8 um      91.2%  89.7%
+top          plain channels        0         102,950    55.9%      7.9 um       91.5%  75.5%
+top          north margin          0         79,425     90.3%      49.8 um      70.0%  96.2%
+============ ===================== ========= ========== ========== ============ ====== ======
+
+At the top the groups follow the registers into the west strip (with the bus side of the register block),
+the station band (the mesh stations and the clk side of the register block) and the east strip. The plain
+channels and the north margin hold no registers and get no group, and the mesh band gets none. The reach
+limit is 25 um in every region of every level.
+
+Tie wiring
+~~~~~~~~~~
+
+Each tie net is routed alone, on M2 and M3 with the cells' M1 pins, while every existing net keeps its
+wires exactly, the clock nets included. V3 and every layer above it are therefore those of the released
+layout, and the release 1.2 sign-off configurations keep them frozen with ports, pins, placement, clock
+tree, logic and netlist, the spares and ties excepted. The start cells are neither removed, moved nor
+resized.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A later fix is made as a metal-only stage on the routed database of release 1.2. It maps each cell of the
+change onto the nearest free spare of its type, disconnects the used inputs from their tie net, connects
+the spare in metal and clears its ``dont_touch``, and is signed off with ``[frozen]`` keeping
+``base_layers``. No change is made with the spares in release 1.2.
