@@ -17,6 +17,9 @@ export TOP_LAYOUT_HOOK := tools/top_layout.tcl
 # $(call layout,LEVEL,SDC,SCRIPT,LOG): one stage script on the level's folder build/LEVEL
 layout = LEVEL=$(1) BUILD=build/$(1) SDC=$(2) $(LAYPNR) -exit $(3) > $(4) 2>&1
 
+# $(call layout_in,LEVEL,FOLDER,SDC,SCRIPT,LOG): the same on a folder of its own
+layout_in = LEVEL=$(1) BUILD=$(2) SDC=$(3) $(LAYPNR) -exit $(4) > $(5) 2>&1
+
 # $(call reference,TOP,FILE,OPTIONS AND SOURCES): the RTL as the equivalence reference
 reference = $(GATESYN) ref --top $(1) -o $(2) $(3)
 
