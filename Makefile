@@ -296,3 +296,6 @@ $(HANDOFF)/manifest.txt: flow/handoff_manifest.py $(HANDOFF_FILES) $(subst :, ,$
 
 # release 1.1, made as an ECO on the top of release 1.0
 include eco/eco.mk
+
+# release 1.2, spare groups on the released layouts
+include flow/spares/spares.mk

@@ -635,12 +635,13 @@ xor2        ``XOR2x2_ASAP7_75t_R``    parity and compare
 hold        ``HB1xp67_ASAP7_75t_R``   hold delay
 flop0/flop1 ``SDFHx1_ASAP7_75t_R``    the design's scan flip-flop, two a group
 tie_low     ``TIELOx1_ASAP7_75t_R``   drives every input of the group
-tie_high    ``TIEHIx1_ASAP7_75t_R``   a constant 1 for a later fix, output open
+tie_high    ``TIEHIx1_ASAP7_75t_R``   a constant 1 for a later fix
 =========== ========================= =====================================================
 
-A group is 7.61 um of row and 2.05 um2. Its cells are named ``spare_gNN_CELL`` (``spare_g03_nand2``), and
-the net from its low tie is ``spare_gNN_low``. Every input of the group, the flip-flops' ``D``, ``SI``,
-``SE`` and ``CLK`` included, is tied low, and every output is left open. The spares and ties are
+A group is 7.61 um of row and 2.05 um2. Its cells are named ``spare_gNN_CELL`` (``spare_g03_nand2``). The
+low tie drives the net ``spare_gNN_low``, which ties every input of the group, the flip-flops' ``D``,
+``SI``, ``SE`` and ``CLK`` included. The high tie drives the net ``spare_gNN_high``, which has no other pin
+until a later fix takes a constant 1 from it. Every other output is left open. The spares and ties are
 ``dont_touch`` in the final database, and a later change clears that on the cells that it uses.
 
 A spare flip-flop's clock pin is tied low, so it is on no clock tree and stays off the scan chains (Scan).
@@ -654,10 +655,7 @@ picosecond. The change then joins the flop to the nearest chain of its clock by 
 Amount and spread
 ~~~~~~~~~~~~~~~~~
 
-About 2% of each level's standard cells are spares. The groups stand at the centres of as many clusters
-of the level's registers (k-means from a farthest-point start, so the plan repeats exactly), so their pitch
-follows the register density. Each group's cells take the free sites nearest its centre, in rows outside
-the top's mesh band, whose rows stay empty.
+About 2% of each level's standard cells are spares and ties.
 
 ============ ============== ====== ============ ========== =================== =================
 level        standard cells groups spare cells  tie cells  share of the cells  share of the area
@@ -667,41 +665,57 @@ gearbox      24,143         28     420          56         2.0%                1
 top          31,693         37     555          74         2.0%                1.6%
 ============ ============== ====== ============ ========== =================== =================
 
-Every register of a level must have a complete group within 25 um, measured from the register's centre to
-the farthest cell of the group. The released layouts leave room for that in every region. In a lane, the
-registers of each 10 um bank channel stand up to 33 um from the rows above the banks, so each channel
-holds groups of its own. The channels' rows are three quarters full and no free span there takes a whole
-group (7.61 um), so a group's cells spread over a few neighbouring rows. The counts below are from the
-released layouts (``flow/spares/room.py``), with the share of M2 and M3 track length that no signal wire
-takes.
+The groups start from the centres of as many clusters of the level's registers (k-means from a
+farthest-point start, so the plan repeats exactly), so their pitch follows the register density. A spare
+flip-flop carries M2 on five of the six tracks of its row over most of its 1.35 um, so it fits only where
+no released wire crosses it. Each group therefore stands where its first flip-flop fits nearest its
+cluster's centre, and its other cells take the free sites nearest that flip-flop. A cell's place is free
+when fill or decap holds it, when the M2 tracks over each of its pins carry no other net within 0.036 um
+of the pin, and, for the flip-flop, when its own M2 keeps a track's distance from every released wire.
+No group stands in the top's mesh band, whose rows stay empty.
 
-============ ===================== ========= ========== ========== ============ ====== ======
-level        region                registers free sites free share longest span M2     M3
-============ ===================== ========= ========== ========== ============ ====== ======
-lane         above the banks       1,168     104,690    62.0%      49.8 um      87.2%  85.9%
-lane         west bank channel     297       4,354      24.4%      5.0 um       85.8%  44.4%
-lane         east bank channel     271       4,744      26.4%      5.9 um       86.7%  44.5%
-gearbox      core                  5,962     205,945    42.5%      48.6 um      77.8%  74.0%
-top          west strip            1,176     10,123     15.0%      7.0 um       84.6%  79.0%
-top          east strip            2,052     31,466     30.0%      4.8 um       86.5%  81.8%
-top          station band          2,327     230,634    67.7%      49.8 um      91.2%  89.7%
-top          plain channels        0         102,950    55.9%      7.9 um       91.5%  75.5%
-top          north margin          0         79,425     90.3%      49.8 um      70.0%  96.2%
-============ ===================== ========= ========== ========== ============ ====== ======
+Every register of a level must have a complete group within reach, measured from the register's centre to
+the farthest cell of the group. The reach is 25 um everywhere except in the top's west strip below 110 um.
+The counts below are from the released layouts (``flow/spares/room.py``). Flip-flop places are the spare
+flip-flops that fit side by side under the rule above, and the last two columns give the share of M2 and
+M3 track length that no signal wire takes.
 
-At the top the groups follow the registers into the west strip (with the bus side of the register block),
-the station band (the mesh stations and the clk side of the register block) and the east strip. The plain
-channels and the north margin hold no registers and get no group, and the mesh band gets none. The reach
-limit is 25 um in every region of every level.
+============ =========================== ========= ========== ========== ============ ======= ====== ======
+level        region                      registers free sites free share longest span flip-   M2     M3
+                                                                                      flop
+                                                                                      places
+============ =========================== ========= ========== ========== ============ ======= ====== ======
+lane         above the banks             1,168     104,690    62.0%      49.8 um      1,678   87.2%  85.9%
+lane         west bank channel           297       4,354      24.4%      5.0 um       28      85.8%  44.4%
+lane         east bank channel           271       4,744      26.4%      5.9 um       41      86.7%  44.5%
+gearbox      core                        5,962     205,945    42.5%      48.6 um      999     77.8%  74.0%
+top          west strip, south of 110 um 1,092     5,824      10.2%      2.4 um       2       84.4%  78.4%
+top          west strip, north end       84        4,299      41.8%      7.0 um       80      85.3%  82.4%
+top          east strip                  2,052     31,466     30.0%      4.8 um       49      86.5%  81.8%
+top          station band                2,327     230,634    67.7%      49.8 um      6,915   91.2%  89.7%
+top          plain channels              0         102,950    55.9%      7.9 um       1,370   91.5%  75.5%
+top          north margin                0         79,425     90.3%      49.8 um      991     70.0%  96.2%
+============ =========================== ========= ========== ========== ============ ======= ====== ======
+
+In a lane, the registers of each 10 um bank channel stand up to 33 um from the rows above the banks. The
+channels' rows are three quarters full and no free span there takes a whole group, but each channel has
+room for the flip-flops of two groups, so each holds two groups whose cells spread over a few neighbouring
+rows. At the top, the payload bus crosses the west strip's rows on M2 from the corridor up to the register
+block, and only two spare flip-flops fit there. The strip's registers below 110 um therefore reach the
+groups at its north end and in the station band, and their reach is 55 um. The other groups follow the
+registers into the station band (the mesh stations and the clk side of the register block) and the east
+strip, and the plain channels and the north margin take those that the west strip cannot hold.
 
 Tie wiring
 ~~~~~~~~~~
 
-Each tie net is routed alone, on M2 and M3 with the cells' M1 pins, while every existing net keeps its
-wires exactly, the clock nets included. V3 and every layer above it are therefore those of the released
-layout, and the release 1.2 sign-off configurations keep them frozen with ports, pins, placement, clock
-tree, logic and netlist, the spares and ties excepted. The start cells are neither removed, moved nor
-resized.
+The tie nets are routed on M2 and M3 with the cells' M1 pins, while every existing net keeps its wires
+exactly, the clock nets included. They are routed in a scratch session of the placed layout in which every
+existing net is held as special wiring with its own shapes, so that the router can neither move nor
+reroute it, and their wiring is then encoded again in the placed database, whose other nets were never
+touched. V3 and every layer above it are therefore those of the released layout, and the release 1.2
+sign-off configurations keep them frozen with ports, pins, placement, clock tree, logic and netlist, the
+spares and ties excepted. The start cells are neither removed, moved nor resized.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
