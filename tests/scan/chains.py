@@ -54,7 +54,7 @@ def read_netlist(path, top):
         if not words:
             continue
         if words[0] in ("input", "output"):
-            width = 1
+            width = None
             if words[1] == "[":
                 width = int(words[2]) - int(words[4]) + 1
             name = words[-1]
@@ -78,7 +78,7 @@ def read_netlist(path, top):
 
 
 def bit_names(name, width):
-    return [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
+    return [name] if width is None else [f"{name}[{index}]" for index in range(width)]
 
 
 class Chains:
@@ -215,8 +215,10 @@ def main():
     parser.add_argument("--stubs", help="empty modules for the partitions, written from these netlists",
                         nargs="*", default=[])
     parser.add_argument("--stub-file")
+    parser.add_argument("--spares", help="spare flops allowed off the chains, one instance name a line")
     args = parser.parse_args()
 
+    spares = read_spares(args.spares) if args.spares is not None else set()
     ports, instances = read_netlist(args.netlist, args.top)
     chains = Chains(ports, instances)
 
@@ -246,9 +248,25 @@ def main():
         inverts.append(inversions % 2)
 
     on_chains = sum(lengths)
-    flops = sum(1 for cell, _, _ in instances if cell.startswith("SDF"))
-    print(f"{on_chains} of {flops} scan flops on chains 0 to {count - 1}")
-    if failures or on_chains != flops:
+    flops = {name for cell, name, _ in instances if cell.startswith("SDF")}
+    chained = {flop for trace in traces[:count] for flop in trace[0]}
+    print(f"{on_chains} of {len(flops)} scan flops on chains 0 to {count - 1}")
+
+    # spares
+    off_chains = flops - chained
+    spares_off = off_chains & spares
+    if args.spares is not None:
+        print(f"{len(spares_off)} scan flops off the chains as listed spares")
+    problems = [("off the chains and not listed", off_chains - spares),
+                ("listed but not a scan flop", spares - flops),
+                ("listed but on a chain", spares & chained)]
+    for problem, names in problems:
+        if names:
+            failures += 1
+            shown = sorted(names)
+            more = f" and {len(shown) - 10} more" if len(shown) > 10 else ""
+            print(f"{len(shown)} {problem}: {' '.join(shown[:10])}{more}")
+    if failures or on_chains + len(spares_off) != len(flops):
         return 1
 
     if args.bench:
@@ -258,10 +276,18 @@ def main():
     return 0
 
 
+def read_spares(path):
+    try:
+        with open(path) as handle:
+            return {line.strip() for line in handle if line.strip()}
+    except (OSError, UnicodeDecodeError) as error:
+        sys.exit(f"spare list {path}: {error}")
+
+
 def write_bench(args, ports, count, lengths, inverts):
     declarations, connections = [], []
     for port, (direction, width) in ports.items():
-        kind = "logic" if width == 1 else f"logic [{width - 1}:0]"
+        kind = "logic" if width is None else f"logic [{width - 1}:0]"
         declarations.append(f"  {kind} {port};")
         connections.append(f"    .{port}({port})")
 
@@ -293,7 +319,7 @@ def write_stubs(netlists, path):
             handle.write(f"module {module} (\n")
             lines = []
             for port, (direction, width) in ports.items():
-                bus = "" if width == 1 else f" [{width - 1}:0]"
+                bus = "" if width is None else f" [{width - 1}:0]"
                 lines.append(f"  {direction} wire{bus} {port}")
             handle.write(",\n".join(lines) + "\n);\nendmodule\n\n")
 

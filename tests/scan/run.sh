@@ -45,12 +45,18 @@ echo "netlist $netlist ($(date -r "$netlist" '+%F %T'))"
 # chains and testbench
 stubs=()
 if [[ $level == ofec_top ]]; then
-  for partition in ofec_lane ofec_gearbox; do
-    [[ -s build/$partition/$partition.v ]] || fail "missing build/$partition/$partition.v for the partition's ports"
-    stubs+=("build/$partition/$partition.v")
+  read -ra stubs <<< "${SCAN_STUBS:-build/ofec_lane/ofec_lane.v build/ofec_gearbox/ofec_gearbox.v}"
+  [[ ${#stubs[@]} != 0 ]] || fail "no partition netlists in SCAN_STUBS"
+  for stub in "${stubs[@]}"; do
+    [[ -s $stub ]] || fail "missing $stub for the partition's ports"
   done
 fi
-python3 tests/scan/chains.py "$netlist" --top "$level" --bench "$work/scan_tb.sv" \
+spares=()
+if [[ -n ${SCAN_SPARES:-} ]]; then
+  echo "spare list $SCAN_SPARES"
+  spares=(--spares "$SCAN_SPARES")
+fi
+python3 tests/scan/chains.py "$netlist" --top "$level" --bench "$work/scan_tb.sv" "${spares[@]}" \
   ${stubs[@]:+--stubs "${stubs[@]}" --stub-file "$work/partitions.v"} | tee "$work/chains.txt"
 [[ ${PIPESTATUS[0]} == 0 ]] || fail "chain trace"
 
@@ -72,4 +78,8 @@ if [[ $status != 0 ]] || ! grep -q "^SHIFT PASS" "$work/run.log"; then
   fail "shift run, see $work/run.log"
 fi
 seconds=$(awk "BEGIN { printf \"%.1f\", $EPOCHREALTIME - $start }")
-echo "SCAN PASS $level: $(grep -c '^chain' "$work/chains.txt") chains, lengths ${lengths% }, $seconds s"
+listed=""
+if [[ ${#spares[@]} != 0 ]]; then
+  listed=", $(awk '/as listed spares$/ {print $1}' "$work/chains.txt") listed spare flops off the chains"
+fi
+echo "SCAN PASS $level: $(grep -c '^chain' "$work/chains.txt") chains, lengths ${lengths% }$listed, $seconds s"
