@@ -174,45 +174,84 @@ bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's ($(BUS_PLAN_DEF))" \
 	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
 
-# Sign-off of every level from the sources: the partitions to GDS and views, the top of release 1.0 to
-# GDS and the ECO of release 1.1 on it, the sign-off command at each level and on the ECO'd top, then the
-# project's own checks on both tops. Every step runs even when one before it fails, and the last one fails
-# unless every configuration says SIGNOFF PASS and every check passes.
+# Sign-off from the sources. make signoff signs off the newest release, 1.2: the partitions of release 1.0
+# to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups on all three, the sign-off
+# command on the three levels of release 1.2, and the project's own checks on its top. make signoff-1.0 and
+# make signoff-1.1 sign off the earlier releases as they were. Every step runs even when one before it
+# fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_LEVELS := ofec_lane ofec_gearbox ofec_top ofec_top_eco
+SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
+SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
+SIGNOFF_1.2 := ofec_lane_spares ofec_gearbox_spares ofec_top_spares
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks
+# $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
+check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-layouts $(foreach release,1.0 1.1 1.2,signoff-runs-$(release) \
+        signoff-checks-$(release))
 signoff: signoff-layouts
-	-$(MAKE) signoff-runs
-	-$(MAKE) -k signoff-checks
-	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level)/report.json) \
-	    build/checks/summary.txt
+	-$(MAKE) signoff-runs-1.2
+	-$(MAKE) -k signoff-checks-1.2
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.2),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary_1.2.txt
+
+signoff-1.0: ofec_lane ofec_gearbox top-gds top-routed-picture
+	-$(MAKE) signoff-runs-1.0
+	-$(MAKE) -k signoff-checks-1.0
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.0),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary_1.0.txt
+
+signoff-1.1: ofec_lane ofec_gearbox top-gds top-routed-picture
+	$(MAKE) eco
+	-$(MAKE) signoff-runs-1.1
+	-$(MAKE) -k signoff-checks-1.1
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.1),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary_1.1.txt
 
 signoff-layouts: ofec_lane ofec_gearbox top-gds top-routed-picture
 	$(MAKE) eco
+	$(MAKE) spares
 
-signoff-runs:
-	-signoff run signoff/ofec_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_lane
-	-signoff run signoff/ofec_gearbox.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_gearbox
-	-signoff run signoff/ofec_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_top
-	-signoff run signoff/ofec_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofec_top_eco
+$(foreach release,1.0 1.1 1.2,signoff-runs-$(release)): signoff-runs-%:
+	for level in $(SIGNOFF_$*); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level; \
+	done
 
-signoff-checks:
+signoff-checks-1.0:
 	@mkdir -p build/checks
-	@rm -f build/checks/summary.txt
-	-$(MAKE) scan-check && echo "scan-check PASS" >> build/checks/summary.txt || echo "scan-check FAIL" >> build/checks/summary.txt
-	-$(MAKE) reset-check && echo "reset-check PASS" >> build/checks/summary.txt || echo "reset-check FAIL" >> build/checks/summary.txt
-	-$(MAKE) flat-timing && echo "flat-timing PASS" >> build/checks/summary.txt || echo "flat-timing FAIL" >> build/checks/summary.txt
-	-$(MAKE) figures && echo "figures PASS" >> build/checks/summary.txt || echo "figures FAIL" >> build/checks/summary.txt
-	-$(MAKE) bus-plan-check && echo "bus-plan PASS" >> build/checks/summary.txt || echo "bus-plan FAIL" >> build/checks/summary.txt
-	-$(MAKE) eco-frozen-check && echo "eco frozen-list PASS" >> build/checks/summary.txt || echo "eco frozen-list FAIL" >> build/checks/summary.txt
-	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary.txt || echo "eco counters unit bench FAIL" >> build/checks/summary.txt
-	-$(MAKE) scan-check-eco && echo "eco scan-check PASS" >> build/checks/summary.txt || echo "eco scan-check FAIL" >> build/checks/summary.txt
-	-$(MAKE) reset-check-eco && echo "eco reset-check PASS" >> build/checks/summary.txt || echo "eco reset-check FAIL" >> build/checks/summary.txt
-	-$(MAKE) flat-timing-eco && echo "eco flat-timing PASS" >> build/checks/summary.txt || echo "eco flat-timing FAIL" >> build/checks/summary.txt
-	-$(MAKE) figures-eco && echo "eco figures PASS" >> build/checks/summary.txt || echo "eco figures FAIL" >> build/checks/summary.txt
-	-$(MAKE) bus-plan-check BUS_PLAN_DEF=build/eco/14_final.def BUS_PLAN_CHECK=build/checks/bus_plan_eco \
-	    && echo "eco bus-plan PASS" >> build/checks/summary.txt || echo "eco bus-plan FAIL" >> build/checks/summary.txt
+	@rm -f build/checks/summary_1.0.txt
+	$(call check,scan-check,scan-check,build/checks/summary_1.0.txt)
+	$(call check,reset-check,reset-check,build/checks/summary_1.0.txt)
+	$(call check,flat-timing,flat-timing,build/checks/summary_1.0.txt)
+	$(call check,figures,figures,build/checks/summary_1.0.txt)
+	$(call check,bus-plan-check,bus-plan,build/checks/summary_1.0.txt)
+
+signoff-checks-1.1:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary_1.1.txt
+	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.1.txt)
+	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.1.txt || \
+	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.1.txt
+	$(call check,scan-check-eco,eco scan-check,build/checks/summary_1.1.txt)
+	$(call check,reset-check-eco,eco reset-check,build/checks/summary_1.1.txt)
+	$(call check,flat-timing-eco,eco flat-timing,build/checks/summary_1.1.txt)
+	$(call check,figures-eco,eco figures,build/checks/summary_1.1.txt)
+	$(call check,bus-plan-check BUS_PLAN_DEF=build/eco/14_final.def BUS_PLAN_CHECK=build/checks/bus_plan_eco,\
+	    eco bus-plan,build/checks/summary_1.1.txt)
+
+signoff-checks-1.2:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary_1.2.txt
+	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.2.txt)
+	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.2.txt || \
+	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.2.txt
+	$(call check,scan-check-spares,spares scan-check,build/checks/summary_1.2.txt)
+	$(call check,reset-check-spares,spares reset-check,build/checks/summary_1.2.txt)
+	$(call check,flat-timing-spares,spares flat-timing,build/checks/summary_1.2.txt)
+	$(call check,figures-spares,spares figures,build/checks/summary_1.2.txt)
+	$(call check,spare-figures,spare figures,build/checks/summary_1.2.txt)
+	$(call check,bus-plan-check BUS_PLAN_DEF=build/spares/ofec_top/14_final.def \
+	    BUS_PLAN_CHECK=build/checks/bus_plan_spares,spares bus-plan,build/checks/summary_1.2.txt)
 
 # Hand-off views of the top and of the partitions as the top uses them, from their routed databases. Each
 # GDS is streamed a second time, and the manifest fails unless both streams are equal byte for byte and the

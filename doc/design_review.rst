@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
 A second review later added cases R2-1 to R2-3, and a third, of the bit-level interleave that fixed R2-1,
-added R3-1 to R3-4. Each row gives the failing case, its severity, the fix now
+added R3-1 to R3-4. The plan of release 1.2's spare cells was read against the sign-off command's
+notes, the floorplan and the project's checks, which added SP-1 to SP-5. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. A row whose test or run
 has not been made yet says so.
 
@@ -154,3 +155,48 @@ has not been made yet says so.
      - Links are 32R bits, from ``hist_out[32Rj+32R-1:32Rj]`` to ``hist_in[32Rk+32R-1:32Rk]``, with the
        same bit order at both ends.
      - The ROWS_PER_LANE = 1 bench run against the model.
+   * - SP-1
+     - serious
+     - Spare flip-flops left off the chains make the scan check fail at every level, which fails when the
+       chained flops differ from all flops, and break full scan as the specification states it.
+     - Spare flip-flops are the one stated exception to full scan (specification, Scan and Spare cells).
+       The scan check takes the stage's list of spare flip-flops as the only flops allowed off the chains,
+       an empty list for releases 1.0 and 1.1.
+     - The scan check of release 1.2 passes at every level with 20, 56 and 74 listed spares
+       (``make scan-check-spares``). It fails on the lane with an empty list and with one spare left off
+       the list, and its unit tests (``tests/scan/test_scan_spares.py``) fail on an unlisted unchained flop.
+   * - SP-2
+     - serious
+     - Adding spare figures with their limits to the shared figures script makes the figure runs of
+       releases 1.0 and 1.1 find no spares and fail.
+     - The spare figures are a script and make target of their own (``signoff/spares/spares.py``,
+       ``make spare-figures``), run on release 1.2 only. The 17 figures stay as they are.
+     - ``make spare-figures`` passes at every level of release 1.2. The script fails on the released lane,
+       which holds no spares, and its unit tests (``tests/spares/test_spares.py``) see it fail on a missing
+       cell, a far register, a spare in a keep-out and unreadable input.
+   * - SP-3
+     - serious
+     - ``cells_added`` counts tie cells as well as spares, so a goal at the spare count fails, and with no
+       ``cells_resized`` goal and no netlist keep a resized start cell would pass.
+     - ``cells_added`` at spares plus ties (170, 476 and 629), ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` at 0, ``nets_rerouted`` at most one a group, and ``netlist`` and ``logic`` kept
+       with the spares and ties excepted. A high tie with an open output was not counted as added, so it
+       drives a net of its own.
+     - The whole sign-off runs of the three release 1.2 configurations (record Spare cells).
+   * - SP-4
+     - serious
+     - In a lane, a register at the foot of a 10 um bank channel stands about 33 um from the rows above
+       the 33.6 um banks, so a 25 um reach needs a group inside each channel, where sites and tracks are
+       scarce.
+     - The free sites, flip-flop places and M2 and M3 tracks were counted by region before the stage
+       (``flow/spares/room.py``). Each bank channel holds two groups. The count did not at first include
+       flip-flop places, and the top's west strip below 110 um, where only two spare flip-flops fit, has a
+       stated reach of 55 um.
+     - The spare figures' reach by region at each level (``make spare-figures``).
+   * - SP-5
+     - serious
+     - The sign-off's DRC checks a sample of 10 um windows (at the top 102 of 507), so most groups and
+       their tie wiring would go unchecked.
+     - Further draws of the same check until every window that holds a group is covered, counted from the
+       draws' window clips (``flow/spares/drc_windows.py``). Any group left unchecked is listed.
+     - The DRC draws in the record Spare cells.

@@ -3,10 +3,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
 
 # A scratch session from the placed DEF. The router moves the neighbours of the nets that it routes, the
-# clock's included, and it routed over held special wires of signal nets here. So every shape of the
-# existing nets becomes a routing obstruction, the nets themselves are dropped, and the tie nets are routed
-# alone among the obstructions. Only the tie nets' wiring is taken back into the layout, as commands that
-# encode it again wire by wire.
+# clock's included, so every existing net becomes special here, with its wires as special wires of the same
+# shapes, and the tie nets are routed alone among them. Obstructions in their place carry no line-end or
+# corner rules, and tie wires routed among them broke those rules against the held wires. Only the tie
+# nets' wiring is taken back into the layout, as commands that encode it again wire by wire.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $::env(SPARE_MACRO_LEFS) { read_lef $lef }
@@ -14,7 +14,7 @@ read_def $out/1_placed.def
 
 set block [ord::get_db_block]
 set held 0
-set obstructions 0
+set shapes_held 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [string match spare_*_low [$net getName]]} continue
     set wire [$net getWire]
@@ -32,14 +32,14 @@ foreach net [$block getNets] {
             } else {
                 odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
-            incr obstructions
+            incr shapes_held
         }
         odb::dbWire_destroy $wire
     }
     $net setSpecial
     incr held
 }
-puts "spares: $held nets held as $obstructions obstructions"
+puts "spares: $held nets held as special wiring of $shapes_held shapes"
 
 # tie nets, on M2 and M3 alone
 set_routing_layers -signal M2-M3

@@ -5,6 +5,7 @@ SPARES := build/spares
 SPARE_LEVELS := ofec_lane ofec_gearbox ofec_top
 SPARE_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_COMMON := flow/spares/group.toml flow/spares/defdata.py
+spare_final = $(SPARES)/$(1)/$(if $(filter ofec_top,$(1)),14_final,6_final).def
 SPARE_PARTITION_LEFS := $(foreach block,$(TOP_PARTITIONS),$(SPARES)/$(block)/$(block).lef)
 SPARE_PARTITION_GDS := $(foreach block,$(TOP_PARTITIONS),$(SPARES)/$(block)/6_final.gds)
 SPARE_TOP_ENV := TOP_CORNERS="slow fast" TOP_BLOCK_LEFS="$(SPARE_PARTITION_LEFS)" \
@@ -67,18 +68,16 @@ $(SPARES)/ofec_top/ofec_top.gds: $(SPARES)/ofec_top/14_final.def flow/top/stream
 
 spares-ofec_top: $(SPARES)/ofec_top/ofec_top.gds $(SPARES)/ofec_top/spares.png
 
-# pictures of each level with its spare cells in red
-$(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.png): $(SPARES)/%/spares.png: $(SPARES)/%/sites.tcl \
-    flow/eco/region_map.py
-	awk '/^    \{spare_g/ {print substr($$1, 2)}' $(SPARES)/$*/sites.tcl > $(SPARES)/$*/spare_cells.txt
-	$(PYTHON_EXE) flow/eco/region_map.py $(SPARES)/$*/$(if $(filter ofec_top,$*),14_final,6_final).def \
-	    $(SPARES)/$*/spare_cells.txt $@ $(SPARE_CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef > $(SPARES)/$*/picture.log 2>&1
+# pictures of each level with its spare groups in red
+$(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.png): $(SPARES)/%/spares.png: flow/spares/picture.py \
+    flow/spares/defdata.py
+	$(PYTHON_EXE) flow/spares/picture.py $(call spare_final,$*) $@ $(SPARE_CELL_LEFS) \
+	    $(KIT)/lef/fakeregfile_128x64.lef $(SPARE_PARTITION_LEFS) > $(SPARES)/$*/picture.log 2>&1
 $(foreach level,$(TOP_PARTITIONS),$(SPARES)/$(level)/spares.png): $(SPARES)/%/spares.png: $(SPARES)/%/6_final.def
-$(SPARES)/ofec_top/spares.png: $(SPARES)/ofec_top/14_final.def
+$(SPARES)/ofec_top/spares.png: $(SPARES)/ofec_top/14_final.def $(SPARE_PARTITION_LEFS)
 
 # spare figures of release 1.2 at every level: counts, share and reach against the plan
 SPARE_FIGURE_LEFS := $(SPARE_CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef
-spare_final = $(SPARES)/$(1)/$(if $(filter ofec_top,$(1)),14_final,6_final).def
 
 .PHONY: spare-figures $(addprefix spare-figures-,$(SPARE_LEVELS))
 spare-figures: $(addprefix spare-figures-,$(SPARE_LEVELS))
@@ -87,3 +86,138 @@ $(addprefix spare-figures-,$(SPARE_LEVELS)): spare-figures-%:
 	@mkdir -p build/checks/spares
 	python3 signoff/spares/spares.py --plan flow/spares/$*.toml --group flow/spares/group.toml \
 	    --def $(call spare_final,$*) --lef $(SPARE_FIGURE_LEFS) --out build/checks/spares/$*.txt
+
+# the project's own checks on release 1.2; scan at every level, with the spare flip-flops as the only flops
+# allowed off the chains, and the rest on the top with the partitions of release 1.2
+SPARE_NETLISTS := $(foreach block,$(TOP_PARTITIONS),$(SPARES)/$(block)/$(block).v)
+
+.PHONY: scan-check-spares reset-check-spares flat-timing-spares figures-spares \
+        $(addprefix scan-check-spares-,$(SPARE_LEVELS)) $(addprefix reset-check-spares-,$(RESET_VIEWS))
+scan-check-spares: $(addprefix scan-check-spares-,$(SPARE_LEVELS))
+
+$(addprefix scan-check-spares-,$(TOP_PARTITIONS)): scan-check-spares-%:
+	SCAN_NETLIST=$(SPARES)/$*/$*.v SCAN_SPARES=$(SPARES)/$*/spare_flops.txt SCAN_WORK=build/checks/scan_spares \
+	    tests/scan/run.sh $*
+
+scan-check-spares-ofec_top:
+	SCAN_NETLIST=$(SPARES)/ofec_top/14_final.v SCAN_SPARES=$(SPARES)/ofec_top/spare_flops.txt \
+	    SCAN_STUBS="$(SPARE_NETLISTS)" SCAN_WORK=build/checks/scan_spares tests/scan/run.sh ofec_top
+
+reset-check-spares: $(addprefix reset-check-spares-,$(RESET_VIEWS))
+
+reset-check-spares-rtl: eco-sources
+
+$(addprefix reset-check-spares-,$(RESET_VIEWS)): reset-check-spares-%:
+	RESETX_DESIGN=designs/ofec_top_eco.json RESETX_TOP_NETLIST=$(SPARES)/ofec_top/14_final.v \
+	    RESETX_PARTITIONS="$(SPARE_NETLISTS)" RESETX_WORK=build/checks/reset_x_spares tests/reset_x/run.sh $*
+
+flat-timing-spares:
+	python3 signoff/flat/flat.py --out build/flat_spares $(foreach level,$(SIGNOFF_1.2),\
+	    --run $(subst _spares,,$(level))=$(SIGNOFF_OUT)/$(level))
+
+figures-spares:
+	python3 signoff/figures/figures.py --flat build/flat_spares
+
+# Hand-off of release 1.2: every level's views from its layout with the spares, and a manifest of its own.
+# The rules repeat those of releases 1.0 and 1.1, whose make files stay as released.
+HANDOFF_SPARES := build/handoff_1.2
+HANDOFF_SPARES_CHECK := build/handoff_1.2_check
+HANDOFF_SPARES_FILES :=
+SPARE_TOP_TYPICAL_LIBS := $(foreach block,$(TOP_PARTITIONS),$(SPARES)/$(block)/$(block).typical.lib)
+
+define spare_top_view
+$(SPARES)/ofec_top/ofec_top.$(1).lib $(SPARES)/ofec_top/views/ofec_top.$(1).arrival \
+    $(if $(filter slow,$(1)),$(SPARES)/ofec_top/ofec_top.lef) &: $(SPARES)/ofec_top/14_final.odb \
+    $(SPARES)/ofec_top/14_final.spef flow/top/views.tcl flow/sdc_copy.tcl $(TOP_COMMON) $(SPARE_TOP_TYPICAL_LIBS)
+	mkdir -p $(SPARES)/ofec_top/views
+	$(SPARE_TOP_ENV) TOP_CORNERS=$(1) TOP_BLOCK_TYPICAL_LIBS="$(SPARE_TOP_TYPICAL_LIBS)" \
+	    $$(call layout_in,ofec_top,$(SPARES)/ofec_top,$(TOP_SDC),flow/top/views.tcl,$(SPARES)/ofec_top/views_$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spare_top_view,$(corner))))
+
+# $(call spare_copy,LEVEL,FILE,SOURCE)
+define spare_copy
+$(HANDOFF_SPARES)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_SPARES_FILES += $(HANDOFF_SPARES)/$(1)/$(2)
+endef
+
+define spare_sdc
+$(HANDOFF_SPARES)/$(1)/$(1).$(2).sdc: constraints/$(1).$(2).sdc constraints/$(1).sdc flow/sdc_copy.tcl
+	@mkdir -p $$(@D)
+	tclsh flow/sdc_copy.tcl constraints/$(1).$(2).sdc $$@
+HANDOFF_SPARES_FILES += $(HANDOFF_SPARES)/$(1)/$(1).$(2).sdc
+endef
+
+define spare_level
+$(eval $(call spare_copy,$(1),$(1).gds,$(2)))
+$(eval $(call spare_copy,$(1),$(1).lef,$(3)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spare_copy,$(1),$(1).$(corner).lib,$(4).$(corner).lib)))
+$(eval $(call spare_copy,$(1),$(1).v,$(5)))
+$(eval $(call spare_copy,$(1),$(1).spef,$(6)))
+$(foreach mode,func shift,$(eval $(call spare_sdc,$(1),$(mode))))
+endef
+
+$(foreach level,$(TOP_PARTITIONS),$(eval $(call spare_level,$(level),$(SPARES)/$(level)/6_final.gds,\
+    $(SPARES)/$(level)/$(level).lef,$(SPARES)/$(level)/$(level),$(SPARES)/$(level)/$(level).v,\
+    $(SPARES)/$(level)/6_final.spef)))
+$(eval $(call spare_level,ofec_top,$(SPARES)/ofec_top/ofec_top.gds,$(SPARES)/ofec_top/ofec_top.lef,\
+    $(SPARES)/ofec_top/ofec_top,$(SPARES)/ofec_top/14_final.v,$(SPARES)/ofec_top/14_final.spef))
+
+# second streams, after the first and from the same inputs
+$(HANDOFF_SPARES_CHECK)/ofec_top.gds: $(SPARES)/ofec_top/14_final.def flow/top/stream.py flow/stream_gds.py \
+    $(SPARE_PARTITION_LEFS) $(SPARE_PARTITION_GDS) | $(SPARES)/ofec_top/ofec_top.gds
+	@mkdir -p $(@D)
+	klayout -zz -r flow/top/stream.py -rd def_file=$(SPARES)/ofec_top/14_final.def -rd gds_file=$@ \
+	    -rd block_lefs="$(SPARE_PARTITION_LEFS)" -rd block_gds="$(SPARE_PARTITION_GDS)" \
+	    > $(HANDOFF_SPARES_CHECK)/ofec_top.log 2>&1
+
+$(foreach level,$(TOP_PARTITIONS),$(HANDOFF_SPARES_CHECK)/$(level).gds): $(HANDOFF_SPARES_CHECK)/%.gds: \
+    $(SPARES)/%/6_final.def flow/gds.py flow/stream_gds.py | $(SPARES)/%/6_final.gds
+	@mkdir -p $(@D)
+	klayout -zz -r flow/gds.py -rd def_file=$(SPARES)/$*/6_final.def -rd gds_file=$@ > $(HANDOFF_SPARES_CHECK)/$*.log 2>&1
+
+HANDOFF_SPARES_TWINS := $(foreach level,ofec_top $(TOP_PARTITIONS),\
+    $(HANDOFF_SPARES)/$(level)/$(level).gds:$(HANDOFF_SPARES_CHECK)/$(level).gds)
+HANDOFF_SPARES_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(SPARES)/ofec_top/views/ofec_top.$(corner).arrival)
+
+$(HANDOFF_SPARES)/manifest.txt: flow/handoff_manifest.py $(HANDOFF_SPARES_FILES) \
+    $(subst :, ,$(HANDOFF_SPARES_TWINS)) $(HANDOFF_SPARES_ARRIVALS)
+	python3 flow/handoff_manifest.py --folder $(HANDOFF_SPARES) --out $@ \
+	    $(addprefix --expect ,$(HANDOFF_SPARES_FILES)) $(addprefix --twin ,$(HANDOFF_SPARES_TWINS)) \
+	    $(foreach block,$(TOP_PARTITIONS),--built-after $(SPARES)/ofec_top/14_final.odb:$(SPARES)/$(block)/$(block).lef) \
+	    $(foreach level,ofec_top $(TOP_PARTITIONS),--database $(SPARES)/$(level)/$(if $(filter ofec_top,$(level)),14,6)_final.odb) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--arrival $(corner):$(SPARES)/ofec_top/views/ofec_top.$(corner).arrival)
+
+handoff: $(HANDOFF_SPARES)/manifest.txt
+
+# The partitions' Liberty views of release 1.2 against those of release 1.0, by the sign-off's rebuilt
+# check in a run of its own. Their abstracts are compared in the top's sign-off of release 1.2.
+.PHONY: spares-views-compare
+spares-views-compare: $(foreach block,$(TOP_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(SPARES)/$(block)/$(block).$(corner).lib build/$(block)/$(block).$(corner).lib))
+	signoff run signoff/spares_views.toml --only rebuilt -v --out build/checks/spares_views
+
+# Further draws of the sign-off's DRC on release 1.2, each with a seed of its own, until the windows that the
+# whole runs and the draws checked hold every spare group; the seeds are those that the run record gives.
+SPARE_DRC_SEEDS_ofec_lane := 1 2
+SPARE_DRC_SEEDS_ofec_gearbox := 1 2 3 4 5 6
+SPARE_DRC_SEEDS_ofec_top := 1 2 3 4 5 6
+SPARE_DRC_JOBS ?= 3
+
+.PHONY: spares-drc-draws spares-drc-coverage $(addprefix spares-drc-draws-,$(SPARE_LEVELS))
+spares-drc-draws: $(addprefix spares-drc-draws-,$(SPARE_LEVELS))
+
+$(addprefix spares-drc-draws-,$(SPARE_LEVELS)): spares-drc-draws-%:
+	for seed in $(SPARE_DRC_SEEDS_$*); do \
+	    signoff run signoff/$*_spares.toml --only drc --seed $$seed -j $(SPARE_DRC_JOBS) \
+	        --out build/drc_draws/$*/seed$$seed; \
+	done
+
+spares-drc-coverage:
+	@mkdir -p build/checks/drc_coverage
+	$(foreach level,$(SPARE_LEVELS),$(PYTHON_EXE) flow/spares/drc_windows.py --def $(call spare_final,$(level)) \
+	    --draw whole=$(SIGNOFF_OUT)/$(level)_spares/drc \
+	    $(foreach seed,$(SPARE_DRC_SEEDS_$(level)),--draw seed$(seed)=build/drc_draws/$(level)/seed$(seed)/drc) \
+	    --out build/checks/drc_coverage/$(level).txt $(SPARE_FIGURE_LEFS) &&) true

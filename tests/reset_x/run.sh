@@ -24,7 +24,8 @@ case $view in
     ;;
   netlist)
     top=${RESETX_TOP_NETLIST:-build/top/14_final.v}
-    design=$(printf '%s\n' build/ofec_lane/ofec_lane.v build/ofec_gearbox/ofec_gearbox.v "$top")
+    partitions=${RESETX_PARTITIONS:-build/ofec_lane/ofec_lane.v build/ofec_gearbox/ofec_gearbox.v}
+    design=$(printf '%s\n' $partitions "$top")
     ;;
   *)
     fail "unknown view"
