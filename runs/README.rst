@@ -901,6 +901,83 @@ for each run that changed the design or the flow.
      - not run
      - not judged
      - `release 1.1 <release-1.1.rst>`__
+   * - Y1 to Y8
+     - all levels, release 1.2 spares
+     - scratch, before 894975a
+     - tries of the spare stage (sites, pin access, held wiring as special wires or obstructions); router violations from 3 unreachable pins and 18 shorts to 0, 0, 0 at Y8
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - router check only
+     - not judged
+     - `spare cells <spares.rst>`__
+   * - SP1
+     - lane and gearbox, release 1.2
+     - first layouts (Y4)
+     - whole sign-off runs: every check passed but goals (cells_added 160 against 170: an open high tie is not counted)
+     - +20.3 (lane)
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 1,314.6 (lane)
+     - `spare cells <spares.rst>`__
+   * - SP2-lane
+     - lane, release 1.2
+     - 894975a
+     - whole sign-off run with --record: SIGNOFF PASS, 29 passed; 170 cells added, 0 removed, moved or resized, 10 nets rerouted
+     - +20.2
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 1,314.6
+     - `spare cells <spares.rst>`__
+   * - SP2-gearbox
+     - gearbox, release 1.2
+     - 894975a
+     - whole sign-off run with --record: SIGNOFF PASS, 28 passed; 476 cells added, 0 removed, moved or resized, 28 nets rerouted
+     - +51.5
+     - 0
+     - +7.6
+     - none
+     - 0
+     - 4,097.8
+     - `spare cells <spares.rst>`__
+   * - SP3
+     - top, release 1.2
+     - 894975a
+     - whole sign-off run with --record on the partitions of SP2: SIGNOFF PASS, 31 passed; 629 cells added, 0 removed, moved or resized, 37 nets rerouted; partition abstracts equal release 1.0's
+     - +21.4
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 4,765.8
+     - `spare cells <spares.rst>`__
+   * - W1
+     - partition views, release 1.2
+     - 0f4e757
+     - sign-off rebuilt check of the Liberty views against release 1.0's: 1 of 6 pass; area, input constraints up to 1.1 ps and regrouped tables, traced to the spares' area and tie-wire coupling
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `spare cells <spares.rst>`__
+   * - F5
+     - flat, release 1.2
+     - 0f4e757
+     - flat timing on SP2 and SP3 and the 17 figures: PASS; equal to F4 but for the port budgets' reference register (FF hold +4.8 and +4.6 ps)
+     - +27.2
+     - 0
+     - +4.8 (FF)
+     - none
+     - not run
+     - not judged
+     - `spare cells <spares.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

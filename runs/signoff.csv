@@ -13,6 +13,20 @@ ofec_gearbox,setup_slack_ns,0.051207
 ofec_gearbox,synth_cells,18385
 ofec_gearbox,timed_endpoints,25676
 ofec_gearbox,wire_length_um,220598
+ofec_gearbox_spares,bench_coded_bits_per_cycle,1024
+ofec_gearbox_spares,bench_payload_latency_cycles,12
+ofec_gearbox_spares,cell_area_um2,4097.78
+ofec_gearbox_spares,core_area_um2,7073.4
+ofec_gearbox_spares,die_area_um2,7539.93
+ofec_gearbox_spares,excepted_endpoints,0
+ofec_gearbox_spares,exceptions,2
+ofec_gearbox_spares,hold_slack_ns,0.007558
+ofec_gearbox_spares,period_ns,0.941
+ofec_gearbox_spares,power_mw,18.6881
+ofec_gearbox_spares,setup_slack_ns,0.051468
+ofec_gearbox_spares,synth_cells,18385
+ofec_gearbox_spares,timed_endpoints,25676
+ofec_gearbox_spares,wire_length_um,221084
 ofec_lane,bench_coded_bits_per_cycle,1024
 ofec_lane,bench_payload_latency_cycles,12
 ofec_lane,cell_area_um2,1294.02
@@ -27,6 +41,20 @@ ofec_lane,setup_slack_ns,0.020255
 ofec_lane,synth_cells,6088
 ofec_lane,timed_endpoints,8616
 ofec_lane,wire_length_um,69965.1
+ofec_lane_spares,bench_coded_bits_per_cycle,1024
+ofec_lane_spares,bench_payload_latency_cycles,12
+ofec_lane_spares,cell_area_um2,1314.58
+ofec_lane_spares,core_area_um2,4301.39
+ofec_lane_spares,die_area_um2,4655.95
+ofec_lane_spares,excepted_endpoints,0
+ofec_lane_spares,exceptions,2
+ofec_lane_spares,hold_slack_ns,0.005626
+ofec_lane_spares,period_ns,0.941
+ofec_lane_spares,power_mw,31.7103
+ofec_lane_spares,setup_slack_ns,0.020193
+ofec_lane_spares,synth_cells,6088
+ofec_lane_spares,timed_endpoints,8616
+ofec_lane_spares,wire_length_um,70093.6
 ofec_top,bench_coded_bits_per_cycle,1024
 ofec_top,bench_payload_latency_cycles,12
 ofec_top,cell_area_um2,4678.61
@@ -57,3 +85,18 @@ ofec_top_eco,setup_slack_ns,0.021398
 ofec_top_eco,synth_cells,13118
 ofec_top_eco,timed_endpoints,30383
 ofec_top_eco,wire_length_um,658378
+ofec_top_spares,bench_coded_bits_per_cycle,1024
+ofec_top_spares,bench_payload_latency_cycles,12
+ofec_top_spares,cell_area_um2,4765.75
+ofec_top_spares,core_area_um2,47177.6
+ofec_top_spares,die_area_um2,47177.6
+ofec_top_spares,excepted_endpoints,1696
+ofec_top_spares,exceptions,12
+ofec_top_spares,hold_slack_ns,0.004784
+ofec_top_spares,max_delays_ns,0.941
+ofec_top_spares,period_ns,0.941
+ofec_top_spares,power_mw,182.563
+ofec_top_spares,setup_slack_ns,0.021391
+ofec_top_spares,synth_cells,13118
+ofec_top_spares,timed_endpoints,30383
+ofec_top_spares,wire_length_um,658818

@@ -63,7 +63,7 @@ def main():
         props.dither_pattern = 0
         view.insert_layer(view.end_layers(), props)
     view.zoom_box(db.DBox(x0 - 1, y0 - 1, x1 + 1, y1 + 1))
-    width = 1600
+    width = 1000
     view.save_image(png, width, int(width * (y1 - y0 + 2) / (x1 - x0 + 2)))
     print(f"{png}: {len(groups)} groups")
 

@@ -14,11 +14,27 @@ stations, and the corridor along the south edge that holds the history mesh.
 
 ## Status
 
-Figures below are from two releases. Release 1.0's come from commit 868c61e (run T11 and flat run F3), whose
+Figures below are from three releases. Release 1.0's come from commit 868c61e (run T11 and flat run F3), whose
 layouts clean builds of commits 868c61e, cc434d5, 37c4503 and 5d99cf4 (runs S1 to S4) rebuild byte for
 byte; the partitions' runs L11 and B7 were made at commit 2fdb1ed, on layouts that those builds rebuild
 byte for byte too. Release 1.1's come from the ECO'd top's whole sign-off run E1 and flat run F4, on the
 layout that `make eco` builds from commit de61c4d on, and S4 rebuilt them byte for byte at commit 5d99cf4.
+Release 1.2's come from the whole sign-off runs SP2 (lane and gearbox) and SP3 (top) and flat run F5, on the
+layouts that `make spares` builds from commit 0f4e757 on ([spare cell record](runs/spares.rst)).
+
+**Release 1.2: spare cells** in every level, added to the released layouts with no cell moved and no wire
+of an existing net changed: 10 groups in each lane, 28 in the gearbox and 37 at the top, each of 15 spares
+(inverters, buffers, NAND, NOR, AOI, OAI, AO, OA, XOR, a hold cell and two scan flip-flops) and a tie of
+each polarity, about 2% of each level's cells ([specification](doc/specification.rst), Spare cells). The
+three release 1.2 configurations give **SIGNOFF PASS** in whole runs (SP2, SP3), with `frozen` keeping
+ports, pins, pin order, outline, placement, clock tree, logic, netlist and every layer from V3 up against
+the released layouts, and their goals met: 170, 476 and 629 cells added, none removed, moved or resized,
+and no net rerouted but the new tie nets (10, 28 and 37). Slack of each level alone moves by at most
+0.26 ps, flat timing and the 17 figures equal release 1.1's but for a reference register of the port
+budgets (below), and the spare figures pass: every register has a complete group within 25 um, except in
+the top's west strip below 110 um, where the payload bus leaves room for only two spare flip-flops and the
+stated reach is 55 um (52.7 um measured). `make signoff` now signs off release 1.2; the release run on a
+fresh clone is still to be made, and the DRC draws over the groups are in progress.
 
 **Closed: release 1.1** (commit 5d99cf4, below). The counters restart at each snapshot and hold at all
 ones, made as an ECO on release 1.0's routed top ([ECO record](runs/eco-counters.rst)). `make signoff` on a
@@ -53,8 +69,8 @@ which is now meant to come about 40 ps earlier, is judged through its registers 
 reads 16.7 ps and fails.
 
 **Open.** The interleave map is the design's own, and conformance to the published open-FEC map is not
-checked (below). The layout holds no spare cells, so a change after masks needs new base layers, as the
-ECO of release 1.1 did. Counter mutants that act only at 0xFFFF_0000 and more on any counter (saturation), and
+checked (below). Releases 1.0 and 1.1 hold no spare cells, so a change to them after masks needs new
+base layers, as the ECO of release 1.1 did; release 1.2 adds them. Counter mutants that act only at 0xFFFF_0000 and more on any counter (saturation), and
 on DROPPED's carry into its upper half, are shown by the counter unit bench alone (`tests/bench/README.rst`).
 At release 1.1 the carry of SLIPS was in that list too; the bench patch of commit 236a55c adds carry
 steps of SLIPS to the snapshots run, and the sign-off's function checks pass with it (run B2); CI on a fresh clone of 67eb9fd, which holds it, passed in 15.6 minutes.
@@ -80,27 +96,28 @@ derived again at that freeze: 383.184 x 123.12 um (47,177.6 um2, 3.11:1), from t
 gearbox's 50% starting utilization and the partition height of 83.71 um that the lane's four banks set
 ([specification](doc/specification.rst), Floorplan; [run record](runs/interleave-rebuild.rst)).
 
-| target | limit | release 1.0 | run | release 1.1 (ECO'd top) | run |
-|---|---|---|---|---|---|
-| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +27.2 ps | F3 | +27.2 ps | F4 |
-| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.8 ps (FF) | F3 | +32.6 ps (SS), +3.9 ps (FF) | F4 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +21.4 | L11, B7, T11 | top +21.4 (partitions unchanged) | E1 |
-| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.8 | L11, B7, T11 | top +4.8 | E1 |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +369.9, hold +4.6 | F3 | setup +369.3, hold +3.2 | F4 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 518.3 ps | F3 | 519.2 ps | F4 |
-| clock skew | 100 ps | 90.8 ps | F3 | 93.7 ps | F4 |
-| hold buffers | under 8% of cell area | top 4.8%, lane 3.1%, gearbox 4.7% | F3 | top 4.8%, lane 3.1%, gearbox 4.7% | F4 |
-| SLVT | at most 32% of cells | 5.3% of the die (top 2.1%, lane 10.6%, gearbox 2.3%) | F3 | 5.3% of the die (top 2.2%) | F4 |
-| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 | top 1.93% / 1.39% | E1 |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 | 1,024 | bench in E1 |
-| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 | 12 cycles | bench in E1 |
-| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 098bf7f | unchanged (the ECO touched no mesh net) | bus plan check on E1's layout |
-| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 | unchanged | partitions of 1.0 |
-| plain channels | at most 12 um | 10.0 to 10.2 um | F3 | 10.0 to 10.2 um | F4 |
-| outline | about 3:1 | 3.11:1 | F3 | 3.11:1, die 47,177.6 um2 (goal at most 47,178) | F4, E1 |
-| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 | top 14 x 385 to 386 and 1 x 150 (unchanged) | scan shift check on E1's layout |
-| DRC, LVS, routing | clean | clean at every level (DRC on the sampled windows, above) | L11, B7, T11, S3, R1 | clean (DRC on the sampled windows) | E1 |
-| placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 | top 31,693 (+158 over 1.0) | E1 |
+| target | limit | release 1.0 | run | release 1.1 (ECO'd top) | run | release 1.2 (spare cells) | run |
+|---|---|---|---|---|---|---|---|
+| setup at SS, 941 ps with 5% OCV, flat across both levels | 0 ps | +27.2 ps | F3 | +27.2 ps | F4 | +27.2 ps | F5 |
+| hold at SS and FF, flat | 0 ps | +32.6 ps (SS), +4.8 ps (FF) | F3 | +32.6 ps (SS), +3.9 ps (FF) | F4 | +32.6 ps (SS), +4.8 ps (FF) | F5 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +20.3, gearbox +51.2, top +21.4 | L11, B7, T11 | top +21.4 (partitions unchanged) | E1 | lane +20.2, gearbox +51.5, top +21.4 | SP2, SP3 |
+| hold, each level alone (worst corner) | 0 ps | lane +5.6, gearbox +7.6, top +4.8 | L11, B7, T11 | top +4.8 | E1 | lane +5.6, gearbox +7.6, top +4.8 | SP2, SP3 |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +369.9, hold +4.6 | F3 | setup +369.3, hold +3.2 | F4 | setup +369.2, hold +4.6 | F5 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 518.3 ps | F3 | 519.2 ps | F4 | 519.2 ps | F5 |
+| clock skew | 100 ps | 90.8 ps | F3 | 93.7 ps | F4 | 93.7 ps | F5 |
+| hold buffers | under 8% of cell area | top 4.8%, lane 3.1%, gearbox 4.7% | F3 | top 4.8%, lane 3.1%, gearbox 4.7% | F4 | top 4.7%, lane 3.1%, gearbox 4.6% | F5 |
+| SLVT | at most 32% of cells | 5.3% of the die (top 2.1%, lane 10.6%, gearbox 2.3%) | F3 | 5.3% of the die (top 2.2%) | F4 | 5.2% of the die (top 2.1%, lane 10.4%, gearbox 2.2%) | F5 |
+| static IR drop (estimates, see below) | 3%: 2.5% top, 0.5% a partition | top 1.93% / 1.39%, lane 0.19% / 0.21%, gearbox 0.28% / 0.28% | T11, L11, B7 | top 1.93% / 1.39% | E1 | top 1.93%, lane 0.21%, gearbox 0.28% (worst net) | SP2, SP3 |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in L11, B7, T11 | 1,024 | bench in E1 | 1,024 | bench in SP2, SP3 |
+| payload latency, worst over start phases | 13 cycles | 12 cycles | bench in L11, B7, T11 | 12 cycles | bench in E1 | 12 cycles | bench in SP2, SP3 |
+| mesh latency, every link | 3 cycles | 3 cycles on all 16 links | workload run of the top-level bench (`tests/bench/run.sh workload`) in CI on a clean clone of 098bf7f | unchanged (the ECO touched no mesh net) | bus plan check on E1's layout | unchanged (no mesh net touched) | bus plan check on SP3's layout |
+| lane / gearbox starting utilization | 52% / 50% | 52% / 50% | outline at the freeze of 5576841 | unchanged | partitions of 1.0 | unchanged | partitions of 1.0 with spares |
+| plain channels | at most 12 um | 10.0 to 10.2 um | F3 | 10.0 to 10.2 um | F4 | 10.0 to 10.2 um | F5 |
+| outline | about 3:1 | 3.11:1 | F3 | 3.11:1, die 47,177.6 um2 (goal at most 47,178) | F4, E1 | 3.11:1, die 47,177.6 um2 | F5, SP3 |
+| scan chains | at most 500 flops | lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 150 | scan shift check on the layouts of L11, B7 and T11 | top 14 x 385 to 386 and 1 x 150 (unchanged) | scan shift check on E1's layout | unchanged; 20, 56 and 74 spare flip-flops off the chains, listed | scan shift check on SP2's and SP3's layouts |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sampled windows, above) | L11, B7, T11, S3, R1 | clean (DRC on the sampled windows) | E1 | clean (DRC on the sampled windows and the draws over the groups) | SP2, SP3 |
+| placed cells | about 122,000 (statement of work) | 88,342 (top 31,535, lanes 4 x 8,166, gearbox 24,143) | T11, L11, B7 | top 31,693 (+158 over 1.0) | E1 | lanes 4 x 8,336, gearbox 24,619, top 32,322 | SP2, SP3 |
+| spare cells | about 2% of cells; every register within 25 um of a complete group (55 um in the top's west strip below 110 um) | none | | none | | lane 2.08%, gearbox 1.97%, top 1.98%; reach lane 15.3, gearbox 20.7, top 19.5 um (west strip 52.7 um) | spare figures on the layouts of SP2 and SP3 |
 
 The drop and power figures count each SRAM at its Liberty's 5.86 mW, because the sign-off command takes no
 negative added macro power, where the specification counts 3 mW. They rest on the banks' abstract model
@@ -171,12 +188,14 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, own benches, the sign-off function checks at every level, the partitions through placement with their gate, equivalence of the lane's placed netlist, the early sign-off checks and the floorplan targets |
-| `make signoff` | every level of release 1.0 to GDS and the ECO of release 1.1 on its top, the sign-off command at every level and on the ECO'd top, then on both tops the scan shift, four-state reset, flat timing and figures scripts and a check that `doc/bus_plan.rst` is the routed top's (written to `build/checks`; `make bus-plan` rewrites the committed page), with the counter unit bench and a check of the ECO's removed-cell list, and a summary that fails unless all pass |
+| `make signoff` | signs off release 1.2: every level of release 1.0 to GDS, the ECO of release 1.1 on its top and the spare groups on all three levels, the sign-off command on the three levels of release 1.2, then the scan shift check at every level, the four-state reset, flat timing, figures and spare figures scripts and a check that `doc/bus_plan.rst` is the routed top's (written to `build/checks`; `make bus-plan` rewrites the committed page), with the counter unit bench and a check of the ECO's removed-cell list, and a summary that fails unless all pass |
+| `make signoff-1.0`, `make signoff-1.1` | sign off release 1.0 (lane, gearbox, top) or release 1.1 (lane, gearbox, ECO'd top) with the project's checks on that release's top, as `make signoff` did at those releases |
 | `make eco` | release 1.1: the patches of `eco/` applied to a copy of the sources, the patched RTL synthesized, the ECO stage on the released top's routed database, its GDS and pictures in `build/eco` ([eco/README.rst](eco/README.rst)) |
+| `make spares` | release 1.2: the spare stage on every level's released layout, with its GDS, views and pictures in `build/spares`; `make spare-figures` measures the groups against the plan |
 | `make ofec_lane`, `make ofec_gearbox` | a partition from synthesis to GDS and its views for the top |
 | `make top-gds` | the top level to GDS with the partitions' layouts |
 | `make equivalence` | the last netlist of every level against its RTL |
-| `make handoff` | the hand-off views of the top and of both partitions, release 1.0 in `build/handoff` and release 1.1 in `build/handoff_1.1`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, each with a manifest of their checksums ([integration notes](doc/integration.rst)) |
+| `make handoff` | the hand-off views of the top and of both partitions, release 1.0 in `build/handoff`, release 1.1 in `build/handoff_1.1` and release 1.2 in `build/handoff_1.2`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, each with a manifest of their checksums ([integration notes](doc/integration.rst)) |
 
 `.ci/run` installs what CI uses and calls `make ci`.
 
@@ -191,8 +210,8 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | `tests/` | model tests, generated test cases, the mesh latency bench, the counter unit bench of release 1.1, the scan shift and four-state reset checks |
 | `eco/` | release 1.1: the patches to the RTL, the bench and the model, and the make rules of the ECO |
 | `constraints/` | SDC of each level by mode |
-| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing and view scripts; `flow/top/` for the top, `flow/eco/` for the ECO stage |
-| `signoff/` | sign-off configurations, locked limits, open items, flat timing and figures scripts |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing and view scripts; `flow/top/` for the top, `flow/eco/` for the ECO stage, `flow/spares/` for the spare stage and its plan |
+| `signoff/` | sign-off configurations, locked limits, open items, flat timing, figures and spare figures scripts |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | the tools' command lines, synthesis script, equivalence jobs and versions |
 
