@@ -72,7 +72,7 @@ spares-ofec_top: $(SPARES)/ofec_top/ofec_top.gds $(SPARES)/ofec_top/spares.png
 $(foreach level,$(SPARE_LEVELS),$(SPARES)/$(level)/spares.png): $(SPARES)/%/spares.png: flow/spares/picture.py \
     flow/spares/defdata.py
 	$(PYTHON_EXE) flow/spares/picture.py $(call spare_final,$*) $@ $(SPARE_CELL_LEFS) \
-	    $(KIT)/lef/fakeregfile_128x64.lef $(SPARE_PARTITION_LEFS) > $(SPARES)/$*/picture.log 2>&1
+	    $(KIT)/lef/fakeregfile_128x64.lef $(if $(filter ofec_top,$*),$(SPARE_PARTITION_LEFS)) > $(SPARES)/$*/picture.log 2>&1
 $(foreach level,$(TOP_PARTITIONS),$(SPARES)/$(level)/spares.png): $(SPARES)/%/spares.png: $(SPARES)/%/6_final.def
 $(SPARES)/ofec_top/spares.png: $(SPARES)/ofec_top/14_final.def $(SPARE_PARTITION_LEFS)
 
