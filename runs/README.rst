@@ -978,6 +978,61 @@ for each run that changed the design or the flow.
      - not run
      - not judged
      - `spare cells <spares.rst>`__
+   * - D1 to D10
+     - all levels, release 1.2
+     - 894975a (layouts)
+     - further draws of the sign-off's DRC (--only drc --seed N): lane seeds 1 and 2, gearbox 1 to 12, top 1 to 14, every draw passed; groups covered counted by flow/spares/drc_windows.py
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - 0 in every draw
+     - not judged
+     - `spare cells <spares.rst>`__
+   * - S5
+     - all levels, release 1.2
+     - 516133c
+     - make signoff on a fresh clone, empty build, 36.3 minutes: SIGNOFF SUMMARY PASS (lane 29, gearbox 28, top 31 passed), every project check PASS; layouts byte for byte SP2's and SP3's
+     - +21.4 (top)
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 4,765.8 (top)
+     - `release 1.2 <release-1.2.rst>`__
+   * - S5-1.0, S5-1.1
+     - releases 1.0 and 1.1
+     - 516133c
+     - make signoff-1.0 and make signoff-1.1 on the same clone: SIGNOFF SUMMARY PASS each, 30.8 and 30.9 minutes; layouts byte for byte S4's
+     - +21.4 (top)
+     - 0
+     - +4.8
+     - none
+     - 0
+     - as S4
+     - `release 1.2 <release-1.2.rst>`__
+   * - V6
+     - hand-off, releases 1.0 to 1.2
+     - 516133c
+     - make handoff on the same clone: 27 views for each release with manifests; 1.0 and 1.1 equal to V4 and V5
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.2 <release-1.2.rst>`__
+   * - R3-lane, R3-gearbox, R3-top
+     - release 1.2
+     - 516133c
+     - signoff --release on the three release 1.2 configurations: SIGNOFF PASS with 30, 29 and 32 passed; lock, frozen, goals and record passed
+     - +20.2, +51.5, +21.4
+     - 0
+     - +5.6, +7.6, +4.8
+     - none
+     - 0
+     - as SP2, SP3
+     - `release 1.2 <release-1.2.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -194,7 +194,7 @@ DRC of the groups
 -----------------
 
 The sign-off's DRC checks a sample of the die's 10 um tiles in each whole run: 36 of the lane's 54, 36 of
-the gearbox's 81 and 102 of the top's 507. Further draws of the same check ran with seeds of their own
+the gearbox's 90 and 102 of the top's 507. Further draws of the same check ran with seeds of their own
 (``make spares-drc-draws``), and ``make spares-drc-coverage`` (``flow/spares/drc_windows.py``) counts, from
 the window clips that each draw leaves, the groups whose cells and tie wiring lie in checked tiles.
 

@@ -1,9 +1,10 @@
 """Counts which spare groups the sign-off's DRC draws have covered. Each draw checks a sample of the
-die's windows, a grid of ceil(width / 10) by ceil(height / 10) equal tiles, and leaves each window's clip
-in its drc folder as window*.gds, flat, with a margin of under a micron and long wires kept whole. A clip is
-placed in the grid by the centre of its small shapes (layer 18/0), or of all its shapes where it has none.
-A group is covered when every point of the box around its cells and tie wiring lies in a checked tile. The
-exit status is 1 while any group is unchecked.
+die's windows, the tiles of a grid of ceil(width / 10) by ceil(height / 10), and leaves each window's clip
+in its drc folder as window*.gds, flat. A clip keeps whole the cells and long wires that cross the
+window's edge, but cuts the V1 cuts (layer 21/0) to a margin of under a micron, so a clip whose V1 lies
+within a tile and a micron round it is taken as that tile. Any other clip is taken as the box of its V1
+shrunk by 0.7 um on every side. A group is covered when every point of the box around its cells and tie
+wiring lies in a window of some draw. The exit status is 1 while any group is unchecked.
 
 usage: $PYTHON_EXE flow/spares/drc_windows.py --def FINAL_DEF --draw NAME=DRC_FOLDER... --out FILE LEF..."""
 
@@ -19,7 +20,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import defdata  # noqa: E402
 
 STEP = 0.25
-SMALL_SHAPES = (18, 0)
+SMALL_SHAPES = (21, 0)
+MARGIN = 0.7
+TOLERANCE = 1.0
 
 
 def windows(folder, die):
@@ -32,18 +35,17 @@ def windows(folder, die):
     for clip in clips:
         layout = db.Layout()
         layout.read(str(clip))
-        top = layout.top_cell()
-        box = top.dbbox_per_layer(layout.layer(*SMALL_SHAPES))
+        box = layout.top_cell().dbbox_per_layer(layout.layer(*SMALL_SHAPES))
         if box.empty():
-            box = db.DBox()
-            for index in layout.layer_indexes():
-                if layout.get_info(index).layer != 235:
-                    box += top.dbbox_per_layer(index)
-        if box.empty():
-            sys.exit(f"{clip} holds no shape")
+            continue
         column = min(columns - 1, int(box.center().x / width))
         row = min(rows - 1, int(box.center().y / height))
-        boxes.append((clip.stem, column * width, row * height, (column + 1) * width, (row + 1) * height))
+        tile = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+        if box.inside(tile.enlarged(TOLERANCE, TOLERANCE)):
+            boxes.append((clip.stem, tile.left, tile.bottom, tile.right, tile.top))
+        else:
+            boxes.append((clip.stem, box.left + MARGIN, box.bottom + MARGIN, box.right - MARGIN,
+                          box.top - MARGIN))
     return boxes
 
 

@@ -1,10 +1,11 @@
 """Chooses the sites of a level's spare groups from its plan and its released layout, and writes them as
 Tcl data for the spare stage.
 
-Each group stands at the centre of one cluster of the level's registers (k-means from a farthest-point
-start, so the result repeats exactly), and its cells take the free sites nearest that centre: sites under
-fill or decap, in rows outside the plan's keep-out boxes. The fill that they cover gives way, and the
-rest of each removed fill cell's sites get new fill.
+Each group starts from the centre of one cluster of the level's registers (k-means from a farthest-point
+start, so the result repeats exactly). Its first flip-flop takes the nearest free place where it fits
+clear of the released M2, and the group's other cells take the free places nearest that flip-flop. A free
+place lies under fill or decap, in a row outside the plan's keep-out boxes. The fill that the new cells
+cover gives way, and the rest of each removed fill cell's sites get new fill.
 
 usage: python3 flow/spares/sites.py PLAN GROUP DEF OUT_FOLDER LEF..."""
 

@@ -20,21 +20,26 @@ byte; the partitions' runs L11 and B7 were made at commit 2fdb1ed, on layouts th
 byte for byte too. Release 1.1's come from the ECO'd top's whole sign-off run E1 and flat run F4, on the
 layout that `make eco` builds from commit de61c4d on, and S4 rebuilt them byte for byte at commit 5d99cf4.
 Release 1.2's come from the whole sign-off runs SP2 (lane and gearbox) and SP3 (top) and flat run F5, on the
-layouts that `make spares` builds from commit 0f4e757 on ([spare cell record](runs/spares.rst)).
+layouts that `make spares` builds from commit 894975a on, and S5 rebuilt them byte for byte at commit 516133c
+([spare cell record](runs/spares.rst)).
 
-**Release 1.2: spare cells** in every level, added to the released layouts with no cell moved and no wire
-of an existing net changed: 10 groups in each lane, 28 in the gearbox and 37 at the top, each of 15 spares
-(inverters, buffers, NAND, NOR, AOI, OAI, AO, OA, XOR, a hold cell and two scan flip-flops) and a tie of
-each polarity, about 2% of each level's cells ([specification](doc/specification.rst), Spare cells). The
-three release 1.2 configurations give **SIGNOFF PASS** in whole runs (SP2, SP3), with `frozen` keeping
-ports, pins, pin order, outline, placement, clock tree, logic, netlist and every layer from V3 up against
-the released layouts, and their goals met: 170, 476 and 629 cells added, none removed, moved or resized,
-and no net rerouted but the new tie nets (10, 28 and 37). Slack of each level alone moves by at most
-0.26 ps, flat timing and the 17 figures equal release 1.1's but for a reference register of the port
-budgets (below), and the spare figures pass: every register has a complete group within 25 um, except in
-the top's west strip below 110 um, where the payload bus leaves room for only two spare flip-flops and the
-stated reach is 55 um (52.7 um measured). `make signoff` now signs off release 1.2; the release run on a
-fresh clone is still to be made, and the DRC draws over the groups are in progress.
+**Closed: release 1.2** (commit 516133c, tagged `v1.2`, below): spare cells in every level, added to the
+released layouts with no cell moved and no wire of an existing net changed: 10 groups in each lane, 28 in
+the gearbox and 37 at the top, each of 15 spares (inverters, buffers, NAND, NOR, AOI, OAI, AO, OA, XOR, a
+hold cell and two scan flip-flops) and a tie of each polarity, about 2% of each level's cells
+([specification](doc/specification.rst), Spare cells; [spare cell record](runs/spares.rst)). `make signoff`
+on a fresh clone of it, with an empty `build` folder, gives **SIGNOFF PASS** on the three release 1.2
+configurations and passes every project check (run S5, 36.3 minutes;
+[excerpt](runs/excerpts/make_signoff_1.2.txt)), and `make signoff-1.0` and `make signoff-1.1` on the same
+clone sign off the earlier releases, whose layouts are byte for byte those of S4. `frozen` keeps ports,
+pins, pin order, outline, placement, clock tree, logic, netlist and every layer from V3 up against the
+released layouts, and the goals are met: 170, 476 and 629 cells added, none removed, moved or resized, and
+no net rerouted but the new tie nets (10, 28 and 37). Slack of each level alone moves by at most 0.26 ps,
+flat timing and the 17 figures equal release 1.1's but for a reference register of the port budgets, and
+the spare figures pass: every register has a complete group within 25 um, except in the top's west strip
+below 110 um, where the payload bus leaves room for only two spare flip-flops and the stated reach is
+55 um (52.7 um measured). The release runs give **SIGNOFF PASS** at every level
+([release record](runs/release-1.2.rst)).
 
 **Closed: release 1.1** (commit 5d99cf4, below). The counters restart at each snapshot and hold at all
 ones, made as an ECO on release 1.0's routed top ([ECO record](runs/eco-counters.rst)). `make signoff` on a
@@ -129,6 +134,33 @@ not checked, since that document is not available to the project ([design review
 R3-1). Mutant survivors that no legal port sequence can show are listed in `tests/bench/README.rst`. Runs
 are listed in [runs/README.rst](runs/README.rst) with their commits, and [doc/bus_plan.rst](doc/bus_plan.rst)
 gives each bus's stations, repeaters and layers as routed in T11.
+
+## Release 1.2
+
+Release 1.2 is commit 516133c, tagged `v1.2`. Its build and runs are recorded in the
+[release record](runs/release-1.2.rst), with an item-by-item comparison of their figures with this page, and
+the spare stage in the [spare cell record](runs/spares.rst).
+
+| run | what was run, on commit 516133c | verdict |
+|---|---|---|
+| S5 | `make signoff` on a fresh clone with an empty `build` folder, 36.3 minutes | SIGNOFF PASS at the lane, the gearbox and the top of release 1.2; scan at every level, reset, flat timing, figures, spare figures and bus plan PASS, the ECO's removed-cell list and the counter unit bench PASS |
+| S5-1.0 | `make signoff-1.0` on the same clone | SIGNOFF SUMMARY PASS ([excerpt](runs/excerpts/make_signoff_1.2_release_1.0.txt)) |
+| S5-1.1 | `make signoff-1.1` on the same clone | SIGNOFF SUMMARY PASS ([excerpt](runs/excerpts/make_signoff_1.2_release_1.1.txt)); releases 1.0 and 1.1 byte for byte S4's |
+| V6 | `make handoff` on the same clone | 27 views for each release; release 1.2's in `build/handoff_1.2` ([manifest](runs/excerpts/handoff_manifest_1.2.txt)), releases 1.0 and 1.1 equal to V4 and V5 |
+| R3-lane | `signoff run signoff/ofec_lane_spares.toml --release` | SIGNOFF PASS, 30 passed ([excerpt](runs/excerpts/release_1.2_ofec_lane.txt)) |
+| R3-gearbox | `signoff run signoff/ofec_gearbox_spares.toml --release` | SIGNOFF PASS, 29 passed ([excerpt](runs/excerpts/release_1.2_ofec_gearbox.txt)) |
+| R3-top | `signoff run signoff/ofec_top_spares.toml --release` | SIGNOFF PASS, 32 passed, goals 9 of 9, frozen against release 1.1 ([excerpt](runs/excerpts/release_1.2_ofec_top.txt)) |
+| CI | `.ci/run` with an empty HOME on a fresh clone | passed, 13.7 minutes (with the spare figures' and the scan check's unit tests) |
+
+Nothing changes at the ports. A flow that took release 1.1 takes release 1.2 by replacing every level's GDS,
+netlist, SPEF and timing models; the partitions' abstracts are those of release 1.0, and the mean clock
+arrival at the registers is that of release 1.1 ([integration notes](doc/integration.rst)).
+
+Open at release 1.2: all that release 1.1 left open (below) but the missing spare cells; the stated 55 um
+reach of the top's west strip below 110 um, set after the stage's first tries; the partitions' Liberty views,
+which differ from release 1.0's beyond the sign-off's rebuilt tolerance in area and in up to 1.1 ps on a few
+input constraints, traced to the spares' area and tie-wire coupling (run W1); spares untested in use; and the
+groups that no DRC draw covered ([spare cell record](runs/spares.rst), DRC of the groups).
 
 ## Release 1.1
 
