@@ -199,4 +199,6 @@ has not been made yet says so.
        their tie wiring would go unchecked.
      - Further draws of the same check until every window that holds a group is covered, counted from the
        draws' window clips (``flow/spares/drc_windows.py``). Any group left unchecked is listed.
-     - The DRC draws in the record Spare cells.
+     - The DRC draws in the run record Spare cells of release 1.2: every draw passed, and 10 of 10, 25 of
+       28 and 34 of 37 groups lie in checked tiles; the six left reach into edge and station band
+       tiles that no draw chose, listed there.

@@ -98,4 +98,5 @@ adds:
   up to 1.1 ps on a few input constraints and in their table grouping (run W1), all traced to the spares'
   area and the coupling of tie wires;
 * the spares are untested in use: no metal-only change has been made with them;
-* the groups that no DRC draw covered are listed in the run record.
+* six groups reach into tiles that no DRC draw chose (gearbox g02, g25, g26; top g19, g20, g22), after 2,
+  12 and 14 further draws at the three levels; every draw passed.

@@ -195,8 +195,29 @@ DRC of the groups
 
 The sign-off's DRC checks a sample of the die's 10 um tiles in each whole run: 36 of the lane's 54, 36 of
 the gearbox's 90 and 102 of the top's 507. Further draws of the same check ran with seeds of their own
-(``make spares-drc-draws``), and ``make spares-drc-coverage`` (``flow/spares/drc_windows.py``) counts, from
-the window clips that each draw leaves, the groups whose cells and tie wiring lie in checked tiles.
+(``make spares-drc-draws``, runs D1 to D10 in the run table), and ``make spares-drc-coverage``
+(``flow/spares/drc_windows.py``) counts, from the window clips that each draw leaves, the groups whose cells
+and tie wiring lie in checked tiles. Every draw passed with no violation.
+
+============ ===================== ================= =============== ==============================
+level        draws (whole + seeds)  tiles checked     groups covered  unchecked groups
+============ ===================== ================= =============== ==============================
+lane         1 + 2                  not counted       10 of 10        none
+gearbox      1 + 12                 85 of 90          25 of 28        g02, g25, g26
+top          1 + 14                 326 of 507        34 of 37        g19, g20, g22
+============ ===================== ================= =============== ==============================
+
+Each unchecked group reaches into a tile that no draw chose: in the gearbox tile (2, 0) for g02, (2, 8)
+for g25 and (5, 8) for g26, all on the partition's south or north edge, and at the top tiles (15, 0),
+(37, 1) and (3, 1) in the station band (column, row, from the southwest corner). The gearbox's edge tiles
+(1, 0), (2, 0), (5, 0), (2, 8) and (5, 8) stayed out of all 13 draws, so the draws do not reach every tile
+with equal chance and more seeds may not reach them. Their DRC is unchecked. The other tiles of these
+groups passed in the draws that chose them.
+
+The count was seen to fail on the lane with the whole run alone (g05 unchecked, exit 1) and on a folder with
+no window clips. Its first version placed each clip in the grid by the centre of its layer 18/0, which
+holds cells kept whole across the window's edge, and it counted the gearbox's edge windows wrongly; it now
+places a clip by its V1 cuts, which the clip cuts at the window's margin.
 
 Not run
 -------

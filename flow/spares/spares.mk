@@ -202,8 +202,8 @@ spares-views-compare: $(foreach block,$(TOP_PARTITIONS),$(foreach corner,$(HANDO
 # Further draws of the sign-off's DRC on release 1.2, each with a seed of its own, until the windows that the
 # whole runs and the draws checked hold every spare group; the seeds are those that the run record gives.
 SPARE_DRC_SEEDS_ofec_lane := 1 2
-SPARE_DRC_SEEDS_ofec_gearbox := 1 2 3 4 5 6
-SPARE_DRC_SEEDS_ofec_top := 1 2 3 4 5 6
+SPARE_DRC_SEEDS_ofec_gearbox := 1 2 3 4 5 6 7 8 9 10 11 12
+SPARE_DRC_SEEDS_ofec_top := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 SPARE_DRC_JOBS ?= 3
 
 .PHONY: spares-drc-draws spares-drc-coverage $(addprefix spares-drc-draws-,$(SPARE_LEVELS))
@@ -217,7 +217,7 @@ $(addprefix spares-drc-draws-,$(SPARE_LEVELS)): spares-drc-draws-%:
 
 spares-drc-coverage:
 	@mkdir -p build/checks/drc_coverage
-	$(foreach level,$(SPARE_LEVELS),$(PYTHON_EXE) flow/spares/drc_windows.py --def $(call spare_final,$(level)) \
-	    --draw whole=$(SIGNOFF_OUT)/$(level)_spares/drc \
+	status=0; $(foreach level,$(SPARE_LEVELS),$(PYTHON_EXE) flow/spares/drc_windows.py \
+	    --def $(call spare_final,$(level)) --draw whole=$(SIGNOFF_OUT)/$(level)_spares/drc \
 	    $(foreach seed,$(SPARE_DRC_SEEDS_$(level)),--draw seed$(seed)=build/drc_draws/$(level)/seed$(seed)/drc) \
-	    --out build/checks/drc_coverage/$(level).txt $(SPARE_FIGURE_LEFS) &&) true
+	    --out build/checks/drc_coverage/$(level).txt $(SPARE_FIGURE_LEFS) || status=1;) exit $$status

@@ -160,7 +160,8 @@ Open at release 1.2: all that release 1.1 left open (below) but the missing spar
 reach of the top's west strip below 110 um, set after the stage's first tries; the partitions' Liberty views,
 which differ from release 1.0's beyond the sign-off's rebuilt tolerance in area and in up to 1.1 ps on a few
 input constraints, traced to the spares' area and tie-wire coupling (run W1); spares untested in use; and the
-groups that no DRC draw covered ([spare cell record](runs/spares.rst), DRC of the groups).
+six groups (gearbox g02, g25, g26; top g19, g20, g22) that reach into tiles no DRC draw chose, after 2, 12 and 14
+further draws at the three levels ([spare cell record](runs/spares.rst), DRC of the groups).
 
 ## Release 1.1
 
