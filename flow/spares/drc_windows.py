@@ -3,7 +3,8 @@ die's windows, the tiles of a grid of ceil(width / 10) by ceil(height / 10), and
 in its drc folder as window*.gds, flat. A clip keeps whole the cells and long wires that cross the
 window's edge, but cuts the V1 cuts (layer 21/0) to a margin of under a micron, so a clip whose V1 lies
 within a tile and a micron round it is taken as that tile. Any other clip is taken as the box of its V1
-shrunk by 0.7 um on every side. A group is covered when every point of the box around its cells and tie
+shrunk by 0.7 um on every side. A clip with no V1 (over the banks or the mesh band) holds no standard cell,
+is counted and covers nothing. A group is covered when every point of the box around its cells and tie
 wiring lies in a window of some draw. The exit status is 1 while any group is unchecked.
 
 usage: $PYTHON_EXE flow/spares/drc_windows.py --def FINAL_DEF --draw NAME=DRC_FOLDER... --out FILE LEF..."""
@@ -37,6 +38,7 @@ def windows(folder, die):
         layout.read(str(clip))
         box = layout.top_cell().dbbox_per_layer(layout.layer(*SMALL_SHAPES))
         if box.empty():
+            boxes.append((clip.stem, None, None, None, None))
             continue
         column = min(columns - 1, int(box.center().x / width))
         row = min(rows - 1, int(box.center().y / height))
@@ -69,7 +71,7 @@ def samples(low, high):
 
 
 def covered(box, boxes):
-    return all(any(w[1] <= x <= w[3] and w[2] <= y <= w[4] for w in boxes)
+    return all(any(w[1] is not None and w[1] <= x <= w[3] and w[2] <= y <= w[4] for w in boxes)
                for x in samples(box[0], box[2]) for y in samples(box[1], box[3]))
 
 
@@ -102,8 +104,9 @@ def main():
         where = f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})"
         lines.append(f"{name:6} {where:36} {', '.join(hits) if hits else 'none'}")
     windows_checked = sum(len(boxes) for boxes in draws.values())
+    empty = sum(1 for boxes in draws.values() for box in boxes if box[1] is None)
     lines.append(f"{len(spare_groups) - len(unchecked)} of {len(spare_groups)} groups lie in checked windows, "
-                 f"from {len(draws)} draws of {windows_checked} windows")
+                 f"from {len(draws)} draws of {windows_checked} windows, {empty} of them with no V1 and so no standard cell")
     if unchecked:
         lines.append("unchecked: " + " ".join(unchecked))
     text = "\n".join(lines) + "\n"
