@@ -724,3 +724,131 @@ A later fix is made as a metal-only stage on the routed database of release 1.2.
 change onto the nearest free spare of its type, disconnects the used inputs from their tie net, connects
 the spare in metal and clears its ``dont_touch``, and is signed off with ``[frozen]`` keeping
 ``base_layers``. No change is made with the spares in release 1.2.
+
+Use of the spares in release 1.3
+--------------------------------
+
+Release 1.3 adds the read-only REVISION register (interface specification, Registers) in metal alone, on
+the routed top of release 1.2. Every cell, fill included, keeps its released place, no cell is added,
+removed, moved or resized, and the partitions are those of release 1.2. The plan is
+``flow/revision/plan.toml``, and ``flow/revision/patch.py`` finds its nets by query in the released
+layout.
+
+The patch
+~~~~~~~~~
+
+A resynthesized top shares no gate or net names with the released one, which is scan-stitched, clock-treed
+and repaired, so the change is written as gates on the released netlist's own nets. The address phase is
+decoded from the buffered ``haddr``, ``hsel``, ``htrans[1]``, ``hwrite`` and ``hready`` nets that the
+register block's decode already reads, and the released inverted ``hready`` net is reused. One flip-flop
+holds the decode for the data phase, because AHB holds no address there and ``phase_index`` and
+``phase_mapped`` cannot tell 0x020 from other unlisted addresses. The spare flip-flop has no enable, so a
+hold multiplexer loads it while ``hready`` is high, as the phase flip-flops load, and ``hresetn`` clears
+it as it clears ``phase_valid``. One OR of the register's output goes into each of the drive nets of
+``hrdata`` bits 0, 8 and 9, ahead of their port buffers. An input that a cell does not need stays on its
+group's low tie, and the NOR made from an OAI21 takes a constant 1 from its group's high tie.
+
+The used cells come from groups g35 and g32, which stand beside the bus port buffers at the north end of
+the west strip. For every gate type the groups that could supply it are, nearest the register block
+first, g30, g35 and g32. g30 is nearer the register block, but it is the only other group in the west
+strip, and with it the strip's 1,177 registers would keep no complete group nearer than g04 in the
+station band, about 100 um away. The change therefore leaves g30 whole and takes the 17 cells from g35 and
+g32. Those two groups lack a third AO21 or AO32 for the ORs of bits 8 and 9, which are made as a NAND of
+the register's ``QN`` and the inverted drive net. The distance is from the spare to the nearest pin of
+each released net that it joins (``build/revision/plan.txt``).
+
+=================== ============ ======================================================= =============
+spare               function     inputs                                                  distance (um)
+=================== ============ ======================================================= =============
+``spare_g35_nor2``  NOR2         ``haddr[9]``, ``haddr[10]``                             6.0
+``spare_g35_aoi21`` NOR2         ``haddr[11]`` (A1 and A2), ``haddr[8]``                 5.6 to 5.9
+``spare_g35_oai21`` NOR2         ``haddr[6]``, ``haddr[7]``, high tie                    2.2 to 5.6
+``spare_g32_nor2``  NOR2         ``hwrite``, ``haddr[2]``                                8.7 to 10.3
+``spare_g32_aoi21`` NOR2         ``haddr[3]`` (A1 and A2), ``haddr[4]``                  10.1 to 10.4
+``spare_g35_oa211`` AND3         the three NORs of ``haddr[11:6]``                       new nets
+``spare_g32_ao32``  AND3         the NORs of ``haddr[4:2]`` and ``hwrite``, ``haddr[5]`` 7.6
+``spare_g32_oa211`` AND3         ``hsel``, ``htrans[1]``, ``haddr[11:6]`` zero           6.9 to 8.1
+``spare_g35_ao32``  hold mux     ``hready``, decode, inverted ``hready``, state          7.6 to 15.5
+``spare_g32_ao21``  AND2         the mux, ``hresetn``                                    6.1
+``spare_g35_flop0`` register     D, ``CLK`` from the hclk leaf, scan chain               1.9 to 25.5
+``spare_g35_inv1``  INV          the register's ``QN``                                   new net
+``spare_g35_ao21``  OR2          read, ``hrdata[0]`` drive net                           1.9
+``spare_g35_inv3``  INV          ``hrdata[8]`` drive net                                 4.8
+``spare_g35_nand2`` NAND2 as OR2 ``QN``, inverted ``hrdata[8]`` drive net                new nets
+``spare_g32_inv1``  INV          ``hrdata[9]`` drive net                                 10.4
+``spare_g32_nand2`` NAND2 as OR2 ``QN``, inverted ``hrdata[9]`` drive net                new nets
+=================== ============ ======================================================= =============
+
+The patched RTL is still synthesized as the top is, and the sign-off's ``equiv`` and ``rtl`` checks prove
+the changed netlist equal to it, with ``spare_g35_flop0`` as the RTL's ``phase_revision``.
+
+Spare flip-flop
+~~~~~~~~~~~~~~~
+
+The register's ``CLK`` is cut from its tie net and joined to ``clknet_leaf_6_hclk``, the leaf of the hclk
+tree nearest to it, as one new branch of about 25 um. hclk has no clock gate, so no leaf is gated against
+the register's function. The branch adds one sink and its wire to a leaf of 13 sinks, and the leaf's
+arrival before and after the change is reported with the release's timing. The register joins the hclk
+chain (scan bit 14) between ``u_regs.u_bus.phase_write`` and ``u_regs.u_bus.phase_mapped``, the link
+that the flip-flop lengthens least (49.6 um): ``phase_mapped``'s ``SI`` moves onto the register's
+``QN``, and scan enable comes from the chain's own net. The chain grows from 150 to 151 flip-flops, and
+since a spare flip-flop has only ``QN``, every bit after it arrives inverted once more, which the chain
+tests take into account. Hold at the fast corner on the register's paths is mended, if the first try
+misses it, with the group's hold cell ``spare_g35_hold`` ahead of ``D``.
+
+Adding a sink to hclk can move the port budgets' reference register, the register nearest the mean clock
+arrival (it moved between releases 1.1 and 1.2), so the comparison with release 1.2 names the reference
+register of both.
+
+Wiring and layers
+~~~~~~~~~~~~~~~~~
+
+The released nets that the change touches keep their released shapes. Only the pieces that a cut removes
+are deleted: the stub of a tie net to each used pin, and the wire of each ``hrdata`` drive net between its
+driver and its port buffer, which the OR now stands between. Only the new branches are routed, and they
+are spliced into the existing wiring at a pin of the net that the released wiring already reaches (the
+leaf's sink nearest the register, for the clock). The new nets are routed whole. The routing is done in a
+scratch session in which every other net is held as special wiring of its own shapes, as the tie nets of
+release 1.2 were routed, and its wires are then encoded into the changed database.
+
+The new wiring uses M2, M3 and M4 with V1, V2 and V3. In a box of the west strip from 88 um to the die's
+north edge the free share of track length is 83.7% on M2, 80.2% on M3, 63.2% on M4 and 73.1% on M5
+(``flow/revision/tracks.py`` on release 1.2's top), so three layers hold the branches near the bus port
+buffers without M5, where the port pins of ``hrdata`` stand. The change therefore touches six mask layers,
+V1, M2, V2, M3, V3 and M4. M1 and every layer from V4 up are those of release 1.2, and the release 1.3
+sign-off keeps them in ``[frozen]`` with ports, pins, pin order, outline, placement, base layers and the
+clock tree, the register excepted.
+
+The 42 nets whose wiring the change creates or changes are counted for the sign-off's ``nets_rerouted``:
+17 new nets (each used cell's output, which includes the register's ``QN`` into the next ``SI`` and the
+new half of each split drive net) and 25 released nets (the three drive nets, the ten buffered ``haddr``
+nets, ``hsel``, ``htrans[1]``, ``hwrite``, ``hready`` and its inverse, ``hresetn``, the hclk leaf, the
+chain link and the scan enable net, the two used groups' low tie nets and g35's high tie net). The goal
+is at most 43, which leaves room for the hold cell's net.
+
+Spare figures after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A used spare keeps its instance name, so the spare figures take the list of used spares
+(``build/revision/used_spares.txt``): a group with a used cell counts as incomplete, the register counts
+among the registers and is measured for reach like any other, and a spare whose input is off its group's
+low net and that is not listed fails the figures. Since the change moves no cell, the figures below were
+taken from release 1.2's top with the 17 cells of the plan counted as used. They are release 1.3's limits
+(``flow/spares/ofec_top_1.3.toml``), each reach rounded up to 0.1 um.
+
+=========================== ================ ================ =================
+figure                      release 1.2      release 1.3      release 1.2 limit
+=========================== ================ ================ =================
+spare cells                 555              538              555
+tie cells                   74               74               74
+complete groups             37               35               37
+share of standard cells     1.98%            1.93%            1.5% to 3.0%
+registers                   5,555            5,556            5,555
+reach, west strip < 110 um  52.7 um          52.7 um          55 um
+reach, west strip north end 8.8 um           11.1 um          25 um
+reach, east strip           19.5 um          19.5 um          25 um
+reach, station band         13.4 um          13.5 um          25 um
+=========================== ================ ================ =================
+
+Every region stays within its release 1.2 limit. With the hold cell in use, the spare count is 537 and the
+other figures do not change.
