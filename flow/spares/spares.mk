@@ -221,3 +221,23 @@ spares-drc-coverage:
 	    --def $(call spare_final,$(level)) --draw whole=$(SIGNOFF_OUT)/$(level)_spares/drc \
 	    $(foreach seed,$(SPARE_DRC_SEEDS_$(level)),--draw seed$(seed)=build/drc_draws/$(level)/seed$(seed)/drc) \
 	    --out build/checks/drc_coverage/$(level).txt $(SPARE_FIGURE_LEFS) || status=1;) exit $$status
+
+# release 1.3: the top after the metal-only change, with its used spares
+.PHONY: spare-figures-1.3
+spare-figures-1.3:
+	@mkdir -p build/checks/spares
+	python3 signoff/spares/spares.py --plan flow/spares/ofec_top_1.3.toml --group flow/spares/group.toml \
+	    --def build/revision/14_final.def --used build/revision/used_spares.txt --lef $(SPARE_FIGURE_LEFS) \
+	    --out build/checks/spares/ofec_top_1.3.txt
+
+# release 1.3: the windows that hold the change's added and removed shapes and its used spares, against the
+# whole run and any further draws of the sign-off's DRC on the changed top
+REVISION_DRC_SEEDS :=
+
+.PHONY: revision-drc-coverage
+revision-drc-coverage:
+	@mkdir -p build/checks/drc_coverage
+	$(PYTHON_EXE) flow/spares/drc_windows.py --def build/revision/14_final.def \
+	    --boxes build/revision/changed_shapes.txt --draw whole=$(SIGNOFF_OUT)/ofec_top_revision/drc \
+	    $(foreach seed,$(REVISION_DRC_SEEDS),--draw seed$(seed)=build/drc_draws/ofec_top_revision/seed$(seed)/drc) \
+	    --out build/checks/drc_coverage/ofec_top_1.3.txt $(SPARE_FIGURE_LEFS)

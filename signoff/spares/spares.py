@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Spare figures of one level of release 1.2, from its final DEF: spare and tie cell counts, their area
-and share of the level's standard cells, complete groups, and per region of the plan the reach from each
-register to its nearest complete group. Each figure is printed with its limit; the last line is
+"""Spare figures of one level from its final DEF: spare and tie cell counts, their area and share of the
+level's standard cells, complete groups, the spares' tie wiring against the list of used spares, and per
+region of the plan the reach from each register to its nearest complete group. The last line is
 "SPARES PASS <level>" or "SPARES FAIL <level>: <reasons>", and the exit status is 0 only on a pass."""
 
 import argparse
@@ -123,6 +123,95 @@ def read_layout(def_file, lefs):
     return layout
 
 
+def read_used(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Failed(f"used list {path} is missing")
+    names = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) > 1:
+            raise Failed(f"line {number} of used list {path} holds more than one name: {line.strip()}")
+        name = words[0].replace("\\", "")
+        if name in names:
+            raise Failed(f"used list {path} names {name} twice")
+        names.append(name)
+    return names
+
+
+def pin_directions(lefs, masters):
+    """{master: {pin: direction}} for the given masters, from the LEF files."""
+    found, master, pin = {}, None, None
+    for lef in lefs:
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master, pin = (words[1] if words[1] in masters else None), None
+            elif master and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif master and pin and words[:1] == ["DIRECTION"]:
+                found.setdefault(master, {})[pin] = words[1]
+            elif master and words == ["END", master]:
+                master, pin = None, None
+    missing = sorted(set(masters) - set(found))
+    if missing:
+        raise Failed(f"the LEF files give no pins for {', '.join(missing)}")
+    return found
+
+
+NET_ENTRY = re.compile(r"^[ \t]*- (\S+)([^+;]*)", re.M)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def spare_pin_nets(layout, def_file):
+    """{(instance, pin): net} for every pin of a spare_ instance that the DEF's NETS section connects."""
+    body = defdata.section(layout.text, "NETS")
+    declared = re.search(r"^NETS (\d+) ;", body.lstrip("\n"), re.M)
+    if not declared:
+        raise Failed(f"DEF {def_file} has no NETS section")
+    entries = 0
+    nets = {}
+    for match in NET_ENTRY.finditer(body):
+        entries += 1
+        net = match.group(1).replace("\\", "")
+        for instance, pin in CONNECTION.findall(match.group(2)):
+            instance = instance.replace("\\", "")
+            if not instance.startswith("spare_"):
+                continue
+            if (instance, pin) in nets:
+                raise Failed(f"DEF {def_file}: pin {instance}/{pin} is on the nets {nets[instance, pin]} and {net}")
+            nets[instance, pin] = net
+    if entries != int(declared.group(1)):
+        raise Failed(f"DEF {def_file}: NETS declares {declared.group(1)} and {entries} entries were read")
+    return nets
+
+
+def tie_wiring(spares, used, directions, nets, assume_used):
+    """Spares wired into logic without being listed, listed spares still tied low, and spare inputs on no net."""
+    unlisted, idle, floating = [], [], []
+    for cell in spares:
+        group = SPARE.match(cell.name).group(1)
+        low = f"spare_{group}_low"
+        listed = cell.name in used
+        if listed and assume_used:
+            continue
+        inputs = [pin for pin, direction in directions[cell.master].items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in directions[cell.master].items() if direction == "OUTPUT"]
+        on = {pin: nets.get((cell.name, pin)) for pin in inputs + outputs}
+        floating += [f"{cell.name}/{pin}" for pin in inputs if on[pin] is None]
+        if listed:
+            if all(on[pin] == low for pin in inputs):
+                idle.append(cell.name)
+            continue
+        wired = [f"{pin} on {on[pin]}" for pin in inputs if on[pin] not in (None, low)]
+        wired += [f"{pin} on {on[pin]}" for pin in outputs if on[pin] is not None]
+        if wired:
+            unlisted.append(f"{cell.name} ({', '.join(wired)})")
+    return unlisted, idle, floating
+
+
 def standard(cell, sizes):
     return (cell.master in sizes and abs(cell.height - ROW_HEIGHT) < 1e-6 and not cell.fill
             and not cell.master.startswith("TAPCELL"))
@@ -149,7 +238,7 @@ def nearest_group(point, groups):
     return math.sqrt(best), best_group
 
 
-def measure(plan, masters, layout):
+def measure(plan, masters, layout, lefs, nets, used=(), listed=False, assume_used=False):
     """Returns the report's lines and the list of failed figures."""
     lines, failed = [], []
     level, groups = plan["level"], plan["groups"]
@@ -174,14 +263,26 @@ def measure(plan, masters, layout):
         members.setdefault(group, {})[kind] = cell
         if cell.master != masters[kind]:
             wrong_master.append(cell)
-    added = spares + ties
-    unsized = sorted({cell.master for cell in added if cell.master not in layout.sizes})
+    unsized = sorted({cell.master for cell in spares + ties if cell.master not in layout.sizes})
     if unsized:
         raise Failed(f"no LEF SIZE for the spare masters {', '.join(unsized)}")
-    complete = {group: [cell.centre for cell in kinds.values()] for group, kinds in sorted(members.items())
-                if len(kinds) == len(masters)}
-    incomplete = sorted(set(members) - set(complete))
 
+    # used spares
+    spare_names = {cell.name for cell in spares}
+    strangers = [name for name in used if name not in spare_names]
+    if strangers:
+        raise Failed(f"the used list names {', '.join(strangers[:4])}{' ...' if len(strangers) > 4 else ''}, "
+                     f"not a spare cell of the DEF")
+    used_cells = [cell for cell in spares if cell.name in used]
+    used_groups = {SPARE.match(name).group(1) for name in used}
+    free = [cell for cell in spares if cell.name not in used]
+    complete = {group: [cell.centre for cell in kinds.values()] for group, kinds in sorted(members.items())
+                if len(kinds) == len(masters) and group not in used_groups}
+    incomplete = sorted(set(members) - set(complete) - used_groups)
+    directions = pin_directions(lefs, {cell.master for cell in spares})
+    unlisted, idle, floating = tie_wiring(spares, set(used), directions, nets, assume_used)
+
+    added = free + ties
     released_area = sum(cell.width * cell.height for cell in released)
     added_area = sum(cell.width * cell.height for cell in added)
     if not released:
@@ -189,7 +290,7 @@ def measure(plan, masters, layout):
     count_share = 100.0 * len(added) / len(released)
     area_share = 100.0 * added_area / released_area
     in_keep_out = []
-    for cell in added:
+    for cell in spares + ties:
         names = [box["name"] for box in plan["keep_out"] if in_boxes(cell.centre, box["boxes"])]
         if names:
             in_keep_out.append((cell, " and ".join(names)))
@@ -202,19 +303,42 @@ def measure(plan, masters, layout):
         if ok is False:
             failed.append(reason or figure)
 
-    need = groups * len(cell_names)
-    row("spare cells (without ties)", f"{len(spares)}", f"== {need}", len(spares) == need,
-        f"spare cells {len(spares)}, planned {need}")
+    def some(names):
+        return ", ".join(names[:4]) + (" ..." if len(names) > 4 else "")
+
+    need = groups * len(cell_names) - len(used)
+    row("spare cells (without ties)", f"{len(free)}", f"== {need}", len(free) == need,
+        f"spare cells {len(free)}, planned {need}" + (f" after {len(used)} used" if used else ""))
+    if listed:
+        row("used spares, left out of these figures", f"{len(used_cells)}", "-", None)
     row("tie cells", f"{len(ties)}", f"== {groups * 2}", len(ties) == groups * 2,
         f"tie cells {len(ties)}, planned {groups * 2}")
-    row("complete groups", f"{len(complete)}", f"== {groups}", len(complete) == groups,
-        f"complete groups {len(complete)}, planned {groups}"
+    whole = groups - len(used_groups)
+    row("complete groups", f"{len(complete)}", f"== {whole}", len(complete) == whole,
+        f"complete groups {len(complete)}, planned {whole}"
         + (f" (incomplete: {', '.join(incomplete[:6])}{' ...' if len(incomplete) > 6 else ''})"
            if incomplete else ""))
+    if listed:
+        row("groups with a used spare", f"{len(used_groups)}", "-", None)
     row("spares with a master other than the group's", f"{len(wrong_master)}", "== 0", not wrong_master,
         "spares with another master: " + ", ".join(f"{cell.name} ({cell.master})" for cell in wrong_master[:4]))
     row("spare_ instances outside the plan's names", f"{len(unknown)}", "== 0", not unknown,
         "spare_ instances outside the plan's names: " + ", ".join(cell.name for cell in unknown[:4]))
+
+    # tie wiring
+    # Without a used list these rows show only on a failure, to keep release 1.2's reports as they were.
+    if listed or unlisted:
+        row("spares wired but not on the used list", f"{len(unlisted)}", "== 0", not unlisted,
+            "spares wired but not on the used list: " + some(unlisted))
+    if listed and assume_used:
+        row("listed spares with all inputs still tied low", "-", "not checked", None)
+    elif listed:
+        row("listed spares with all inputs still tied low", f"{len(idle)}", "== 0", not idle,
+            "listed spares with all inputs still tied low: " + some(idle))
+    if listed or floating:
+        row("spare inputs on no net", f"{len(floating)}", "== 0", not floating,
+            "spare inputs on no net: " + some(floating))
+
     row("spare and tie area (um2)", f"{added_area:.2f}", "-", None)
     row("released standard cells", f"{len(released)}", "-", None)
     row("released standard-cell area (um2)", f"{released_area:.2f}", "-", None)
@@ -227,8 +351,11 @@ def measure(plan, masters, layout):
         "spares inside a keep-out: " + ", ".join(f"{cell.name} in '{name}'" for cell, name in in_keep_out[:4])
         + (" ..." if len(in_keep_out) > 4 else ""))
 
-    registers = [cell for cell in layout.cells if cell.register and not cell.name.startswith("spare_")]
+    used_flops = [cell for cell in used_cells if cell.register]
+    registers = [cell for cell in layout.cells if cell.register and not cell.name.startswith("spare_")] + used_flops
     row("registers", f"{len(registers)}", "> 0", bool(registers), "no registers found in the layout")
+    if listed:
+        row("used spare flip-flops among the registers", f"{len(used_flops)}", "-", None)
 
     reach = {}
     for cell in registers:
@@ -281,12 +408,21 @@ def run(args):
     design = re.search(r"^DESIGN (\S+) ;", layout.text, re.M)
     if not design or design.group(1) != level:
         raise Failed(f"the DEF's design is {design.group(1) if design else 'not named'}, the plan's level is {level}")
-    head = [f"Spare figures of {level} (release 1.2)",
+    used = read_used(args.used) if args.used else []
+    nets = spare_pin_nets(layout, args.def_file)
+    title = f"Spare figures of {level} (release 1.2)"
+    if args.used:
+        title = f"Spare figures of {level} with {len(used)} used spares"
+    head = [title,
             f"DEF   {args.def_file}",
             f"plan  {args.plan}: {plan['groups']} groups of {len(masters) - 2} cells and 2 ties, "
-            f"{len(plan['regions'])} regions, {len(plan['keep_out'])} keep-out boxes",
-            ""]
-    lines, failed = measure(plan, masters, layout)
+            f"{len(plan['regions'])} regions, {len(plan['keep_out'])} keep-out boxes"]
+    if args.used:
+        groups = sorted({SPARE.match(name).group(1) for name in used if SPARE.match(name)})
+        head.append(f"used  {args.used}: {len(used)} spares of the groups {' '.join(groups) or '-'}"
+                    + (", taken as used without a check of their nets" if args.assume_used else ""))
+    head.append("")
+    lines, failed = measure(plan, masters, layout, args.lef, nets, used, bool(args.used), args.assume_used)
     lines = head + lines + [""]
     if failed:
         lines.append(f"SPARES FAIL {level}: {'; '.join(failed)}")
@@ -313,8 +449,14 @@ def main(argv=None):
     parser.add_argument("--group", required=True, help="the group's composition, flow/spares/group.toml")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--used", help="used spare instances, one a line")
+    parser.add_argument("--assume-used", action="store_true",
+                        help="take the used list as it stands, without checking the listed spares' nets "
+                             "(for figures computed ahead of the change on the unchanged layout)")
     parser.add_argument("--out", help="also write the report to this file")
     args = parser.parse_args(argv)
+    if args.assume_used and not args.used:
+        parser.error("--assume-used needs --used")
 
     status = 0
     try:

@@ -53,6 +53,23 @@ def lefs():
     return [str(path) for path in found]
 
 
+def pin_directions():
+    """{master: {pin: direction}} of the group's masters, read from the kit's RVT LEF."""
+    group = tomllib.loads(GROUP.read_text())
+    wanted = {cell["master"] for cell in group["cell"]}
+    found, master, pin = {}, None, None
+    for line in open(lefs()[0]):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            master = words[1] if words[1] in wanted else None
+        elif master and words[:1] == ["PIN"]:
+            pin = words[1]
+        elif master and words[:1] == ["DIRECTION"] and words[1] in ("INPUT", "OUTPUT"):
+            found.setdefault(master, {})[pin] = words[1]
+    assert set(found) == wanted, f"no pins in the LEF for {wanted - set(found)}"
+    return found
+
+
 def dbu(value):
     return round(value * UNITS)
 
@@ -86,7 +103,34 @@ def registers(extra=()):
     return cells + list(extra)
 
 
-def write_def(path, spares, regs, broken=False):
+def tie_nets(spares, wiring=None):
+    """Net name to its (instance, pin) list: every spare input on its group's low net, each tie on its own net,
+    then the changes of the wiring, {(instance, pin): net or None}."""
+    directions = pin_directions()
+    pins = {}
+    for name, master, _, _ in spares:
+        group = name.split("_")[1]
+        if name.endswith("_tie_low"):
+            pins[name, "L"] = f"spare_{group}_low"
+        elif name.endswith("_tie_high"):
+            pins[name, "H"] = f"spare_{group}_high"
+        else:
+            for pin, direction in directions[master].items():
+                if direction == "INPUT":
+                    pins[name, pin] = f"spare_{group}_low"
+    pins.update(wiring or {})
+    nets = {}
+    for (instance, pin), net in pins.items():
+        if net is not None:
+            nets.setdefault(net, []).append((instance, pin))
+    return nets
+
+
+def escaped(name):
+    return name.replace("_", "\\_") if name == "spare_g01_flop1" else name
+
+
+def write_def(path, spares, regs, broken=False, wiring=None):
     rows = int(DIE[1] / ROW)
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {LEVEL} ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE[0])} {dbu(DIE[1])} ) ;"]
@@ -113,24 +157,39 @@ def write_def(path, spares, regs, broken=False):
         # a component written over two lines, which the DEF reader does not take: the cell must not be lost
         components.append("- _odd_ INVx1_ASAP7_75t_R\n      + PLACED ( 5000 5000 ) N ;")
     # the spare named with escapes, as a DEF writer may give it
-    components = [line.replace("- spare_g01_flop1 ", "- spare\\_g01\\_flop1 ") for line in components]
+    components = [line.replace("- spare_g01_flop1 ", f"- {escaped('spare_g01_flop1')} ") for line in components]
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += ["    " + line for line in components]
-    lines += ["END COMPONENTS", "END DESIGN", ""]
+    lines.append("END COMPONENTS")
+    nets = tie_nets(spares, wiring)
+    lines.append(f"NETS {len(nets)} ;")
+    for net, pins in nets.items():
+        connections = [f"( {escaped(instance)} {pin} )" for instance, pin in pins]
+        # five connections a line, as the DEF writer folds long nets
+        folded = ["      " + " ".join(connections[start:start + 5]) for start in range(0, len(connections), 5)]
+        lines.append(f"    - {net}\n" + "\n".join(folded) + " + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines += ["END DESIGN", ""]
     path.write_text("\n".join(lines))
     return path
 
 
-def run(tmp_path, spares=None, regs=None, plan=PLAN, broken=False, write=True):
+def run(tmp_path, spares=None, regs=None, plan=PLAN, broken=False, write=True, wiring=None, used=None,
+        assume_used=False):
     plan_file = tmp_path / "plan.toml"
     plan_file.write_text(plan)
     def_file = tmp_path / "6_final.def"
     if write:
         write_def(def_file, spare_cells() if spares is None else spares, registers() if regs is None else regs,
-                  broken)
+                  broken, wiring)
     out = tmp_path / "report" / "spares.txt"
+    options = []
+    if used is not None:
+        used_file = tmp_path / "used_spares.txt"
+        used_file.write_text(used)
+        options += ["--used", str(used_file)] + (["--assume-used"] if assume_used else [])
     result = subprocess.run([sys.executable, str(SCRIPT), "--plan", str(plan_file), "--group", str(GROUP),
-                             "--def", str(def_file), "--lef", *lefs(), "--out", str(out)],
+                             "--def", str(def_file), "--lef", *lefs(), "--out", str(out), *options],
                             capture_output=True, text=True, timeout=120)
     print(result.stdout, result.stderr)
     last = result.stdout.strip().splitlines()[-1]
@@ -222,3 +281,105 @@ def test_no_registers_fails(tmp_path):
     result, last, _ = run(tmp_path, regs=[])
     assert result.returncode == 1
     assert "no registers found in the layout" in last
+
+
+# a change that uses three spares of g00: an inverter, an AO21 with one input on the high net and one left
+# on the low net, and a flip-flop on hclk
+CHANGE = {
+    ("_00000_", "Y"): "eco_sel",
+    ("spare_g00_inv1", "A"): "eco_sel",
+    ("spare_g00_inv1", "Y"): "eco_sel_n",
+    ("spare_g00_ao21", "A1"): "eco_sel_n",
+    ("spare_g00_ao21", "B"): "spare_g00_high",
+    ("spare_g00_ao21", "Y"): "eco_next",
+    ("spare_g00_flop0", "CLK"): "hclk",
+    ("spare_g00_flop0", "D"): "eco_next",
+    ("spare_g00_flop0", "QN"): "eco_q_n",
+    ("_00001_", "A"): "eco_q_n",
+}
+USED = """# spares of the change
+spare_g00_inv1
+spare_g00_ao21   # B on the high net
+spare_g00_flop0
+"""
+# g00 is no longer complete, so the west registers reach g01
+WIDE_PLAN = PLAN.replace("reach_um = 40.0", "reach_um = 80.0")
+
+
+def test_used_spares_pass(tmp_path):
+    result, last, _ = run(tmp_path, plan=WIDE_PLAN, wiring=CHANGE, used=USED)
+    assert result.returncode == 0
+    assert last == f"SPARES PASS {LEVEL}"
+    assert f"used  {tmp_path / 'used_spares.txt'}: 3 spares of the groups g00" in result.stdout
+    assert value(result.stdout, "spare cells (without ties)") == ("27", "PASS")
+    assert value(result.stdout, "used spares, left out of these figures") == ("3", "report")
+    assert value(result.stdout, "complete groups") == ("1", "PASS")
+    assert value(result.stdout, "groups with a used spare") == ("1", "report")
+    assert value(result.stdout, "spares wired but not on the used list") == ("0", "PASS")
+    assert value(result.stdout, "listed spares with all inputs still tied low") == ("0", "PASS")
+    assert value(result.stdout, "spare inputs on no net") == ("0", "PASS")
+    assert value(result.stdout, "share of standard-cell count (%)") == ("1.89", "PASS")
+    assert value(result.stdout, "registers") == ("41", "PASS")
+    assert value(result.stdout, "used spare flip-flops among the registers") == ("1", "report")
+    west = line_of(result.stdout, "west").split()
+    assert west[1] == "21" and 40.0 < float(west[2]) <= 80.0 and west[-1] == "(g01)"
+
+
+def test_assumed_use_gives_the_same_figures(tmp_path):
+    wired, _, _ = run(tmp_path, plan=WIDE_PLAN, wiring=CHANGE, used=USED)
+    result, last, _ = run(tmp_path, plan=WIDE_PLAN, used=USED, assume_used=True)
+    assert result.returncode == 0 and last == f"SPARES PASS {LEVEL}"
+    assert value(result.stdout, "listed spares with all inputs still tied low") == ("-", "report")
+    figures = [line for line in wired.stdout.splitlines()[5:] if "tied low" not in line]
+    assert figures == [line for line in result.stdout.splitlines()[5:] if "tied low" not in line]
+
+
+def test_unlisted_used_spare_fails(tmp_path):
+    used = USED.replace("spare_g00_ao21", "# spare_g00_ao21")
+    result, last, _ = run(tmp_path, plan=WIDE_PLAN, wiring=CHANGE, used=used)
+    assert result.returncode == 1
+    assert value(result.stdout, "spares wired but not on the used list") == ("1", "FAIL")
+    assert last == (f"SPARES FAIL {LEVEL}: spares wired but not on the used list: "
+                    "spare_g00_ao21 (A1 on eco_sel_n, B on spare_g00_high, Y on eco_next)")
+
+
+def test_used_spares_without_a_list_fail(tmp_path):
+    result, last, _ = run(tmp_path, plan=WIDE_PLAN, wiring=CHANGE)
+    assert result.returncode == 1
+    assert "spares wired but not on the used list: spare_g00_inv1 (A on eco_sel, Y on eco_sel_n)" in last
+    assert "spare_g00_ao21" in last and "spare_g00_flop0 (CLK on hclk, D on eco_next, QN on eco_q_n)" in last
+
+
+def test_listed_spare_still_tied_low_fails(tmp_path):
+    result, last, _ = run(tmp_path, plan=WIDE_PLAN, wiring=CHANGE, used=USED + "spare_g01_nor2\n")
+    assert result.returncode == 1
+    assert last.startswith(f"SPARES FAIL {LEVEL}: listed spares with all inputs still tied low: spare_g01_nor2; ")
+
+
+def test_spare_input_on_no_net_fails(tmp_path):
+    result, last, _ = run(tmp_path, wiring={("spare_g00_hold", "A"): None, ("spare_g01_xor2", "B"): None})
+    assert result.returncode == 1
+    assert last == f"SPARES FAIL {LEVEL}: spare inputs on no net: spare_g00_hold/A, spare_g01_xor2/B"
+
+
+def test_unread_nets_fail(tmp_path):
+    def_file = write_def(tmp_path / "6_final.def", spare_cells(), registers())
+    text = def_file.read_text()
+    declared = re.search(r"^NETS (\d+) ;", text, re.M).group(1)
+    def_file.write_text(text.replace(f"NETS {declared} ;", f"NETS {int(declared) + 1} ;"))
+    result, last, _ = run(tmp_path, write=False)
+    assert result.returncode == 1
+    assert last == f"SPARES FAIL {LEVEL}: DEF {def_file}: NETS declares {int(declared) + 1} and {declared} entries were read"
+
+    def_file.write_text(text[:text.index("NETS ")] + "END DESIGN\n")
+    result, last, _ = run(tmp_path, write=False)
+    assert result.returncode == 1
+    assert last == f"SPARES FAIL {LEVEL}: DEF {def_file} has no NETS section"
+
+
+def test_used_list_naming_no_spare_fails(tmp_path):
+    for name in ("spare_g00_tie_low", "spare_g02_inv1", "spare_g00_inv1 spare_g00_ao21"):
+        result, last, _ = run(tmp_path, wiring=CHANGE, used=name + "\n")
+        assert result.returncode == 1
+        assert last.startswith(f"SPARES FAIL {LEVEL}: ")
+        assert "not a spare cell of the DEF" in last or "holds more than one name" in last
