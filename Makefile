@@ -335,6 +335,10 @@ $(HANDOFF)/manifest.txt: flow/handoff_manifest.py $(HANDOFF_FILES) $(subst :, ,$
 
 # release 1.1, made as an ECO on the top of release 1.0
 include eco/eco.mk
+include eco/revision/sources.mk
 
 # release 1.2, spare groups on the released layouts
 include flow/spares/spares.mk
+
+# release 1.3, the REVISION register from the top's spare cells
+include flow/revision/revision.mk

@@ -814,10 +814,12 @@ release 1.2 were routed, and its wires are then encoded into the changed databas
 The new wiring uses M2, M3 and M4 with V1, V2 and V3. In a box of the west strip from 88 um to the die's
 north edge the free share of track length is 83.7% on M2, 80.2% on M3, 63.2% on M4 and 73.1% on M5
 (``flow/revision/tracks.py`` on release 1.2's top), so three layers hold the branches near the bus port
-buffers without M5, where the port pins of ``hrdata`` stand. The change therefore touches six mask layers,
-V1, M2, V2, M3, V3 and M4. M1 and every layer from V4 up are those of release 1.2, and the release 1.3
-sign-off keeps them in ``[frozen]`` with ports, pins, pin order, outline, placement, base layers and the
-clock tree, the register excepted.
+buffers without M5, where the port pins of ``hrdata`` stand. Each new V1 via also lands a pad on M1 over
+the pin that it reaches. The change therefore touches seven mask layers, M1 (via pads only), V1, M2, V2,
+M3, V3 and M4. Every layer from V4 up is that of release 1.2, and the release 1.3 sign-off keeps them in
+``[frozen]`` with ports, pins, pin order, outline, placement, base layers and the clock tree, the
+register excepted. The plan first kept M1 as well, which the first try's ``frozen`` check showed to be
+wrong (run record "Release 1.3: the REVISION register by a metal-only ECO").
 
 The 42 nets whose wiring the change creates or changes are counted for the sign-off's ``nets_rerouted``:
 17 new nets (each used cell's output, which includes the register's ``QN`` into the next ``SI`` and the

@@ -10,12 +10,12 @@ def = "build/revision/14_final.def"
 gds = "build/revision/ofec_top.gds"
 
 # Every cell, fill included, stays as released, and the change's wires keep to M2, M3 and M4 with the vias
-# V1, V2 and V3 between them, so M1 and every layer from V4 up are as released. The used flip-flop joins
-# the hclk tree as a new sink.
+# V1, V2 and V3 between them, whose M1 pads land on the cells' pins, so every layer from V4 up is as
+# released. The used flip-flop joins the hclk tree as a new sink.
 [frozen]
 start = "build/spares/ofec_top/14_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["spare_g35_flop0"]
 reason = "the spare flip-flop that becomes the REVISION register is clocked from a leaf of the hclk tree"
 
