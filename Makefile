@@ -174,22 +174,31 @@ bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's ($(BUS_PLAN_DEF))" \
 	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
 
-# Sign-off from the sources. make signoff signs off the newest release, 1.2: the partitions of release 1.0
-# to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups on all three, the sign-off
-# command on the three levels of release 1.2, and the project's own checks on its top. make signoff-1.0 and
-# make signoff-1.1 sign off the earlier releases as they were. Every step runs even when one before it
-# fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
+# Sign-off from the sources. make signoff signs off the newest release, 1.3: the partitions of release 1.0
+# to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups on all three, the
+# REVISION change on the top of release 1.2, the sign-off command on the partitions of release 1.2 and the
+# top of release 1.3, and the project's own checks. make signoff-1.0, make signoff-1.1 and make
+# signoff-1.2 sign off the earlier releases as they were. Every step runs even when one before it fails,
+# and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
 SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
 SIGNOFF_1.2 := ofec_lane_spares ofec_gearbox_spares ofec_top_spares
+SIGNOFF_1.3 := ofec_lane_spares ofec_gearbox_spares ofec_top_revision
 
 # $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
 check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-layouts $(foreach release,1.0 1.1 1.2,signoff-runs-$(release) \
-        signoff-checks-$(release))
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-layouts \
+        $(foreach release,1.0 1.1 1.2 1.3,signoff-runs-$(release) signoff-checks-$(release))
 signoff: signoff-layouts
+	$(MAKE) revision
+	-$(MAKE) signoff-runs-1.3
+	-$(MAKE) -k signoff-checks-1.3
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.3),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary_1.3.txt
+
+signoff-1.2: signoff-layouts
 	-$(MAKE) signoff-runs-1.2
 	-$(MAKE) -k signoff-checks-1.2
 	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.2),$(SIGNOFF_OUT)/$(level)/report.json) \
@@ -212,7 +221,7 @@ signoff-layouts: ofec_lane ofec_gearbox top-gds top-routed-picture
 	$(MAKE) eco
 	$(MAKE) spares
 
-$(foreach release,1.0 1.1 1.2,signoff-runs-$(release)): signoff-runs-%:
+$(foreach release,1.0 1.1 1.2 1.3,signoff-runs-$(release)): signoff-runs-%:
 	for level in $(SIGNOFF_$*); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level; \
 	done
@@ -252,6 +261,24 @@ signoff-checks-1.2:
 	$(call check,spare-figures,spare figures,build/checks/summary_1.2.txt)
 	$(call check,bus-plan-check BUS_PLAN_DEF=build/spares/ofec_top/14_final.def \
 	    BUS_PLAN_CHECK=build/checks/bus_plan_spares,spares bus-plan,build/checks/summary_1.2.txt)
+
+signoff-checks-1.3:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary_1.3.txt
+	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.3.txt)
+	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.3.txt || \
+	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.3.txt
+	$(call check,revision-bench,revision bench,build/checks/summary_1.3.txt)
+	$(call check,scan-check-spares-ofec_lane scan-check-spares-ofec_gearbox scan-check-revision,\
+	    revision scan-check,build/checks/summary_1.3.txt)
+	$(call check,reset-check-revision,revision reset-check,build/checks/summary_1.3.txt)
+	$(call check,flat-timing-revision,revision flat-timing,build/checks/summary_1.3.txt)
+	$(call check,figures-revision,revision figures,build/checks/summary_1.3.txt)
+	$(call check,spare-figures-ofec_lane spare-figures-ofec_gearbox spare-figures-1.3,\
+	    revision spare figures,build/checks/summary_1.3.txt)
+	$(call check,revision-drc-coverage,revision drc coverage,build/checks/summary_1.3.txt)
+	$(call check,bus-plan-check BUS_PLAN_DEF=build/revision/14_final.def \
+	    BUS_PLAN_CHECK=build/checks/bus_plan_revision,revision bus-plan,build/checks/summary_1.3.txt)
 
 # Hand-off views of the top and of the partitions as the top uses them, from their routed databases. Each
 # GDS is streamed a second time, and the manifest fails unless both streams are equal byte for byte and the

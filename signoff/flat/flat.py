@@ -29,6 +29,9 @@ class Missing(Exception):
     pass
 
 
+CELLS = []
+
+
 def show(path):
     path = Path(path)
     return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
@@ -132,6 +135,7 @@ def session(mode, corner, inputs, libraries, out):
         "FLAT_SPEFS": " ".join(spefs),
         "FLAT_SDC": str(ROOT / "constraints" / f"ofec_top.{mode}.sdc"),
         "FLAT_CLOCKS": "1" if (mode, corner) == ("func", "slow") else "0",
+        "FLAT_CELLS": " ".join(CELLS),
     }
     with open(folder / "timing.log", "w") as handle:
         done = subprocess.run(["sta", "-no_init", "-exit", str(ROOT / "signoff" / "flat" / "timing.tcl")],
@@ -150,6 +154,8 @@ def parse(folder):
         if words[0] in ("group_setup", "group_hold"):
             found.setdefault("groups", {})[(words[0].split("_")[1], words[1])] = \
                 None if words[2] == "none" else float(words[2])
+        elif words[0].startswith(("clock_", "cell_")) and len(words) == 3:
+            found.setdefault("named", {})[(words[0], words[1])] = None if words[2] == "none" else float(words[2])
         elif words[0] in ("crossing_setup", "crossing_hold"):
             found["crossing"].append([words[0].split("_")[1], float(words[1])] + words[2:])
         elif len(words) == 2 and re.fullmatch(r"-?[\d.]+(e-?\d+)?", words[1]):
@@ -172,7 +178,10 @@ def main():
     parser.add_argument("--estimate", action="store_true",
                         help="let a placed layout in, with parasitics estimated from placement (a trial only)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cell", action="append", default=[],
+                        help="also report the worst paths into and out of this cell, such as a changed register")
     options = parser.parse_args()
+    CELLS.extend(options.cell)
     out = ROOT / options.out
     out.mkdir(parents=True, exist_ok=True)
     chosen = dict(item.split("=", 1) for item in options.layout)
@@ -257,6 +266,16 @@ def main():
         for (check, group), slack in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
             shown = "none through it" if slack is None else f"{slack:>8.1f}"
             print(f"{mode:<6} {corner:<6} {check:<5} {group:<18} {shown}")
+
+    print("\nworst paths by capturing clock, and into and out of the named cells (ps)")
+    for (mode, corner), found in results.items():
+        named = found.get("named", {})
+        for (kind, name), slack in sorted(named.items()):
+            shown = "none" if slack is None else f"{slack:>8.1f}"
+            print(f"{mode:<6} {corner:<6} {kind:<16} {name:<30} {shown}")
+        for cell in CELLS:
+            if all(named.get((f"cell_{check}_{way}", cell)) is None for check in CHECKS for way in ("to", "from")):
+                failed.append(f"{mode}/{corner} no path into or out of {cell}")
 
     for clock, pin in results.get(("func", "slow"), {}).get("reference", []):
         print(f"port budgets of {clock} count from {pin} (the register nearest the mean arrival of every level)")

@@ -133,6 +133,32 @@ foreach {group patterns} $port_groups {
     }
 }
 
+# worst paths captured by each clock, and into and out of the cells that FLAT_CELLS names
+foreach clock [all_clocks] {
+    foreach {check side} {setup max hold min} {
+        set slack none
+        foreach end [find_timing_paths -to $clock -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set slack [format %.2f [get_property $end slack]]
+        }
+        puts $summary "clock_$check [get_name $clock] $slack"
+    }
+}
+foreach name [expr {[info exists ::env(FLAT_CELLS)] ? $::env(FLAT_CELLS) : ""}] {
+    set cell [get_cells -quiet $name]
+    foreach {check side} {setup max hold min} {
+        foreach way {to from} {
+            set slack none
+            if {[llength $cell]} {
+                foreach end [find_timing_paths -$way $cell -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                    set slack [format %.2f [get_property $end slack]]
+                }
+                report_checks -$way $cell -path_delay $side -fields {slew cap} -digits 2 >> $out/cells.rpt
+            }
+            puts $summary "cell_${check}_$way $name $slack"
+        }
+    }
+}
+
 # clock arrivals at every flop and bank clock pin of clk
 if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
     set sinks [all_registers -clock clk -edge_triggered -clock_pins]

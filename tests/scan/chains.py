@@ -216,6 +216,8 @@ def main():
                         nargs="*", default=[])
     parser.add_argument("--stub-file")
     parser.add_argument("--spares", help="spare flops allowed off the chains, one instance name a line")
+    parser.add_argument("--on-chain", action="append", default=[], metavar="CHAIN=FLOP",
+                        help="a flop that must be on that chain, such as a used spare")
     args = parser.parse_args()
 
     spares = read_spares(args.spares) if args.spares is not None else set()
@@ -266,6 +268,14 @@ def main():
             shown = sorted(names)
             more = f" and {len(shown) - 10} more" if len(shown) > 10 else ""
             print(f"{len(shown)} {problem}: {' '.join(shown[:10])}{more}")
+    for wanted in args.on_chain:
+        chain, _, flop = wanted.partition("=")
+        members = traces[int(chain)][0] if chain.isdigit() and int(chain) < count else []
+        if flop in members:
+            print(f"{flop} on chain {chain}, flop {members.index(flop) + 1} of {len(members)}")
+        else:
+            failures += 1
+            print(f"{flop} is not on chain {chain}")
     if failures or on_chains + len(spares_off) != len(flops):
         return 1
 

@@ -56,7 +56,11 @@ if [[ -n ${SCAN_SPARES:-} ]]; then
   echo "spare list $SCAN_SPARES"
   spares=(--spares "$SCAN_SPARES")
 fi
-python3 tests/scan/chains.py "$netlist" --top "$level" --bench "$work/scan_tb.sv" "${spares[@]}" \
+on_chain=()
+for wanted in ${SCAN_ON_CHAIN:-}; do
+  on_chain+=(--on-chain "$wanted")
+done
+python3 tests/scan/chains.py "$netlist" --top "$level" --bench "$work/scan_tb.sv" "${spares[@]}" "${on_chain[@]}" \
   ${stubs[@]:+--stubs "${stubs[@]}" --stub-file "$work/partitions.v"} | tee "$work/chains.txt"
 [[ ${PIPESTATUS[0]} == 0 ]] || fail "chain trace"
 

@@ -102,3 +102,28 @@ def test_unreadable_list_fails(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1
     assert "spare list" in result.stderr
+
+
+def test_flop_on_its_chain_passes(tmp_path):
+    netlist = tmp_path / "scan_small.v"
+    netlist.write_text(NETLIST)
+    listing = tmp_path / "spare_flops.txt"
+    listing.write_text("spare_g00_flop0\n")
+    command = [sys.executable, str(CHAINS), str(netlist), "--top", "scan_small", "--spares", str(listing),
+               "--on-chain", "0=count_q[1]$_DFF_P_"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "count_q[1]$_DFF_P_ on chain 0, flop 2 of 2" in result.stdout
+
+
+@pytest.mark.parametrize("wanted", ["0=spare_g00_flop0", "1=count_q[1]$_DFF_P_"])
+def test_flop_off_its_chain_fails(tmp_path, wanted):
+    netlist = tmp_path / "scan_small.v"
+    netlist.write_text(NETLIST)
+    listing = tmp_path / "spare_flops.txt"
+    listing.write_text("spare_g00_flop0\n")
+    command = [sys.executable, str(CHAINS), str(netlist), "--top", "scan_small", "--spares", str(listing),
+               "--on-chain", wanted]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert f"{wanted.split('=')[1]} is not on chain {wanted.split('=')[0]}" in result.stdout
