@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements, by working concrete cases through it.
 A second review later added cases R2-1 to R2-3, and a third, of the bit-level interleave that fixed R2-1,
 added R3-1 to R3-4. The plan of release 1.2's spare cells was read against the sign-off command's
-notes, the floorplan and the project's checks, which added SP-1 to SP-5. Each row gives the failing case, its severity, the fix now
+notes, the floorplan and the project's checks, which added SP-1 to SP-5, and the plan of release 1.3's
+REVISION register by a metal-only change was read against the same notes, the specification's section
+Spare cells, the spare stage and the project's checks, which added RV-1 to RV-5. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. A row whose test or run
 has not been made yet says so.
 
@@ -202,3 +204,53 @@ has not been made yet says so.
      - The DRC draws in the run record Spare cells of release 1.2: every draw passed, and 10 of 10, 25 of
        28 and 34 of 37 groups lie in checked tiles; the six left reach into edge and station band
        tiles that no draw chose, listed there.
+   * - RV-1
+     - serious
+     - The spare stage routes every net that is not held, whole, on the chosen layers. In release 1.3 the
+       touched nets already exist (the hclk leaf with 14 pins, the ``hrdata`` drive nets, the chain
+       link), so each would lose its released wiring, the kept layers would fail in ``frozen``, and every
+       sink of the leaf would get new wire.
+     - Touched nets keep their released shapes. Only the pieces that a cut frees are deleted, and only the
+       new branches are routed, from a pin that the released wiring reaches, and spliced in
+       (``flow/revision/wires.py``, specification, Use of the spares in release 1.3). The changed layers
+       are the union of every added and removed shape, the cut tie wiring and the new vias' M1 pads
+       included.
+     - The release 1.3 top's whole sign-off run, ``frozen`` with its kept layers passing, and the top's
+       hclk arrival before and after (run record of the REVISION ECO).
+   * - RV-2
+     - serious
+     - ``nets_rerouted`` counts new nets (release 1.2's 37 were all new tie nets), but a count of the
+       existing nets alone would miss the new ones (gate outputs, the flop's ``QN`` to the next ``SI``,
+       the new halves of split nets) and break a goal committed before the first try.
+     - The goal counts every net whose wiring is created or changed: 17 new and 25 released nets, with
+       room for the hold cell's net (at most 43).
+     - The goals of the release 1.3 top's whole sign-off run.
+   * - RV-3
+     - serious
+     - The spare figures find spares and complete groups by instance name, and a used spare keeps its
+       name, so every group would still read complete and the new register would be left out of the
+       reach.
+     - The spare figures take the list of used spares, count their groups incomplete, measure the used
+       flip-flop's reach as a register's, and fail on a spare wired off its low net that is not listed.
+     - ``make spare-figures-1.3`` on release 1.3; the unit tests (``tests/spares/test_spares.py``), and the
+       script on release 1.3's top with the register left off the list, which fails.
+   * - RV-4
+     - serious
+     - The DRC coverage count boxes only the spare groups and their tie wiring, so windows that hold the
+       change's new wires on other nets and layers would be counted as covered or not at all.
+     - The count takes the boxes of every added and removed shape and every used spare on all layers
+       (``flow/spares/drc_windows.py --boxes``), and further draws run until they cover them; a window
+       that no draw reaches is listed with that reason.
+     - ``make revision-drc-coverage`` and the DRC draws in the run record of the REVISION ECO; the unit
+       tests (``tests/spares/test_drc_windows.py``) see it fail on an unchecked window.
+   * - RV-5
+     - serious
+     - A resynthesized netlist shares no gate or net names with the scan-stitched, clock-treed and
+       repaired top, so its difference is thousands of cells, and copying cones as release 1.1 did would
+       rebuild the ``hrdata`` multiplexers with new cells and break the zero-cell goals.
+     - The patch is written at gate level on the released nets (``flow/revision/plan.toml``): the decode
+       from the buffered bus nets, the spare flip-flop with a hold multiplexer, and one OR into each of the
+       ``hrdata`` bits 0, 8 and 9.
+     - ``equiv`` against the resynthesized patched RTL and ``rtl`` against the patched RTL in the release
+       1.3 top's whole sign-off run, and the revision run of the top-level testbench on the final netlist
+       (``gatesim``).

@@ -30,6 +30,20 @@ release 1.1 takes release 1.2 by replacing every level's GDS, netlist, SPEF and 
 are ``dont_touch`` cells on tie nets named ``spare_gNN_low`` and ``spare_gNN_high``, and a later fix is made
 in metal on them, never by removing them.
 
+Release 1.3 adds the read-only REVISION register at 0x020 (interface specification, Registers), which
+reads 0x0000_0301 where releases 1.0 to 1.2 read 0, so that software can tell the releases apart. It is
+made in metal alone on release 1.2's routed top from 17 of its spare cells (specification, Use of the
+spares in release 1.3): no cell is added, removed, moved or resized, the ports, pin shapes, pin order,
+outline, placement, base layers and clock tree are those of release 1.2 but for one new sink on an hclk
+leaf, and every layer from V4 up is kept, as the release 1.3 sign-off configuration compares them
+(``[frozen]``). The change touches M1 (via pads only), V1, M2, V2, M3, V3 and M4. The partitions are those
+of release 1.2, views included. The hclk scan chain (``scan_in[14]``) grows from 150 to 151 flip-flops,
+so a test program for it must shift one more bit, and since each flip-flop inverts, ``scan_out[14]``
+now returns the shifted pattern inverted, where release 1.2 returned it true. The top's mean hclk arrival moves by up to
+0.5 ps and clk's not at all. A flow that took release 1.2 takes release 1.3 by replacing the top's GDS,
+netlist, SPEF and timing models; groups g32 and g35 are no longer complete, and g30 is left whole for the
+west strip.
+
 Views
 -----
 

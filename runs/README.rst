@@ -1033,6 +1033,72 @@ for each run that changed the design or the flow.
      - 0
      - as SP2, SP3
      - `release 1.2 <release-1.2.rst>`__
+   * - Z1
+     - top, release 1.3
+     - 4156795
+     - the stage's first run: pruning stopped on a via kept on a cut pin (fixed: a via needs both layers joined); router check 0 violations; sign-off frozen failed on M1 alone (42 new V1 pads), so M1 left the kept layers
+     - +6.2 (stage)
+     - 0
+     - +2.8 (stage, FF)
+     - none
+     - 0
+     - 4,765.8
+     - `REVISION ECO <revision-eco.rst>`__
+   * - Z2
+     - top, release 1.3
+     - 4156795
+     - --only frozen,goals: frozen 18 of 18; 0 cells added, removed, moved or resized, 42 nets rerouted (goal at most 43)
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - 4,765.8
+     - `REVISION ECO <revision-eco.rst>`__
+   * - Z3
+     - top, release 1.3
+     - 4156795
+     - --only equiv, rtl, structure, crossings, size: all passed, the spare flip-flop matched to phase_revision
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `REVISION ECO <revision-eco.rst>`__
+   * - SR1
+     - top, release 1.3
+     - 73c3522
+     - whole sign-off run: 29 passed; design failed on 13 bench runs (at most 12), record had no row
+     - +21.4
+     - 0
+     - +1.8
+     - none
+     - 0
+     - 4,765.8
+     - `REVISION ECO <revision-eco.rst>`__
+   * - SR2
+     - top, release 1.3
+     - 73c3522
+     - whole sign-off run with --record, the revision run with the registers run: SIGNOFF PASS, 30 passed; 0 cells added, removed, moved or resized, 42 nets rerouted
+     - +21.4
+     - 0
+     - +1.8
+     - none
+     - 0
+     - 4,765.8
+     - `REVISION ECO <revision-eco.rst>`__
+   * - F6
+     - flat, release 1.3
+     - 73c3522
+     - flat timing of SR2 with the release 1.2 partitions, both modes and corners: func SS +27.2 / +27.1, FF +301.0 / +1.8, shift SS +369.2 / +27.1, FF +654.9 / +1.8; 17 figures equal F5
+     - +27.2
+     - 0
+     - +1.8
+     - none
+     - not judged
+     - not judged
+     - `REVISION ECO <revision-eco.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

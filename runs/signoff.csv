@@ -85,6 +85,21 @@ ofec_top_eco,setup_slack_ns,0.021398
 ofec_top_eco,synth_cells,13118
 ofec_top_eco,timed_endpoints,30383
 ofec_top_eco,wire_length_um,658378
+ofec_top_revision,bench_coded_bits_per_cycle,1024
+ofec_top_revision,bench_payload_latency_cycles,12
+ofec_top_revision,cell_area_um2,4765.75
+ofec_top_revision,core_area_um2,47177.6
+ofec_top_revision,die_area_um2,47177.6
+ofec_top_revision,excepted_endpoints,1696
+ofec_top_revision,exceptions,12
+ofec_top_revision,hold_slack_ns,0.001842
+ofec_top_revision,max_delays_ns,0.941
+ofec_top_revision,period_ns,0.941
+ofec_top_revision,power_mw,182.565
+ofec_top_revision,setup_slack_ns,0.021391
+ofec_top_revision,synth_cells,13117
+ofec_top_revision,timed_endpoints,30387
+ofec_top_revision,wire_length_um,659098
 ofec_top_spares,bench_coded_bits_per_cycle,1024
 ofec_top_spares,bench_payload_latency_cycles,12
 ofec_top_spares,cell_area_um2,4765.75

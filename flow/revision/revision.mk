@@ -31,6 +31,8 @@ $(REVISION)/3_branches.def: $(REVISION)/2_pruned.def flow/revision/route.tcl $(S
 	$(REVISION_ENV) $(call layout_in,ofec_top,$(REVISION),$(TOP_SDC),flow/revision/route.tcl,$(REVISION)/3_branches.log)
 
 $(REVISION)/4_wires.tcl $(REVISION)/changed_shapes.txt &: $(REVISION)/3_branches.def flow/revision/wires.py
+	python3 flow/revision/wires.py scratch-drc $(REVISION)/3_branches_drc.rpt $(REVISION)/2_pruned.def \
+	    $(REVISION)/branches.txt $(REVISION_LEFS) > $(REVISION)/3_branches_drc.txt
 	python3 flow/revision/wires.py splice $(REVISION)/2_pruned.def $< $(REVISION)/branches.txt \
 	    $(REVISION)/4_wires.tcl $(REVISION)/changed_shapes.txt $(REVISION_LEFS) > $(REVISION)/4_wires.log
 

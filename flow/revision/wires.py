@@ -4,6 +4,8 @@ patches, each one line of a net's routing.
   prune  PATCHED_DEF BRANCHES OUT_DEF CELL_LEF...
          deletes from each touched net the elements that no longer join two of its released pins (the
          stub to a pin that the change took away), and writes the DEF for the routing session
+  scratch-drc REPORT PRUNED_DEF BRANCHES CELL_LEF...
+         sets aside the routing session's markers on the pins that it let go, and fails on any other
   splice PRUNED_DEF ROUTED_DEF BRANCHES OUT_TCL SHAPES CELL_LEF...
          writes the commands that encode each touched net's kept elements and new branch, and each new
          net's wiring, into the changed database, and the boxes of every added and removed shape"""
@@ -332,11 +334,52 @@ def run_splice(pruned_def, routed_def, branches_file, out_tcl, shapes_file, lefs
     print(f"splice: {len(wanted)} nets encoded, {len(shapes) - 1} boxes")
 
 
+def run_scratch_drc(report, pruned_def, branches_file, lefs):
+    """The routing session lets go every pin of a touched net but its anchor and new pins, so the router
+    sees the net's held wires on those pins as shorts and small areas. Such markers are set aside; any
+    other marker fails."""
+    text = open(pruned_def).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pins = Pins(text, lefs, units)
+    new, touched = read_branches(branches_file)
+    let_go, let_go_pins = {}, {}
+    for _, _, name, match, _ in net_entries(text):
+        if name in touched and touched[name]["added"]:
+            stay = {touched[name]["anchor"], *touched[name]["added"]}
+            head = match.group(2).split("+", 1)[0]
+            let_go_pins[name] = [(cell.replace(chr(92), ""), pin) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head)
+                                 if cell != "PIN" and f"{cell.replace(chr(92), '')}/{pin}" not in stay]
+            let_go[name] = {cell for cell, _ in let_go_pins[name]}
+    markers = re.split(r"\nviolation type: ", "\n" + open(report).read())[1:]
+    left = []
+    for marker in markers:
+        sources = re.search(r"srcs: (.*)", marker).group(1).split()
+        nets = [source[4:] for source in sources if source.startswith("net:")]
+        cells = [source.split(":", 1)[1].split("/")[0].replace(chr(92), "") for source in sources
+                 if source.startswith(("iterm:", "inst:"))]
+        if len(nets) == 1 and nets[0] in let_go and cells and all(cell in let_go[nets[0]] for cell in cells):
+            continue
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", marker)
+        if len(nets) == 1 and nets[0] in let_go and not cells and box:
+            x0, y0, x1, y1 = (round(float(value) * units) for value in box.groups()[:4])
+            if any(layer == box.group(5) and x0 <= rect[2] and x1 >= rect[0] and y0 <= rect[3] and y1 >= rect[1]
+                   for cell, pin in let_go_pins[nets[0]] for layer, rect in pins.rects(cell, pin)):
+                continue
+        left.append(marker.split("\n")[0] + " " + " ".join(sources))
+    print(f"scratch drc: {len(markers)} markers, {len(markers) - len(left)} on pins let go in the session, "
+          f"{len(left)} other")
+    for line in left:
+        print(f"  {line}")
+    return 1 if left else 0
+
+
 if __name__ == "__main__":
     command, *arguments = sys.argv[1:]
     if command == "prune":
         run_prune(arguments[0], arguments[1], arguments[2], arguments[3:])
     elif command == "splice":
         run_splice(*arguments[:5], arguments[5:])
+    elif command == "scratch-drc":
+        sys.exit(run_scratch_drc(*arguments[:3], arguments[3:]))
     else:
         raise SystemExit(f"wires: unknown command {command}")
