@@ -52,10 +52,11 @@ even. With ``row_valid`` at 0, ``row_data`` and ``row_bstart`` hold their last v
 Registers
 ---------
 
-The register block is an AHB-Lite slave on hclk. ``haddr[11:2]`` selects a 32-bit register and
-``haddr[1:0]`` and ``hsize`` are ignored. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready``
-are 1. Addresses that the table does not list read 0 and ignore writes. ``hresp`` is always OKAY, and
-wait states are inserted only where the table says.
+The register block is an AHB-Lite slave on hclk. ``haddr[11:2]`` selects a 32-bit register and is
+decoded in full, while ``haddr[1:0]`` and ``hsize`` are ignored. A transfer is taken when ``hsel``,
+``htrans[1]`` and ``hready`` are 1. Addresses that the table does not list read 0 and ignore writes.
+``hresp`` is always OKAY, and wait states are inserted only where the table says. ``hrdata`` carries data
+only in the data phase of a read that the block has taken, and is 0 in every other cycle.
 
 ========= ============= ====== ============ ===========================================================
 address   register      access reset value  fields
@@ -71,6 +72,8 @@ address   register      access reset value  fields
 0x014     ENCODED       ro     0            sets encoded in that interval
 0x018     DROPPED       ro     0            beats dropped in that interval
 0x01C     SLIPS         ro     0            alignment slips in that interval
+0x020     REVISION      ro     0x0000_0301  [7:0] METAL: metal revision on this base, 1.
+                                            [15:8] BASE: base-layer revision, 3
 ========= ============= ====== ============ ===========================================================
 
 Unused bits read 0. The four counters are 32 bits wide and count in the clk domain. Each counts the events
@@ -79,6 +82,19 @@ value until the next snapshot or reset. An interval that overflowed therefore re
 behaviour of release 1.1. In release 1.0 the counters counted from the clk domain's reset, wrapped at 2^32
 and were not restarted by a snapshot. At full load ENCODED wraps there every 4.04 s and ACCEPTED every
 4.66 s.
+
+Revision
+~~~~~~~~
+
+REVISION identifies the silicon. BASE counts the sets of base layers, which releases 1.0, 1.1 and 1.2 each
+made new, and METAL counts the releases on the present base that change metal layers only, of which
+release 1.3 is the first. REVISION is added in release 1.3. In releases 1.0 to 1.2, 0x020 is an unlisted
+address and reads 0, so a read there tells release 1.3 from them.
+
+A read of REVISION returns its value and a write to it is ignored, and both complete without wait states
+whatever the state of the clk domain: in reset, not yet configured, or with a transfer to it in progress.
+A write to REVISION starts no transfer. Since ``haddr[11:2]`` is decoded in full, the nine unlisted
+addresses that differ from 0x020 in one bit of ``haddr[11:2]`` read 0, as every unlisted address does.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -147,6 +163,11 @@ and goes on encoding, and the held copy keeps the values that software last wrot
 side sends the held configuration once more, which changes nothing in the clk domain unless a write had not
 reached it before the reset. A transfer whose address phase is in the first hclk cycle after release is
 taken. A write whose data phase was cut by the reset is lost.
+
+Reads of REVISION follow the same rule. A read whose address phase ends at an hclk edge with ``hresetn``
+low is not taken, and its data phase returns 0. A read taken at the last edge before ``hresetn`` falls
+holds the value on ``hrdata`` until the next edge, at which the reset ends it. A read whose address phase
+is in the first hclk cycle after release is taken and returns 0x0000_0301.
 
 Both resets
 ~~~~~~~~~~~

@@ -1,0 +1,102 @@
+{
+  "top": "ofec_top",
+  "files": [
+    "build/revision/src/rtl/ofec_pkg.sv",
+    "build/revision/src/rtl/ofec_clock_gate.sv",
+    "build/revision/src/rtl/ofec_sync.sv",
+    "build/revision/src/rtl/ofec_reset_sync.sv",
+    "build/revision/src/rtl/ofec_sram_2p.sv",
+    "build/revision/src/rtl/ofec_parity.sv",
+    "build/revision/src/rtl/ofec_lane.sv",
+    "build/revision/src/rtl/ofec_gearbox_queue.sv",
+    "build/revision/src/rtl/ofec_gearbox_pack.sv",
+    "build/revision/src/rtl/ofec_gearbox_control.sv",
+    "build/revision/src/rtl/ofec_gearbox.sv",
+    "build/revision/src/rtl/ofec_clkrst.sv",
+    "build/revision/src/rtl/ofec_in_station.sv",
+    "build/revision/src/rtl/ofec_mesh_link.sv",
+    "build/revision/src/rtl/ofec_mesh.sv",
+    "build/revision/src/rtl/ofec_out_station.sv",
+    "build/revision/src/rtl/ofec_regs_bus.sv",
+    "build/revision/src/rtl/ofec_regs_control.sv",
+    "build/revision/src/rtl/ofec_regs_counters.sv",
+    "build/revision/src/rtl/ofec_regs.sv",
+    "build/revision/src/rtl/ofec_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ofec_tb",
+    "files": [
+      "build/revision/src/tb/ofec_tb_code.sv",
+      "build/revision/src/tb/ofec_tb_gear.sv",
+      "build/revision/src/tb/ofec_tb.sv"
+    ],
+    "inc": [
+      "build/revision/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=bursts",
+      "+test=align",
+      "+test=enable",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=mode_writes",
+      "+test=registers,revision",
+      "+test=model_case",
+      "+test=snapshots"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/revision/src/model/ofec_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "ofec_lane",
+    "ofec_gearbox"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ofec_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ]
+}
