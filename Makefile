@@ -115,9 +115,10 @@ ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 # The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
 # cannot reach inside the design, so this run is where the mesh latency is measured.
-ci-tests: eco-sources
+ci-tests: eco-sources revision-sources
 	python3 -m pytest -q tests
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	cd $(REVISION_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	tests/counters/run.sh
 	tests/mesh/run.sh
 	QUICK=1 tests/bench/run.sh workload
@@ -129,6 +130,9 @@ ci-function:
 	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
 	$(MAKE) eco-sources
 	signoff run signoff/ofec_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top_eco
+	$(MAKE) revision-sources
+	signoff run signoff/ofec_top_revision.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_top_revision
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
