@@ -272,7 +272,7 @@ signoff-checks-1.3:
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.3.txt)
 	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.3.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.3.txt
-	$(call check,revision-bench,revision bench,build/checks/summary_1.3.txt)
+	$(call check,revision-mutants,revision mutants,build/checks/summary_1.3.txt)
 	$(call check,scan-check-spares-ofec_lane scan-check-spares-ofec_gearbox scan-check-revision,\
 	    revision scan-check,build/checks/summary_1.3.txt)
 	$(call check,reset-check-revision,revision reset-check,build/checks/summary_1.3.txt)
