@@ -787,8 +787,9 @@ Spare flip-flop
 
 The register's ``CLK`` is cut from its tie net and joined to ``clknet_leaf_6_hclk``, the leaf of the hclk
 tree nearest to it, as one new branch of about 25 um. hclk has no clock gate, so no leaf is gated against
-the register's function. The branch adds one sink and its wire to a leaf of 13 sinks, and the leaf's
-arrival before and after the change is reported with the release's timing. The register joins the hclk
+the register's function. The branch adds one sink and its wire to a leaf of 13 sinks, and the top's mean
+hclk arrival before and after the change, with the register's clock arrival against that of a flip-flop
+of the same leaf, is reported with the release's timing. The register joins the hclk
 chain (scan bit 14) between ``u_regs.u_bus.phase_write`` and ``u_regs.u_bus.phase_mapped``, the link
 that the flip-flop lengthens least (49.6 um): ``phase_mapped``'s ``SI`` moves onto the register's
 ``QN``, and scan enable comes from the chain's own net. The chain grows from 150 to 151 flip-flops, and

@@ -159,25 +159,32 @@ sink: at SS from ``u_regs.u_bus.copies[85]`` to ``copies[38]`` for hclk and from
 which counts from the reference register: +5.3 ps in F5 and +4.0 ps in F6, while the worst register pair
 stays at +4.8 ps. The F5 figures of hclk come from the same script on release 1.2's runs. The top's mean
 hclk arrival in its timing views moved from 101.8 to 102.3 ps (slow), 75.1 to 75.4 ps (typical) and 59.5
-to 59.7 ps (fast), and clk's did not move.
+to 59.7 ps (fast), and clk's did not move. At the register, at the end of its 25 um branch, the clock
+arrives at 156.2 ps (SS) and 83.3 ps (FF), 3.7 and 3.5 ps after ``phase_mapped`` on the same leaf
+(``build/revision/reports/14_final_register.txt``).
 
 Checks
 ------
 
-============= ====================================================================================
-check         result
-============= ====================================================================================
-scan          ``make scan-check-revision``: chains 0 to 13 at 385 or 386 flip-flops as before,
-              chain 14 (hclk) 151, was 150; ``spare_g35_flop0`` is flip-flop 135 of 151; 73 spare
-              flip-flops off the chains, listed
-spare figures ``make spare-figures-1.3``: 538 spares and 74 ties, 1.93% of the cells, 35 of 37
-              groups complete, 5,556 registers; reach 52.7, 11.1, 19.5 and 13.4 um against the
-              limits 52.7, 11.1, 19.5 and 13.5; the same run with the register left off the used
-              list fails
-DRC coverage  ``make revision-drc-coverage``: the whole run's draw checked all four windows that
-              the 695 boxes touch (c00r09 to c00r12: 570 added and 108 removed shapes, 17 used
-              cells), so no further draw was needed
-============= ====================================================================================
+================ ====================================================================================
+check            result
+================ ====================================================================================
+scan             ``make scan-check-revision``: chains 0 to 13 at 385 or 386 flip-flops as before,
+                 chain 14 (hclk) 151, was 150; ``spare_g35_flop0`` is flip-flop 135 of 151; 73 spare
+                 flip-flops off the chains, listed
+four-state reset ``make reset-check-revision``: RESETX PASS on the patched RTL and on the release 1.3
+                 netlists (16 clk and 2 hclk controls, 5 reads)
+REVISION mutants ``make revision-mutants``: 140 mutants of the two new statements against the
+                 revision run, 139 killed, the one equivalent (OR as XOR) explained in the top-level
+                 testbench notes
+spare figures    ``make spare-figures-1.3``: 538 spares and 74 ties, 1.93% of the cells, 35 of 37
+                 groups complete, 5,556 registers; reach 52.7, 11.1, 19.5 and 13.4 um against the
+                 limits 52.7, 11.1, 19.5 and 13.5; the same run with the register left off the used
+                 list fails
+DRC coverage     ``make revision-drc-coverage``: the whole run's draw checked all four windows that
+                 the 695 boxes touch (c00r09 to c00r12: 570 added and 108 removed shapes, 17 used
+                 cells), so no further draw was needed
+================ ====================================================================================
 
 Not run
 -------
