@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Each release of Crestline-OFEC is a tagged commit that is signed off on a fresh clone with an empty
+Each release of Crestline-OFEC is a named commit that is signed off on a fresh clone with an empty
 ``build`` folder. Release 1.0 is the encoder as designed, release 1.1 changes the counters by an ECO on its
 routed top, and release 1.2 adds spare cells to every level. The README gives the newest release's targets
 and open items. This page keeps the figures, runs and open items of every release, newest first.
@@ -205,7 +205,8 @@ stations, repeaters and layers as routed in T11.
 Release 1.2
 -----------
 
-Release 1.2 is commit 516133c, tagged ``v1.2``. Its build and runs are recorded in the
+Release 1.2 is commit 516133c. Its tag ``v1.2`` was made in the checkout that released it and is not in
+this repository's history, so the commit is the release's name. Its build and runs are recorded in the
 `release record <release-1.2.rst>`__, with an item-by-item comparison of their figures with the README, and
 the spare stage in the `spare cell record <spares.rst>`__.
 
@@ -272,7 +273,8 @@ groups).
 Release 1.1
 -----------
 
-Release 1.1 is commit 5d99cf4, tagged ``v1.1``. Its build and runs are recorded in the
+Release 1.1 is commit 5d99cf4. Its tag ``v1.1`` was made in the checkout that released it and is not in
+this repository's history, so the commit is the release's name. Its build and runs are recorded in the
 `release record <release-1.1.rst>`__, with an item-by-item comparison of their figures with the README, and
 the ECO itself in the `ECO record <eco-counters.rst>`__.
 
@@ -336,7 +338,8 @@ shown by the unit bench alone, and a layout with no spare cells.
 Release 1.0
 -----------
 
-Release 1.0 is commit 37c4503, tagged ``v1.0``. Its build and runs are recorded in the
+Release 1.0 is commit 37c4503. Its tag ``v1.0`` was made in the checkout that released it and is not in
+this repository's history, so the commit is the release's name. Its build and runs are recorded in the
 `release record <release-1.0.rst>`__, with an item-by-item comparison of their figures with the README.
 
 ``make signoff`` on a fresh clone of it, with an empty ``build`` folder, gives **SIGNOFF PASS** at every

@@ -5,7 +5,8 @@ Release 1.3 adds the read-only register REVISION at 0x020, which reads 0x0000_03
 base-layer revision 3 (interface specification, Registers and Revision). It is made in metal alone on
 release 1.2's top, from its spare cells, so the RTL change is small and its gate-level form is fixed: one
 register that marks the data phase of a REVISION read, and an OR of it into bits 0, 8 and 9 of
-``hrdata``. The layout's change is proved equal to this RTL register by register.
+``hrdata``. The layout's change is made to match this RTL register by register, and the sign-off's
+equivalence check compares the two.
 
 Sources
 -------
@@ -41,11 +42,11 @@ target                    result
 ========================= ==================================================================================
 ``revision-sources``      the patched copy in ``build/revision/src``
 ``revision-synth``        ``build/revision/1_synth.v``, the patched RTL synthesized as release 1.1's is
-``revision-bench``        every run of the design description in Verilator, built as the sign-off builds
-                          it, in ``build/revision_bench``; ``REVISION_RUNS`` names tests to run alone
+``revision-bench``        every run of the design description in Verilator, in ``build/revision_bench``;
+                          ``REVISION_RUNS`` names the runs to make, by a test that they hold
 ``revision-simulate``     the run that holds the REVISION test in the simulator (``tools/``), or the tests
                           in ``REVISION_RUNS``
-``revision-mutants``      every mutant of the two new statements against that run, in
+``revision-mutants``      every mutant of the two new statements against that run in the simulator, in
                           ``build/revision_function/mutants``
 ========================= ==================================================================================
 

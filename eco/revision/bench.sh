@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level bench of release 1.3 at RTL, in Verilator as the sign-off builds it or in the project's simulator.
+# Top-level bench of release 1.3 at RTL, in Verilator or in the project's simulator.
 # usage: eco/revision/bench.sh [--simulator verilator|project] [--work DIR] [--reuse] [test | +test=TESTS ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -19,12 +19,6 @@ while [[ "${1:-}" == --* ]]; do
 done
 [[ $simulator == verilator || $simulator == project ]] || { echo "unknown simulator $simulator"; exit 1; }
 work=$work/$simulator
-# QUICK=1 builds without C++ optimisation, and --reuse runs a build that is already there
-optimise=(-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1")
-if [[ -n ${QUICK:-} && $simulator == verilator ]]; then
-  optimise=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
-  work=$work-quick
-fi
 
 field() {
   python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); print('\n'.join($1))" "$design"
@@ -70,8 +64,11 @@ fi
 
 sources=(tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}")
 mkdir -p "$work"
+# The C++ is built without optimisation. Optimised, the design's root file takes the compiler half an hour
+# or more, and the runs are short either way. --reuse runs a build that is already there.
 if [[ $simulator == verilator && ! ( $reuse == 1 && -x $work/obj/ofec_tb ) ]]; then
-  verilator --binary "${optimise[@]}" --output-groups 4 --output-split-cfuncs 1000 --x-initial unique --x-assign unique \
+  verilator --binary -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-groups 4 \
+    --output-split-cfuncs 1000 --x-initial unique --x-assign unique \
     --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
     --top-module ofec_tb "${include[@]/#/-I}" --Mdir "$work/obj" -o ofec_tb "${sources[@]}" \
     > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }

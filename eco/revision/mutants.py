@@ -10,6 +10,7 @@ usage: python3 eco/revision/mutants.py [--simulator verilator|project] [--run TE
 import argparse
 import json
 import os
+import signal
 import subprocess
 import sys
 import time
@@ -151,14 +152,20 @@ def bench(simulator, run, work, plusargs, stand_in, reuse):
     command = [str(ROOT / "eco/revision/bench.sh"), "--simulator", simulator, "--work", str(work)]
     command += (["--reuse"] if reuse else []) + [run]
     environment = dict(os.environ, BENCH_RTL=str(stand_in), BENCH_PLUSARGS=plusargs)
+
+    # The bench and its build run in a process group of their own, which a time-out ends as a whole.
+    process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                               text=True, start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=600)
+        stdout, stderr = process.communicate(timeout=3600 if not reuse else 600)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.communicate()
         return "hang", ""
-    lines = result.stdout.strip().splitlines()
+    lines = stdout.strip().splitlines()
     words = lines[-2].split() if len(lines) >= 2 else []
     if len(words) < 2 or words[1] not in ("pass", "FAIL"):
-        raise SystemExit(f"MUTANTS FAIL: no result from the bench\n{result.stdout}{result.stderr}")
+        raise SystemExit(f"MUTANTS FAIL: no result from the bench\n{stdout}{stderr}")
     return words[1], " ".join(words[4:])
 
 

@@ -9,7 +9,7 @@ diff -ru a/tests/bench/README.rst b/tests/bench/README.rst
  =============== ================================================================================
  
  Every transfer is limited to 10 wait states, ``hresp`` must stay OKAY, and ``hreadyout`` must be 1
-@@ -219,6 +220,100 @@
+@@ -219,6 +220,102 @@
  never holds at all ones and wraps instead. It is the row of ``full`` at 0 for one counter, which no port
  sequence reaches, and the unit bench shows it (counter 3 reads 0x00 where 0xFF is due, at width 8).
  
@@ -65,9 +65,11 @@ diff -ru a/tests/bench/README.rst b/tests/bench/README.rst
 +
 +``make revision-mutants`` writes every mutant of the two statements that release 1.3 adds to
 +``ofec_regs_bus`` into one copy of the module, each behind its own value of a plusarg, and runs each with
-+the run that holds the ``revision`` test. A mutant must make the run fail, and the one listed as equivalent
-+must leave it passing. The copy's mutants are those below, 140 in all. Every one but the equivalent one
-+fails the ``revision`` test on its own as well, without ``registers`` ahead of it.
++the run that holds the ``revision`` test in the simulator. ``eco/revision/mutants.py --simulator verilator``
++runs them in Verilator from one build. A mutant must make the run fail, and the one listed as equivalent
++must leave it passing. The copy's mutants are those below, 140 in all, and both simulators give the same
++verdicts. Every one but the equivalent one fails the ``revision`` test on its own as well, without
++``registers`` ahead of it (``--run revision``).
 +
 +=============================================================== ===== ========================================
 +mutant                                                          count first check that fails, ``revision``
@@ -110,13 +112,13 @@ diff -ru a/tests/bench/README.rst b/tests/bench/README.rst
  Local runs
  ----------
  
-@@ -232,5 +327,9 @@
+@@ -232,5 +329,9 @@
  the rows are then compared in order, without their cycles, against the same reference, and the mesh
  latency is measured on the 32-bit links.
  
-+For release 1.3, ``make revision-bench`` builds the bench of ``designs/ofec_top_revision.json`` without the
-+mesh probe, as the sign-off does, in ``build/revision_bench``, and ``make revision-simulate`` runs the run that
-+holds the ``revision`` test in the simulator. Both call ``eco/revision/bench.sh``.
++For release 1.3, ``make revision-bench`` builds the bench of ``designs/ofec_top_revision.json`` in Verilator
++without the mesh probe, as the sign-off does, in ``build/revision_bench``, and ``make revision-simulate``
++runs the run that holds the ``revision`` test in the simulator. Both call ``eco/revision/bench.sh``.
 +
  ``tests/mesh/run.sh`` builds ``tests/mesh/ofec_mesh_tb.sv``, which reads the lanes' ``hist_out_q`` and
  ``hist_in_q`` while the encoder advances on every cycle and requires exactly 3 cycles on all 16 links.
