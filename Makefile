@@ -273,13 +273,11 @@ signoff-checks-1.3:
 	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.3.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.3.txt
 	$(call check,revision-mutants,revision mutants,build/checks/summary_1.3.txt)
-	$(call check,scan-check-spares-ofec_lane scan-check-spares-ofec_gearbox scan-check-revision,\
-	    revision scan-check,build/checks/summary_1.3.txt)
+	$(call check,scan-check-spares-ofec_lane scan-check-spares-ofec_gearbox scan-check-revision,revision scan-check,build/checks/summary_1.3.txt)
 	$(call check,reset-check-revision,revision reset-check,build/checks/summary_1.3.txt)
 	$(call check,flat-timing-revision,revision flat-timing,build/checks/summary_1.3.txt)
 	$(call check,figures-revision,revision figures,build/checks/summary_1.3.txt)
-	$(call check,spare-figures-ofec_lane spare-figures-ofec_gearbox spare-figures-1.3,\
-	    revision spare figures,build/checks/summary_1.3.txt)
+	$(call check,spare-figures-ofec_lane spare-figures-ofec_gearbox spare-figures-1.3,revision spare figures,build/checks/summary_1.3.txt)
 	$(call check,revision-drc-coverage,revision drc coverage,build/checks/summary_1.3.txt)
 	$(call check,bus-plan-check BUS_PLAN_DEF=build/revision/14_final.def \
 	    BUS_PLAN_CHECK=build/checks/bus_plan_revision,revision bus-plan,build/checks/summary_1.3.txt)

@@ -8,7 +8,7 @@ REVISION_ENV := REVISION_BUILD=$(REVISION) REVISION_START=$(REVISION_START).odb 
     REVISION_MACRO_LEFS="$(SPARE_PARTITION_LEFS)"
 
 .PHONY: revision revision-final
-revision: $(REVISION)/ofec_top.gds $(REVISION)/revision.png
+revision: $(REVISION)/ofec_top.gds $(REVISION)/revision.png $(REVISION)/1_synth.v
 revision-final: $(REVISION)/14_final.def
 
 # the plan's nets found by query in the released layout
