@@ -1099,6 +1099,72 @@ for each run that changed the design or the flow.
      - not judged
      - not judged
      - `REVISION ECO <revision-eco.rst>`__
+   * - S6
+     - release 1.3 candidate
+     - d7c2e52
+     - make signoff on a fresh clone: partitions SIGNOFF PASS and every project check PASS, but the top's run failed 14 checks on missing patched sources (make revision did not make them; fixed at 091a285)
+     - +21.4
+     - 0
+     - +1.8
+     - none
+     - 0
+     - 4,765.8
+     - `release 1.3 <release-1.3.rst>`__
+   * - S7
+     - release 1.3
+     - 091a285
+     - make signoff on a fresh clone with an empty build: SIGNOFF SUMMARY PASS (29, 28, 30 passed), every project check PASS, 51.3 minutes; layouts byte for byte SR2's
+     - +20.2, +51.5, +21.4
+     - 0
+     - +5.6, +7.6, +1.8
+     - none
+     - 0
+     - as SP2, SR2
+     - `release 1.3 <release-1.3.rst>`__
+   * - V7
+     - hand-off, releases 1.0 to 1.3
+     - 091a285
+     - make handoff after S7: 27 views a release with manifests; 1.0, 1.1 and 1.2 equal V4, V5 and V6
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 <release-1.3.rst>`__
+   * - S6-1.0, S6-1.1, S6-1.2
+     - releases 1.0, 1.1, 1.2
+     - d7c2e52
+     - make signoff-1.0, -1.1 and -1.2 on S6's clone: SIGNOFF SUMMARY PASS each (29.9, 27.1 and 28.0 minutes); layouts byte for byte S5's
+     - as S4, S5
+     - 0
+     - as S4, S5
+     - none
+     - 0
+     - as S4, S5
+     - `release 1.3 <release-1.3.rst>`__
+   * - CI
+     - release 1.3
+     - 091a285
+     - .ci/run with an empty HOME on a fresh clone, SIGNOFF_JOBS=6 beside S6-1.2: passed, 22.5 minutes
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 <release-1.3.rst>`__
+   * - R4-lane, R4-gearbox, R4-top
+     - release 1.3
+     - d7c2e52
+     - signoff --release on the three release 1.3 configurations: SIGNOFF PASS with 30, 29 and 31 passed; lock, frozen, goals and record passed
+     - +20.2, +51.5, +21.4
+     - 0
+     - +5.6, +7.6, +1.8
+     - none
+     - 0
+     - as SP2, SR2
+     - `release 1.3 <release-1.3.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

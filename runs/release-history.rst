@@ -3,8 +3,8 @@ Release history
 
 Each release of Crestline-OFEC is a named commit that is signed off on a fresh clone with an empty
 ``build`` folder. Release 1.0 is the encoder as designed, release 1.1 changes the counters by an ECO on its
-routed top, and release 1.2 adds spare cells to every level. The README gives the newest release's targets
-and open items. This page keeps the figures, runs and open items of every release, newest first.
+routed top, release 1.2 adds spare cells to every level, and release 1.3 adds the REVISION register in
+metal alone from spare cells of the top. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
 
 Targets by release
 ------------------
@@ -201,6 +201,35 @@ open-FEC interleave is not checked, since that document is not available to the 
 show are listed in the `top-level testbench <../tests/bench/README.rst>`__ notes. Runs are listed in the
 `run table <README.rst>`__ with their commits, and the `bus plan <../doc/bus_plan.rst>`__ gives each bus's
 stations, repeaters and layers as routed in T11.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 091a285. Its tag ``v1.3`` was made in the checkout that released it and is not in
+this repository's history, so the commit is the release's name. Its build and runs are recorded in the
+`release record <release-1.3.rst>`__, with an item-by-item comparison of their figures with the README, and
+the change in the `REVISION ECO record <revision-eco.rst>`__. The README gives its targets, from runs SP2
+(lane and gearbox, as in release 1.2), SR2 (top) and F6.
+
+Release 1.3 adds the read-only REVISION register (0x020, 0x0000_0301) by a metal-only change of release
+1.2's routed top from 17 spare cells of groups g35 and g32: no cell added, removed, moved or resized, 42
+nets rerouted against a planned at most 43, and every layer from V4 up kept. The changed layers are M1 (via
+pads only), V1, M2, V2, M3, V3 and M4.
+
+======== ========================================================================== ======================
+run      what was run                                                               result
+======== ========================================================================== ======================
+SR2      whole sign-off run of the release 1.3 top with ``--record``                SIGNOFF PASS, 30 passed
+F6       flat timing of SR2 with the release 1.2 partitions                         pass, 17 figures equal
+S7       ``make signoff`` on a fresh clone of 091a285                               SIGNOFF SUMMARY PASS
+S6-1.x   ``make signoff-1.0``, ``-1.1`` and ``-1.2`` on a fresh clone of d7c2e52      SUMMARY PASS each
+V7       ``make handoff`` after S7                                                  four releases' views
+R4       ``signoff run ... --release`` on the three release 1.3 configurations      SIGNOFF PASS each
+======== ========================================================================== ======================
+
+Open at release 1.3: all that release 1.2 left open but the spares' first use; hold of +1.8 ps at FF on
+the REVISION register's ``hresetn`` input, the top's new worst hold; groups g32 and g35 are no longer
+complete.
 
 Release 1.2
 -----------

@@ -16,11 +16,12 @@ south edge. Releases 1.1 to 1.3 move no cell of this layout.
 
 ## Status
 
-The newest release is 1.3. It adds the read-only REVISION register (0x020, reads 0x0000_0301), made in
+The newest release is 1.3, commit 091a285 (its tag `v1.3` is not in this repository's history, so the
+commit names the release). It adds the read-only REVISION register (0x020, reads 0x0000_0301), made in
 metal alone from 17 spare cells of release 1.2's routed top, with no cell added, removed, moved or resized;
 the partitions are those of release 1.2. Its figures come from the whole sign-off runs SP2 (lane and
 gearbox, release 1.2) and SR2 (top) and from flat run F6, on the layouts that `make revision` builds from
-commit 73c3522 on.
+commit 73c3522 on. Run S7 rebuilt these layouts byte for byte at commit 091a285.
 
 | target | limit | release 1.3 | run |
 |---|---|---|---|
@@ -53,33 +54,32 @@ cannot reach inside the design.
 
 ### Closed
 
-SR2, the whole sign-off run of the release 1.3 top, gives **SIGNOFF PASS**: `frozen` keeps ports, pins,
-pin order, outline, placement, base layers, the clock tree but the register, and every layer from V4 up;
-no cell is added, removed, moved or resized, and 42 nets are rerouted against a planned at most 43;
-`equiv` and `rtl` prove the changed netlist with the spare flip-flop as the RTL's new register. The
-revision run of the top-level testbench passes at RTL and on the netlists, the scan check finds the
-register on the hclk chain, and the change's DRC windows are all checked (record
-[REVISION ECO](runs/revision-eco.rst)). Releases 1.0 (commit 37c4503), 1.1 (commit 5d99cf4) and 1.2
+`make signoff` on a fresh clone of 091a285 with an empty `build` folder gives **SIGNOFF PASS** on the
+three release 1.3 configurations and passes every project check (run S7, 51.3 minutes). On a fresh clone,
+`make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` sign off the earlier releases, whose layouts
+are byte for byte those of S5 (runs S6-1.0 to S6-1.2). The release runs R4-lane, R4-gearbox and R4-top give
+**SIGNOFF PASS** (record [release 1.3](runs/release-1.3.rst)). In the top's run `frozen` keeps the base
+layers, placement, clock tree (but the register) and every layer from V4 up, no cell is added, removed,
+moved or resized, 42 nets are rerouted (at most 43 planned), and `equiv` and `rtl` prove the change
+(record [REVISION ECO](runs/revision-eco.rst)). Releases 1.0 (commit 37c4503), 1.1 (commit 5d99cf4) and 1.2
 (commit 516133c) are closed.
 
 ### Open
 
-- Hold is thin on the REVISION register's input from `hresetn`: +1.8 ps at FF, alone and flat, the new
-  worst hold of the top. It meets the limit, so the plan's spare hold cell was not used.
 - Conformance of the interleave map, which is the design's own, to the published open-FEC interleave is not
   checked, because that document is not available to the project (design review, R3-1).
 - Thin margins: the gearbox's registers sit 4.8 ps from the lanes' mean (budget 10 ps), the worst pair is
-  93.7 ps (100 ps), and the worst hold is +4.6 ps flat at FF in shift mode and +4.8 ps in the functional
-  mode and in the top's own run. The 0.9 ps by which the partition pins' arrival moved in release 1.1 was
-  not traced (F4, S4).
+  93.7 ps (100 ps), and the worst hold is +1.8 ps at FF, on the REVISION register's `hresetn` input, alone
+  and flat (the plan's spare hold cell was not needed). The 0.9 ps by which the partition pins' arrival
+  moved in release 1.1 was not traced (F4, S4).
 - The order in which the partition taps take their delay cells left the lanes' pins about 20 ps later than
   needed (F3, S3). Insertion is 519.2 ps against 595 ps.
 - The drop and power figures are estimates (above).
 - DRC runs on a sample of 10 um windows (36 of the lane's 54, 36 of the gearbox's 90, 102 of the top's
   507). Further draws passed, but windows that no draw chose are unchecked, and six spare groups (gearbox
   g02, g25, g26; top g19, g20, g22) reach into them.
-- The top's west strip below 110 um has a stated spare reach of 55 um (52.7 um measured), set after the
-  stage's first tries, because the payload bus leaves room for only two spare flip-flops there.
+- The top's west strip below 110 um has a spare reach of 52.7 um (stated 55 um in release 1.2), because
+  the payload bus leaves room for only two spare flip-flops there.
 - The partitions' Liberty views differ from release 1.0's beyond the sign-off's rebuilt tolerance, in area
   and by up to 1.1 ps on a few input constraints, through the spares' area and tie-wire coupling (run W1).
 - Release 1.3 is the spares' first use, at the top only; the partitions' spares are untested in use.
