@@ -1,4 +1,5 @@
 include tools/tools.mk
+include releases/sources.mk
 include tools/equivalence.mk
 include flow/top/top.mk
 include tests/checks.mk
@@ -7,9 +8,13 @@ include signoff/figures.mk
 LEVELS := ofec_lane ofec_gearbox
 KIT := $(FLOW_HOME)/platforms/asap7
 
-ofec_lane_RTL ?= rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv rtl/ofec_sram_2p.sv rtl/ofec_parity.sv rtl/ofec_lane.sv
+# equivalence of release 1.0's levels reads its copy of the sources
+$(foreach level,$(EQUIVALENCE_LEVELS),$(level)-equivalence): release-sources
+
+# the partitions of release 1.0, from its copy of the sources
+ofec_lane_RTL ?= $(addprefix $(BASE_SRC)/rtl/,ofec_pkg.sv ofec_clock_gate.sv ofec_sram_2p.sv ofec_parity.sv ofec_lane.sv)
 ofec_lane_SYNTH_OPTIONS := -macro $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-ofec_gearbox_RTL ?= rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv $(sort $(wildcard rtl/ofec_gearbox*.sv))
+ofec_gearbox_RTL ?= $(addprefix $(BASE_SRC)/,rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv $(sort $(wildcard rtl/ofec_gearbox*.sv)))
 ofec_gearbox_SYNTH_OPTIONS :=
 
 FLOW_COMMON := flow/setup.tcl
@@ -37,7 +42,7 @@ $(1)-views: build/$(1)/$(1).lef build/$(1)/$(1).lib build/$(1)/$(1).typical.lib 
 $(1)-abstract: $(1)-views
 $(1)-picture: build/$(1)/$(1).png build/$(1)/$(1)_routed.png
 
-build/$(1)/1_synth.hash: FORCE
+build/$(1)/1_synth.hash: $(BASE_SRC)/.made FORCE
 	@$$(call stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).sdc)
 build/$(1)/1_synth.v: build/$(1)/1_synth.hash
 	$$(call synthesize,$(1),$$@,constraints/$(1).func.sdc,$$($(1)_SYNTH_OPTIONS) $$($(1)_RTL))
@@ -115,31 +120,33 @@ ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 # The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
 # cannot reach inside the design, so this run is where the mesh latency is measured.
-ci-tests: eco-sources revision-sources
+ci-tests: release-check
 	python3 -m pytest -q tests
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-	cd $(REVISION_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	cd $(BASE_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	tests/counters/run.sh
 	tests/mesh/run.sh
 	QUICK=1 tests/bench/run.sh workload
 	QUICK=1 tests/bench/run.sh --rows 1
 
-ci-function:
+ci-function: release-check
 	signoff run signoff/ofec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
 	signoff run signoff/ofec_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
 	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
-	$(MAKE) eco-sources
 	signoff run signoff/ofec_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top_eco
-	$(MAKE) revision-sources
 	signoff run signoff/ofec_top_revision.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/ofec_top_revision
+	signoff run signoff/ofec_lane_spares.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_lane_spares
+	signoff run signoff/ofec_gearbox_spares.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_gearbox_spares
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
 # The placed netlist is the last one of the flow that CI runs.
 build/ofec_lane/4_place.v: build/ofec_lane/4_place.gate ;
 
-ci-equivalence: ci-flow
+ci-equivalence: ci-flow release-sources
 	$(MAKE) ofec_lane-equivalence ofec_lane_EQUIVALENCE_NETLIST=build/ofec_lane/4_place.v
 
 ci-early: ci-flow
@@ -195,33 +202,38 @@ check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-layouts \
         $(foreach release,1.0 1.1 1.2 1.3,signoff-runs-$(release) signoff-checks-$(release))
-signoff: signoff-layouts
+signoff: release-check
+	$(MAKE) signoff-layouts
 	$(MAKE) revision
 	-$(MAKE) signoff-runs-1.3
 	-$(MAKE) -k signoff-checks-1.3
 	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.3),$(SIGNOFF_OUT)/$(level)/report.json) \
 	    build/checks/summary_1.3.txt
 
-signoff-1.2: signoff-layouts
+signoff-1.2: release-check
+	$(MAKE) signoff-layouts
 	-$(MAKE) signoff-runs-1.2
 	-$(MAKE) -k signoff-checks-1.2
 	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.2),$(SIGNOFF_OUT)/$(level)/report.json) \
 	    build/checks/summary_1.2.txt
 
-signoff-1.0: ofec_lane ofec_gearbox top-gds top-routed-picture
+signoff-1.0: release-check
+	$(MAKE) ofec_lane ofec_gearbox top-gds top-routed-picture
 	-$(MAKE) signoff-runs-1.0
 	-$(MAKE) -k signoff-checks-1.0
 	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.0),$(SIGNOFF_OUT)/$(level)/report.json) \
 	    build/checks/summary_1.0.txt
 
-signoff-1.1: ofec_lane ofec_gearbox top-gds top-routed-picture
+signoff-1.1: release-check
+	$(MAKE) ofec_lane ofec_gearbox top-gds top-routed-picture
 	$(MAKE) eco
 	-$(MAKE) signoff-runs-1.1
 	-$(MAKE) -k signoff-checks-1.1
 	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_1.1),$(SIGNOFF_OUT)/$(level)/report.json) \
 	    build/checks/summary_1.1.txt
 
-signoff-layouts: ofec_lane ofec_gearbox top-gds top-routed-picture
+signoff-layouts: release-sources
+	$(MAKE) ofec_lane ofec_gearbox top-gds top-routed-picture
 	$(MAKE) eco
 	$(MAKE) spares
 
@@ -243,7 +255,7 @@ signoff-checks-1.1:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.1.txt
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.1.txt)
-	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.1.txt || \
+	-COUNTERS_SOURCES=$(ECO_SRC)/rtl tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.1.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.1.txt
 	$(call check,scan-check-eco,eco scan-check,build/checks/summary_1.1.txt)
 	$(call check,reset-check-eco,eco reset-check,build/checks/summary_1.1.txt)
@@ -256,7 +268,7 @@ signoff-checks-1.2:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.2.txt
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.2.txt)
-	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.2.txt || \
+	-COUNTERS_SOURCES=$(ECO_SRC)/rtl tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.2.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.2.txt
 	$(call check,scan-check-spares,spares scan-check,build/checks/summary_1.2.txt)
 	$(call check,reset-check-spares,spares reset-check,build/checks/summary_1.2.txt)

@@ -1,27 +1,27 @@
 {
   "top": "ofec_top",
   "files": [
-    "build/eco/src/rtl/ofec_pkg.sv",
-    "build/eco/src/rtl/ofec_clock_gate.sv",
-    "build/eco/src/rtl/ofec_sync.sv",
-    "build/eco/src/rtl/ofec_reset_sync.sv",
-    "build/eco/src/rtl/ofec_sram_2p.sv",
-    "build/eco/src/rtl/ofec_parity.sv",
-    "build/eco/src/rtl/ofec_lane.sv",
-    "build/eco/src/rtl/ofec_gearbox_queue.sv",
-    "build/eco/src/rtl/ofec_gearbox_pack.sv",
-    "build/eco/src/rtl/ofec_gearbox_control.sv",
-    "build/eco/src/rtl/ofec_gearbox.sv",
-    "build/eco/src/rtl/ofec_clkrst.sv",
-    "build/eco/src/rtl/ofec_in_station.sv",
-    "build/eco/src/rtl/ofec_mesh_link.sv",
-    "build/eco/src/rtl/ofec_mesh.sv",
-    "build/eco/src/rtl/ofec_out_station.sv",
-    "build/eco/src/rtl/ofec_regs_bus.sv",
-    "build/eco/src/rtl/ofec_regs_control.sv",
-    "build/eco/src/rtl/ofec_regs_counters.sv",
-    "build/eco/src/rtl/ofec_regs.sv",
-    "build/eco/src/rtl/ofec_top.sv"
+    "build/sources/1.1/rtl/ofec_pkg.sv",
+    "build/sources/1.1/rtl/ofec_clock_gate.sv",
+    "build/sources/1.1/rtl/ofec_sync.sv",
+    "build/sources/1.1/rtl/ofec_reset_sync.sv",
+    "build/sources/1.1/rtl/ofec_sram_2p.sv",
+    "build/sources/1.1/rtl/ofec_parity.sv",
+    "build/sources/1.1/rtl/ofec_lane.sv",
+    "build/sources/1.1/rtl/ofec_gearbox_queue.sv",
+    "build/sources/1.1/rtl/ofec_gearbox_pack.sv",
+    "build/sources/1.1/rtl/ofec_gearbox_control.sv",
+    "build/sources/1.1/rtl/ofec_gearbox.sv",
+    "build/sources/1.1/rtl/ofec_clkrst.sv",
+    "build/sources/1.1/rtl/ofec_in_station.sv",
+    "build/sources/1.1/rtl/ofec_mesh_link.sv",
+    "build/sources/1.1/rtl/ofec_mesh.sv",
+    "build/sources/1.1/rtl/ofec_out_station.sv",
+    "build/sources/1.1/rtl/ofec_regs_bus.sv",
+    "build/sources/1.1/rtl/ofec_regs_control.sv",
+    "build/sources/1.1/rtl/ofec_regs_counters.sv",
+    "build/sources/1.1/rtl/ofec_regs.sv",
+    "build/sources/1.1/rtl/ofec_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,12 +44,12 @@
   "bench": {
     "top": "ofec_tb",
     "files": [
-      "build/eco/src/tb/ofec_tb_code.sv",
-      "build/eco/src/tb/ofec_tb_gear.sv",
-      "build/eco/src/tb/ofec_tb.sv"
+      "build/sources/1.1/tb/ofec_tb_code.sv",
+      "build/sources/1.1/tb/ofec_tb_gear.sv",
+      "build/sources/1.1/tb/ofec_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "build/sources/1.1/tb"
     ],
     "data": [
       "tests/cases"
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/ofec_model.py",
+  "model": "build/sources/1.1/model/ofec_model.py",
   "macros": [
     "fakeregfile_128x64",
     "ofec_lane",

@@ -1,27 +1,27 @@
 {
   "top": "ofec_top",
   "files": [
-    "build/revision/src/rtl/ofec_pkg.sv",
-    "build/revision/src/rtl/ofec_clock_gate.sv",
-    "build/revision/src/rtl/ofec_sync.sv",
-    "build/revision/src/rtl/ofec_reset_sync.sv",
-    "build/revision/src/rtl/ofec_sram_2p.sv",
-    "build/revision/src/rtl/ofec_parity.sv",
-    "build/revision/src/rtl/ofec_lane.sv",
-    "build/revision/src/rtl/ofec_gearbox_queue.sv",
-    "build/revision/src/rtl/ofec_gearbox_pack.sv",
-    "build/revision/src/rtl/ofec_gearbox_control.sv",
-    "build/revision/src/rtl/ofec_gearbox.sv",
-    "build/revision/src/rtl/ofec_clkrst.sv",
-    "build/revision/src/rtl/ofec_in_station.sv",
-    "build/revision/src/rtl/ofec_mesh_link.sv",
-    "build/revision/src/rtl/ofec_mesh.sv",
-    "build/revision/src/rtl/ofec_out_station.sv",
-    "build/revision/src/rtl/ofec_regs_bus.sv",
-    "build/revision/src/rtl/ofec_regs_control.sv",
-    "build/revision/src/rtl/ofec_regs_counters.sv",
-    "build/revision/src/rtl/ofec_regs.sv",
-    "build/revision/src/rtl/ofec_top.sv"
+    "rtl/ofec_pkg.sv",
+    "rtl/ofec_clock_gate.sv",
+    "rtl/ofec_sync.sv",
+    "rtl/ofec_reset_sync.sv",
+    "rtl/ofec_sram_2p.sv",
+    "rtl/ofec_parity.sv",
+    "rtl/ofec_lane.sv",
+    "rtl/ofec_gearbox_queue.sv",
+    "rtl/ofec_gearbox_pack.sv",
+    "rtl/ofec_gearbox_control.sv",
+    "rtl/ofec_gearbox.sv",
+    "rtl/ofec_clkrst.sv",
+    "rtl/ofec_in_station.sv",
+    "rtl/ofec_mesh_link.sv",
+    "rtl/ofec_mesh.sv",
+    "rtl/ofec_out_station.sv",
+    "rtl/ofec_regs_bus.sv",
+    "rtl/ofec_regs_control.sv",
+    "rtl/ofec_regs_counters.sv",
+    "rtl/ofec_regs.sv",
+    "rtl/ofec_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,34 +44,34 @@
   "bench": {
     "top": "ofec_tb",
     "files": [
-      "build/revision/src/tb/ofec_tb_code.sv",
-      "build/revision/src/tb/ofec_tb_gear.sv",
-      "build/revision/src/tb/ofec_tb.sv"
+      "tb/ofec_tb_code.sv",
+      "tb/ofec_tb_gear.sv",
+      "tb/ofec_tb.sv"
     ],
     "inc": [
-      "build/revision/src/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=bursts",
-      "+test=align",
-      "+test=enable",
-      "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=reset_both",
-      "+test=mode_writes",
-      "+test=registers,revision",
-      "+test=model_case",
-      "+test=snapshots"
+      "+test=workload +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=stalls +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=bursts +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=align +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=enable +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=reset_clk +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=reset_hclk +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=reset_both +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=mode_writes +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=registers,revision +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=model_case +revision=00000301 +payload_latency=12 +link_latency=3",
+      "+test=snapshots +revision=00000301 +payload_latency=12 +link_latency=3"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/revision/src/model/ofec_model.py",
+  "model": "model/ofec_model.py",
   "macros": [
     "fakeregfile_128x64",
     "ofec_lane",

@@ -6,7 +6,11 @@ A second review later added cases R2-1 to R2-3, and a third, of the bit-level in
 added R3-1 to R3-4. The plan of release 1.2's spare cells was read against the sign-off command's
 notes, the floorplan and the project's checks, which added SP-1 to SP-5, and the plan of release 1.3's
 REVISION register by a metal-only change was read against the same notes, the specification's section
-Spare cells, the spare stage and the project's checks, which added RV-1 to RV-5. Each row gives the failing case, its severity, the fix now
+Spare cells, the spare stage and the project's checks, which added RV-1 to RV-5. The plan to make release
+1.3's sources the project's sources, to build the earlier releases from reverse patches and to time the
+released layouts at faster clocks was read against the sign-off command's notes, the make targets, the
+source patches, the design descriptions, the testbench and the flat timing script, which added SM-1 to
+SM-5. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. A row whose test or run
 has not been made yet says so.
 
@@ -254,3 +258,53 @@ has not been made yet says so.
      - ``equiv`` against the resynthesized patched RTL and ``rtl`` against the patched RTL in the release
        1.3 top's whole sign-off run, and the revision run of the top-level testbench on the final netlist
        (``gatesim``).
+   * - SM-1
+     - serious
+     - Release 1.0's copy, the base of every later layout, is made by reverse-patching whatever ``rtl/``
+       holds, and the reverse patches touch only the register block. A pipelining edit to
+       ``ofec_lane.sv`` would pass into the copy and re-synthesize every released level, while ``patch``
+       takes offsets and fuzz silently.
+     - A committed SHA-256 manifest of each release's source tree (1.0, 1.1, 1.3), checked when a copy is
+       made and by every sign-off target before any run (``releases/``). Patches are applied with no fuzz,
+       and a hunk that needs an offset fails. A change to ``rtl/`` first adds its reverse patch to release
+       1.3 and a copy that release 1.3's configurations read.
+     - Run MF1, the check failing on a changed file; ``make signoff`` and ``make signoff-1.0`` to
+       ``-1.2`` on a fresh clone (runs S8, S8-1.0 to S8-1.2) with layouts byte for byte S7's.
+   * - SM-2
+     - serious
+     - A REVISION constant in ``ofec_pkg.sv`` changes a file that the lane and gearbox read. Their release
+       1.2 runs also serve release 1.3, so one of the two releases' top ``levels`` check fails, and every
+       later REVISION change would re-synthesize the partitions.
+     - REVISION is a localparam of ``ofec_regs_bus.sv``, a file of the top alone, and the partitions'
+       files must be equal in all three manifests (``make release-check``).
+     - ``make signoff`` and ``make signoff-1.2`` on a fresh clone, ``levels`` passing in both (runs S8 and
+       S8-1.2). Release 1.2's top reads release 1.1's copy, whose paths the partitions' runs do not read,
+       so its ``levels`` check compares no file there, and the manifest check stands in for it.
+   * - SM-3
+     - serious
+     - The bench holds a payload bound of 12 cycles and requires every mesh link to be exactly 3 cycles,
+       tighter than the specification's 13 and at most 3, so a faster grade that uses the 13th cycle
+       would fail in bench, gatesim and mutants with a bench that cannot be changed.
+     - The bench checks each measured latency against the design's stated figure, a plusarg of each run
+       entry, and against the specification's bound (Release figures, top-level testbench).
+     - The workload run of release 1.3 with its stated figures in runs S8 and CI; run PA2, without the
+       plusargs, which fails.
+   * - SM-4
+     - serious
+     - The functional constraints tie three maximum delays (on ``rst_n`` and on both crossings between
+       ``clk`` and ``hclk``) to 941 ps, and the flat timing script always reads the release's constraint
+       file, so a study at 833 ps would leave those bounds a period behind and show no failure there.
+     - The study has its own constraint files for each period with the clock, every period-tied bound and
+       the partitions' budgets, and the flat timing script takes the constraint file as an argument. The
+       release targets are unchanged.
+     - The study's runs SG2 (889 ps) and SG3 (833 ps) beside SG1 (941 ps) from the same scripts.
+   * - SM-5
+     - serious
+     - A bench define reaches only the sign-off's runs. The project's own runners (the top-level bench
+       script in CI, the REVISION bench and mutant scripts in ``make signoff``, the simulator target) pass
+       only files and plusargs, so they either fail to compile or test a default that the bench then
+       carries.
+     - The value is a plusarg in each run entry, with no default in the bench, and every runner takes its
+       runs from the design description.
+     - CI and ``make signoff`` with the release 1.3 run entries (runs CI-24 and S8); run PA1, with a wrong
+       REVISION value, which fails.

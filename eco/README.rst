@@ -3,36 +3,47 @@ Release 1.1 ECO
 
 Release 1.1 has the four counters of the register block restart at each snapshot and hold at all ones
 (interface specification, Registers). Release 1.0 is frozen, so the change is made as an ECO on the top's
-routed database of release 1.0, and the RTL, benches, model and scripts of release 1.0 stay as they are.
-``make`` still builds release 1.0 byte for byte, and builds release 1.1 from it.
+routed database of release 1.0. ``make`` still builds release 1.0 byte for byte, and builds release 1.1
+from it.
 
 Sources
 -------
 
-The change to the sources is kept as patches, which ``make eco-sources`` applies to a copy of ``rtl/``,
-``tb/``, ``model/`` and ``tests/`` under ``build/eco/src``. The copy is made again when a patch or a
-released file changes.
+The project's sources (``rtl/``, ``tb/``, ``model/`` and ``tests/``) are release 1.3's, which hold release
+1.1's counters. Release 1.1's own sources, which release 1.2 shares, are a copy under ``build/sources/1.1``
+that ``eco/revision/reverse.patch`` makes from the project's sources (REVISION register). Release 1.0's are
+a copy under ``build/sources/1.0`` that ``eco/reverse.patch`` makes from release 1.1's copy. That patch
+takes out the change of release 1.1:
 
-=============== =========================================================================================
-patch           change
-=============== =========================================================================================
-``rtl.patch``   ``ofec_regs_control`` gives the snapshot's load enable to ``ofec_regs_counters`` as
-                ``restart``, and the counters restart with the event of that cycle and hold at all ones.
-                The counter's width becomes a parameter (32 by default) for the unit bench
-``tb.patch``    the top-level bench's reference restarts at each snapshot, with the checks of release 1.1
-``model.patch`` the reference model's snapshot and saturation, with their tests
-=============== =========================================================================================
+=================================== =================================================================================
+files                               release 1.1 against release 1.0
+=================================== =================================================================================
+``rtl/ofec_regs_control.sv``,       ``ofec_regs_control`` gives the snapshot's load enable to ``ofec_regs_counters`` as
+``rtl/ofec_regs.sv``,               ``restart``, and the counters restart with the event of that cycle and hold at all
+``rtl/ofec_regs_counters.sv``       ones. The counter's width is a parameter (32 by default) for the unit bench
+``tb/``                             the top-level bench's reference restarts at each snapshot, and the ``snapshots``
+                                    test
+``model/``, ``tests/test_model.py`` the reference model's snapshot and saturation, with their tests
+=================================== =================================================================================
 
-``designs/ofec_top_eco.json`` describes the patched design for the sign-off, and
-``signoff/ofec_top_eco.toml`` is its configuration. The patched RTL is synthesized as the top is
+``make release-sources`` makes both copies, each with ``patch -p1 -F0``, and fails if a hunk needs an
+offset or fuzz or if the copy differs from its release's manifest (``releases/1.1.sha256``,
+``releases/1.0.sha256``, with the SHA-256 of every file). The manifests are those of the trees that the
+releases were built from, so a change to the project's sources that is not matched by the reverse patches
+fails there rather than reaching a released build. ``make release-check``, which every sign-off target runs
+first, also checks the project's sources against ``releases/1.3.sha256`` and that the partitions' files are
+the same in all three manifests. The releases' tables are in ``releases/README.rst``.
+
+``designs/ofec_top_eco.json`` describes release 1.1 on its copy for the sign-off, and
+``signoff/ofec_top_eco.toml`` is its configuration. Release 1.1's RTL is synthesized as the top is
 (``build/eco/1_synth.v``), and the sign-off proves the ECO'd netlist equal to it.
 
 ECO stage
 ---------
 
 ``flow/eco/cones.py`` takes the next-state cones of the counters' 132 registers (``count_q`` and
-``low_full_q``) from the patched netlist, back to the registers and ports that feed them, and writes them
-as a patch of cells and connections. ``flow/eco/counters.tcl`` then works on ``build/top/14_final.odb``:
+``low_full_q``) from release 1.1's netlist, back to the registers and ports that feed them, and writes them
+as a list of cells and connections. ``flow/eco/counters.tcl`` then works on ``build/top/14_final.odb``:
 
 #. the cells of the old cones that feed nothing else are removed, and the registers' D pins are freed;
 #. the new cones are created and wired, each input taken from the buffered copy of its register's net

@@ -1,44 +1,23 @@
-# Release 1.1: the counters restart at each snapshot and saturate, made as an ECO on the released top.
-# The released sources stay as they are. The patches in eco/ are applied to a copy of rtl/, tb/, model/
-# and tests/ under build/eco/src, which the patched RTL's synthesis, the ECO's sign-off configuration and
-# its benches read.
+# Release 1.1: the counters restart at each snapshot and saturate, made as an ECO on the released top from
+# release 1.1's copy of the sources (releases/sources.mk).
 
 ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_TREES := rtl tb model tests
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREE_FILES = $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*' | sort)
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/.applied
-
-# The copy is made again whenever the hash of the released trees or of a patch changes.
-$(ECO)/sources.hash: FORCE
-	@$(call stamp,$@,$(ECO_TREE_FILES) $(ECO_PATCHES) eco/eco.mk)
-
-$(ECO_SRC)/.applied: $(ECO)/sources.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	set -e; for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-# the patched RTL, synthesized as the top is, with the partitions as black boxes
+# release 1.1's RTL, synthesized as the top is, with the partitions as black boxes
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/1_synth.v
 
-# Synthesis follows the hash of the patched RTL, so that a change to the benches or the model leaves it.
-$(ECO)/rtl.hash: $(ECO_SRC)/.applied FORCE
+# Synthesis follows the hash of the RTL, so that a change to the benches or the model leaves it.
+$(ECO)/rtl.hash: $(ECO_SRC)/.made FORCE
 	@$(call stamp,$@,$(ECO_RTL))
 
 $(ECO)/1_synth.v: $(ECO)/rtl.hash $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS)
 	$(call synthesize,ofec_top,$@,$(TOP_SDC),$(foreach lib,$(TOP_BLOCK_LIBS),-macro $(lib)) \
 	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(ECO_RTL))
 
-# the new cones of the counters' registers, from the patched RTL's netlist
+# the new cones of the counters' registers, from the netlist of release 1.1's RTL
 ECO_REGISTERS := u_regs\.u_counters\.(count_q|low_full_q)\[
 
 $(ECO)/patch.tcl: $(ECO)/1_synth.v flow/eco/cones.py

@@ -1,6 +1,6 @@
 import argparse
 import random
-from dataclasses import dataclass, field
+from dataclasses import astuple, dataclass, field
 
 from .code import PAYLOAD_BITS, ROW_BITS, encode_row
 from .gearbox import BEAT_BITS, BLOCK_BEATS, Beat, Gearbox
@@ -39,6 +39,10 @@ class Counters:
     dropped: int = 0
     slips: int = 0
 
+    def counted(self, events):
+        return Counters(*(min(count + int(event), COUNTER_MASK)
+                          for count, event in zip(astuple(self), astuple(events))))
+
 
 @dataclass
 class Cycle:
@@ -55,6 +59,7 @@ class Cycle:
     level_after_set: int
     locked: bool
     counters: Counters = field(default_factory=Counters)
+    snapshot: Counters | None = None
 
 
 class Lanes:
@@ -99,7 +104,7 @@ class EncoderModel:
         self.in_flight = []
         self.counters = Counters()
 
-    def step(self, valid, sof, data, enable=True, align=False, relock=True, reset=False):
+    def step(self, valid, sof, data, enable=True, align=False, relock=True, reset=False, snapshot=False):
         cycle = self.cycle
 
         # output port register
@@ -108,7 +113,6 @@ class EncoderModel:
             coded = self.in_flight.pop(0)
             self.row_bstart = coded.bstart
             self.row_data = coded.data
-            self.counters.encoded = (self.counters.encoded + 1) & COUNTER_MASK
 
         gear = self.gearbox.step(self.station, enable, align, relock, cycle)
 
@@ -118,13 +122,17 @@ class EncoderModel:
             result.cycle = cycle + LANE_TO_PORT
             self.in_flight.append(result)
 
-        self.counters.accepted = (self.counters.accepted + gear.accepted) & COUNTER_MASK
-        self.counters.dropped = (self.counters.dropped + gear.dropped) & COUNTER_MASK
-        self.counters.slips = (self.counters.slips + gear.slip) & COUNTER_MASK
+        # counters
+        copy = None
+        if snapshot:
+            copy = self.counters
+            self.counters = Counters()
+        events = Counters(gear.accepted, coded is not None, gear.dropped, gear.slip)
+        self.counters = self.counters.counted(events)
 
         record = Cycle(cycle, coded is not None, self.row_bstart, self.row_data, coded,
                        gear.accepted, gear.dropped, gear.slip, gear.relocked, gear.emitted,
-                       gear.level_after_set, gear.locked, Counters(**vars(self.counters)))
+                       gear.level_after_set, gear.locked, Counters(**vars(self.counters)), copy)
 
         # input station
         self.station = Beat(data, sof, cycle) if valid else None
@@ -135,6 +143,24 @@ class EncoderModel:
             self.row_data = 0
         self.cycle += 1
         return record
+
+
+# register map by haddr[11:2]
+REGISTERS = ("MODE", "BLOCK_ALIGN", "STATUS", "SNAPSHOT", "ACCEPTED", "ENCODED", "DROPPED", "SLIPS", "REVISION")
+REVISION = 0x0000_0301
+
+
+def read_register(address):
+    """Read data at a byte address, for the registers that hold no hclk-side state: REVISION, and 0 at
+    every address that the map does not list. The other registers raise, since the model has no hclk side."""
+    if not 0 <= address <= 0xFFF:
+        raise ValueError(f"address {address:#x} is not on haddr[11:0]")
+    index = address >> 2
+    if index >= len(REGISTERS):
+        return 0
+    if REGISTERS[index] == "REVISION":
+        return REVISION
+    raise ValueError(f"{REGISTERS[index]} is held on the hclk side, which the model leaves out")
 
 
 def sustained_stimulus(cycles, phase, seed=1):
@@ -150,11 +176,11 @@ def sustained_stimulus(cycles, phase, seed=1):
     return stimulus
 
 
-def run(stimulus, enable=True, align=False, relock=True, drain=0, model=None):
+def run(stimulus, enable=True, align=False, relock=True, drain=0, model=None, snapshots=()):
     model = model or EncoderModel()
-    records = [model.step(valid, sof, data, enable, align, relock) for valid, sof, data in stimulus]
-    records += [model.step(False, False, 0, enable, align, relock) for _ in range(drain)]
-    return records
+    stimulus = list(stimulus) + [(False, False, 0)] * drain
+    return [model.step(valid, sof, data, enable, align, relock, snapshot=model.cycle in snapshots)
+            for valid, sof, data in stimulus]
 
 
 def main():

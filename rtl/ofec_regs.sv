@@ -28,6 +28,7 @@ module ofec_regs (
   logic             send_align;
   logic             send_relock;
   logic             acknowledge;
+  logic             restart;
   logic             configured;
   logic [3:0][31:0] snapshot;
   logic [3:0][31:0] counts;
@@ -66,6 +67,7 @@ module ofec_regs (
     .send_relock      (send_relock),
     .counts           (counts),
     .acknowledge      (acknowledge),
+    .restart          (restart),
     .configured       (configured),
     .snapshot         (snapshot),
     .cfg_enable       (cfg_enable),
@@ -76,6 +78,7 @@ module ofec_regs (
   ofec_regs_counters u_counters (
     .clk         (clk),
     .rst_n       (rst_n),
+    .restart     (restart),
     .set_valid   (set_valid),
     .set_restart (set_restart),
     .stat_accept (stat_accept),

@@ -29,6 +29,9 @@ module ofec_regs_bus (
   localparam logic [2:0] DROPPED = 3'd6;
   localparam logic [2:0] SLIPS = 3'd7;
 
+  // metal revision 1 on base-layer revision 3
+  localparam logic [31:0] REVISION = 32'h0000_0301;
+
   // synchronizers from the clk domain
   logic ack_sync;
   logic ready_sync;
@@ -71,6 +74,17 @@ module ofec_regs_bus (
       phase_write <= hwrite;
       phase_mapped <= haddr[11:5] == 7'd0;
       phase_index <= haddr[4:2];
+    end
+  end
+
+  // REVISION read, decoded in full
+  logic phase_revision;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      phase_revision <= 1'b0;
+    end else if (hready) begin
+      phase_revision <= hsel & htrans[1] & ~hwrite & (haddr[11:2] == 10'h008);
     end
   end
 
@@ -226,6 +240,10 @@ module ofec_regs_bus (
         default: hrdata = '0;
       endcase
     end
+
+    // REVISION is ORed in behind the decode rather than made a case item, because the routed top builds
+    // it from spare gates on the drivers of bits 0, 8 and 9.
+    hrdata = hrdata | (phase_revision ? REVISION : 32'h0);
   end
 
   // byte lanes, sequential hints and reserved bits

@@ -8,6 +8,7 @@ module ofec_regs_control (
   input  logic             send_relock,
   input  logic [3:0][31:0] counts,
   output logic             acknowledge,
+  output logic             restart,
   output logic             configured,
   output logic [3:0][31:0] snapshot,
   output logic             cfg_enable,
@@ -64,18 +65,22 @@ module ofec_regs_control (
     end
   end
 
-  // counter snapshot
+  // counter snapshot; the counters restart in the cycle that copies them
   logic [3:0][31:0] snapshot_q;
+  logic             take_snapshot;
+
+  assign take_snapshot = take & request_snapshot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_q <= '0;
-    end else if (take && request_snapshot) begin
+    end else if (take_snapshot) begin
       snapshot_q <= counts;
     end
   end
 
   assign acknowledge = ack_q;
+  assign restart = take_snapshot;
   assign configured = valid_q;
   assign snapshot = snapshot_q;
   assign cfg_enable = enable_q & valid_q;

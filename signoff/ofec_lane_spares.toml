@@ -1,5 +1,5 @@
 include = "signoff/ofec_lane.limits.toml"
-design = "designs/ofec_lane.json"
+design = "designs/ofec_lane_spares.json"
 name = "ofec_lane_spares"
 
 # Release 1.2: spare groups added to the routed layout of release 1.0, which is otherwise unchanged. The rest

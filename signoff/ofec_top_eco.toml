@@ -84,7 +84,7 @@ lib = { slow = "build/ofec_gearbox/ofec_gearbox.slow.lib", typical = "build/ofec
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/sim/fakeregfile_128x64.sv"]
+model = ["build/sources/1.1/rtl/sim/fakeregfile_128x64.sv"]
 
 # ports that the RTL leaves unused
 [[allow]]

@@ -21,7 +21,7 @@ $(addprefix reset-check-,$(RESET_VIEWS)): reset-check-%:
 
 reset-check-eco: $(addprefix reset-check-eco-,$(RESET_VIEWS))
 
-reset-check-eco-rtl: eco-sources
+reset-check-rtl reset-check-eco-rtl: release-sources
 
 $(addprefix reset-check-eco-,$(RESET_VIEWS)): reset-check-eco-%:
 	$(RESET_ECO) tests/reset_x/run.sh $*

@@ -1,5 +1,6 @@
 import random
 import sys
+from dataclasses import astuple, fields
 from pathlib import Path
 
 import pytest
@@ -10,7 +11,8 @@ from model.code import (GENERATOR, M1, M3, PARITY_ROWS, check_bits, check_bits_b
                         codeword, codeword_ok, encode_row, syndrome)
 from model.gf import alpha_power, clmul, degree, evaluate_binary, polymod
 from model.interleave import BANKS, LANES, PIECES, delay, reader_of, source_of
-from model.ofec_model import EncoderModel, run, sustained_stimulus
+from model.ofec_model import (COUNTER_MASK, REVISION, Counters, EncoderModel, read_register, run,
+                              sustained_stimulus)
 from model.pattern import evenly_spread
 
 BEAT_BITS = 1024
@@ -338,6 +340,118 @@ def test_reset_loses_sets_in_flight_and_clears_counters():
     assert first.payload[0] == 2
     assert first.earliest_cycle == 216
     assert not records[216].accepted and records[217].accepted
+
+
+# counters and snapshots
+
+COUNTER_NAMES = [counter.name for counter in fields(Counters)]
+
+
+def counted_events(records):
+    return Counters(sum(record.accepted for record in records), sum(record.row_valid for record in records),
+                    sum(record.dropped for record in records), sum(record.slip for record in records))
+
+
+def counter_stimulus(name):
+    # slips come from an aligned stream, the other three from a burst that overruns the buffer
+    if name == "slips":
+        return aligned_stimulus(400, {0, 111, 150, 222, 261, 333}, seed=43), {"align": True, "relock": False}
+    return bursty_stimulus(400, 71, 1.0), {}
+
+
+def test_snapshot_copies_and_restarts_the_counters():
+    stimulus = bursty_stimulus(600, 72, 1.0)
+    plain = run(stimulus, drain=12)
+    records = run(stimulus, drain=12, snapshots={300})
+
+    taken = records[300]
+    assert [record.cycle for record in records if record.snapshot is not None] == [300]
+    assert taken.snapshot == plain[299].counters == counted_events(records[:300])
+    assert min(astuple(taken.snapshot)[:3]) > 0
+    assert taken.counters == counted_events(records[300:301])
+    assert records[-1].counters == counted_events(records[300:])
+    assert records[-1].counters != plain[-1].counters
+    assert [record.coded for record in records] == [record.coded for record in plain]
+
+
+@pytest.mark.parametrize("name", COUNTER_NAMES)
+def test_event_in_the_snapshot_cycle_counts_once(name):
+    stimulus, options = counter_stimulus(name)
+    plain = run(stimulus, drain=12, **options)
+    cycle = next(record.cycle for record in plain[100:] if getattr(counted_events([record]), name))
+    records = run(stimulus, drain=12, snapshots={cycle}, **options)
+
+    before = getattr(records[cycle].snapshot, name)
+    assert before == getattr(plain[cycle - 1].counters, name)
+    assert getattr(records[cycle].counters, name) == 1
+    assert before + getattr(records[-1].counters, name) == getattr(plain[-1].counters, name)
+
+
+@pytest.mark.parametrize("name", COUNTER_NAMES)
+def test_counter_holds_at_all_ones(name):
+    stimulus, options = counter_stimulus(name)
+    plain = run(stimulus, drain=12, **options)
+    assert getattr(plain[-1].counters, name) >= 2
+
+    model = EncoderModel()
+    setattr(model.counters, name, COUNTER_MASK - 1)
+    records = run(stimulus, drain=12, model=model, **options)
+    for record, reference in zip(records, plain):
+        expected = min(COUNTER_MASK - 1 + getattr(reference.counters, name), COUNTER_MASK)
+        assert getattr(record.counters, name) == expected
+        for other in COUNTER_NAMES:
+            if other != name:
+                assert getattr(record.counters, other) == getattr(reference.counters, other)
+    assert getattr(records[-1].counters, name) == COUNTER_MASK
+
+    taken = model.step(False, False, 0, snapshot=True, **options)
+    assert getattr(taken.snapshot, name) == COUNTER_MASK
+    assert taken.counters == counted_events([taken])
+
+    setattr(model.counters, name, COUNTER_MASK)
+    model.step(False, False, 0, reset=True, **options)
+    assert getattr(model.step(False, False, 0, **options).counters, name) == 0
+
+
+def test_snapshots_add_up_to_the_total():
+    stimulus = bursty_stimulus(600, 73, 1.0)
+    snapshots = {200, 201, 202, 599} | set(random.Random(74).sample(range(612), 40))
+    plain = run(stimulus, drain=12)
+    records = run(stimulus, drain=12, snapshots=snapshots)
+
+    copies = [record for record in records if record.snapshot is not None]
+    assert [record.cycle for record in copies] == sorted(snapshots)
+    assert records[201].snapshot == counted_events(records[200:201])
+    assert records[202].snapshot == counted_events(records[201:202])
+    previous = 0
+    for record in copies:
+        assert record.snapshot == counted_events(records[previous:record.cycle])
+        previous = record.cycle
+
+    intervals = [astuple(record.snapshot) for record in copies] + [astuple(records[-1].counters)]
+    assert Counters(*map(sum, zip(*intervals))) == plain[-1].counters == counted_events(plain)
+    assert min(astuple(plain[-1].counters)[:3]) > 0
+
+
+# registers
+
+def test_revision_reads_metal_1_on_base_3():
+    assert REVISION == 0x0000_0301
+    for address in range(0x020, 0x024):
+        assert read_register(address) == REVISION
+
+
+def test_revision_is_decoded_in_full():
+    neighbours = sorted(0x020 ^ 1 << bit for bit in range(2, 12))
+    assert neighbours == [0x000, 0x024, 0x028, 0x030, 0x060, 0x0A0, 0x120, 0x220, 0x420, 0x820]
+    for address in neighbours[1:]:
+        assert read_register(address) == 0
+    assert all(read_register(address) == 0 for address in range(0x024, 0x1000))
+    for address in range(0x000, 0x020, 4):
+        with pytest.raises(ValueError, match="hclk side"):
+            read_register(address)
+    with pytest.raises(ValueError, match="haddr"):
+        read_register(0x1020)
 
 
 # interleave map

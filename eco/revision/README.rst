@@ -3,36 +3,47 @@ Release 1.3 REVISION register
 
 Release 1.3 adds the read-only register REVISION at 0x020, which reads 0x0000_0301: metal revision 1 on
 base-layer revision 3 (interface specification, Registers and Revision). It is made in metal alone on
-release 1.2's top, from its spare cells, so the RTL change is small and its gate-level form is fixed: one
+release 1.2's top, from its spare cells, so the RTL is small and its gate-level form is fixed: one
 register that marks the data phase of a REVISION read, and an OR of it into bits 0, 8 and 9 of
-``hrdata``. The layout's change is made to match this RTL register by register, and the sign-off's
-equivalence check compares the two.
+``hrdata``. The layout's change matches this RTL register by register, and the sign-off's equivalence
+check compares the two.
 
 Sources
 -------
 
-Release 1.3 builds on the sources of release 1.1, which release 1.2 shares. ``make revision-sources``
-applies the patches below to a copy of release 1.1's patched sources (``build/eco/src``) under
-``build/revision/src``, and makes the copy again when a patch or release 1.1's copy changes. Release 1.1's
-copy is left as it is.
+Release 1.3's RTL, bench and model are the project's sources (``rtl/``, ``tb/``, ``model/`` and
+``tests/``). ``eco/revision/reverse.patch`` makes release 1.1's sources from them, as a copy under
+``build/sources/1.1`` that releases 1.1 and 1.2 read (release 1.1 ECO, Sources). The patch takes out:
 
-=============== =========================================================================================
-patch           change
-=============== =========================================================================================
-``rtl.patch``   ``ofec_regs_bus`` gains ``phase_revision``, set in the address phase of a read of
-                ``haddr[11:2]`` = 0x008 and cleared by ``hresetn``, and ORs REVISION into ``hrdata``
-                behind the existing decode. ``hreadyout`` is unchanged
-``tb.patch``    the top-level bench reads 0x020 as REVISION in the registers test and gains the
-                ``revision`` test. A run may name several tests, which then follow one another
-``model.patch`` ``read_register()`` in the reference model answers REVISION and the unlisted
-                addresses, with its tests
-``tests.patch`` the top-level testbench's description: the ``revision`` test and the REVISION mutants
-=============== =========================================================================================
+=================================== =================================================================================
+files                               release 1.3 against release 1.1
+=================================== =================================================================================
+``rtl/ofec_regs_bus.sv``            ``phase_revision``, set in the address phase of a read of ``haddr[11:2]`` = 0x008
+                                    and cleared by ``hresetn``, and REVISION ORed into ``hrdata`` behind the decode.
+                                    REVISION is a localparam of this module, a file of the top alone, so no
+                                    partition's sources differ between releases
+``tb/ofec_tb.sv``                   REVISION in the registers test, the ``revision`` test, runs that name several
+                                    tests, and the release figures taken from plusargs (Release figures, top-level
+                                    testbench)
+``model/``, ``tests/test_model.py`` ``read_register()`` in the reference model answers REVISION and the unlisted
+                                    addresses, with its tests
+``tests/``                          the testbench's description, and the runners that take the design
+                                    description's runs
+=================================== =================================================================================
 
-``designs/ofec_top_revision.json`` describes the patched design for the sign-off. It is release 1.1's
-description on the copy, with the registers run extended to ``+test=registers,revision``. The sign-off
-takes at most twelve runs, and release 1.1 already has twelve, so the REVISION test follows the registers
-test in the same run rather than taking a run of its own.
+The patch also carries every later change to the files of those trees, so that the copy stays release
+1.1's byte for byte. A change to the project's sources is made in this order: ``make release-sources``
+makes the copies from the sources before the change, the change is made, then ``make release-patch-1.1``
+writes this patch from the changed sources to the checked copy, and ``make release-manifest-1.3`` writes
+the new manifest of release 1.3. A change to the RTL of a released level also needs a copy of release
+1.3's sources for release 1.3's configurations, made by a reverse patch of its own.
+
+``designs/ofec_top_revision.json`` describes release 1.3 for the sign-off on the project's sources.
+Every run entry carries the release's figures as plusargs (``+revision=00000301 +payload_latency=12
++link_latency=3``). The sign-off takes at most twelve runs, so the REVISION test follows the registers
+test in the run ``+test=registers,revision``. ``designs/ofec_lane_spares.json`` and
+``designs/ofec_gearbox_spares.json`` describe the partitions of releases 1.2 and 1.3 on the same sources
+and runs.
 
 Targets
 -------
@@ -40,15 +51,14 @@ Targets
 ========================= ==================================================================================
 target                    result
 ========================= ==================================================================================
-``revision-sources``      the patched copy in ``build/revision/src``
-``revision-synth``        ``build/revision/1_synth.v``, the patched RTL synthesized as release 1.1's is
+``revision-synth``        ``build/revision/1_synth.v``, the RTL synthesized as release 1.1's is
 ``revision-bench``        every run of the design description in Verilator, in ``build/revision_bench``;
                           ``REVISION_RUNS`` names the runs to make, by a test that they hold
 ``revision-simulate``     the run that holds the REVISION test in the simulator (``tools/``), or the tests
                           in ``REVISION_RUNS``
-``revision-mutants``      every mutant of the two new statements against that run in the simulator, in
+``revision-mutants``      every mutant of the two REVISION statements against that run in the simulator, in
                           ``build/revision_function/mutants``
 ========================= ==================================================================================
 
 ``eco/revision/bench.sh`` runs the benches and ``eco/revision/mutants.py`` writes and runs the mutants.
-The mutants and their results are listed in the top-level testbench's description (Release 1.3 revision).
+The mutants and their results are listed in the top-level testbench's description (REVISION).

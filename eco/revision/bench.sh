@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Top-level bench of release 1.3 at RTL, in Verilator or in the project's simulator.
-# usage: eco/revision/bench.sh [--simulator verilator|project] [--work DIR] [--reuse] [test | +test=TESTS ...]
+# usage: eco/revision/bench.sh [--simulator verilator|project] [--work DIR] [--reuse] [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -45,12 +45,11 @@ for file in "${rtl[@]}" "${bench[@]}"; do
   [[ -s $file ]] || { echo "missing $file"; exit 1; }
 done
 
-# a name selects the run of that name, else the run whose tests include it; +test=TESTS is run as written
+# a name selects the run of that name, else the run whose tests include it, with the entry's plusargs
 if [[ $# -gt 0 ]]; then
   selected=()
   for name in "$@"; do
     chosen=""
-    [[ $name == +test=* ]] && chosen=$name
     for run in "${runs[@]}"; do
       tests=${run%% *}
       [[ $tests == "+test=$name" ]] && chosen=$run

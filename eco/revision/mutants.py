@@ -18,7 +18,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 DESIGN = ROOT / "designs/ofec_top_revision.json"
-SOURCE = ROOT / "build/revision/src/rtl/ofec_regs_bus.sv"
+SOURCE = ROOT / "rtl/ofec_regs_bus.sv"
 
 REGISTER = """\
   always_ff @(posedge hclk) begin
@@ -182,7 +182,6 @@ def main():
     run = args.run or next((name for name in runs if "revision" in name.split(",")), None)
     if run is None:
         raise SystemExit(f"MUTANTS FAIL: no run of {DESIGN.name} holds the revision test")
-    run = f"+test={run}"
     if not SOURCE.is_file():
         raise SystemExit(f"MUTANTS FAIL: missing {SOURCE}")
     table = mutants()

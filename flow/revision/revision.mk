@@ -67,8 +67,6 @@ scan-check-revision: $(REVISION)/spare_flops.txt
 
 reset-check-revision: $(addprefix reset-check-revision-,$(RESET_VIEWS))
 
-reset-check-revision-rtl: revision-sources
-
 $(addprefix reset-check-revision-,$(RESET_VIEWS)): reset-check-revision-%:
 	RESETX_DESIGN=designs/ofec_top_revision.json RESETX_TOP_NETLIST=$(REVISION)/14_final.v \
 	    RESETX_PARTITIONS="$(SPARE_NETLISTS)" RESETX_WORK=build/checks/reset_x_revision tests/reset_x/run.sh $*

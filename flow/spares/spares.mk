@@ -105,7 +105,7 @@ scan-check-spares-ofec_top:
 
 reset-check-spares: $(addprefix reset-check-spares-,$(RESET_VIEWS))
 
-reset-check-spares-rtl: eco-sources
+reset-check-spares-rtl: release-sources
 
 $(addprefix reset-check-spares-,$(RESET_VIEWS)): reset-check-spares-%:
 	RESETX_DESIGN=designs/ofec_top_eco.json RESETX_TOP_NETLIST=$(SPARES)/ofec_top/14_final.v \

@@ -4,6 +4,7 @@ TOP_BUILD := build/top
 TOP_SDC := constraints/ofec_top.func.sdc
 TOP_SDCS := constraints/ofec_top.func.sdc constraints/ofec_top.shift.sdc constraints/ofec_top.sdc
 TOP_RTL := rtl/ofec_pkg.sv $(filter-out rtl/ofec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL_1.0 = $(addprefix $(BASE_SRC)/,$(TOP_RTL))
 TOP_PARTITIONS := ofec_lane ofec_gearbox
 
 # Partition views: the abstracts of the partition flow once they exist, else placeholders from the planned
@@ -63,10 +64,15 @@ top-routed-picture: $(TOP_BUILD)/ofec_top_routed.png
 $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placeholder_views.py
 	python3 flow/top/placeholder_views.py $(TOP_BUILD)/placeholder
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS)
+# Release 1.0's top reads its copy of the sources. Synthesis follows the hash of its inputs, since the copy
+# is written again whenever the project's sources change.
+$(TOP_BUILD)/1_synth.hash: $(BASE_SRC)/.made FORCE
+	@$(call stamp,$@,$(TOP_RTL_1.0) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,ofec_top,$@,$(TOP_SDC),$(foreach lib,$(TOP_BLOCK_LIBS),-macro $(lib)) \
-	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_RTL))
+	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_RTL_1.0))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call top_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)

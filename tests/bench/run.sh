@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Builds ofec_tb in Verilator as sign-off does, with the mesh probe bound into the lanes, and runs every
-# entry of the run list.
+# entry of the design's run list with its plusargs.
 # usage: tests/bench/run.sh [--design FILE] [--rows 1] [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-design=designs/ofec_top.json
+design=designs/ofec_top_revision.json
 rows=2
 while [[ "${1:-}" == --* ]]; do
   case $1 in
@@ -26,8 +26,9 @@ mapfile -t rtl < <(field "d['files']")
 mapfile -t bench < <(field "d['bench']['files']")
 # include folders: those of the RTL files, then the design's and the bench's own
 mapfile -t include < <(field "dict.fromkeys([os.path.dirname(f) for f in d['files']] + d['inc'] + d['bench']['inc'])")
+period=$(field "[str(d['clocks'][0]['period_ns'])]")
 if [[ $rows == 1 ]]; then
-  runs=("+test=workload")
+  set -- workload
 fi
 if [[ $# -gt 0 ]]; then
   selected=()
@@ -36,12 +37,13 @@ if [[ $# -gt 0 ]]; then
       [[ $run == "+test=$name" || $run == "+test=$name "* ]] && selected+=("$run")
     done
   done
+  [[ ${#selected[@]} -gt 0 ]] || { echo "no run of $design named $*"; exit 1; }
   runs=("${selected[@]}")
 fi
 
 # another design builds in a folder of its own
 work=build/bench/r$rows
-if [[ $design != designs/ofec_top.json ]]; then
+if [[ $design != designs/ofec_top_revision.json ]]; then
   work=build/bench/$(basename "$design" .json)/r$rows
 fi
 mkdir -p "$work"
@@ -66,7 +68,7 @@ for run in "${runs[@]}"; do
   log="$work/${name//[^a-zA-Z0-9_=,.]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$work/obj/ofec_tb" $run +period_ns=0.941 > "$log" 2>&1 || true
+  "$work/obj/ofec_tb" $run +period_ns=$period > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   last=$(grep -v "^- " "$log" | tail -1)

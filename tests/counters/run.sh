@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Unit bench of the release 1.1 counters at small widths, where saturation is reached.
-# usage: tests/counters/run.sh [width ...]; COUNTERS_RTL names another counter source
+# Unit bench of the counters at small widths, where saturation is reached.
+# usage: tests/counters/run.sh [width ...]; COUNTERS_SOURCES names another source folder (rtl by default),
+# COUNTERS_RTL another counter source
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,9 +15,9 @@ fail() {
   exit 1
 }
 
-make -s --no-print-directory eco-sources > "$work/sources.log" 2>&1 || fail "make eco-sources, see $work/sources.log"
-package=build/eco/src/rtl/ofec_pkg.sv
-counters=${COUNTERS_RTL:-build/eco/src/rtl/ofec_regs_counters.sv}
+sources=${COUNTERS_SOURCES:-rtl}
+package=$sources/ofec_pkg.sv
+counters=${COUNTERS_RTL:-$sources/ofec_regs_counters.sv}
 for file in "$package" "$counters"; do
   [[ -s $file ]] || fail "missing $file"
 done

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 bench=${1:-tests/mesh/ofec_mesh_tb.sv}
 work=build/bench/mesh
 mkdir -p "$work"
-mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('designs/ofec_top.json'))['files']))")
+mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('designs/ofec_top_revision.json'))['files']))")
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --output-split 20000 \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
