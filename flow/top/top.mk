@@ -66,7 +66,7 @@ $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placehol
 
 # Release 1.0's top reads its copy of the sources. Synthesis follows the hash of its inputs, since the copy
 # is written again whenever the project's sources change.
-$(TOP_BUILD)/1_synth.hash: $(BASE_SRC)/.made FORCE
+$(TOP_BUILD)/1_synth.hash: $(BASE_SRC)/.made $(TOP_VIEWS) FORCE
 	@$(call stamp,$@,$(TOP_RTL_1.0) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
