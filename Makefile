@@ -383,3 +383,6 @@ include flow/spares/spares.mk
 
 # release 1.3, the REVISION register from the top's spare cells
 include flow/revision/revision.mk
+
+# timing study of a faster speed grade on release 1.3's layouts
+include study/speed_grade/study.mk

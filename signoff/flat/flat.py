@@ -22,6 +22,7 @@ LEVELS = {
 }
 CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "shift"]
+SDC = {mode: ROOT / "constraints" / f"ofec_top.{mode}.sdc" for mode in MODES}
 CHECKS = ["setup", "hold"]
 
 
@@ -133,7 +134,7 @@ def session(mode, corner, inputs, libraries, out):
         "FLAT_LIBS": " ".join(map(str, libraries[corner])),
         "FLAT_NETLISTS": " ".join(inputs[level]["netlist"] for level in LEVELS),
         "FLAT_SPEFS": " ".join(spefs),
-        "FLAT_SDC": str(ROOT / "constraints" / f"ofec_top.{mode}.sdc"),
+        "FLAT_SDC": str(SDC[mode]),
         "FLAT_CLOCKS": "1" if (mode, corner) == ("func", "slow") else "0",
         "FLAT_CELLS": " ".join(CELLS),
     }
@@ -180,8 +181,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cell", action="append", default=[],
                         help="also report the worst paths into and out of this cell, such as a changed register")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="read this constraint file for the mode in place of constraints/ofec_top.MODE.sdc")
+    parser.add_argument("--mode", action="append", choices=MODES, default=[],
+                        help="time only this mode (default: every mode)")
     options = parser.parse_args()
     CELLS.extend(options.cell)
+    given = dict(item.split("=", 1) for item in options.sdc)
+    for mode, sdc in given.items():
+        if mode not in MODES:
+            parser.error(f"--sdc {mode}={sdc}: no mode {mode}")
+        SDC[mode] = ROOT / sdc
+    modes = [mode for mode in MODES if not options.mode or mode in options.mode]
     out = ROOT / options.out
     out.mkdir(parents=True, exist_ok=True)
     chosen = dict(item.split("=", 1) for item in options.layout)
@@ -200,13 +211,15 @@ def main():
                 from_layout(level, layout_of(level, chosen), out, options.estimate)
         except Missing as fault:
             missing.append(str(fault))
-    for mode in MODES:
-        sdc = ROOT / "constraints" / f"ofec_top.{mode}.sdc"
-        if not sdc.exists():
-            missing.append(f"constraints {show(sdc)}")
+    for mode in modes:
+        if not SDC[mode].exists():
+            missing.append(f"constraints {show(SDC[mode])}")
     print("flat timing of ofec_top, partitions read as netlists")
     for level, found in inputs.items():
         print(f"  {level:<13} {found['source']}, parasitics {found['parasitics']}")
+    for mode in modes:
+        if mode in given:
+            print(f"  {mode + ' mode':<13} constraints {show(SDC[mode])}")
     if missing:
         for fault in missing:
             print(f"  MISSING {fault}")
@@ -221,7 +234,7 @@ def main():
         print(f"  MISSING {fault}")
         print("FLAT TIMING FAIL: missing input")
         return 2
-    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    runs = [(mode, corner) for mode in modes for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(options.jobs, 4)) as pool:
         codes = dict(zip(runs, pool.map(lambda run: session(*run, inputs, libraries, out), runs)))
 
