@@ -261,8 +261,8 @@ signoff-checks-1.1:
 	$(call check,reset-check-eco,eco reset-check,build/checks/summary_1.1.txt)
 	$(call check,flat-timing-eco,eco flat-timing,build/checks/summary_1.1.txt)
 	$(call check,figures-eco,eco figures,build/checks/summary_1.1.txt)
-	$(call check,bus-plan-check BUS_PLAN_DEF=build/eco/14_final.def BUS_PLAN_CHECK=build/checks/bus_plan_eco,\
-	    eco bus-plan,build/checks/summary_1.1.txt)
+	$(call check,bus-plan-check BUS_PLAN_DEF=build/eco/14_final.def \
+	    BUS_PLAN_CHECK=build/checks/bus_plan_eco,eco bus-plan,build/checks/summary_1.1.txt)
 
 signoff-checks-1.2:
 	@mkdir -p build/checks

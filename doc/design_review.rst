@@ -306,5 +306,5 @@ has not been made yet says so.
        carries.
      - The value is a plusarg in each run entry, with no default in the bench, and every runner takes its
        runs from the design description.
-     - CI and ``make signoff`` with the release 1.3 run entries (runs CI-24 and S8); run PA1, with a wrong
+     - CI and ``make signoff`` with the release 1.3 run entries (runs CI2 and S8); run PA1, with a wrong
        REVISION value, which fails.

@@ -1165,6 +1165,138 @@ for each run that changed the design or the flow.
      - 0
      - as SP2, SR2
      - `release 1.3 <release-1.3.rst>`__
+   * - SY1
+     - lane, gearbox, top (1.0, 1.1, 1.3)
+     - d020556
+     - synthesis of each release from its own sources, compared with the netlists built before: all five byte for byte equal
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - MF1
+     - release sources
+     - d020556
+     - make release-check with one line added to rtl/ofec_lane.sv, and with one line added to release 1.0's copy of ofec_top.sv: MANIFEST FAIL both times, as required
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - PA1, PA2, PA3
+     - top-level bench
+     - d020556
+     - registers and revision run with +revision=00000302 (PA1), without +revision (PA2), workload with +payload_latency=11 (PA3): BENCH FAIL each, as required
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - FN1
+     - lane, gearbox (1.2, 1.3)
+     - d020556
+     - sign-off lock, design, bench, coverage and mutants on the new partition descriptions with release 1.3's runs: 5 passed each
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - SG1
+     - lane, gearbox, top, flat
+     - 582b8af
+     - speed grade study at clk 941 ps on SP2 and SR2's files, functional mode
+     - +20.3, +51.5, +21.4, flat +27.2
+     - 0
+     - +5.6, +7.6, +1.8, flat +1.8
+     - none
+     - not run
+     - as SP2, SR2
+     - `speed grade study <speed-grade-study.rst>`__
+   * - SG2
+     - lane, gearbox, top, flat
+     - 582b8af
+     - the same at 889 ps: 1, 0, 5 and 4 failing endpoints
+     - -4.7, +25.5, -30.6, flat -24.8
+     - -4.7, 0, -90.1, flat -66.7
+     - as SG1
+     - none
+     - not run
+     - as SP2, SR2
+     - `speed grade study <speed-grade-study.rst>`__
+   * - SG3
+     - lane, gearbox, top, flat
+     - 582b8af
+     - the same at 833 ps: 71, 10, 40 and 219 failing endpoints
+     - -45.7, -13.7, -86.6, flat -80.8
+     - -1,083.3, -64.8, -1,153.1, flat -4,037.5
+     - as SG1
+     - none
+     - not run
+     - as SP2, SR2
+     - `speed grade study <speed-grade-study.rst>`__
+   * - S8
+     - release 1.3
+     - c8fc83d
+     - make signoff on a fresh clone with an empty build, SIGNOFF_JOBS=4 beside S8-1.0 and S8-1.2: SIGNOFF SUMMARY PASS (29, 28, 30 passed), every project check PASS, 120 minutes; 455 files byte for byte S7's
+     - +20.2, +51.5, +21.4
+     - 0
+     - +5.6, +7.6, +1.8
+     - none
+     - 0
+     - as SP2, SR2
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - V8
+     - hand-off, releases 1.0 to 1.3
+     - c8fc83d
+     - make handoff after S8: 27 files a release; manifests V7's but for the line that names the commit
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - S8-1.0, S8-1.1
+     - releases 1.0, 1.1
+     - c8fc83d
+     - make signoff-1.0 then make signoff-1.1 on a second fresh clone: SIGNOFF SUMMARY PASS each (27, 26, 29 and 27, 26, 30 passed), 73 and 61 minutes; 164 files byte for byte S7's
+     - as S6-1.0, S6-1.1
+     - 0
+     - as S6-1.0, S6-1.1
+     - none
+     - 0
+     - as S6-1.0, S6-1.1
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - S8-1.2
+     - release 1.2
+     - c8fc83d
+     - make signoff-1.2 on a third fresh clone: SIGNOFF SUMMARY PASS (29, 28, 31 passed), 105 minutes; 228 files byte for byte S7's
+     - as SP2, SP3
+     - 0
+     - as SP2, SP3
+     - none
+     - 0
+     - as SP2, SP3
+     - `release 1.3 sources <sources-1.3.rst>`__
+   * - CI2
+     - release 1.3
+     - 582b8af
+     - .ci/run with an empty HOME on a fresh clone, SIGNOFF_JOBS=4, beside S8 and S8-1.1 for its first 25 minutes: passed, 58 minutes; the function checks of all seven configurations, release 1.3's on the project's sources and the earlier ones' on their copies, and the workload run with release 1.3's plusargs
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 1.3 sources <sources-1.3.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -202,6 +202,24 @@ show are listed in the `top-level testbench <../tests/bench/README.rst>`__ notes
 `run table <README.rst>`__ with their commits, and the `bus plan <../doc/bus_plan.rst>`__ gives each bus's
 stations, repeaters and layers as routed in T11.
 
+Sources after release 1.3
+-------------------------
+
+From commit d020556 on, ``rtl/``, ``tb/``, ``model/`` and ``tests/`` are release 1.3's sources, where they
+had been release 1.0's with the later releases as patches on them. Releases 1.0 to 1.2 are built from
+copies that reverse patches make from the project's sources, each checked against a committed manifest of
+its release's source tree before any sign-off run (`release sources <../releases/README.rst>`__). No layout
+changed. Fresh clones of c8fc83d signed off every release again (S8, S8-1.0, S8-1.1, S8-1.2, all SIGNOFF
+SUMMARY PASS), and every netlist, layout, SPEF and view that they built is S7's byte for byte; the hand-off
+manifests differ from V7's only in the line that names the commit (`sources record <sources-1.3.rst>`__).
+The testbench now takes the REVISION value and the stated payload and mesh-link latencies from plusargs in
+each run entry, and checks the latencies against the specification's bounds as well.
+
+A study on release 1.3's layouts timed every level at 889 and 833 ps (runs SG1 to SG3, `speed grade study
+<speed-grade-study.rst>`__). At 889 ps four flat endpoints fail (-24.8 ps), at 833 ps 219 (-80.8 ps). Its
+plan, which adds a payload station in the spare payload cycle, supports 1.2 GHz by estimate, limited by
+the payload input ports. Nothing of the plan is built.
+
 Release 1.3
 -----------
 

@@ -20,10 +20,10 @@ SG2    889 ps       the same
 SG3    833 ps       the same
 ====== ============ ==========================================================================
 
-The runs were made on commit 850a7b1 by ``make speed-study`` with the study's scripts in
-``study/speed_grade`` and the flat script's new options, before these were committed. The three periods
-took 16 minutes, two timing sessions at once. They read the final files of the whole sign-off runs of
-release 1.3:
+The runs were made in the working checkout while it moved from commit 850a7b1 to c8fc83d, whose changes
+no input of the study touches, by ``make speed-study`` with the study's scripts and the flat script's new
+options as committed in 582b8af. The three periods took 16 minutes, two timing sessions at once. They read
+the final files of the whole sign-off runs of release 1.3:
 
 =============== ========================== ========================================================
 level           run (commit)               files
