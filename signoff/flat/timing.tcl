@@ -1,34 +1,7 @@
 suppress_msg 1212
 set out $::env(FLAT_OUT)
 
-foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
-foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }
-link_design ofec_top
-
-# parasitics of every level
-# A partition's SPEF names its own nets, so it is read once for each copy, under that copy's instance.
-foreach {instance spef} $::env(FLAT_SPEFS) {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    if {$instance eq "-"} {
-        read_spef $spef
-    } else {
-        read_spef -path $instance $spef
-    }
-    sta::set_path_divider /
-}
-
-# constraints of the mode, with the tree built
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(FLAT_ROOT)
-source $::env(FLAT_SDC)
-cd $here
-foreach clock [all_clocks] {
-    if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+source [file join [file dirname [info script]] session.tcl]
 
 proc leaf_loads {net} {
     set loads {}

@@ -3,34 +3,7 @@ set out $::env(STUDY_OUT)
 set side $::env(STUDY_SIDE)
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 
-foreach lib $::env(STUDY_LIBS) { read_liberty $lib }
-foreach netlist $::env(STUDY_NETLISTS) { read_verilog $netlist }
-link_design $::env(STUDY_DESIGN)
-
-# parasitics
-# A partition's SPEF names its own nets, so in flat timing it is read once for each copy, under that copy's instance.
-foreach {instance spef} $::env(STUDY_SPEFS) {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    if {$instance eq "-"} {
-        read_spef $spef
-    } else {
-        read_spef -path $instance $spef
-    }
-    sta::set_path_divider /
-}
-
-# constraints, with the tree built
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(STUDY_ROOT)
-source $::env(STUDY_SDC)
-cd $here
-foreach clock [all_clocks] {
-    if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+source [file join $::env(STUDY_ROOT) signoff flat session.tcl]
 
 set summary [open $out/summary.txt w]
 foreach key [array names ::clock_arrival::chosen] {

@@ -49,20 +49,20 @@ def session_inputs(level, code, period, libraries):
     libs = [str(path) for path in libraries[corner]]
     if level in ("lane", "gearbox"):
         run = RUNS[f"ofec_{level}"]
-        return {"STUDY_DESIGN": f"ofec_{level}", "STUDY_NETLISTS": need(f"{run}/layout/final.v"),
-                "STUDY_SPEFS": f"- {need(f'{run}/parasitics/{code}.spef')}", "STUDY_LIBS": " ".join(libs),
-                "STUDY_SDC": sdc}
+        return {"FLAT_DESIGN": f"ofec_{level}", "FLAT_NETLISTS": need(f"{run}/layout/final.v"),
+                "FLAT_SPEFS": f"- {need(f'{run}/parasitics/{code}.spef')}", "FLAT_LIBS": " ".join(libs),
+                "FLAT_SDC": sdc}
     if level == "top":
         run = RUNS["ofec_top"]
         libs += [need(f"{view}.{corner}.lib") for view in VIEWS.values()]
-        return {"STUDY_DESIGN": "ofec_top", "STUDY_NETLISTS": need(f"{run}/layout/final.v"),
-                "STUDY_SPEFS": f"- {need(f'{run}/parasitics/{code}.spef')}", "STUDY_LIBS": " ".join(libs),
-                "STUDY_SDC": sdc}
+        return {"FLAT_DESIGN": "ofec_top", "FLAT_NETLISTS": need(f"{run}/layout/final.v"),
+                "FLAT_SPEFS": f"- {need(f'{run}/parasitics/{code}.spef')}", "FLAT_LIBS": " ".join(libs),
+                "FLAT_SDC": sdc}
     spefs = []
     for name, instances in flat.LEVELS.items():
         spefs += [item for instance in instances for item in (instance, need(f"{RUNS[name]}/parasitics/{code}.spef"))]
-    return {"STUDY_DESIGN": "ofec_top", "STUDY_NETLISTS": " ".join(need(f"{RUNS[name]}/layout/final.v") for name in flat.LEVELS),
-            "STUDY_SPEFS": " ".join(spefs), "STUDY_LIBS": " ".join(libs), "STUDY_SDC": sdc}
+    return {"FLAT_DESIGN": "ofec_top", "FLAT_NETLISTS": " ".join(need(f"{RUNS[name]}/layout/final.v") for name in flat.LEVELS),
+            "FLAT_SPEFS": " ".join(spefs), "FLAT_LIBS": " ".join(libs), "FLAT_SDC": sdc}
 
 
 def run_session(level, code, period, libraries, out):
@@ -70,7 +70,7 @@ def run_session(level, code, period, libraries, out):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "summary.txt").unlink(missing_ok=True)
     env = os.environ | session_inputs(level, code, period, libraries) | {
-        "STUDY_OUT": str(folder), "STUDY_ROOT": str(ROOT), "STUDY_SIDE": CORNERS[code][1], "STUDY_LEVEL": level}
+        "STUDY_OUT": str(folder), "STUDY_ROOT": str(ROOT), "FLAT_ROOT": str(ROOT), "STUDY_SIDE": CORNERS[code][1], "STUDY_LEVEL": level}
     with open(folder / "timing.log", "w") as handle:
         done = subprocess.run(["sta", "-no_init", "-threads", "4", "-exit", str(HERE / "paths.tcl")], cwd=folder, env=env,
                               stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
