@@ -26,3 +26,24 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+proc leaf_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} { lappend loads $pin }
+    }
+    return $loads
+}
+
+# unannotated nets in a report_parasitic_annotation text that have a leaf load
+proc unannotated_loaded {text} {
+    set loaded 0
+    foreach name [lrange [split $text "\n"] 1 end] {
+        set name [string trim $name]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        if {$net ne "" && [llength [leaf_loads $net]]} { incr loaded }
+    }
+    return $loaded
+}

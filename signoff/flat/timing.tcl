@@ -3,14 +3,6 @@ set out $::env(FLAT_OUT)
 
 source [file join [file dirname [info script]] session.tcl]
 
-proc leaf_loads {net} {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} { lappend loads $pin }
-    }
-    return $loads
-}
-
 set summary [open $out/summary.txt w]
 
 # port budgets count from this register, which the constraints chose among every level's registers
@@ -24,15 +16,7 @@ with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set handle [open $out/annotation.rpt w]
 puts $handle $text
 close $handle
-set loaded 0
-foreach name [lrange [split $text "\n"] 1 end] {
-    set name [string trim $name]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [leaf_loads $net]]} { incr loaded }
-}
-puts $summary "unannotated_loaded $loaded"
+puts $summary "unannotated_loaded [unannotated_loaded $text]"
 
 with_output_to_variable text { check_setup -verbose }
 set handle [open $out/check_setup.rpt w]

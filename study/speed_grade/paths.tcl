@@ -13,21 +13,7 @@ foreach key [array names ::clock_arrival::chosen] {
 # annotation
 # Drivers of nets without loads (the adders' unused carry outputs) do not count.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set loaded 0
-foreach name [lrange [split $text "\n"] 1 end] {
-    set name [string trim $name]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-    if {$net eq ""} continue
-    foreach load [get_pins -quiet -of_objects $net] {
-        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
-            incr loaded
-            break
-        }
-    }
-}
-puts $summary "unannotated_loaded $loaded"
+puts $summary "unannotated_loaded [unannotated_loaded $text]"
 
 # slack
 puts $summary [format "wns %.2f" [worst_slack -$side]]
