@@ -103,7 +103,7 @@ run. Commit c8fc83d makes the views a prerequisite. The three clones were emptie
 
 After S8 and CI2, the flat timing script's session set-up moved into ``signoff/flat/session.tcl``, which
 the speed grade study's sessions source too, with the count of loaded nets that lack parasitics (commits
-6bfa2ae and the one after f4b7cbc). Flat timing with the release 1.3 options then
+6bfa2ae and f19bf6b). Flat timing with the release 1.3 options then
 gave F6's files again, but for the order of ``clock_sinks.txt`` and F6's ``cells.rpt``, which holds its
 report twice, and the study at 889 ps gave SG2's summary byte for byte. No sign-off build ran after it.
 
