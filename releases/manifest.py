@@ -19,6 +19,9 @@ from pathlib import Path
 TREES = ["rtl", "tb", "model", "tests"]
 MARKER = ".made"
 
+# the sign-off's list of open items, which lives in tb/ beside the locked bench but is no source of a release
+NOT_SOURCES = {"tb/pending"}
+
 
 def tree_files(root):
     root = Path(root)
@@ -27,8 +30,9 @@ def tree_files(root):
         if not (root / tree).is_dir():
             raise SystemExit(f"MANIFEST FAIL: {root / tree} is missing")
         for path in sorted((root / tree).rglob("*")):
-            if path.is_file() and "__pycache__" not in path.parts and path.suffix != ".pyc":
-                found.append(path.relative_to(root).as_posix())
+            name = path.relative_to(root).as_posix()
+            if path.is_file() and "__pycache__" not in path.parts and path.suffix != ".pyc" and name not in NOT_SOURCES:
+                found.append(name)
     return sorted(found)
 
 
@@ -130,6 +134,8 @@ def copy(args):
     staging.mkdir(parents=True)
     for tree in TREES:
         shutil.copytree(source / tree, staging / tree, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+    for name in NOT_SOURCES:
+        (staging / name).unlink(missing_ok=True)
 
     # offsets and fuzz would let a changed source through, so the patch must apply exactly
     done = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(staging), "-i",
