@@ -339,7 +339,7 @@ $(eval $(call handoff_level,ofec_top,$(TOP_BUILD)/ofec_top.gds,$(TOP_BUILD)/ofec
 $(TOP_BUILD)/14_final.v $(TOP_BUILD)/14_final.spef: $(TOP_BUILD)/14_final.odb ;
 
 # views of the top, one corner a session; the slow session writes the abstract too
-TOP_BLOCK_TYPICAL_LIBS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/$(block).typical.lib)
+TOP_BLOCK_TYPICAL_LIBS = $(foreach block,$(TOP_PARTITIONS),$(call top_block,$(block))/$(block).typical.lib)
 TOP_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/ofec_top.$(corner).arrival)
 
 define top_view
@@ -386,3 +386,4 @@ include flow/revision/revision.mk
 
 # timing study of a faster speed grade on release 1.3's layouts
 include study/speed_grade/study.mk
+include flow/grade/grade.mk

@@ -19,8 +19,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # beats from the input station
-set_input_delay {*}$outside -max 397 [get_ports {beat_valid beat_sof beat_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {beat_valid beat_sof beat_data[*]}]
+set_input_delay {*}$outside -max 397 [get_ports {beat_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {beat_data[*]}]
+# beat_valid and beat_sof steer the queue's clock gates, whose check comes about 220 ps ahead of the
+# registers' clock, so they get more of the cycle inside
+set_input_delay {*}$outside -max 350 [get_ports {beat_valid beat_sof}]
+set_input_delay {*}$outside -min 0 [get_ports {beat_valid beat_sof}]
 
 # sets to the lanes
 set_output_delay {*}$outside -max 564 [get_ports {set_data[*]}]

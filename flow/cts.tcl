@@ -3,7 +3,7 @@ source flow/report.tcl
 source flow/pins.tcl
 source flow/scan_check.tcl
 load_stage $build/4_place.odb
-source flow/$level.tcl
+source $settings
 
 # bank clock pins off the tree
 # The tree builder would give the banks a macro tree of their own, clocked well before the registers. They are

@@ -6,7 +6,7 @@ link_design $level
 read_sdc $sdc
 source $platform/setRC.tcl
 
-source flow/$level.tcl
+source $settings
 
 # outline
 # Flops are counted at the size of their scan twins, which replace them below.

@@ -3,7 +3,7 @@ source flow/pins.tcl
 source flow/report.tcl
 source flow/scan_check.tcl
 load_stage $build/3_stitch.odb
-source flow/$level.tcl
+source $settings
 
 global_placement -timing_driven -density $place_density
 

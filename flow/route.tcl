@@ -3,7 +3,7 @@ source flow/report.tcl
 source flow/pins.tcl
 set ::clock_tree_built 1
 load_stage $build/5_cts.odb
-source flow/$level.tcl
+source $settings
 set_propagated_clock [all_clocks]
 
 # global route

@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set sdc $::env(SDC)
+# a level's settings, which a speed grade may replace with its own
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/$level.tcl"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 

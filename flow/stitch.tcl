@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/pins.tcl
 source flow/scan_check.tcl
 load_stage $build/2_floorplan.odb
-source flow/$level.tcl
+source $settings
 
 # first placement, for the chain order only
 global_placement -density $place_density

@@ -146,7 +146,7 @@ detailed_placement
 
 # port delays follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/ofec_top.func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 
 # balance, again with sizes on the routed estimates behind the global route

@@ -41,7 +41,7 @@ write_spef $results/14_final.spef
 foreach corner $corners {
     read_spef -corner $corner $results/14_final.spef
 }
-read_sdc constraints/ofec_top.func.sdc
+read_sdc $func_sdc
 file mkdir $results/reports
 report_corners $results/reports/14_final.txt
 report_clock_balance $results/reports/14_clock_balance.txt

@@ -9,7 +9,7 @@ foreach lef $::env(TOP_BLOCK_LEFS) {
 }
 read_verilog $results/1_synth.v
 link_design ofec_top
-read_sdc constraints/ofec_top.func.sdc
+read_sdc $func_sdc
 
 # Partitions sit on a 0.432 um grid in x and 2.16 um in y, the common multiples of the site, the rows and
 # the M4 and M5 tracks, so that their pins land on the top's tracks.
@@ -47,6 +47,16 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 set east_edge $x
 set die_width [expr {round([snap_up [expr {$x + $east_strip}] $grid_x] * 1000) / 1000.0}]
 set die_height [expr {round([snap_up [expr {$corridor + $partition_height + $north_margin}] $grid_y] * 1000) / 1000.0}]
+# A speed grade keeps the die of its release, and its east strip takes what the partitions leave.
+if {[info exists ::env(TOP_DIE)] && $::env(TOP_DIE) ne ""} {
+    lassign $::env(TOP_DIE) fixed_width fixed_height
+    puts [format "die by the partitions %.3f x %.3f um, east strip %.3f um" $die_width $die_height [expr {$fixed_width - $east_edge}]]
+    if {$die_height > $fixed_height + 1e-6 || $east_edge + 12.0 > $fixed_width} {
+        error "the partitions do not fit the die $fixed_width x $fixed_height um"
+    }
+    set die_width $fixed_width
+    set die_height $fixed_height
+}
 puts "die $die_width x $die_height um, partitions at y $corridor"
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \

@@ -11,7 +11,7 @@ global_route -guide_file $results/12_global_route.guide -congestion_iterations 1
 # repair on the routed estimates
 unset_dont_use {HB*xp67_ASAP7_75t_R}
 estimate_parasitics -global_routing
-read_sdc constraints/ofec_top.func.sdc
+read_sdc $func_sdc
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 0 {*}[hold_missed_options]
 settle_fences

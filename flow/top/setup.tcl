@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set results $::env(BUILD)
+
+# mode constraints: functional from the stage's SDC, shift of the release unless a grade names its own
+set func_sdc $::env(SDC)
+set shift_sdc [expr {[info exists ::env(TOP_SHIFT_SDC)] ? $::env(TOP_SHIFT_SDC) : "constraints/ofec_top.shift.sdc"}]
 set_thread_count 4
 
 # Up to placement the slow corner alone is read (SS, 0.63 V, 100 C). From the clock tree on, stages that
@@ -44,7 +48,8 @@ proc save_stage {name} {
     write_def $::results/$name.def
 }
 
-proc load_stage {name {sdc constraints/ofec_top.func.sdc}} {
+proc load_stage {name {sdc ""}} {
+    if {$sdc eq ""} { set sdc $::func_sdc }
     read_db $::results/$name.odb
     read_sdc $sdc
     source $::platform/setRC.tcl

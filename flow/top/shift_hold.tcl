@@ -3,7 +3,7 @@ source flow/top/setup.tcl
 
 # The functional constraints cut the chain inputs, so their hold is repaired here in shift mode, in a session
 # of its own: constraints read later add to those read before.
-load_stage 11_clock_repair constraints/ofec_top.shift.sdc
+load_stage 11_clock_repair $shift_sdc
 unset_dont_use {HB*xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 8
 settle_fences

@@ -5,11 +5,15 @@ TOP_SDC := constraints/ofec_top.func.sdc
 TOP_SDCS := constraints/ofec_top.func.sdc constraints/ofec_top.shift.sdc constraints/ofec_top.sdc
 TOP_RTL := rtl/ofec_pkg.sv $(filter-out rtl/ofec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_RTL_1.0 = $(addprefix $(BASE_SRC)/,$(TOP_RTL))
+TOP_SYNTH_RTL = $(TOP_RTL_1.0)
 TOP_PARTITIONS := ofec_lane ofec_gearbox
 
 # Partition views: the abstracts of the partition flow once they exist, else placeholders from the planned
 # sizes, pin sides and port budgets. The fast view serves the hold corner.
-top_source = $(if $(wildcard build/$(1)/$(1).$(2)),build/$(1)/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(3))
+# A speed grade reads its own partitions, in build/LEVEL$(TOP_PARTITION_SUFFIX).
+TOP_PARTITION_SUFFIX :=
+top_block = build/$(1)$(TOP_PARTITION_SUFFIX)
+top_source = $(if $(wildcard $(call top_block,$(1))/$(1).$(2)),$(call top_block,$(1))/$(1).$(2),$(TOP_BUILD)/placeholder/$(1).$(3))
 TOP_SOURCES = $(foreach block,$(TOP_PARTITIONS),$(call top_source,$(block),lef,lef) \
     $(call top_source,$(block),lib,lib) $(call top_source,$(block),fast.lib,lib))
 TOP_PLACEHOLDERS = $(sort $(filter $(TOP_BUILD)/placeholder/%,$(TOP_SOURCES)))
@@ -20,7 +24,7 @@ TOP_VIEW_DIR := $(TOP_BUILD)/views
 TOP_BLOCK_LEFS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).lef)
 TOP_BLOCK_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).lib)
 TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block).fast.lib)
-TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),build/$(block)/6_final.gds)
+TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),$(call top_block,$(block))/6_final.gds)
 TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
     TOP_BLOCK_FAST_LIBS="$(TOP_BLOCK_FAST_LIBS)"
 TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS) $(TOP_LAYOUT_HOOK)
@@ -34,7 +38,7 @@ $(TOP_VIEWS): FORCE $(TOP_PLACEHOLDERS)
 	@$(call stamp,$@,$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS))
 
 # $(call top_stage,SCRIPT,LOG)
-top_stage = $(TOP_ENV) $(call layout,top,$(TOP_SDC),$(1),$(2))
+top_stage = $(TOP_ENV) $(call layout_in,top,$(TOP_BUILD),$(TOP_SDC),$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-taps top-scan top-stitch top-place top-repair \
         top-report top-congestion top-picture top-sources top-clock top-clock-repair \
@@ -67,12 +71,12 @@ $(TOP_BUILD)/placeholder/%.lef $(TOP_BUILD)/placeholder/%.lib: flow/top/placehol
 # Release 1.0's top reads its copy of the sources. Synthesis follows the hash of its inputs, since the copy
 # is written again whenever the project's sources change.
 $(TOP_BUILD)/1_synth.hash: $(BASE_SRC)/.made $(TOP_VIEWS) FORCE
-	@$(call stamp,$@,$(TOP_RTL_1.0) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS))
+	@$(call stamp,$@,$(TOP_SYNTH_RTL) $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,ofec_top,$@,$(TOP_SDC),$(foreach lib,$(TOP_BLOCK_LIBS),-macro $(lib)) \
-	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_RTL_1.0))
+	    $(foreach block,$(TOP_PARTITIONS),-blackbox $(block)) $(TOP_SYNTH_RTL))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call top_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)

@@ -1,0 +1,1 @@
+source flow/ofec_gearbox.tcl
