@@ -6,6 +6,13 @@ load_stage $build/5_cts.odb
 source $settings
 set_propagated_clock [all_clocks]
 
+# spare groups, where the level's settings place them before routing
+if {[info exists spare_sites]} {
+    place_spares $spare_sites
+    detailed_placement
+    check_placement
+}
+
 # global route
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing

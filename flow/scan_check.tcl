@@ -59,8 +59,15 @@ proc check_chains {file} {
         incr total $flops
         lappend lines [format "%-14s %-14s %4d flops %4d inversions %s" $port $end $flops $inversions $verdict]
     }
-    set flops [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^SDF}]]
+    # Spare flip-flops stay off the chains until a change uses them.
+    set flops 0
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} { incr spares } else { incr flops }
+    }
     lappend lines "$total of $flops scan flops on chains"
+    if {$spares} { lappend lines "$spares spare flops off the chains" }
     if {$total != $flops} { incr failures }
     set handle [open $file w]
     puts $handle [join $lines \n]

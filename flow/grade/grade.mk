@@ -63,8 +63,15 @@ $$($(1)_GRADE_BUILD)/5_cts.odb: $$($(1)_GRADE_BUILD)/5_cts.hash
 	rm -f $$($(1)_GRADE_BUILD)/hold_cells.txt
 	CORNERS="slow fast" $$(call grade_layout,$(1),flow/cts.tcl,$$($(1)_GRADE_BUILD)/5_cts.log)
 
-$$($(1)_GRADE_BUILD)/5_route.hash: $$($(1)_GRADE_BUILD)/5_cts.odb FORCE
-	@$$(call stamp,$$@,$$< $$($(1)_GRADE_COMMON) flow/route.tcl flow/report.tcl $(ROUTED_REPAIR_HOOK))
+# spare groups, anchored on the placed layout behind the clock tree and inserted by the route stage
+$$($(1)_GRADE_BUILD)/spare_sites.tcl: $$($(1)_GRADE_BUILD)/5_cts.odb flow/grade/spare_sites.py \
+    flow/grade/spares/$(1).toml flow/spares/group.toml flow/spares/defdata.py flow/spares/sites.py
+	python3 flow/grade/spare_sites.py flow/grade/spares/$(1).toml flow/spares/group.toml \
+	    $$($(1)_GRADE_BUILD)/5_cts.def $$@ $(SPARE_CELL_LEFS) $(KIT)/lef/fakeregfile_128x64.lef
+
+$$($(1)_GRADE_BUILD)/5_route.hash: $$($(1)_GRADE_BUILD)/5_cts.odb $$($(1)_GRADE_BUILD)/spare_sites.tcl FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_GRADE_COMMON) flow/route.tcl flow/report.tcl flow/grade/spares.tcl \
+	    $$($(1)_GRADE_BUILD)/spare_sites.tcl $(ROUTED_REPAIR_HOOK))
 $$($(1)_GRADE_BUILD)/5_route.odb: $$($(1)_GRADE_BUILD)/5_route.hash
 	CORNERS="slow fast" $$(call grade_layout,$(1),flow/route.tcl,$$($(1)_GRADE_BUILD)/5_route.log)
 
@@ -103,8 +110,16 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level_rules,$(level))))
 GRADE_TOP := build/top_$(GRADE)
 GRADE_TOP_SDCS := $(addprefix constraints/ofec_top_$(GRADE).,func.sdc shift.sdc sdc)
 GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_SHIFT_SDC=constraints/ofec_top_$(GRADE).shift.sdc \
+    TOP_SETTINGS=flow/grade/top.tcl \
     $(MAKE) TOP_BUILD=$(GRADE_TOP) TOP_SDC=constraints/ofec_top_$(GRADE).func.sdc TOP_SDCS="$(GRADE_TOP_SDCS)" \
-    TOP_SYNTH_RTL="$(TOP_RTL)" TOP_PARTITION_SUFFIX=_$(GRADE)
+    TOP_SYNTH_RTL="$(TOP_RTL)" TOP_PARTITION_SUFFIX=_$(GRADE) \
+    TOP_GLOBAL_ROUTE_INPUTS="$(GRADE_TOP)/spare_sites.tcl flow/grade/top.tcl flow/grade/spares.tcl"
+
+$(GRADE_TOP)/11_shift_hold.def: $(GRADE_TOP)/11_shift_hold.odb ;
+$(GRADE_TOP)/spare_sites.tcl: $(GRADE_TOP)/11_shift_hold.def flow/grade/spare_sites.py flow/grade/spares/ofec_top.toml \
+    flow/spares/group.toml flow/spares/defdata.py flow/spares/sites.py
+	python3 flow/grade/spare_sites.py flow/grade/spares/ofec_top.toml flow/spares/group.toml $< $@ \
+	    $(SPARE_CELL_LEFS) $(TOP_BLOCK_LEFS)
 
 .PHONY: top_$(GRADE)
 top_$(GRADE)-%: FORCE

@@ -28,3 +28,7 @@ proc place_macros {} {
         puts "bank $bank at [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]] $orient"
     }
 }
+
+# spare groups, placed before routing
+source flow/grade/spares.tcl
+set spare_sites $build/spare_sites.tcl

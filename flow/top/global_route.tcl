@@ -3,6 +3,14 @@ source flow/top/setup.tcl
 load_stage 11_shift_hold
 source flow/top/clock_balance.tcl
 
+# spare groups, where a grade's settings place them before routing
+if {[info exists spare_sites]} {
+    place_spares $spare_sites
+    settle_fences
+    detailed_placement
+    check_placement -verbose
+}
+
 route_settings
 file mkdir $results/reports
 global_route -guide_file $results/12_global_route.guide -congestion_iterations 100 \

@@ -33,6 +33,11 @@ foreach corner $corners {
     }
 }
 
+# a speed grade's own settings
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+    source $::env(TOP_SETTINGS)
+}
+
 # Settings that only the layout tool has come from its hook; without it the flow runs on plain commands.
 if {[info exists ::env(TOP_LAYOUT_HOOK)]} {
     source $::env(TOP_LAYOUT_HOOK)

@@ -121,8 +121,10 @@ $(TOP_BUILD)/11_clock_repair.odb: $(TOP_BUILD)/10_clock.odb flow/top/clock_repai
 $(TOP_BUILD)/11_shift_hold.odb: $(TOP_BUILD)/11_clock_repair.odb flow/top/shift_hold.tcl $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/shift_hold.tcl,$(TOP_BUILD)/11_shift_hold.log)
 
+# A speed grade adds its spare sites here.
+TOP_GLOBAL_ROUTE_INPUTS :=
 $(TOP_BUILD)/12_global_route.odb: $(TOP_BUILD)/11_shift_hold.odb flow/top/global_route.tcl \
-    flow/top/clock_balance.tcl $(TOP_COMMON)
+    flow/top/clock_balance.tcl $(TOP_COMMON) $(TOP_GLOBAL_ROUTE_INPUTS)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/global_route.tcl,$(TOP_BUILD)/12_global_route.log)
 
 $(TOP_BUILD)/reports/12_congestion_map.txt: $(TOP_BUILD)/12_global_route.odb flow/top/congestion_map.py
