@@ -72,8 +72,9 @@ address   register      access reset value  fields
 0x014     ENCODED       ro     0            sets encoded in that interval
 0x018     DROPPED       ro     0            beats dropped in that interval
 0x01C     SLIPS         ro     0            alignment slips in that interval
-0x020     REVISION      ro     0x0000_0301  [7:0] METAL: metal revision on this base, 1.
-                                            [15:8] BASE: base-layer revision, 3
+0x020     REVISION      ro     0x0000_0400  [7:0] METAL: metal revision on this base, 0.
+                                            [15:8] BASE: base-layer revision, 4.
+                                            Release 1.3 reads 0x0000_0301 (METAL 1, BASE 3)
 ========= ============= ====== ============ ===========================================================
 
 Unused bits read 0. The four counters are 32 bits wide and count in the clk domain. Each counts the events
@@ -89,7 +90,8 @@ Revision
 REVISION identifies the silicon. BASE counts the sets of base layers, which releases 1.0, 1.1 and 1.2 each
 made new, and METAL counts the releases on the present base that change metal layers only, of which
 release 1.3 is the first. REVISION is added in release 1.3. In releases 1.0 to 1.2, 0x020 is an unlisted
-address and reads 0, so a read there tells release 1.3 from them.
+address and reads 0, so a read there tells release 1.3 from them. Release 2.0 is made on new base layers, so
+it reads BASE 4 and METAL 0.
 
 A read of REVISION returns its value and a write to it is ignored, and both complete without wait states
 whatever the state of the clk domain: in reset, not yet configured, or with a transfer to it in progress.
@@ -167,7 +169,8 @@ taken. A write whose data phase was cut by the reset is lost.
 Reads of REVISION follow the same rule. A read whose address phase ends at an hclk edge with ``hresetn``
 low is not taken, and its data phase returns 0. A read taken at the last edge before ``hresetn`` falls
 holds the value on ``hrdata`` until the next edge, at which the reset ends it. A read whose address phase
-is in the first hclk cycle after release is taken and returns 0x0000_0301.
+is in the first hclk cycle after release is taken and returns the value (0x0000_0301 in release 1.3,
+0x0000_0400 in release 2.0).
 
 Both resets
 ~~~~~~~~~~~

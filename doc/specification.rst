@@ -3,9 +3,12 @@ Crestline-OFEC specification
 
 Crestline-OFEC is the open-FEC zipper encoder on the transmit path of a coherent DSP, between the client
 framer and the symbol mapper. It takes 1024-bit payload beats and emits eight 128-bit coded rows in every
-cycle of the 1.0625 GHz main clock (941 ps), which is 1,024 coded bits (888 payload bits) a cycle, or
-1.09 Tb/s. It is built in ASAP7 as one top level (``ofec_top``) with five hard partitions: one gearbox
-(``ofec_gearbox``) and four identical encoder lanes (``ofec_lane``).
+cycle of the main clock, which is 1,024 coded bits (888 payload bits) a cycle. Release 1.3 runs the clock at
+1.0625 GHz (941 ps), or 1.09 Tb/s. Release 2.0 is the 1.2 GHz speed grade of release 1.3 on new base layers,
+with the clock at 833 ps, or 1.23 Tb/s. Its ports, registers and cycle timing are those of release 1.3, and
+its RTL differs only where a path needed a shorter reach (Release 2.0). It is built in ASAP7 as one top level
+(``ofec_top``) with five hard partitions: one gearbox (``ofec_gearbox``) and four identical encoder lanes
+(``ofec_lane``).
 
 The ports and registers are specified in the interface specification. This page fixes the code, the
 interleave, the pipeline, the clocks, the floorplan and the budgets that the RTL, the constraints and the
@@ -94,7 +97,8 @@ and 192 for piece 3).
 Until a source set exists, its bits read as zero: bits for set m from source lane k, bank g and piece q
 are zero when m - D(k, g) - q < 0. The SRAMs are not reset, and the piece delays keep data from before a
 restart, so the zeroing is applied where the destination lane takes each piece into its parity arrays,
-from its own count of sets since the last restart.
+from its own count of sets since the last restart. The count saturates at 127, above the largest threshold
+D(k, g) + q of 116.
 
 History loop and pipeline
 -------------------------
@@ -128,8 +132,9 @@ lane's ``pay_valid`` pin and the enables of the clock gates of the mesh stations
 ``pay_q`` and the mesh shifts on the same edge (adv).
 
 * ``hist_out_q``, mesh stations A and B and ``hist_in_q`` shift only on adv. Their clock gates also open
-  while the clk domain is in reset, so that the reset reaches every register.
-* The set counter and the SRAM read and write pointers are never behind a clock gate. They use enables.
+  while the clk domain is in reset, so that the reset reaches every register. In release 2.0 the gates of a
+  mesh link open while the link's own reset register is low.
+* The set counter, the zeroing flags and the SRAM read and write pointers are never behind a clock gate.
 * The SRAM read port reads on every cycle. Its address is taken from a register when the encoder stalls,
   and from that register's next value on an adv edge, so the word read at any edge is always the one for
   the pointer value after that edge. During a stall the same word is read again.
@@ -160,6 +165,17 @@ Timing, counted in cycles of clk, for a beat on the ports in cycle c:
 * in each cycle t the gearbox emits a set when the buffer holds at least 888 bits at the start of t; the
   set passes the packing register (end of t) and the output register (end of t+1), so ``set_valid`` is 1
   in cycle t+2.
+
+The packing register (``coarse_q``) takes the set from a rotation of the four-entry queue in 64-bit steps,
+selected by position = {head, offset} bits 8 to 3, and the output register applies the byte shift of
+bits 2 to 0. Each rotation level is a row of 2-way multiplexers, of which the packing register needs 2,928
+(level 8, applied first), 1,904, 1,392, 1,136, 1,008 and 944 (level 3). In release 1.3 the ``head`` and
+``offset`` registers select every level directly. In release 2.0 each level's row is cut into slices of 32
+multiplexers, and every slice takes its own copy of the level's select (``u_pack.g_level[L].select_q``),
+294 copies in all (92, 60, 44, 36, 32 and 30). The copies are loaded at every edge from the value that
+``head`` and ``offset`` take at that edge (``select_next``), reset included, so each copy equals its bit
+of position in every cycle, and the multiplexers are those of release 1.3. Synthesis keeps registers as
+written, so it does not merge the copies.
 
 Buffer and drop rule
 ~~~~~~~~~~~~~~~~~~~~
@@ -244,6 +260,14 @@ address (m - D(lane_id, g)) mod 128 for the set m that will be loaded into the d
 the interleave gives. After ``hist_in_q`` the lane delays pieces 1 to 3 by one to three sets, and
 applies the start-up zeroing to each piece as it enters the parity arrays.
 
+The zeroing masks each piece with a flag that is 1 when the set count (``set_count_q``) has reached the
+piece's threshold D(k, g) + q. In release 1.3 each flag is a compare of the count, in front of parity
+stage 1. In release 2.0 each of the 64 distinct thresholds has a flag register (``source_ready``, from
+``g_ready[q].g_source[k].g_bank[g].ready_q``), loaded at every edge from the value that the count takes at
+that edge (``set_count_next``), so that the flag equals the compare of ``set_count_q`` in every cycle. Its
+reset value is the compare of a count of 0, which is 0 for every threshold. Only the masking AND is left in
+front of the parity arrays, and the compare moves behind the set counter.
+
 Each parity array takes one row's 128 old bits and 111 payload bits and gives the 17 parity bits in two
 stages: partial XOR sums in parity stage 1, and their final XOR in front of the row register.
 
@@ -252,11 +276,13 @@ Top
 
 The top holds:
 
-* ``ofec_clkrst``: the reset synchronizer of ``rst_n`` and the registered resets of the partitions;
+* ``ofec_clkrst``: the reset synchronizer of ``rst_n`` and the registered resets of the partitions and of the
+  top;
 * ``ofec_in_station``: the payload input port registers;
 * ``ofec_mesh``: 16 links of 32R bits (R is ROWS_PER_LANE), each with stations A and B, behind clock gates
   enabled by adv; link k to j takes ``hist_out[32Rj+32R-1:32Rj]`` of lane k and drives
-  ``hist_in[32Rk+32R-1:32Rk]`` of lane j, with the same bit order at both ends;
+  ``hist_in[32Rk+32R-1:32Rk]`` of lane j, with the same bit order at both ends. In release 2.0 each link
+  (``ofec_mesh_link``) also holds its own reset register;
 * ``ofec_out_station``: the output row station and the output port registers;
 * ``ofec_regs``: the AHB-Lite register block, the configuration and counter crossings and the counters.
 
@@ -288,7 +314,7 @@ Clocks and resets
 ================== ======== ============================================================
 clock              period   use
 ================== ======== ============================================================
-clk                941 ps   main clock, every partition and the top's data path
+clk                941 ps   main clock, every partition and the top's data path (833 ps in release 2.0)
 hclk               2.5 ns   AHB-Lite fabric clock, asynchronous to clk
 clk, hclk (shift)  10 ns    scan shift mode
 ================== ======== ============================================================
@@ -302,13 +328,34 @@ and hold no clock-domain crossing. ``hresetn`` has no release synchronizer, beca
 start a transfer on the first hclk edge after release and that transfer must be taken. Its release is
 timed as a synchronous input on hclk.
 
+Every registered reset of the clk domain is loaded from the synchronizer's output at the same edge, so all
+of them are asserted and released together, one edge after the synchronizer:
+
+=========================================== ================================================================
+register                                    clears
+=========================================== ================================================================
+``u_clkrst.gearbox_rst_q``                  the gearbox
+``u_clkrst.lane_rst_q[k]``                  lane k, and opens its clock gates
+``u_clkrst.top_rst_q``                      the input station, the output station and the clk side of the
+                                            register block; in release 1.3 also every mesh station, and it
+                                            opens the mesh's clock gates
+``u_mesh.u_link_K_J.link_rst_q`` (16)       release 2.0: stations A and B of link K to J, and opens that
+                                            link's two clock gates
+=========================================== ================================================================
+
+In release 1.3 ``top_rst_q`` reaches 2,081 endpoints in the mesh alone, which at 833 ps no longer fits the
+cycle from one register in the corridor. Release 2.0 therefore gives each link a reset register of its own
+inside ``ofec_mesh_link``, loaded from the synchronizer's output (``mesh_release_n``) as ``top_rst_q`` is,
+so that the layout can place it beside the link's stations. Each link register equals ``top_rst_q`` in
+every cycle, and a reset of the clk domain does exactly what it did in release 1.3.
+
 Modes
 ~~~~~
 
 ============ ============================================================================
 mode         conditions
 ============ ============================================================================
-func         ``scan_en`` = 0, ``test_mode`` = 0; clk 941 ps, hclk 2.5 ns
+func         ``scan_en`` = 0, ``test_mode`` = 0; clk 941 ps (833 ps in release 2.0), hclk 2.5 ns
 shift        ``scan_en`` = 1, ``test_mode`` = 1; clk and hclk 10 ns, chains kept apart by clock
 ============ ============================================================================
 
@@ -432,6 +479,20 @@ lane      23,000           6,092             1,736
 gearbox   18,000           18,385            5,962
 top       12,000           13,072            5,555
 ========= ================ ================= ===================
+
+Release 2.0 adds 64 zeroing flags to each lane, 294 select copies to the gearbox and 16 link reset
+registers to the top. Synthesis of release 1.3's RTL and of release 2.0's, both with clk at 833 ps
+(run record "Release 2.0 RTL: the three path changes"), gives:
+
+========= ====================== ====================== ======================== ========================
+level     cells, release 1.3 RTL cells, release 2.0 RTL registers, release 1.3 registers, release 2.0
+========= ====================== ====================== ======================== ========================
+lane      6,126                  6,201                  1,736                    1,800
+gearbox   18,327                 19,032                 5,962                    6,256
+top       13,123                 13,148                 5,556                    5,572
+========= ====================== ====================== ======================== ========================
+
+The top's count of release 1.3 includes the REVISION register, which the table above predates.
 
 The sign-off configurations cap each level's count (``cells``) at twice its estimate (46,000, 36,000 and
 24,000), because synthesis settings alone move a count by about half. These are ceilings, not targets.
@@ -855,3 +916,27 @@ reach, station band         13.4 um          13.5 um          25 um
 
 Every region stays within its release 1.2 limit. With the hold cell in use, the spare count is 537 and the
 other figures do not change.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3 with clk at 833 ps (1.2 GHz) on new base layers. Payload latency stays 12 cycles
+against the limit of 13, every mesh link stays at 3 cycles, and every register and counter of the
+interface specification behaves as in release 1.3. REVISION reads 0x0000_0400: BASE 4, since the base
+layers are made new, and METAL 0. The RTL changes three paths that the speed-grade study found too long
+at 833 ps, each without moving any cycle at the ports:
+
+=========================== ======================================= ===========================================
+path                        release 1.3                             release 2.0
+=========================== ======================================= ===========================================
+reset to the mesh stations  ``top_rst_q`` drives all 16 links       one reset register in each link (Clocks
+                                                                    and resets), 16 registers
+start-up zeroing into       compare of ``set_count_q`` with each    one flag register for each threshold,
+parity stage 1              threshold                               loaded from the next count (Lane), 64
+                                                                    registers in each lane
+rotation select into        ``head`` and ``offset`` select each     a copy of the select for every slice of
+``coarse_q``                level's whole row                       32 multiplexers (Gearbox), 294 registers
+=========================== ======================================= ===========================================
+
+The new registers are on the scan chains like every other register, and each is clocked by clk without a
+clock gate.
