@@ -6,7 +6,8 @@ module ofec_clkrst
   input  logic             test_mode,
   output logic             gearbox_rst_n,
   output logic [LANES-1:0] lane_rst_n,
-  output logic             top_rst_n
+  output logic             top_rst_n,
+  output logic             mesh_release_n
 );
 
   logic released_n;
@@ -32,5 +33,8 @@ module ofec_clkrst
   assign gearbox_rst_n = gearbox_rst_q;
   assign lane_rst_n = lane_rst_q;
   assign top_rst_n = top_rst_q;
+
+  // every mesh link registers its own reset from this, on the same edge as top_rst_q
+  assign mesh_release_n = released_n;
 
 endmodule

@@ -35,14 +35,16 @@ module ofec_top
   logic             gearbox_rst_n;
   logic [LANES-1:0] lane_rst_n;
   logic             top_rst_n;
+  logic             mesh_release_n;
 
   ofec_clkrst u_clkrst (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .gearbox_rst_n (gearbox_rst_n),
-    .lane_rst_n    (lane_rst_n),
-    .top_rst_n     (top_rst_n)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .gearbox_rst_n  (gearbox_rst_n),
+    .lane_rst_n     (lane_rst_n),
+    .top_rst_n      (top_rst_n),
+    .mesh_release_n (mesh_release_n)
   );
 
   // input station
@@ -171,12 +173,12 @@ module ofec_top
 
   // history mesh
   ofec_mesh u_mesh (
-    .clk      (clk),
-    .rst_n    (top_rst_n),
-    .advance  (set_valid),
-    .scan_en  (scan_en),
-    .hist_out (lane_hist_out),
-    .hist_in  (lane_hist_in)
+    .clk       (clk),
+    .release_n (mesh_release_n),
+    .advance   (set_valid),
+    .scan_en   (scan_en),
+    .hist_out  (lane_hist_out),
+    .hist_in   (lane_hist_in)
   );
 
   // output station
