@@ -57,19 +57,27 @@ module ofec_lane
   logic new_set;
   logic [SET_INDEX_BITS:0] loaded_set;
   index_t set_count_q;
+  index_t set_count_next;
 
   assign loaded_set = {1'b0, set_count_q} + (SET_INDEX_BITS+1)'(new_set);
 
   // The count saturates, because only its comparison with the delays is needed.
+  always_comb begin
+    set_count_next = set_count_q;
+    if (pay_valid) begin
+      if (pay_restart) begin
+        set_count_next = '0;
+      end else if (!loaded_set[SET_INDEX_BITS]) begin
+        set_count_next = loaded_set[SET_INDEX_BITS-1:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_count_q <= '0;
-    end else if (pay_valid) begin
-      if (pay_restart) begin
-        set_count_q <= '0;
-      end else if (!loaded_set[SET_INDEX_BITS]) begin
-        set_count_q <= loaded_set[SET_INDEX_BITS-1:0];
-      end
+    end else begin
+      set_count_q <= set_count_next;
     end
   end
 
@@ -131,12 +139,26 @@ module ofec_lane
 
   // start-up zeroing
   // The piece delays keep sets from before a restart, so each piece is zeroed here until its source set exists.
+  // Each flag is loaded from the count that set_count_q takes at the same edge, so it always equals
+  // set_count_q >= THRESHOLD and the compare stays off the path into the parity arrays.
   logic [PIECES-1:0][LANES-1:0][LANES-1:0] source_ready;
 
   for (genvar q = 0; q < PIECES; q++) begin : g_ready
     for (genvar k = 0; k < LANES; k++) begin : g_source
       for (genvar g = 0; g < LANES; g++) begin : g_bank
-        assign source_ready[q][k][g] = set_count_q >= index_t'(history_delay(k, g) + q);
+        localparam index_t THRESHOLD = index_t'(history_delay(k, g) + q);
+
+        logic ready_q;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            ready_q <= index_t'(0) >= THRESHOLD;
+          end else begin
+            ready_q <= set_count_next >= THRESHOLD;
+          end
+        end
+
+        assign source_ready[q][k][g] = ready_q;
       end
     end
   end
