@@ -26,6 +26,7 @@ module ofec_gearbox
   logic                   write;
   logic [1:0]             write_entry;
   logic [8:0]             position;
+  logic [8:3]             select_next;
   logic                   pack_load;
   logic                   second_half;
   logic [4*BEAT_BITS-1:0] queue;
@@ -41,6 +42,7 @@ module ofec_gearbox
     .write       (write),
     .write_entry (write_entry),
     .position    (position),
+    .select_next (select_next),
     .pack_load   (pack_load),
     .second_half (second_half),
     .set_valid   (set_valid),
@@ -61,12 +63,13 @@ module ofec_gearbox
   );
 
   ofec_gearbox_pack u_pack (
-    .clk         (clk),
-    .queue       (queue),
-    .position    (position),
-    .load        (pack_load),
-    .second_half (second_half),
-    .set_data    (set_data)
+    .clk           (clk),
+    .queue         (queue),
+    .fine_position (position[2:0]),
+    .select_next   (select_next),
+    .load          (pack_load),
+    .second_half   (second_half),
+    .set_data      (set_data)
   );
 
   // chains are stitched after the first placement

@@ -11,6 +11,7 @@ module ofec_gearbox_control
   output logic       write,
   output logic [1:0] write_entry,
   output logic [8:0] position,
+  output logic [8:3] select_next,
   output logic       pack_load,
   output logic       second_half,
   output logic       set_valid,
@@ -48,12 +49,14 @@ module ofec_gearbox_control
   logic       ready;
   logic       emit;
   logic       wrap;
-  logic [6:0] offset_next;
+  logic [6:0] offset_step;
   logic       pop;
   logic       full;
   logic       accept;
   logic       drop;
   logic       unload;
+  logic [1:0] head_next;
+  logic [6:0] offset_next;
 
   // restart and alignment
   assign align_change = cfg_align ^ align_q;
@@ -66,7 +69,7 @@ module ofec_gearbox_control
 
   // set leaving this cycle
   assign ready = count[2] | count[1] | (count[0] & (offset <= 7'(BEAT_BYTES - SET_BYTES)));
-  assign {wrap, offset_next} = {1'b0, offset} + 8'(SET_BYTES);
+  assign {wrap, offset_step} = {1'b0, offset} + 8'(SET_BYTES);
   assign pop = emit & wrap;
 
   // drop rule, after this cycle's set
@@ -112,24 +115,32 @@ module ofec_gearbox_control
   endgenerate
 
   // queue pointers
-  always_ff @(posedge clk) begin
+  // head and offset are the rotation's selects, so their next values also load the copies in the packing unit.
+  always_comb begin
     if (!rst_n) begin
-      head <= '0;
+      head_next = '0;
+      offset_next = '0;
+    end else if (restart) begin
+      head_next = tail;
+      offset_next = '0;
+    end else begin
+      head_next = head + 2'(pop);
+      offset_next = emit ? offset_step : offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    offset <= offset_next;
+    if (!rst_n) begin
       tail <= '0;
       count <= '0;
-      offset <= '0;
     end else begin
       tail <= tail + 2'(accept);
       if (restart) begin
-        head <= tail;
         count <= 3'(accept);
-        offset <= '0;
       end else begin
-        head <= head + 2'(pop);
         count <= count + 3'(accept) - 3'(pop);
-        if (emit) begin
-          offset <= offset_next;
-        end
       end
     end
   end
@@ -189,5 +200,6 @@ module ofec_gearbox_control
   assign write = accept;
   assign write_entry = tail;
   assign position = {head, offset};
+  assign select_next = {head_next, offset_next[6:3]};
 
 endmodule
