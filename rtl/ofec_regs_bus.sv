@@ -29,8 +29,8 @@ module ofec_regs_bus (
   localparam logic [2:0] DROPPED = 3'd6;
   localparam logic [2:0] SLIPS = 3'd7;
 
-  // metal revision 1 on base-layer revision 3
-  localparam logic [31:0] REVISION = 32'h0000_0301;
+  // metal revision 0 on base-layer revision 4
+  localparam logic [31:0] REVISION = 32'h0000_0400;
 
   // synchronizers from the clk domain
   logic ack_sync;
