@@ -186,8 +186,8 @@ netlists. The four-state reset check (``tests/reset_x``) and the mesh latency be
 design of release 1.3's description and were not run. ``ROWS_PER_LANE`` = 1 was not built.
 
 The testbench's optimised build (``tests/bench/run.sh`` without ``QUICK``) was started on the changed RTL
-and had not finished its C++ compile after 40 minutes, so the 12 entries above come from the ``QUICK=1``
-build, which compiles the same Verilog without C++ optimisation. The two failing entries of the grade's
+and was stopped after 31 minutes in its C++ compile, unfinished, so the 12 entries above come from the
+``QUICK=1`` build, which compiles the same Verilog without C++ optimisation. The two failing entries of the grade's
 description stay failing until their cause is found. The synthesis figures are ``report_checks`` and
 ``report_estimate`` of synthesis alone, and the copies' input nets, which synthesis leaves unbuffered, were
 not timed with their buffers.
