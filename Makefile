@@ -14,7 +14,8 @@ $(foreach level,$(EQUIVALENCE_LEVELS),$(level)-equivalence): release-sources
 # the partitions of release 1.0, from its copy of the sources
 ofec_lane_RTL ?= $(addprefix $(BASE_SRC)/rtl/,ofec_pkg.sv ofec_clock_gate.sv ofec_sram_2p.sv ofec_parity.sv ofec_lane.sv)
 ofec_lane_SYNTH_OPTIONS := -macro $(KIT)/lib/NLDM/fakeregfile_128x64.lib
-ofec_gearbox_RTL ?= $(addprefix $(BASE_SRC)/,rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv $(sort $(wildcard rtl/ofec_gearbox*.sv)))
+ofec_gearbox_RTL ?= $(addprefix $(BASE_SRC)/,rtl/ofec_pkg.sv rtl/ofec_clock_gate.sv) \
+    $(filter $(BASE_SRC)/rtl/ofec_gearbox%,$(call release_rtl,1.0))
 ofec_gearbox_SYNTH_OPTIONS :=
 
 FLOW_COMMON := flow/setup.tcl
@@ -110,8 +111,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
 
-# continuous integration: function at every level, the model's and the project's own tests, the lane through
-# placement with its gate and equivalence, the early sign-off check of every level, and the floorplan targets
+# Continuous integration: release 2.0's function checks and the project's own tests on its sources, the lane
+# through placement with its gate and equivalence, the early sign-off check of every level, and the floorplan
+# targets. Releases 1.0 to 1.3 enter only through release-check, and their function checks, model tests and
+# bench runs are part of make signoff-1.x.
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
@@ -122,24 +125,18 @@ ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
 # cannot reach inside the design, so this run is where the mesh latency is measured.
 ci-tests: release-check
 	python3 -m pytest -q tests
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-	cd $(BASE_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	tests/counters/run.sh
 	tests/mesh/run.sh
 	QUICK=1 tests/bench/run.sh workload
 	QUICK=1 tests/bench/run.sh --rows 1
 
-ci-function: release-check
-	signoff run signoff/ofec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top
-	signoff run signoff/ofec_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_lane
-	signoff run signoff/ofec_gearbox.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_gearbox
-	signoff run signoff/ofec_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ofec_top_eco
-	signoff run signoff/ofec_top_revision.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_top_revision
-	signoff run signoff/ofec_lane_spares.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_lane_spares
-	signoff run signoff/ofec_gearbox_spares.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_gearbox_spares
+ci-function:
+	signoff run signoff/ofec_top_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_top_1200
+	signoff run signoff/ofec_lane_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_lane_1200
+	signoff run signoff/ofec_gearbox_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(CI)/ofec_gearbox_1200
 
 ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
 
@@ -185,12 +182,12 @@ bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's ($(BUS_PLAN_DEF))" \
 	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
 
-# Sign-off from the sources. make signoff signs off the newest release, 1.3: the partitions of release 1.0
-# to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups on all three, the
-# REVISION change on the top of release 1.2, the sign-off command on the partitions of release 1.2 and the
-# top of release 1.3, and the project's own checks. make signoff-1.0, make signoff-1.1 and make
-# signoff-1.2 sign off the earlier releases as they were. Every step runs even when one before it fails,
-# and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
+# Sign-off of each release from its copy of the sources. make signoff-1.3 signs off release 1.3: the
+# partitions of release 1.0 to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups
+# on all three, the REVISION change on the top of release 1.2, the sign-off command on the partitions of
+# release 1.2 and the top of release 1.3, and the project's own checks. make signoff-1.0, make signoff-1.1
+# and make signoff-1.2 sign off the earlier releases as they were. Every step runs even when one before it
+# fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
 SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
@@ -200,9 +197,17 @@ SIGNOFF_1.3 := ofec_lane_spares ofec_gearbox_spares ofec_top_revision
 # $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
 check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-layouts \
-        $(foreach release,1.0 1.1 1.2 1.3,signoff-runs-$(release) signoff-checks-$(release))
-signoff: release-check
+RELEASES := 1.0 1.1 1.2 1.3
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-layouts \
+        $(foreach release,$(RELEASES),signoff-runs-$(release) signoff-function-$(release) signoff-checks-$(release)) \
+        $(foreach release,1.0 1.1 1.3,model-tests-$(release)) bench-runs-1.3
+
+signoff:
+	@echo "SIGNOFF FAIL: release 2.0's sign-off is not written yet; make signoff-1.3 signs off release 1.3"
+	@false
+
+signoff-1.3: release-check
 	$(MAKE) signoff-layouts
 	$(MAKE) revision
 	-$(MAKE) signoff-runs-1.3
@@ -237,14 +242,33 @@ signoff-layouts: release-sources
 	$(MAKE) eco
 	$(MAKE) spares
 
-$(foreach release,1.0 1.1 1.2 1.3,signoff-runs-$(release)): signoff-runs-%:
+$(foreach release,$(RELEASES),signoff-runs-$(release)): signoff-runs-%:
 	for level in $(SIGNOFF_$*); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level; \
 	done
 
+# function checks of a release's configurations, in folders of their own
+$(foreach release,$(RELEASES),signoff-function-$(release)): signoff-function-%: release-sources
+	status=0; for level in $(SIGNOFF_$*); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	        --out $(SIGNOFF_OUT)/function/$$level || status=1; \
+	done; exit $$status
+
+# the model's tests of a release, in its copy; release 1.2 has release 1.1's
+$(foreach release,1.0 1.1 1.3,model-tests-$(release)): model-tests-%: release-sources
+	cd $(SOURCES)/$* && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# release 1.3's mesh latency and the workload runs of its top-level bench, on its copy
+bench-runs-1.3: release-sources
+	tests/mesh/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC)
+	QUICK=1 tests/bench/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC) workload
+	QUICK=1 tests/bench/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC) --rows 1
+
 signoff-checks-1.0:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.0.txt
+	$(call check,signoff-function-1.0,function,build/checks/summary_1.0.txt)
+	$(call check,model-tests-1.0,model tests,build/checks/summary_1.0.txt)
 	$(call check,scan-check,scan-check,build/checks/summary_1.0.txt)
 	$(call check,reset-check,reset-check,build/checks/summary_1.0.txt)
 	$(call check,flat-timing,flat-timing,build/checks/summary_1.0.txt)
@@ -254,8 +278,10 @@ signoff-checks-1.0:
 signoff-checks-1.1:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.1.txt
+	$(call check,signoff-function-1.1,eco function,build/checks/summary_1.1.txt)
+	$(call check,model-tests-1.1,eco model tests,build/checks/summary_1.1.txt)
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.1.txt)
-	-COUNTERS_SOURCES=$(ECO_SRC)/rtl tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.1.txt || \
+	-COUNTERS_SOURCES=$(ECO_SRC) tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.1.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.1.txt
 	$(call check,scan-check-eco,eco scan-check,build/checks/summary_1.1.txt)
 	$(call check,reset-check-eco,eco reset-check,build/checks/summary_1.1.txt)
@@ -267,8 +293,10 @@ signoff-checks-1.1:
 signoff-checks-1.2:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.2.txt
+	$(call check,signoff-function-1.2,spares function,build/checks/summary_1.2.txt)
+	$(call check,model-tests-1.1,eco model tests,build/checks/summary_1.2.txt)
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.2.txt)
-	-COUNTERS_SOURCES=$(ECO_SRC)/rtl tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.2.txt || \
+	-COUNTERS_SOURCES=$(ECO_SRC) tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.2.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.2.txt
 	$(call check,scan-check-spares,spares scan-check,build/checks/summary_1.2.txt)
 	$(call check,reset-check-spares,spares reset-check,build/checks/summary_1.2.txt)
@@ -281,8 +309,11 @@ signoff-checks-1.2:
 signoff-checks-1.3:
 	@mkdir -p build/checks
 	@rm -f build/checks/summary_1.3.txt
+	$(call check,signoff-function-1.3,revision function,build/checks/summary_1.3.txt)
+	$(call check,model-tests-1.3,revision model tests,build/checks/summary_1.3.txt)
+	$(call check,bench-runs-1.3,revision mesh and bench runs,build/checks/summary_1.3.txt)
 	$(call check,eco-frozen-check,eco frozen-list,build/checks/summary_1.3.txt)
-	-tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.3.txt || \
+	-COUNTERS_SOURCES=$(REVISION_SRC) tests/counters/run.sh && echo "eco counters unit bench PASS" >> build/checks/summary_1.3.txt || \
 	    echo "eco counters unit bench FAIL" >> build/checks/summary_1.3.txt
 	$(call check,revision-mutants,revision mutants,build/checks/summary_1.3.txt)
 	$(call check,scan-check-spares-ofec_lane scan-check-spares-ofec_gearbox scan-check-revision,revision scan-check,build/checks/summary_1.3.txt)

@@ -1,15 +1,15 @@
 {
   "top": "ofec_gearbox",
   "files": [
-    "rtl/ofec_pkg.sv",
-    "rtl/ofec_clock_gate.sv",
-    "rtl/ofec_sync.sv",
-    "rtl/ofec_reset_sync.sv",
-    "rtl/ofec_sram_2p.sv",
-    "rtl/ofec_gearbox_queue.sv",
-    "rtl/ofec_gearbox_pack.sv",
-    "rtl/ofec_gearbox_control.sv",
-    "rtl/ofec_gearbox.sv"
+    "build/sources/1.3/rtl/ofec_pkg.sv",
+    "build/sources/1.3/rtl/ofec_clock_gate.sv",
+    "build/sources/1.3/rtl/ofec_sync.sv",
+    "build/sources/1.3/rtl/ofec_reset_sync.sv",
+    "build/sources/1.3/rtl/ofec_sram_2p.sv",
+    "build/sources/1.3/rtl/ofec_gearbox_queue.sv",
+    "build/sources/1.3/rtl/ofec_gearbox_pack.sv",
+    "build/sources/1.3/rtl/ofec_gearbox_control.sv",
+    "build/sources/1.3/rtl/ofec_gearbox.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,27 +27,27 @@
   "bench": {
     "top": "ofec_tb",
     "files": [
-      "rtl/ofec_parity.sv",
-      "rtl/ofec_lane.sv",
-      "rtl/ofec_clkrst.sv",
-      "rtl/ofec_in_station.sv",
-      "rtl/ofec_mesh_link.sv",
-      "rtl/ofec_mesh.sv",
-      "rtl/ofec_out_station.sv",
-      "rtl/ofec_regs_bus.sv",
-      "rtl/ofec_regs_control.sv",
-      "rtl/ofec_regs_counters.sv",
-      "rtl/ofec_regs.sv",
-      "rtl/ofec_top.sv",
-      "tb/ofec_tb_code.sv",
-      "tb/ofec_tb_gear.sv",
-      "tb/ofec_tb.sv"
+      "build/sources/1.3/rtl/ofec_parity.sv",
+      "build/sources/1.3/rtl/ofec_lane.sv",
+      "build/sources/1.3/rtl/ofec_clkrst.sv",
+      "build/sources/1.3/rtl/ofec_in_station.sv",
+      "build/sources/1.3/rtl/ofec_mesh_link.sv",
+      "build/sources/1.3/rtl/ofec_mesh.sv",
+      "build/sources/1.3/rtl/ofec_out_station.sv",
+      "build/sources/1.3/rtl/ofec_regs_bus.sv",
+      "build/sources/1.3/rtl/ofec_regs_control.sv",
+      "build/sources/1.3/rtl/ofec_regs_counters.sv",
+      "build/sources/1.3/rtl/ofec_regs.sv",
+      "build/sources/1.3/rtl/ofec_top.sv",
+      "build/sources/1.3/tb/ofec_tb_code.sv",
+      "build/sources/1.3/tb/ofec_tb_gear.sv",
+      "build/sources/1.3/tb/ofec_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/sources/1.3/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/sources/1.3/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_gearbox",
@@ -67,7 +67,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ofec_model.py",
+  "model": "build/sources/1.3/model/ofec_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],

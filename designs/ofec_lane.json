@@ -47,7 +47,7 @@
       "build/sources/1.0/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/sources/1.0/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",

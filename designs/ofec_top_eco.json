@@ -52,7 +52,7 @@
       "build/sources/1.1/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/sources/1.1/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

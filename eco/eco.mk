@@ -4,7 +4,7 @@
 ECO := build/eco
 
 # release 1.1's RTL, synthesized as the top is, with the partitions as black boxes
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_RTL = $(call release_rtl,1.1)
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/1_synth.v

@@ -129,7 +129,6 @@ def patch(args):
 def copy(args):
     source, target = Path(args.source), Path(args.to)
     staging = target.with_name(target.name + ".new")
-    shutil.rmtree(target, ignore_errors=True)
     shutil.rmtree(staging, ignore_errors=True)
     staging.mkdir(parents=True)
     for tree in TREES:
@@ -137,21 +136,31 @@ def copy(args):
     for name in NOT_SOURCES:
         (staging / name).unlink(missing_ok=True)
 
-    # offsets and fuzz would let a changed source through, so the patch must apply exactly
-    done = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(staging), "-i",
-                           str(Path(args.patch).resolve())], capture_output=True, text=True)
-    log = done.stdout + done.stderr
+    # A patch with no hunk leaves the copy as its source. patch itself refuses such a file as garbage.
+    text = Path(args.patch).read_text()
+    if re.search(r"^(--- |\+\+\+ |@@ )", text, re.M):
+        # offsets and fuzz would let a changed source through, so the patch must apply exactly
+        done = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(staging), "-i",
+                               str(Path(args.patch).resolve())], capture_output=True, text=True)
+        log = done.stdout + done.stderr
+        failed = done.returncode
+    else:
+        log = f"{args.patch} holds no hunk\n"
+        failed = 0
     (target.parent / f"{target.name}.patch.log").write_text(log)
     inexact = [line for line in log.splitlines() if re.search(r"offset|fuzz|FAILED|reject|Reversed", line)]
-    if done.returncode or inexact:
+    if failed or inexact:
         print(log.rstrip())
         print(f"MANIFEST FAIL: {args.patch} does not apply exactly to {source}")
         return 1
 
+    # The copy made last stays in place until a new one passes, so that a reverse patch can still be
+    # written from it after a change to the sources.
     result = check(argparse.Namespace(root=staging, manifest=args.manifest))
     if result:
-        print(f"MANIFEST FAIL: the copy in {staging} is kept for inspection and {target} is not made")
+        print(f"MANIFEST FAIL: the copy in {staging} is kept for inspection and {target} is not made again")
         return result
+    shutil.rmtree(target, ignore_errors=True)
     staging.rename(target)
     (target / MARKER).write_text(f"{source} with {args.patch}, checked against {args.manifest}\n")
     print(f"{target}: {source} with {args.patch}")

@@ -86,7 +86,7 @@ output_ns = [0.0, 0.200]
 # the lanes' banks, for the top's testbench that tests the gearbox where it stands
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/sim/fakeregfile_128x64.sv"]
+model = ["build/sources/1.3/rtl/sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -97,7 +97,7 @@ input_ns = [0.0, 0.450]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/sim/fakeregfile_128x64.sv"]
+model = ["build/sources/1.3/rtl/sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -91,7 +91,7 @@ lib = { slow = "build/spares/ofec_gearbox/ofec_gearbox.slow.lib", typical = "bui
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/sim/fakeregfile_128x64.sv"]
+model = ["build/sources/1.3/rtl/sim/fakeregfile_128x64.sv"]
 
 # ports that the RTL leaves unused
 [[allow]]

@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
-# Top-level bench of release 1.3 at RTL, in Verilator or in the project's simulator.
-# usage: eco/revision/bench.sh [--simulator verilator|project] [--work DIR] [--reuse] [test ...]
+# Top-level bench at RTL, in Verilator or in the project's simulator. It runs release 2.0's design unless
+# --design names another, such as release 1.3's with --sources naming its copy.
+# usage: eco/revision/bench.sh [--design FILE] [--sources DIR] [--simulator verilator|project] [--work DIR]
+#        [--reuse] [test ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-design=designs/ofec_top_revision.json
+design=designs/ofec_top_1200.json
+sources=.
 simulator=verilator
 work=build/revision_bench
 reuse=0
 while [[ "${1:-}" == --* ]]; do
   case $1 in
+    --design) design=$2; shift ;;
+    --sources) sources=$2; shift ;;
     --simulator) simulator=$2; shift ;;
     --work) work=$2; shift ;;
     --reuse) reuse=1 ;;
@@ -18,6 +23,8 @@ while [[ "${1:-}" == --* ]]; do
   shift
 done
 [[ $simulator == verilator || $simulator == project ]] || { echo "unknown simulator $simulator"; exit 1; }
+[[ -f $design ]] || { echo "no design description $design"; exit 1; }
+[[ -d $sources/rtl ]] || { echo "no source tree $sources"; exit 1; }
 work=$work/$simulator
 
 field() {
@@ -61,7 +68,7 @@ if [[ $# -gt 0 ]]; then
   runs=("${selected[@]}")
 fi
 
-sources=(tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}")
+files=("$sources/tests/bench/icg_model.sv" "$sources/rtl/sim/fakeregfile_128x64.sv" "${rtl[@]}" "${bench[@]}")
 mkdir -p "$work"
 # The C++ is built without optimisation. Optimised, the design's root file takes the compiler half an hour
 # or more, and the runs are short either way. --reuse runs a build that is already there.
@@ -69,7 +76,7 @@ if [[ $simulator == verilator && ! ( $reuse == 1 && -x $work/obj/ofec_tb ) ]]; t
   verilator --binary -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --output-groups 4 \
     --output-split-cfuncs 1000 --x-initial unique --x-assign unique \
     --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-    --top-module ofec_tb "${include[@]/#/-I}" --Mdir "$work/obj" -o ofec_tb "${sources[@]}" \
+    --top-module ofec_tb "${include[@]/#/-I}" --Mdir "$work/obj" -o ofec_tb "${files[@]}" \
     > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 fi
 
@@ -86,7 +93,7 @@ for run in "${runs[@]}"; do
   else
     list="${log%.log}.f"
     {
-      realpath "${sources[@]}"
+      realpath "${files[@]}"
       for folder in "${include[@]}"; do echo "+incdir+$(realpath "$folder")"; done
       echo $run ${BENCH_PLUSARGS:-} +period_ns=$period | tr ' ' '\n'
     } > "$list"

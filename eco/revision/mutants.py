@@ -5,7 +5,10 @@ hrdata) is written into one copy of the module behind a plusarg, so that one Ver
 all. Each mutant is then run with the bench run that holds the REVISION test, and must make it fail.
 The mutants in EQUIVALENT change no port in any cycle; they must survive, with the reason given.
 
-usage: python3 eco/revision/mutants.py [--simulator verilator|project] [--run TESTS] [--work DIR] [--only NAME ..]"""
+usage: python3 eco/revision/mutants.py [--design FILE] [--sources DIR] [--simulator verilator|project] [--run TESTS]
+                                      [--work DIR] [--only NAME ..]
+The design is release 2.0's unless --design names another, and --sources names the source tree (a release's
+copy) that holds its ofec_regs_bus."""
 
 import argparse
 import json
@@ -17,8 +20,6 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-DESIGN = ROOT / "designs/ofec_top_revision.json"
-SOURCE = ROOT / "rtl/ofec_regs_bus.sv"
 
 REGISTER = """\
   always_ff @(posedge hclk) begin
@@ -148,8 +149,9 @@ def write_source(source, table, out):
     out.write_text(text)
 
 
-def bench(simulator, run, work, plusargs, stand_in, reuse):
-    command = [str(ROOT / "eco/revision/bench.sh"), "--simulator", simulator, "--work", str(work)]
+def bench(design, sources, simulator, run, work, plusargs, stand_in, reuse):
+    command = [str(ROOT / "eco/revision/bench.sh"), "--design", design, "--sources", sources, "--simulator", simulator,
+               "--work", str(work)]
     command += (["--reuse"] if reuse else []) + [run]
     environment = dict(os.environ, BENCH_RTL=str(stand_in), BENCH_PLUSARGS=plusargs)
 
@@ -171,6 +173,8 @@ def bench(simulator, run, work, plusargs, stand_in, reuse):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--design", default="designs/ofec_top_1200.json")
+    parser.add_argument("--sources", default=".")
     parser.add_argument("--simulator", choices=["verilator", "project"], default="project")
     parser.add_argument("--run", help="tests to run, as in registers,revision; by default the design's run that "
                         "holds the revision test")
@@ -178,12 +182,16 @@ def main():
     parser.add_argument("--only", nargs="*", help="mutant names to run")
     args = parser.parse_args()
 
-    runs = [entry.split()[0].removeprefix("+test=") for entry in json.loads(DESIGN.read_text())["bench"]["plusargs"]]
+    design = ROOT / args.design
+    source = ROOT / args.sources / "rtl/ofec_regs_bus.sv"
+    if not design.is_file():
+        raise SystemExit(f"MUTANTS FAIL: missing {design}")
+    runs = [entry.split()[0].removeprefix("+test=") for entry in json.loads(design.read_text())["bench"]["plusargs"]]
     run = args.run or next((name for name in runs if "revision" in name.split(",")), None)
     if run is None:
-        raise SystemExit(f"MUTANTS FAIL: no run of {DESIGN.name} holds the revision test")
-    if not SOURCE.is_file():
-        raise SystemExit(f"MUTANTS FAIL: missing {SOURCE}")
+        raise SystemExit(f"MUTANTS FAIL: no run of {design.name} holds the revision test")
+    if not source.is_file():
+        raise SystemExit(f"MUTANTS FAIL: missing {source}")
     table = mutants()
     for name in EQUIVALENT:
         if name not in [entry[0] for entry in table]:
@@ -191,11 +199,12 @@ def main():
 
     work = Path(args.work)
     stand_in = work / "ofec_regs_bus.sv"
-    write_source(SOURCE, table, stand_in)
-    print(f"{len(table)} mutants of {SOURCE.relative_to(ROOT)}, run {run} in {args.simulator}")
+    write_source(source, table, stand_in)
+    print(f"{len(table)} mutants of {source.relative_to(ROOT)}, run {run} in {args.simulator}")
 
     start = time.time()
-    result, detail = bench(args.simulator, run, work, "+revision_mutant=0", stand_in, reuse=False)
+    result, detail = bench(args.design, args.sources, args.simulator, run, work, "+revision_mutant=0", stand_in,
+                           reuse=False)
     if result != "pass":
         raise SystemExit(f"MUTANTS FAIL: the run fails with no mutant on: {detail}")
     print(f"no mutant: pass ({time.time() - start:.0f} s with the build)")
@@ -204,7 +213,8 @@ def main():
     for number, (name, statement, old, new) in enumerate(table, 1):
         if args.only and name not in args.only:
             continue
-        result, detail = bench(args.simulator, run, work, f"+revision_mutant={number}", stand_in, reuse=True)
+        result, detail = bench(args.design, args.sources, args.simulator, run, work, f"+revision_mutant={number}",
+                               stand_in, reuse=True)
         if name in EQUIVALENT:
             verdict = "equivalent" if result == "pass" else "killed, listed as equivalent"
         else:

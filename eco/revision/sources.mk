@@ -1,12 +1,12 @@
-# Release 1.3: the REVISION register. Its RTL, bench and model are the project's sources.
+# Release 1.3: the REVISION register, from release 1.3's copy of the sources (releases/sources.mk)
 
 REVISION := build/revision
-REVISION_RTL = $(TOP_RTL)
+REVISION_RTL = $(call release_rtl,1.3)
 
 .PHONY: revision-synth revision-bench revision-simulate revision-mutants
 revision-synth: $(REVISION)/1_synth.v
 
-$(REVISION)/rtl.hash: FORCE
+$(REVISION)/rtl.hash: $(REVISION_SRC)/.made FORCE
 	@$(call stamp,$@,$(REVISION_RTL))
 
 $(REVISION)/1_synth.v: $(REVISION)/rtl.hash $(TOP_SDCS) tools/synth.tcl $(TOP_VIEWS)
@@ -16,13 +16,14 @@ $(REVISION)/1_synth.v: $(REVISION)/rtl.hash $(TOP_SDCS) tools/synth.tcl $(TOP_VI
 # The top-level bench of release 1.3 at RTL, in build/revision_bench: every run of its design description
 # in Verilator, or the runs named by REVISION_RUNS. revision-simulate runs them in the project's simulator.
 REVISION_RUNS ?=
+REVISION_BENCH := --design designs/ofec_top_revision.json --sources $(REVISION_SRC)
 
-revision-bench:
-	eco/revision/bench.sh $(REVISION_RUNS)
+revision-bench: release-sources
+	eco/revision/bench.sh $(REVISION_BENCH) $(REVISION_RUNS)
 
-revision-simulate:
-	eco/revision/bench.sh --simulator project $(or $(REVISION_RUNS),revision)
+revision-simulate: release-sources
+	eco/revision/bench.sh $(REVISION_BENCH) --simulator project $(or $(REVISION_RUNS),revision)
 
 # each mutant of the REVISION logic against the revision run
-revision-mutants:
-	python3 eco/revision/mutants.py
+revision-mutants: release-sources
+	python3 eco/revision/mutants.py $(REVISION_BENCH)

@@ -60,15 +60,15 @@ REVISION_REGISTER = $(shell grep -h '^spare_.*_flop[0-9]$$' $(REVISION)/used_spa
 $(REVISION)/spare_flops.txt: $(SPARES)/ofec_top/spare_flops.txt $(REVISION)/used_spares.txt
 	grep -vxF -f $(REVISION)/used_spares.txt $< > $@
 
-scan-check-revision: $(REVISION)/spare_flops.txt
+scan-check-revision: $(REVISION)/spare_flops.txt release-sources
 	SCAN_NETLIST=$(REVISION)/14_final.v SCAN_SPARES=$(REVISION)/spare_flops.txt \
 	    SCAN_ON_CHAIN="$(foreach flop,$(REVISION_REGISTER),14=$(flop))" SCAN_STUBS="$(SPARE_NETLISTS)" \
-	    SCAN_WORK=build/checks/scan_revision tests/scan/run.sh ofec_top
+	    SCAN_WORK=build/checks/scan_revision SCAN_SOURCES=$(REVISION_SRC) tests/scan/run.sh ofec_top
 
 reset-check-revision: $(addprefix reset-check-revision-,$(RESET_VIEWS))
 
-$(addprefix reset-check-revision-,$(RESET_VIEWS)): reset-check-revision-%:
-	RESETX_DESIGN=designs/ofec_top_revision.json RESETX_TOP_NETLIST=$(REVISION)/14_final.v \
+$(addprefix reset-check-revision-,$(RESET_VIEWS)): reset-check-revision-%: release-sources
+	RESETX_DESIGN=designs/ofec_top_revision.json RESETX_SOURCES=$(REVISION_SRC) RESETX_TOP_NETLIST=$(REVISION)/14_final.v \
 	    RESETX_PARTITIONS="$(SPARE_NETLISTS)" RESETX_WORK=build/checks/reset_x_revision tests/reset_x/run.sh $*
 
 flat-timing-revision:

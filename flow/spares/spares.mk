@@ -95,20 +95,19 @@ SPARE_NETLISTS := $(foreach block,$(TOP_PARTITIONS),$(SPARES)/$(block)/$(block).
         $(addprefix scan-check-spares-,$(SPARE_LEVELS)) $(addprefix reset-check-spares-,$(RESET_VIEWS))
 scan-check-spares: $(addprefix scan-check-spares-,$(SPARE_LEVELS))
 
-$(addprefix scan-check-spares-,$(TOP_PARTITIONS)): scan-check-spares-%:
+$(addprefix scan-check-spares-,$(TOP_PARTITIONS)): scan-check-spares-%: release-sources
 	SCAN_NETLIST=$(SPARES)/$*/$*.v SCAN_SPARES=$(SPARES)/$*/spare_flops.txt SCAN_WORK=build/checks/scan_spares \
-	    tests/scan/run.sh $*
+	    SCAN_SOURCES=$(ECO_SRC) tests/scan/run.sh $*
 
-scan-check-spares-ofec_top:
+scan-check-spares-ofec_top: release-sources
 	SCAN_NETLIST=$(SPARES)/ofec_top/14_final.v SCAN_SPARES=$(SPARES)/ofec_top/spare_flops.txt \
-	    SCAN_STUBS="$(SPARE_NETLISTS)" SCAN_WORK=build/checks/scan_spares tests/scan/run.sh ofec_top
+	    SCAN_STUBS="$(SPARE_NETLISTS)" SCAN_WORK=build/checks/scan_spares SCAN_SOURCES=$(ECO_SRC) \
+	    tests/scan/run.sh ofec_top
 
 reset-check-spares: $(addprefix reset-check-spares-,$(RESET_VIEWS))
 
-reset-check-spares-rtl: release-sources
-
-$(addprefix reset-check-spares-,$(RESET_VIEWS)): reset-check-spares-%:
-	RESETX_DESIGN=designs/ofec_top_eco.json RESETX_TOP_NETLIST=$(SPARES)/ofec_top/14_final.v \
+$(addprefix reset-check-spares-,$(RESET_VIEWS)): reset-check-spares-%: release-sources
+	RESETX_DESIGN=designs/ofec_top_eco.json RESETX_SOURCES=$(ECO_SRC) RESETX_TOP_NETLIST=$(SPARES)/ofec_top/14_final.v \
 	    RESETX_PARTITIONS="$(SPARE_NETLISTS)" RESETX_WORK=build/checks/reset_x_spares tests/reset_x/run.sh $*
 
 flat-timing-spares:

@@ -1,21 +1,26 @@
 #!/usr/bin/env bash
 # Builds ofec_tb in Verilator as sign-off does, with the mesh probe bound into the lanes, and runs every
 # entry of the design's run list with its plusargs.
-# usage: tests/bench/run.sh [--design FILE] [--rows 1] [test ...]
+# usage: tests/bench/run.sh [--design FILE] [--sources DIR] [--rows 1] [test ...]
+# --sources names the source tree (a release's copy) whose models and probe go with the design's files.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-design=designs/ofec_top_revision.json
+default=designs/ofec_top_1200.json
+design=$default
+sources=.
 rows=2
 while [[ "${1:-}" == --* ]]; do
   case $1 in
     --design) design=$2 ;;
+    --sources) sources=$2 ;;
     --rows) rows=$2 ;;
     *) echo "unknown option $1"; exit 1 ;;
   esac
   shift 2
 done
 [[ -f $design ]] || { echo "no design description $design"; exit 1; }
+[[ -d $sources/rtl ]] || { echo "no source tree $sources"; exit 1; }
 
 # the run list and files of the sign-off configuration
 field() {
@@ -43,7 +48,7 @@ fi
 
 # another design builds in a folder of its own
 work=build/bench/r$rows
-if [[ $design != designs/ofec_top_revision.json ]]; then
+if [[ $design != "$default" ]]; then
   work=build/bench/$(basename "$design" .json)/r$rows
 fi
 mkdir -p "$work"
@@ -57,7 +62,8 @@ fi
 verilator --binary "${quick[@]}" --output-split 20000 --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   +define+OFEC_ROWS_PER_LANE=$rows --top-module ofec_tb "${include[@]/#/-I}" \
   --Mdir "$work/obj" -o ofec_tb \
-  tests/bench/icg_model.sv rtl/sim/fakeregfile_128x64.sv "${rtl[@]}" "${bench[@]}" tests/bench/mesh_probe.sv \
+  "$sources/tests/bench/icg_model.sv" "$sources/rtl/sim/fakeregfile_128x64.sv" "${rtl[@]}" "${bench[@]}" \
+  "$sources/tests/bench/mesh_probe.sv" \
   > "$work/build.log" 2>&1 \
   || { tail -40 "$work/build.log"; exit 1; }
 

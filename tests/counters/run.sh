@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Unit bench of the counters at small widths, where saturation is reached.
-# usage: tests/counters/run.sh [width ...]; COUNTERS_SOURCES names another source folder (rtl by default),
-# COUNTERS_RTL another counter source
+# usage: tests/counters/run.sh [width ...]; COUNTERS_SOURCES names another source tree (a release's copy) for
+# the RTL and the bench, COUNTERS_RTL another counter source
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -15,10 +15,11 @@ fail() {
   exit 1
 }
 
-sources=${COUNTERS_SOURCES:-rtl}
-package=$sources/ofec_pkg.sv
-counters=${COUNTERS_RTL:-$sources/ofec_regs_counters.sv}
-for file in "$package" "$counters"; do
+sources=${COUNTERS_SOURCES:+$COUNTERS_SOURCES/}
+package=${sources}rtl/ofec_pkg.sv
+counters=${COUNTERS_RTL:-${sources}rtl/ofec_regs_counters.sv}
+bench=${sources}tests/counters/counters_tb.sv
+for file in "$package" "$counters" "$bench"; do
   [[ -s $file ]] || fail "missing $file"
 done
 echo "counters from $counters"
@@ -30,7 +31,7 @@ for width in "${widths[@]}"; do
   mkdir -p "$folder"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
       --top-module counters_tb -GWIDTH="$width" --Mdir "$folder/obj" -o counters_tb \
-      "$package" "$counters" tests/counters/counters_tb.sv > "$folder/build.log" 2>&1; then
+      "$package" "$counters" "$bench" > "$folder/build.log" 2>&1; then
     echo "width $width: build failed, see $folder/build.log"
     failed=${failed:-"width $width: build failed"}
     continue

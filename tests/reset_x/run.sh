@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 view=${1:?usage: tests/reset_x/run.sh rtl|netlist}
 work=${RESETX_WORK:-build/checks/reset_x}/$view
+sources=${RESETX_SOURCES:-.}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -18,7 +19,7 @@ fail() {
 tests/scan/cells.sh "$work/cells" || fail "no cell models"
 case $view in
   rtl)
-    description=${RESETX_DESIGN:-designs/ofec_top.json}
+    description=${RESETX_DESIGN:-designs/ofec_top_1200.json}
     design=${RESETX_RTL:-$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
       "$description")} || fail "no files in $description"
     ;;
@@ -38,7 +39,7 @@ for file in $design; do
 done
 {
   cat "$work/cells/cells.f"
-  realpath rtl/sim/fakeregfile_128x64.sv $design tests/reset_x/reset_x_tb.sv
+  realpath "$sources/rtl/sim/fakeregfile_128x64.sv" $design "$sources/tests/reset_x/reset_x_tb.sv"
 } > "$work/files.f"
 
 # every cell of the netlists needs a model, fill, taps and hold buffers included

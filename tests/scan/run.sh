@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 level=${1:?usage: tests/scan/run.sh LEVEL}
 work=${SCAN_WORK:-build/checks/scan}/$level
+sources=${SCAN_SOURCES:-.}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -68,7 +69,7 @@ python3 tests/scan/chains.py "$netlist" --top "$level" --bench "$work/scan_tb.sv
 tests/scan/cells.sh "$work/cells"
 {
   cat "$work/cells/cells.f"
-  realpath rtl/sim/fakeregfile_128x64.sv "$netlist"
+  realpath "$sources/rtl/sim/fakeregfile_128x64.sv" "$netlist"
   [[ ${#stubs[@]} == 0 ]] || realpath "$work/partitions.v"
   realpath "$work/scan_tb.sv"
 } > "$work/files.f"
