@@ -9,9 +9,8 @@ from it.
 Sources
 -------
 
-The project's sources (``rtl/``, ``tb/``, ``model/`` and ``tests/``) are release 1.3's, which hold release
-1.1's counters. Release 1.1's own sources, which release 1.2 shares, are a copy under ``build/sources/1.1``
-that ``eco/revision/reverse.patch`` makes from the project's sources (REVISION register). Release 1.0's are
+Release 1.1's sources, which release 1.2 shares, are a copy under ``build/sources/1.1`` that
+``eco/revision/reverse.patch`` makes from release 1.3's copy (REVISION register). Release 1.0's are
 a copy under ``build/sources/1.0`` that ``eco/reverse.patch`` makes from release 1.1's copy. That patch
 takes out the change of release 1.1:
 
@@ -26,13 +25,12 @@ files                               release 1.1 against release 1.0
 ``model/``, ``tests/test_model.py`` the reference model's snapshot and saturation, with their tests
 =================================== =================================================================================
 
-``make release-sources`` makes both copies, each with ``patch -p1 -F0``, and fails if a hunk needs an
+``make release-sources`` makes the copies, each with ``patch -p1 -F0``, and fails if a hunk needs an
 offset or fuzz or if the copy differs from its release's manifest (``releases/1.1.sha256``,
 ``releases/1.0.sha256``, with the SHA-256 of every file). The manifests are those of the trees that the
-releases were built from, so a change to the project's sources that is not matched by the reverse patches
-fails there rather than reaching a released build. ``make release-check``, which every sign-off target runs
-first, also checks the project's sources against ``releases/1.3.sha256`` and that the partitions' files are
-the same in all three manifests. The releases' tables are in ``releases/README.rst``.
+releases were built from, so a change to the project's sources that is not matched by the reverse patch to
+release 1.3 fails there rather than reaching a released build. ``make release-check``, which every sign-off
+target runs first, also checks that the partitions' files are the same in all three manifests. The releases' tables are in ``releases/README.rst``.
 
 ``designs/ofec_top_eco.json`` describes release 1.1 on its copy for the sign-off, and
 ``signoff/ofec_top_eco.toml`` is its configuration. Release 1.1's RTL is synthesized as the top is
@@ -61,5 +59,5 @@ as a list of cells and connections. ``flow/eco/counters.tcl`` then works on ``bu
 
 ``make eco`` runs all of it and streams ``build/eco/ofec_top.gds``. ``make eco-frozen-list`` writes the
 removed cells into ``signoff/ofec_top_eco.removed.toml`` for the sign-off's ``[frozen]`` exceptions, and
-``make signoff`` fails if the committed list differs from the stage's. The run record is
+``make signoff-1.1`` to ``make signoff-1.3`` fail if the committed list differs from the stage's. The run record is
 ``runs/eco-counters.rst``.

@@ -11,9 +11,10 @@ check compares the two.
 Sources
 -------
 
-Release 1.3's RTL, bench and model are the project's sources (``rtl/``, ``tb/``, ``model/`` and
-``tests/``). ``eco/revision/reverse.patch`` makes release 1.1's sources from them, as a copy under
-``build/sources/1.1`` that releases 1.1 and 1.2 read (release 1.1 ECO, Sources). The patch takes out:
+Release 1.3's RTL, bench and model are its copy of the sources under ``build/sources/1.3``, which
+``releases/reverse-1.3.patch`` makes from the project's sources. ``eco/revision/reverse.patch`` makes
+release 1.1's sources from that copy, as a copy under ``build/sources/1.1`` that releases 1.1 and 1.2 read
+(release 1.1 ECO, Sources). The patch takes out:
 
 =================================== =================================================================================
 files                               release 1.3 against release 1.1
@@ -31,14 +32,11 @@ files                               release 1.3 against release 1.1
                                     description's runs
 =================================== =================================================================================
 
-The patch also carries every later change to the files of those trees, so that the copy stays release
-1.1's byte for byte. A change to the project's sources is made in this order: ``make release-sources``
-makes the copies from the sources before the change, the change is made, then ``make release-patch-1.1``
-writes this patch from the changed sources to the checked copy, and ``make release-manifest-1.3`` writes
-the new manifest of release 1.3. A change to the RTL of a released level also needs a copy of release
-1.3's sources for release 1.3's configurations, made by a reverse patch of its own.
+A change to the project's sources leaves this patch as it is, because the patch applies to release 1.3's
+copy. ``make release-patch-1.3`` writes the change into ``releases/reverse-1.3.patch`` instead (release
+sources).
 
-``designs/ofec_top_revision.json`` describes release 1.3 for the sign-off on the project's sources.
+``designs/ofec_top_revision.json`` describes release 1.3 for the sign-off on its copy of the sources.
 Every run entry carries the release's figures as plusargs (``+revision=00000301 +payload_latency=12
 +link_latency=3``). The sign-off takes at most twelve runs, so the REVISION test follows the registers
 test in the run ``+test=registers,revision``. ``designs/ofec_lane_spares.json`` and

@@ -22,9 +22,9 @@ the partitions are those of release 1.2. Its figures come from the whole sign-of
 gearbox, release 1.2) and SR2 (top) and from flat run F6, on the layouts that `make revision` builds from
 commit 73c3522 on. Run S8 rebuilt these layouts byte for byte at commit c8fc83d.
 
-From commit d020556 on, `rtl/`, `tb/`, `model/` and `tests/` are release 1.3's sources. Releases 1.0 to
-1.2 are built from copies under `build/sources` that reverse patches make from them, and every copy and
-the sources themselves must match a committed SHA-256 manifest before any sign-off run
+`rtl/`, `tb/`, `model/` and `tests/` are the project's sources, which become release 2.0's. Releases 1.0
+to 1.3 are built from copies under `build/sources`, made by a chain of reverse patches from the project's
+sources, and every copy must match its release's committed SHA-256 manifest before any sign-off run
 ([release sources](releases/README.rst)). The testbench takes the REVISION value and the stated latencies
 from each run entry's plusargs.
 
@@ -106,9 +106,10 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the release sources' manifests, model tests, own benches, function checks, the partitions through placement, the lane's equivalence, early checks |
-| `make signoff` | builds releases 1.0 to 1.3, signs off release 1.3 at every level and runs the project's checks into `build/checks`, with a summary that fails unless all pass |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | signs off release 1.0, 1.1 or 1.2 with the checks of that release |
+| `make ci` | the test command, which `.ci/run` calls: the release sources' manifests, the project's model tests and own benches, release 2.0's function checks, the partitions through placement, the lane's equivalence, early checks |
+| `make signoff` | release 2.0's sign-off, which is not written yet, so it fails |
+| `make signoff-1.3` | builds releases 1.0 to 1.3, signs off release 1.3 at every level and runs its function checks, model tests, bench runs and the project's checks into `build/checks`, with a summary that fails unless all pass |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | signs off release 1.0, 1.1 or 1.2 with the function checks and the other checks of that release |
 | `make ofec_lane`, `make ofec_gearbox` | a partition to GDS, with its views for the top |
 | `make top-gds` | the top level to GDS |
 | `make eco`, `make spares`, `make revision` | the ECO of release 1.1 (`build/eco`), the spare stage of release 1.2 (`build/spares`) or the REVISION change of release 1.3 (`build/revision`) |
