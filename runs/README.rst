@@ -1297,6 +1297,39 @@ for each run that changed the design or the flow.
      - not run
      - not judged
      - `release 1.3 sources <sources-1.3.rst>`__
+   * - SY2
+     - lane, gearbox, top (1.0, 1.1, 1.3)
+     - 842944f
+     - synthesis of each release from its copy in the chain from the project's sources, compared with the reference build: all five netlists byte for byte equal
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 sources <sources-2.0.rst>`__
+   * - MF2, MF3
+     - release sources
+     - 842944f
+     - make release-check with a line of release 1.3's copy of ofec_top.sv edited (MF2), and with a line added to rtl/ofec_lane.sv (MF3): MANIFEST FAIL both times, as required; after make release-patch-1.3 the three copies pass
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 sources <sources-2.0.rst>`__
+   * - FN2
+     - top (1.0, 1.3), lane (1.3)
+     - 842944f
+     - sign-off lock, design and bench on ofec_top_revision, ofec_lane_spares and ofec_top, every file from the copies: 3 passed each
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 sources <sources-2.0.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

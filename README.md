@@ -122,7 +122,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 
 - [Release history](runs/release-history.rst): every release's targets, runs and open items, the folders, the size against the estimates
 - [Runs](runs/README.rst): every run with its commit, beside the run and release records
-- [Release sources](releases/README.rst), [sources record](runs/sources-1.3.rst), [speed grade study](runs/speed-grade-study.rst)
+- [Release sources](releases/README.rst), [sources record](runs/sources-1.3.rst), [release 2.0 sources record](runs/sources-2.0.rst), [speed grade study](runs/speed-grade-study.rst)
 - [Specification](doc/specification.rst), [interface specification](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [bus plan](doc/bus_plan.rst)
 - [Top-level testbench](tests/bench/README.rst): bench runs, mesh latency, counter mutants, survivors
 - Layout flow: [partitions](flow/README.rst), [top level](flow/top/README.rst), [spare stage](flow/spares/README.rst), [release 1.1 ECO](eco/README.rst), [release 1.3 sources](eco/revision/README.rst), [REVISION ECO](runs/revision-eco.rst)
