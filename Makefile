@@ -111,10 +111,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
 
-# Continuous integration: release 2.0's function checks and the project's own tests on its sources, the lane
-# through placement with its gate and equivalence, the early sign-off check of every level, and the floorplan
-# targets. Releases 1.0 to 1.3 enter only through release-check, and their function checks, model tests and
-# bench runs are part of make signoff-1.x.
+# Continuous integration: release 2.0's function checks and the project's own tests on its sources, the
+# grade checks and their mutants, the grade's lane through placement with its gate, equivalence and
+# floorplan targets, and the early sign-off check of every level of the grade. Releases 1.0 to 1.3 enter
+# only through release-check, and their function checks, model tests and bench runs are part of make
+# signoff-1.x.
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
@@ -129,6 +130,8 @@ ci-tests: release-check
 	tests/mesh/run.sh
 	QUICK=1 tests/bench/run.sh workload
 	QUICK=1 tests/bench/run.sh --rows 1
+	tests/grade/run.sh
+	python3 tests/grade/mutants.py
 
 ci-function:
 	signoff run signoff/ofec_top_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -138,24 +141,28 @@ ci-function:
 	signoff run signoff/ofec_gearbox_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(CI)/ofec_gearbox_1200
 
-ci-flow: ofec_lane-gate ofec_gearbox-gate top-report
+ci-flow: ofec_lane_1200-gate ofec_gearbox_1200-gate top_1200-synth
 
 # The placed netlist is the last one of the flow that CI runs.
-build/ofec_lane/4_place.v: build/ofec_lane/4_place.gate ;
+build/ofec_lane_1200/4_place.v: build/ofec_lane_1200/4_place.gate ;
 
-ci-equivalence: ci-flow release-sources
-	$(MAKE) ofec_lane-equivalence ofec_lane_EQUIVALENCE_NETLIST=build/ofec_lane/4_place.v
+ci-equivalence: ci-flow
+	$(MAKE) ofec_lane-equivalence ofec_lane_EQUIVALENCE_NETLIST=build/ofec_lane_1200/4_place.v \
+	    ofec_lane_EQUIVALENCE_STAGES=build/ofec_lane_1200/stages \
+	    ofec_lane_EQUIVALENCE_FOLDER=build/ofec_lane_1200/equivalence \
+	    ofec_lane_EQUIVALENCE_RTL="$(call design_files,ofec_lane_1200)"
 
 ci-early: ci-flow
-	signoff run signoff/ofec_lane.toml --early build/ofec_lane/4_place.def --out $(CI)/ofec_lane.early
-	signoff run signoff/ofec_gearbox.toml --early build/ofec_gearbox/4_place.def --out $(CI)/ofec_gearbox.early
-	signoff run signoff/ofec_top.toml --early build/top/1_synth.v --out $(CI)/ofec_top.early
+	signoff run signoff/ofec_lane_1200.toml --early build/ofec_lane_1200/4_place.def --out $(CI)/ofec_lane_1200.early
+	signoff run signoff/ofec_gearbox_1200.toml --early build/ofec_gearbox_1200/4_place.def \
+	    --out $(CI)/ofec_gearbox_1200.early
+	signoff run signoff/ofec_top_1200.toml --early build/top_1200/1_synth.v --out $(CI)/ofec_top_1200.early
 
 ci-floorplan: ci-flow
-	python3 flow/check_floorplan.py --def build/ofec_lane/4_place.def --targets flow/targets/ofec_lane.toml \
+	python3 flow/check_floorplan.py --def build/ofec_lane_1200/4_place.def --targets flow/targets/ofec_lane.toml \
 	    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
-	python3 flow/check_floorplan.py --def build/ofec_gearbox/4_place.def --targets flow/targets/ofec_gearbox.toml \
-	    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
+	python3 flow/check_floorplan.py --def build/ofec_gearbox_1200/4_place.def \
+	    --targets flow/targets/ofec_gearbox.toml $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
 
 FLOORPLAN_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(KIT)/lef/fakeregfile_128x64.lef
@@ -418,3 +425,4 @@ include flow/revision/revision.mk
 # timing study of a faster speed grade on release 1.3's layouts
 include study/speed_grade/study.mk
 include flow/grade/grade.mk
+include flow/grade/checks.mk

@@ -33,10 +33,10 @@ set_output_delay {*}$outside -max 564 [get_ports {row_valid row_bstart row_data[
 set_output_delay {*}$outside -min 0 [get_ports {row_valid row_bstart row_data[*]}]
 
 # history mesh
-# hist_out_q stands on the banks' gated tree, clocked about 60 ps after the mean, and the top's wire to station A
-# met with 76 ps in hand at 833 ps (study, SG3 flat, but for one bit of clustered buffers), so 20 ps of it moves
+# hist_out_q stands on the banks' gated tree, clocked 60 to 80 ps after the mean, and the top's wire to station A
+# met with 76 ps in hand at 833 ps (study, SG3 flat, but for one bit of clustered buffers), so 47 ps of it moves
 # into the lane.
-set_output_delay {*}$outside -max 597 [get_ports {hist_out[*]}]
+set_output_delay {*}$outside -max 570 [get_ports {hist_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {hist_out[*]}]
 # The top's wire from station B met with 219 ps in hand at 833 ps (study, SG3 flat), so the lane keeps its 233 ps.
 set_input_delay {*}$outside -max 572 [get_ports {hist_in[*]}]

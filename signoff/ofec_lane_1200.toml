@@ -37,7 +37,7 @@ output_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = "hist_out"
-output_ns = [0.0, 0.597]
+output_ns = [0.0, 0.570]
 
 [[timing.port]]
 name = "hist_in"

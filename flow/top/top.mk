@@ -4,7 +4,7 @@ TOP_BUILD := build/top
 TOP_SDC := constraints/ofec_top.func.sdc
 TOP_SDCS := constraints/ofec_top.func.sdc constraints/ofec_top.shift.sdc constraints/ofec_top.sdc
 TOP_RTL := rtl/ofec_pkg.sv $(filter-out rtl/ofec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_RTL_1.0 = $(addprefix $(BASE_SRC)/,$(TOP_RTL))
+TOP_RTL_1.0 = $(call release_rtl,1.0)
 TOP_SYNTH_RTL = $(TOP_RTL_1.0)
 TOP_PARTITIONS := ofec_lane ofec_gearbox
 
