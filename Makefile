@@ -132,6 +132,7 @@ ci-tests: release-check
 	QUICK=1 tests/bench/run.sh --rows 1
 	tests/grade/run.sh
 	python3 tests/grade/mutants.py
+	$(MAKE) grade-bench-stand-in
 
 ci-function:
 	signoff run signoff/ofec_top_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -179,15 +180,16 @@ BUS_PLAN_BODY = awk 'body; /^$$/ { blank++; if (blank == 2) body = 1 }'
 .PHONY: bus-plan-check
 BUS_PLAN_DEF ?= build/top/14_final.def
 BUS_PLAN_CHECK ?= build/checks/bus_plan
+BUS_PLAN_COMMITTED ?= doc/bus_plan.rst
 bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 	@mkdir -p build/checks
 	python3 flow/top/bus_plan.py --def $(BUS_PLAN_DEF) --run "$(BUS_PLAN_RUN)" --out $(BUS_PLAN_CHECK).rst
-	@$(BUS_PLAN_BODY) doc/bus_plan.rst > $(BUS_PLAN_CHECK).committed
+	@$(BUS_PLAN_BODY) $(BUS_PLAN_COMMITTED) > $(BUS_PLAN_CHECK).committed
 	@$(BUS_PLAN_BODY) $(BUS_PLAN_CHECK).rst > $(BUS_PLAN_CHECK).built
 	@test -s $(BUS_PLAN_CHECK).built || { echo "BUS PLAN FAIL: the written plan has no body"; exit 1; }
 	@diff $(BUS_PLAN_CHECK).committed $(BUS_PLAN_CHECK).built > $(BUS_PLAN_CHECK).diff \
-	    && echo "BUS PLAN PASS: doc/bus_plan.rst is the layout's ($(BUS_PLAN_DEF))" \
-	    || { echo "BUS PLAN FAIL: doc/bus_plan.rst differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
+	    && echo "BUS PLAN PASS: $(BUS_PLAN_COMMITTED) is the layout's ($(BUS_PLAN_DEF))" \
+	    || { echo "BUS PLAN FAIL: $(BUS_PLAN_COMMITTED) differs from $(BUS_PLAN_DEF) ($(BUS_PLAN_CHECK).diff); make bus-plan writes it"; exit 1; }
 
 # Sign-off of each release from its copy of the sources. make signoff-1.3 signs off release 1.3: the
 # partitions of release 1.0 to GDS, the top of release 1.0 and the ECO of release 1.1 on it, the spare groups
@@ -200,19 +202,26 @@ SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
 SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
 SIGNOFF_1.2 := ofec_lane_spares ofec_gearbox_spares ofec_top_spares
 SIGNOFF_1.3 := ofec_lane_spares ofec_gearbox_spares ofec_top_revision
+SIGNOFF_2.0 := ofec_lane_1200 ofec_gearbox_1200 ofec_top_1200
 
 # $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
 check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
 
 RELEASES := 1.0 1.1 1.2 1.3
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-layouts \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-layouts signoff-runs-2.0 signoff-checks-2.0 \
         $(foreach release,$(RELEASES),signoff-runs-$(release) signoff-function-$(release) signoff-checks-$(release)) \
         $(foreach release,1.0 1.1 1.3,model-tests-$(release)) bench-runs-1.3
 
-signoff:
-	@echo "SIGNOFF FAIL: release 2.0's sign-off is not written yet; make signoff-1.3 signs off release 1.3"
-	@false
+# release 2.0, the 1.2 GHz grade: its partitions and top from the project's sources, the sign-off command on
+# its three configurations, and the project's own checks
+signoff: release-check
+	$(MAKE) ofec_lane_$(GRADE) ofec_gearbox_$(GRADE)
+	$(MAKE) top_$(GRADE)-gds top_$(GRADE)-routed-picture
+	-$(MAKE) signoff-runs-2.0
+	-$(MAKE) -k signoff-checks-2.0
+	python3 signoff/verdicts.py $(foreach level,$(SIGNOFF_2.0),$(SIGNOFF_OUT)/$(level)/report.json) \
+	    build/checks/summary_2.0.txt
 
 signoff-1.3: release-check
 	$(MAKE) signoff-layouts
@@ -249,7 +258,7 @@ signoff-layouts: release-sources
 	$(MAKE) eco
 	$(MAKE) spares
 
-$(foreach release,$(RELEASES),signoff-runs-$(release)): signoff-runs-%:
+$(foreach release,$(RELEASES) 2.0,signoff-runs-$(release)): signoff-runs-%:
 	for level in $(SIGNOFF_$*); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level; \
 	done
@@ -270,6 +279,24 @@ bench-runs-1.3: release-sources
 	tests/mesh/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC)
 	QUICK=1 tests/bench/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC) workload
 	QUICK=1 tests/bench/run.sh --design designs/ofec_top_revision.json --sources $(REVISION_SRC) --rows 1
+
+# The bench's workload run with the mesh probe measures the payload and mesh latencies of release 2.0.
+signoff-checks-2.0:
+	@mkdir -p build/checks
+	@rm -f build/checks/summary_2.0.txt
+	$(call check,grade-scan-check,scan-check,build/checks/summary_2.0.txt)
+	$(call check,grade-reset-check,reset-check,build/checks/summary_2.0.txt)
+	$(call check,grade-flat-timing,flat-timing,build/checks/summary_2.0.txt)
+	$(call check,grade-figures,figures,build/checks/summary_2.0.txt)
+	$(call check,grade-spare-figures,spare figures,build/checks/summary_2.0.txt)
+	$(call check,grade-bus-plan-check,bus-plan,build/checks/summary_2.0.txt)
+	-tests/bench/run.sh workload && echo "bench latencies PASS" >> build/checks/summary_2.0.txt || \
+	    echo "bench latencies FAIL" >> build/checks/summary_2.0.txt
+	$(call check,grade-bench-stand-in,bench entries reset_clk and snapshots in the project's simulator,build/checks/summary_2.0.txt)
+	-tests/grade/run.sh && echo "grade checks PASS" >> build/checks/summary_2.0.txt || \
+	    echo "grade checks FAIL" >> build/checks/summary_2.0.txt
+	-python3 tests/grade/mutants.py && echo "grade mutants PASS" >> build/checks/summary_2.0.txt || \
+	    echo "grade mutants FAIL" >> build/checks/summary_2.0.txt
 
 signoff-checks-1.0:
 	@mkdir -p build/checks

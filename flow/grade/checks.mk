@@ -57,3 +57,9 @@ grade-bus-plan: $(GRADE_TOP)/14_final.def flow/top/bus_plan.py
 grade-bus-plan-check:
 	$(MAKE) bus-plan-check BUS_PLAN_DEF=$(GRADE_TOP)/14_final.def BUS_PLAN_CHECK=$(GRADE_CHECKS)/bus_plan \
 	    BUS_PLAN_COMMITTED=doc/bus_plan_$(GRADE).rst BUS_PLAN_RUN="$(GRADE_BUS_PLAN_RUN)"
+
+# The simulator that sign-off runs the testbench in skips the testbench's falling-edge step in one cycle of
+# the entries reset_clk and snapshots at 833 ps. Both entries run here in the project's simulator instead.
+.PHONY: grade-bench-stand-in
+grade-bench-stand-in:
+	eco/revision/bench.sh --simulator project --work $(GRADE_CHECKS)/bench_stand_in reset_clk snapshots

@@ -109,7 +109,9 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level_rules,$(level))))
 # constraints and partitions, and the released die.
 GRADE_TOP := build/top_$(GRADE)
 GRADE_TOP_SDCS := $(addprefix constraints/ofec_top_$(GRADE).,func.sdc shift.sdc sdc)
-GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_SHIFT_SDC=constraints/ofec_top_$(GRADE).shift.sdc \
+GRADE_TOP_STRIPS ?= 11.232 16.85
+GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_STRIPS="$(GRADE_TOP_STRIPS)" \
+    TOP_SHIFT_SDC=constraints/ofec_top_$(GRADE).shift.sdc \
     TOP_SETTINGS=flow/grade/top.tcl \
     $(MAKE) TOP_BUILD=$(GRADE_TOP) TOP_SDC=constraints/ofec_top_$(GRADE).func.sdc TOP_SDCS="$(GRADE_TOP_SDCS)" \
     TOP_SYNTH_RTL="$(TOP_RTL)" TOP_PARTITION_SUFFIX=_$(GRADE) \

@@ -36,22 +36,38 @@ set mesh_band 21.6
 set north_margin 4.0
 set corridor [expr {round(($station_band + $mesh_band) * 1000) / 1000.0}]
 
-set x [snap_up $west_strip $grid_x]
-set places [list u_gearbox $x]
-set x [expr {$x + $gearbox_width}]
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    set x [snap_up [expr {$x + $channel}] $grid_x]
-    lappend places $lane $x
-    set x [expr {$x + $lane_width}]
+proc place_partitions {channel} {
+    global west_strip grid_x gearbox_width lane_width places east_edge
+    set x [snap_up $west_strip $grid_x]
+    set places [list u_gearbox $x]
+    set x [expr {$x + $gearbox_width}]
+    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+        set x [snap_up [expr {$x + $channel}] $grid_x]
+        lappend places $lane $x
+        set x [expr {$x + $lane_width}]
+    }
+    set east_edge $x
 }
-set east_edge $x
-set die_width [expr {round([snap_up [expr {$x + $east_strip}] $grid_x] * 1000) / 1000.0}]
+place_partitions $channel
+set die_width [expr {round([snap_up [expr {$east_edge + $east_strip}] $grid_x] * 1000) / 1000.0}]
 set die_height [expr {round([snap_up [expr {$corridor + $partition_height + $north_margin}] $grid_y] * 1000) / 1000.0}]
-# A speed grade keeps the die of its release, and its east strip takes what the partitions leave.
+
+# A speed grade keeps the die of its release. Where its partitions are wider, the plain channels give up what
+# the east strip needs to keep its width, since the channels' cells fill a third of them and the east strip's
+# fill two thirds of it: at 13.5 um the strip could not hold the repair's hold cells.
 if {[info exists ::env(TOP_DIE)] && $::env(TOP_DIE) ne ""} {
     lassign $::env(TOP_DIE) fixed_width fixed_height
-    puts [format "die by the partitions %.3f x %.3f um, east strip %.3f um" $die_width $die_height [expr {$fixed_width - $east_edge}]]
-    if {$die_height > $fixed_height + 1e-6 || $east_edge + 12.0 > $fixed_width} {
+    puts [format "die by the partitions %.3f x %.3f um" $die_width $die_height]
+    if {[info exists ::env(TOP_STRIPS)] && $::env(TOP_STRIPS) ne ""} {
+        lassign $::env(TOP_STRIPS) west_strip east_strip
+        place_partitions $channel
+    }
+    while {$east_edge + $east_strip > $fixed_width + 1e-6 && $channel > 6.0} {
+        set channel [expr {round(($channel - 0.054) * 1000) / 1000.0}]
+        place_partitions $channel
+    }
+    puts [format "west strip %.3f um, channels %.3f um, east strip %.3f um" $west_strip $channel [expr {$fixed_width - $east_edge}]]
+    if {$die_height > $fixed_height + 1e-6 || $east_edge + $east_strip > $fixed_width + 1e-6} {
         error "the partitions do not fit the die $fixed_width x $fixed_height um"
     }
     set die_width $fixed_width
@@ -150,6 +166,10 @@ foreach source {0 1 2 3} {
             dict lappend slots $x u_mesh.u_link_${source}_${destination}.station_$station \
                 u_mesh.u_link_${source}_${destination}.u_gate_$station
         }
+        # A link's own reset register, where the RTL has one, stands beside its station A. Left out of every
+        # fence, the register of release 2.0 went into the channels above the corridor.
+        dict lappend slots [format %.1f [expr {$centre($source) + $span / 3.0}]] \
+            u_mesh.u_link_${source}_${destination}.link_rst_q
     }
 }
 set places [lsort -real [dict keys $slots]]
