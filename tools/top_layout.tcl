@@ -6,13 +6,8 @@ proc clock_net_layers {net layers} {
 }
 
 # clock_tree_synthesis spends skew on timing unless -max_skew bounds it.
-# A speed grade may also bound the skew that it spends on purpose (TOP_TREE_MAY_SKEW, in ps).
 proc tree_skew_options {skew} {
-    set options [list -max_skew $skew]
-    if {[info exists ::env(TOP_TREE_MAY_SKEW)] && $::env(TOP_TREE_MAY_SKEW) ne ""} {
-        lappend options -may_skew $::env(TOP_TREE_MAY_SKEW)
-    }
-    return $options
+    list -max_skew $skew
 }
 
 # Behind the global route, hold repair pads only the ends that miss: those that meet were padded before.
