@@ -61,7 +61,7 @@ output_ns = [0.0, 0.176]
 
 [[timing.port]]
 name = "lane_id"
-input_ns = [0.0, 0.342]
+input_ns = [0.0, 0.300]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -38,7 +38,7 @@ threshold_taps
 # mesh stations).
 cut_resistances
 set routed_setup_margin 5
-set routed_hold_margin 8
+set routed_hold_margin [expr {[info exists top_routed_hold_margin] ? $top_routed_hold_margin : 8}]
 if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
     source $::env(ROUTED_REPAIR_HOOK)
 }
