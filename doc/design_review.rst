@@ -10,7 +10,9 @@ Spare cells, the spare stage and the project's checks, which added RV-1 to RV-5.
 1.3's sources the project's sources, to build the earlier releases from reverse patches and to time the
 released layouts at faster clocks was read against the sign-off command's notes, the make targets, the
 source patches, the design descriptions, the testbench and the flat timing script, which added SM-1 to
-SM-5. Each row gives the failing case, its severity, the fix now
+SM-5. The plan of release 2.0, the 1.2 GHz grade on new base layers in the same die and pins, was read against
+the statement of work, the speed grade study, the grade's limits, the locked testbench, the release sources'
+make targets and the project's figures scripts, which added RG-1 to RG-4. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that covers it. A row whose test or run
 has not been made yet says so.
 
@@ -308,3 +310,48 @@ has not been made yet says so.
        runs from the design description.
      - CI and ``make signoff`` with the release 1.3 run entries (runs CI2 and S8); run PA1, with a wrong
        REVISION value, which fails.
+   * - RG-1
+     - serious
+     - The study's payload station between the gearbox and the lanes makes the payload latency 13 cycles. The
+       locked testbench models the payload path cycle for cycle (a set reaches the row port exactly 7 cycles
+       after its gearbox model emits it), so every run with traffic fails on its first set and the bench
+       goals are never measured.
+     - Release 2.0 keeps every cycle of release 1.3 at its ports (payload 12 cycles, each mesh link 3). The
+       station is left out, and the gearbox-to-lane crossing is closed by buffering for distance, the grade's
+       budgets and the gearbox's output clock arrival. The run entries state 12.
+     - The locked testbench's twelve entries on release 2.0's RTL and netlists with
+       ``+payload_latency=12`` (run record Release 2.0 RTL; whole sign-off runs of the grade).
+   * - RG-2
+     - serious
+     - The reverse-patch copies cover only ``rtl``, ``tb``, ``model`` and ``tests``, while every release's
+       layouts are built from the same constraint files, flow scripts, floorplan targets and bus plan. The
+       grade's budgets, buffering and repeaters would change release 1.3's rebuild and the bus plan checks of
+       releases 1.1 and 1.2, and release 1.1's copy, made from the project's sources, fails once ``rtl/``
+       holds release 2.0.
+     - The grade's constraints, flow settings, floorplan inputs, budgets and bus plan are files of its own; a
+       shared script changes only with release 1.0's values as its defaults; the copies chain 2.0 to 1.3 to
+       1.1 to 1.0, every earlier configuration reads its copy, and a 2.0 manifest is written at release.
+     - ``release-check`` in CI; the netlists of releases 1.0 to 1.3 synthesized from the copies equal the
+       reference build (run record Release 2.0 sources); ``make signoff-1.0`` to ``make signoff-1.3`` on a
+       fresh clone, byte for byte S8, not yet run.
+   * - RG-3
+     - serious
+     - The statement of work aims CI at 20 minutes; CI took 58 minutes after the sources move (run CI2), and
+       the plan allowed 90 while adding mutants of the new logic and early checks on three more
+       configurations.
+     - CI runs release 2.0 alone: its lock, design, bench, coverage and mutants, the grade checks and their
+       mutants, ``--early`` on its three configurations, its lane through placement with the equivalence
+       proof and the floorplan check. The earlier releases enter CI only through ``release-check``, and their
+       function checks move to ``make signoff-1.x``.
+     - The CI time on a fresh clone, in the run table.
+   * - RG-4
+     - serious
+     - The study's useful skew delays row station quarter 0's clock by up to 100 ps. The output registers
+       fed from quarter 0 then see their launch about 105 ps later, so that pair alone exceeds the 100 ps
+       skew limit, quarter 0's insertion nears 595 ps, and shift-mode hold at FF on chains into quarter 0 is
+       cut.
+     - Useful skew only if placed timing still needs it, bounded so that every pair that it touches stays
+       within 100 ps and every insertion within 595 ps as the project's figures measure them, with hold at FF
+       timed in both modes on the chains into quarter 0.
+     - The grade's layouts carry no useful skew; the flat timing's skew and insertion figures and shift-mode
+       hold at FF on release 2.0.

@@ -44,6 +44,23 @@ now returns the shifted pattern inverted, where release 1.2 returned it true. Th
 netlist, SPEF and timing models; groups g32 and g35 are no longer complete, and g30 is left whole for the
 west strip.
 
+Release 2.0 is the 1.2 GHz grade of release 1.3: ``clk`` runs at 833 ps in place of 941 ps, and every
+level has new base layers. A DSP that takes release 2.0 in place of release 1.3 changes its clock and
+nothing else. The port list, the cycle timing at the ports (payload latency 12 cycles, each mesh link 3
+cycles), the registers and their reset values, the counters and the AHB-Lite timing are those of release
+1.3; REVISION reads 0x0000_0400 (BASE 4, METAL 0). The die (383.184 x 123.12 um), the pin shapes and the
+pin order are release 1.3's, as the grade's top configuration compares them against release 1.3's final
+layout (``[frozen]`` with ports, pins, pin order and outline). The port delays in ns are the
+specification's as released (470 ps on the payload inputs, 375 ps on the row outputs, 1.25 ns each way on
+AHB-Lite), now against the shorter cycle. Inside, each mesh link has its own reset register, the lanes
+register their zeroing flags one set ahead and the gearbox copies its rotation selects (specification,
+Release 2.0); none of these changes a cycle at the ports. The partitions' outlines follow from the grade's
+own synthesis: the gearbox is 92.934 um and each lane 56.052 um wide, so the top's west strip is 11.232
+um, its plain channels 9.2 to 9.5 um and its east strip 17.82 um. The scan chains keep their ports, and
+their lengths follow the new flip-flop counts. A flow that took release 1.3 replaces every level's GDS,
+LEF, netlist, SPEF and timing models. The grade's sign-off state is in the README; what it has not closed
+is listed there.
+
 Views
 -----
 

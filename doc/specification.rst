@@ -484,13 +484,13 @@ Release 2.0 adds 64 zeroing flags to each lane, 294 select copies to the gearbox
 registers to the top. Synthesis of release 1.3's RTL and of release 2.0's, both with clk at 833 ps
 (run record "Release 2.0 RTL: the three path changes"), gives:
 
-========= ====================== ====================== ======================== ========================
-level     cells, release 1.3 RTL cells, release 2.0 RTL registers, release 1.3 registers, release 2.0
-========= ====================== ====================== ======================== ========================
-lane      6,126                  6,201                  1,736                    1,800
-gearbox   18,327                 19,032                 5,962                    6,256
-top       13,123                 13,148                 5,556                    5,572
-========= ====================== ====================== ======================== ========================
+======= ====================== ====================== ====================== ======================
+level   cells, release 1.3 RTL cells, release 2.0 RTL registers, release 1.3 registers, release 2.0
+======= ====================== ====================== ====================== ======================
+lane    6,126                  6,201                  1,736                  1,800
+gearbox 18,327                 19,032                 5,962                  6,256
+top     13,123                 13,148                 5,556                  5,572
+======= ====================== ====================== ====================== ======================
 
 The top's count of release 1.3 includes the REVISION register, which the table above predates.
 
@@ -940,3 +940,36 @@ rotation select into        ``head`` and ``offset`` select each     a copy of th
 
 The new registers are on the scan chains like every other register, and each is clocked by clk without a
 clock gate.
+
+The partitions' budgets are release 1.3's split scaled to the shorter cycle, B(833) = B(941) x 805 / 913,
+except where the study's flat run at 833 ps gave the top's side time to spare, or a partition's own layout
+showed its side too short. Each budget gives the partition (833 - budget) ps inside it, less the 28 ps
+setup uncertainty:
+
+========= ==================== ========== =========== =====================================
+partition ports                input (ps) output (ps) reason for a budget off the scale
+========= ==================== ========== =========== =====================================
+gearbox   ``beat_data``        397
+gearbox   ``beat_valid``,      350                    they steer the queue's clock gates,
+          ``beat_sof``                                whose check comes about 220 ps ahead
+gearbox   ``set_data``, status            564
+gearbox   ``set_valid``,                  688
+          ``set_restart``
+gearbox   ``rst_n``, ``cfg_*`` 342                    the top's side had 70 ps in hand
+lane      ``pay_data``         564
+lane      ``pay_valid``,       414
+          ``pay_restart``
+lane      ``row_*``                       564
+lane      ``hist_out``                    570         ``hist_out_q`` is clocked 60 to 80 ps
+                                                      after the mean on the banks' tree
+lane      ``hist_in``          572                    the top's side had 219 ps in hand
+lane      ``rst_n``            342                    the top's side had 70 ps in hand
+lane      ``lane_id``          300 (tied)             tied at the top
+========= ==================== ========== =========== =====================================
+
+The chain ports of the partitions carry 176 ps in the functional mode. The top keeps release 1.3's die, so
+the wider partitions of the grade (gearbox 92.934 um, lanes 56.052 um, from its own synthesis at the
+starting utilizations of 50% and 52%) leave the top an 11.232 um west strip, plain channels of 9.2 to
+9.5 um and a 17.82 um east strip, where release 1.3 had 12.096, 10.0 to 10.2 and 18.25 um. With 10 um
+channels the east strip was 13.5 um wide, and the detailed placer could not fit the hold cells of the
+clock tree stage into it.

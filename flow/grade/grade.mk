@@ -115,7 +115,7 @@ GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_STRIPS="$(GRADE_TOP_STRIPS)" \
     TOP_SETTINGS=flow/grade/top.tcl \
     $(MAKE) TOP_BUILD=$(GRADE_TOP) TOP_SDC=constraints/ofec_top_$(GRADE).func.sdc TOP_SDCS="$(GRADE_TOP_SDCS)" \
     TOP_SYNTH_RTL="$(TOP_RTL)" TOP_PARTITION_SUFFIX=_$(GRADE) \
-    TOP_GLOBAL_ROUTE_INPUTS="$(GRADE_TOP)/spare_sites.tcl flow/grade/top.tcl flow/grade/spares.tcl"
+    TOP_SETTINGS_FILES="flow/grade/top.tcl flow/grade/spares.tcl" TOP_GLOBAL_ROUTE_INPUTS="$(GRADE_TOP)/spare_sites.tcl"
 
 $(GRADE_TOP)/11_shift_hold.def: $(GRADE_TOP)/11_shift_hold.odb ;
 $(GRADE_TOP)/spare_sites.tcl: $(GRADE_TOP)/11_shift_hold.def flow/grade/spare_sites.py flow/grade/spares/ofec_top.toml \

@@ -2,5 +2,6 @@
 source flow/grade/spares.tcl
 set spare_sites $results/spare_sites.tcl
 
-# trial: the routed repair's hold margin
-if {[info exists ::env(GRADE_ROUTED_HOLD_MARGIN)]} { set top_routed_hold_margin $::env(GRADE_ROUTED_HOLD_MARGIN) }
+# The routed repair keeps 3 ps of hold in hand, not release 1.0's 8. At 8 it padded the payload inputs with
+# eleven delay cells, which left their setup 18.4 ps short; at 3 the top met setup by 14.9 ps and hold by 0.9 ps.
+set top_routed_hold_margin 3

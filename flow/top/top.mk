@@ -27,7 +27,9 @@ TOP_BLOCK_FAST_LIBS = $(foreach block,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(block)
 TOP_BLOCK_GDS = $(foreach block,$(TOP_PARTITIONS),$(call top_block,$(block))/6_final.gds)
 TOP_ENV = TOP_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" TOP_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
     TOP_BLOCK_FAST_LIBS="$(TOP_BLOCK_FAST_LIBS)"
-TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS) $(TOP_LAYOUT_HOOK)
+# A speed grade adds its own settings files.
+TOP_SETTINGS_FILES :=
+TOP_COMMON := flow/top/setup.tcl $(TOP_SDCS) $(TOP_LAYOUT_HOOK) $(TOP_SETTINGS_FILES)
 
 TOP_VIEWS := $(TOP_BUILD)/views.hash
 $(TOP_VIEWS): FORCE $(TOP_PLACEHOLDERS)

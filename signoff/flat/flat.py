@@ -65,7 +65,7 @@ def layout_of(level, chosen):
     return ROOT / settings["files"]["def"]
 
 
-def from_layout(level, layout, out, estimate):
+def from_layout(level, layout, out, estimate, views=None):
     if not layout.exists():
         raise Missing(f"{level}: no whole sign-off run under build/signoff/{level} and no layout {show(layout)}")
     folder = out / level
@@ -75,7 +75,9 @@ def from_layout(level, layout, out, estimate):
     fresh = all(path.exists() and path.stat().st_mtime > max(layout.stat().st_mtime, script.stat().st_mtime)
                 for path in (netlist, spef))
     if not fresh:
-        lefs = [] if level != "ofec_top" else [ROOT / "build" / name / f"{name}.lef" for name in LEVELS if name != level]
+        views = views or {}
+        lefs = [] if level != "ofec_top" else [ROOT / views.get(name, f"build/{name}/{name}.lef")
+                                               for name in LEVELS if name != level]
         for lef in lefs:
             if not lef.exists():
                 raise Missing(f"{level}: the partition view {show(lef)} is missing")
@@ -176,6 +178,8 @@ def main():
                         help="time this layout in place of the level's whole sign-off run")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="take the level from this whole sign-off run in place of build/signoff/LEVEL")
+    parser.add_argument("--view", action="append", default=[], metavar="LEVEL=LEF",
+                        help="the partition's abstract that a top layout given by --layout was placed with")
     parser.add_argument("--estimate", action="store_true",
                         help="let a placed layout in, with parasitics estimated from placement (a trial only)")
     parser.add_argument("--jobs", type=int, default=4)
@@ -208,7 +212,8 @@ def main():
                     raise Missing(f"{level}: no whole sign-off run under {runs_chosen[level]}")
                 continue
             inputs[level] = (None if level in chosen else whole_run(level)) or \
-                from_layout(level, layout_of(level, chosen), out, options.estimate)
+                from_layout(level, layout_of(level, chosen), out, options.estimate,
+                            dict(item.split("=", 1) for item in options.view))
         except Missing as fault:
             missing.append(str(fault))
     for mode in modes:
