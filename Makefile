@@ -213,9 +213,12 @@ RELEASES := 1.0 1.1 1.2 1.3
         $(foreach release,$(RELEASES),signoff-runs-$(release) signoff-function-$(release) signoff-checks-$(release)) \
         $(foreach release,1.0 1.1 1.3,model-tests-$(release)) bench-runs-1.3
 
-# release 2.0, the 1.2 GHz grade: its partitions and top from the project's sources, the sign-off command on
-# its three configurations, and the project's own checks
+# release 2.0, the 1.2 GHz grade: release 1.3's layouts first, since the grade's top keeps release 1.3's pins,
+# then the grade's partitions and top from the project's sources, the sign-off command on its three
+# configurations, and the project's own checks
 signoff: release-check
+	$(MAKE) signoff-layouts
+	$(MAKE) revision
 	$(MAKE) ofec_lane_$(GRADE) ofec_gearbox_$(GRADE)
 	$(MAKE) top_$(GRADE)-gds top_$(GRADE)-routed-picture
 	-$(MAKE) signoff-runs-2.0

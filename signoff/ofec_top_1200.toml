@@ -9,10 +9,10 @@ synth = "build/top_1200/1_synth.v"
 def = "build/top_1200/14_final.def"
 gds = "build/top_1200/ofec_top.gds"
 
-# A DSP takes the grade in place of release 1.3 with the same die, pins and pin order. The start holds release
-# 1.3's outline, rows and pins, written from its final layout by flow/grade/released_pins.py.
+# A DSP takes the grade in place of release 1.3 with the same die, pins and pin order, so the start is release
+# 1.3's final top layout, which make signoff builds first.
 [frozen]
-start = "flow/grade/ofec_top_released.def"
+start = "build/revision/14_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -54,12 +54,14 @@ output_ns = [0.0, 1.25]
 [[macro]]
 name = "ofec_lane"
 lef = "build/ofec_lane_1200/ofec_lane.lef"
+report = "build/signoff/ofec_lane_1200/report.json"
 gds = "build/ofec_lane_1200/6_final.gds"
 lib = { slow = "build/ofec_lane_1200/ofec_lane.slow.lib", typical = "build/ofec_lane_1200/ofec_lane.typical.lib", fast = "build/ofec_lane_1200/ofec_lane.fast.lib" }
 
 [[macro]]
 name = "ofec_gearbox"
 lef = "build/ofec_gearbox_1200/ofec_gearbox.lef"
+report = "build/signoff/ofec_gearbox_1200/report.json"
 gds = "build/ofec_gearbox_1200/6_final.gds"
 lib = { slow = "build/ofec_gearbox_1200/ofec_gearbox.slow.lib", typical = "build/ofec_gearbox_1200/ofec_gearbox.typical.lib", fast = "build/ofec_gearbox_1200/ofec_gearbox.fast.lib" }
 

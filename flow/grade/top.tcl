@@ -5,3 +5,10 @@ set spare_sites $results/spare_sites.tcl
 # The routed repair keeps 3 ps of hold in hand, not release 1.0's 8. At 8 it padded the payload inputs with
 # eleven delay cells, which left their setup 18.4 ps short; at 3 the top met setup by 14.9 ps and hold by 0.9 ps.
 set top_routed_hold_margin 3
+
+# The top alone reads the payload ports' reference from the partitions' views and finds up to 7.4 ps more
+# hold at FF than flat timing does (run FT5: -6.5 ps flat on pay_data[270], which the top alone passed). The
+# routed repair therefore keeps 8 ps more in hand at the input station, whose inputs had 38 ps of setup at SS.
+proc before_routed_repair {} {
+    set_clock_uncertainty -hold 16 [get_pins u_in_station.data_q*/CLK]
+}

@@ -39,6 +39,7 @@ threshold_taps
 cut_resistances
 set routed_setup_margin 5
 set routed_hold_margin [expr {[info exists top_routed_hold_margin] ? $top_routed_hold_margin : 8}]
+if {[llength [info procs before_routed_repair]]} { before_routed_repair }
 if {[info exists ::env(ROUTED_REPAIR_HOOK)]} {
     source $::env(ROUTED_REPAIR_HOOK)
 }

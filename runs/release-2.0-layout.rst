@@ -1,0 +1,109 @@
+Release 2.0 layout trials
+=========================
+
+Release 2.0 runs clk at 833 ps on new base layers. Its partitions are built by ``make ofec_lane_1200`` and
+``make ofec_gearbox_1200`` into ``build/LEVEL_1200``, and its top by ``make top_1200-final`` into
+``build/top_1200``, with the grade's constraints (``constraints/*_1200.*``), settings (``flow/grade``) and
+the release 1.0 scripts. The runs below were made in the working checkout on 2026-12-25, between commits
+71596a1 and 93904fe, four threads a run. A partition took about 6 minutes from synthesis to its views, the
+top about 9 minutes from synthesis to its final extraction.
+
+Partitions
+----------
+
+Slack is the flow's own at the end of each run, on extracted wires at SS and FF, with the grade's budgets.
+
+====== ============================================ ============= ============= ======================================
+run    change                                       lane (ps)     gearbox (ps)  what limited it
+====== ============================================ ============= ============= ======================================
+GP1    release 1.3's RTL, budgets scaled to 833 ps  router left   -14.4 / +7.0  lane: banks 1 and 3 one and two sites
+                                                    10 faults                   off release 1.3's places; gearbox:
+                                                                                ``beat_valid`` into the queue's gates
+GP2    banks at release 1.3's places; beat_valid    -12.8 / +4.3  +8.7 / +8.1   lane: ``hist_out`` ports
+       and beat_sof at 350 ps
+GP3    spare groups placed before routing           +6.9 / +4.8   +8.9 / +7.3   none
+GP4    release 2.0's RTL                            -15.3 / +7.6  +2.5 / +3.7   lane: ``hist_out`` ports, 80 ps late
+                                                                                on the banks' gated tree
+GP5    ``hist_out`` at 570 ps                       +5.8 / +8.2   (GP4)         none
+GP6    ``lane_id`` at 300 ps (tied at the top)      +6.1 / +7.8   (GP4)         none; the whole sign-off run of GP5
+                                                                                had missed by 0.7 ps on ``lane_id``
+====== ============================================ ============= ============= ======================================
+
+Each cell gives the worst setup slack at SS and the worst hold slack at FF. GP6's lane has 9,123 cells
+(10% SLVT, hold cells 5.3% of the cell area) in a 56.052 x 83.71 um die; GP4's gearbox has 25,090 cells
+(0.8% SLVT, hold cells 4.1%) in 92.934 x 83.71 um. Both routed with no fault.
+
+The outlines follow from synthesis at the specification's starting utilizations (52% and 50%). The release
+2.0 RTL adds 64 flags to each lane and 294 select copies to the gearbox, which made them 0.324 um and
+2.916 um wider than release 1.3's.
+
+Top
+---
+
+Top alone is the flow's slack on the partitions' views; overflow is the global route's last figure.
+
+====== ============================================ ============= ============ =========== ========================
+run    change                                       global route  final (ps)   overflow    what limited it
+                                                    (ps)                       (tracks)
+====== ============================================ ============= ============ =========== ========================
+GT1    release 1.3's RTL on GP3's partitions,       +13.3 / -1.3  +16.4 / +8.2 133         none at the top alone
+       east strip 16.8 um
+GT2    release 2.0's RTL on GP4's partitions, 10    stopped                                the clock tree stage's
+       um channels, east strip 13.5 um                                                      legalizer, 5,063 sites
+                                                                                            short in the east strip
+GT3    channels narrowed until the east strip has   -447.9 / -6.8 -119.5 / +2.9 824        clock arrivals of the
+       18 um (8.7 um channels)                                                              top's registers 407 to
+                                                                                            671 ps
+GT4    11.232 um west strip, channels 9.2 to 9.5    -36.3 / -9.7  (not routed) 518         the same clock spread
+       um, east strip 17.8 um
+GT5    each link's reset register in its station    +6.1 / -3.7   -18.4 / +4.3 55          payload inputs: eleven
+       A's fence                                                                            delay cells
+GT6    routed hold margin 3 ps in place of 8        +6.1 / -3.7   +14.9 / +0.9 55          none at the top alone
+GT7    GP6's lane                                   +23.0 / -3.0  +15.9 / +4.4 (as GT6)    none at the top alone
+====== ============================================ ============= ============ =========== ========================
+
+GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
+no fence, since each drives both stations of its link and the stations stand in two slots. The placer put
+them in the channels above the corridor, pulled the stations' reset gates towards them, and the mesh's
+gated trees came out with five times the wire of release 1.3's (573 um against 108 um for 64 sinks), and
+the taps' trees behind them with it. With each register fenced beside its station A (GT5), the top's
+registers came to 512 to 545 ps against the lanes' mean of 513 ps, and the overflow fell to 55 tracks. A
+trial with no skew spent on purpose (GT5b, a bound of 0 on it) gave GT5's tree exactly, and was dropped.
+
+In GT5 the routed repair, which keeps 8 ps of hold in hand, padded the payload inputs with eleven delay
+cells (305 ps at SS) and their setup missed by 18.4 ps. The registers of the input station are clocked
+45 ps before the ports' reference at SS and 92 ps after it at FF, because their tree is mostly wire while
+the reference, the mean of every level, is mostly cells. With 3 ps kept in hand (GT6), the top met setup by
+14.9 ps and hold by 0.9 ps alone.
+
+Flat trials
+-----------
+
+``signoff/flat/flat.py`` with ``--layout`` for each level's final DEF (parasitics extracted by the script),
+``--view`` for the partitions' abstracts that the top was placed with, and the grade's constraints:
+
+====== ============= ================== ===================== ==================================================
+run    layouts       setup SS (ps)      hold FF (ps)          worst
+====== ============= ================== ===================== ==================================================
+FT1    GT1 at global -6.2 (estimated)   -75.0 (estimated)     a trial of the script's estimates, not judged
+       route
+FT4    GT6, GP6, GP4 -10.5, 1 endpoint  -6.5, 51 endpoints    setup: ``u_lane0/row_q[87]`` to row station
+                                                              quarter 0; hold: payload inputs into the input
+                                                              station
+====== ============= ================== ===================== ==================================================
+
+FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against
+-51.7 ps in the speed grade study's SG3, and the mesh, the reset and the zeroing paths meet. Shift mode
+meets setup, and its hold is that of the functional mode.
+
+The payload inputs have no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
+the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF
+delay at SS. The top alone reads the ports' reference from the partitions' views and finds 7.4 ps more
+hold at FF than flat timing does, which is why its repair stopped short. This is the limit that the speed
+grade study named (its section Highest clock), now measured on a layout.
+
+Not run or not checked
+----------------------
+
+No ECO was tried on the payload inputs or on the row station bit. GT2 to GT4 were stopped or judged at
+the stage named and not routed to the end where the table says so.
