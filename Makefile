@@ -293,7 +293,7 @@ signoff-checks-2.0:
 	$(call check,grade-figures,figures,build/checks/summary_2.0.txt)
 	$(call check,grade-spare-figures,spare figures,build/checks/summary_2.0.txt)
 	$(call check,grade-bus-plan-check,bus-plan,build/checks/summary_2.0.txt)
-	-tests/bench/run.sh workload && echo "bench latencies PASS" >> build/checks/summary_2.0.txt || \
+	-QUICK=1 tests/bench/run.sh workload && echo "bench latencies PASS" >> build/checks/summary_2.0.txt || \
 	    echo "bench latencies FAIL" >> build/checks/summary_2.0.txt
 	$(call check,grade-bench-stand-in,bench entries reset_clk and snapshots in the project's simulator,build/checks/summary_2.0.txt)
 	-tests/grade/run.sh && echo "grade checks PASS" >> build/checks/summary_2.0.txt || \

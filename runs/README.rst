@@ -1330,6 +1330,226 @@ for each run that changed the design or the flow.
      - not run
      - not judged
      - `release 2.0 sources <sources-2.0.rst>`__
+   * - GP1
+     - lane, gearbox at 833 ps (release 1.3 RTL)
+     - working tree before 19e5932
+     - routed
+     - lane: router left 10 faults; gearbox -14.4
+     - -48.6 (gearbox)
+     - +7.0 (gearbox)
+     - none
+     - 10 (lane)
+     - 1,348 / 4,056
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GP2
+     - lane, gearbox
+     - 19e5932
+     - routed
+     - lane -12.8, gearbox +8.7
+     - not judged
+     - +4.3, +8.1
+     - none
+     - 0
+     - 1,348 / 4,048
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GP3
+     - lane, gearbox, spares before routing
+     - d750326
+     - routed
+     - +6.9, +8.9
+     - 0
+     - +4.8, +7.3
+     - none
+     - 0
+     - 1,367 / 4,103
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GP4
+     - lane, gearbox, release 2.0 RTL
+     - 95eb5bb
+     - routed
+     - lane -15.3, gearbox +2.5
+     - -965.3 (lane)
+     - +7.6, +3.7
+     - none
+     - 0
+     - 1,394 / 4,207
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GP5
+     - lane, hist_out at 570 ps
+     - 8f895b6
+     - routed
+     - +5.8
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 1,360
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GP6
+     - lane, lane_id at 300 ps
+     - 3ab2b18
+     - routed
+     - +6.1
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 1,375
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT1
+     - top at 833 ps on GP3 (release 1.3 RTL)
+     - d750326
+     - routed
+     - +16.4
+     - 0
+     - +8.2
+     - 133
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT2
+     - top on GP4, east strip 13.5 um
+     - 95eb5bb
+     - clock tree: legalizer 5,063 sites short
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT3
+     - top, channels 8.7 um
+     - 8f895b6
+     - routed
+     - -119.5
+     - -443.5
+     - +2.9
+     - 824
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT4
+     - top, west strip 11.232 um, channels 9.2 to 9.5 um
+     - 51792eb
+     - global route
+     - -36.3
+     - not judged
+     - -9.7
+     - 518
+     - not run
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT5
+     - top, link reset registers fenced
+     - 51792eb
+     - routed
+     - -18.4
+     - -443.5
+     - +4.3
+     - 55
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT6
+     - top, routed hold margin 3 ps
+     - 3ab2b18
+     - routed
+     - +14.9
+     - 0
+     - +0.9
+     - 55
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT7
+     - top on GP6
+     - 3ab2b18
+     - routed
+     - +15.9
+     - 0
+     - +4.4
+     - 54
+     - 0
+     - 4,785
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT8
+     - top, 8 ps more hold kept at the input station
+     - 75a1137
+     - routed
+     - +15.0
+     - 0
+     - +8.4
+     - 54
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT4
+     - flat trial on GT6, GP6, GP4
+     - 93904fe
+     - flat timing, func and shift
+     - -10.5
+     - -10.5
+     - -6.5 (FF)
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT5
+     - flat trial on GT7, GP6, GP4
+     - 93904fe
+     - flat timing
+     - +26.5
+     - 0
+     - -6.5 (FF, 1 endpoint)
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT6
+     - flat trial on GT8, GP6, GP4
+     - 75a1137
+     - flat timing: PASS
+     - +30.7
+     - 0
+     - +1.8 (FF)
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - B833
+     - top-level bench, release 1.3 and 2.0 RTL
+     - a5ae846
+     - bench: reset_clk and snapshots fail at 833 ps by a skipped falling-edge step of the simulator
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - `bench at 833 ps <grade-bench-833.rst>`__
+   * - RB1
+     - releases 1.0 to 1.3, fresh clone
+     - 93904fe
+     - make signoff-layouts revision and make handoff: 388 files byte for byte S7, 4 manifests differ in the commit line
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - CI3
+     - CI, fresh clone, empty HOME
+     - 3ab2b18
+     - make ci passed in 48 minutes
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - this table
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -3,8 +3,8 @@ Release history
 
 Each release of Crestline-OFEC is a named commit that is signed off on a fresh clone with an empty
 ``build`` folder. Release 1.0 is the encoder as designed, release 1.1 changes the counters by an ECO on its
-routed top, release 1.2 adds spare cells to every level, and release 1.3 adds the REVISION register in
-metal alone from spare cells of the top. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
+routed top, release 1.2 adds spare cells to every level, release 1.3 adds the REVISION register in
+metal alone from spare cells of the top, and release 2.0, under way, is its 1.2 GHz grade. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
 
 Targets by release
 ------------------
@@ -220,6 +220,27 @@ A study on release 1.3's layouts timed every level at 889 and 833 ps (runs SG1 t
 plan, which adds a payload station in the spare payload cycle, supports 1.2 GHz by estimate, limited by
 the payload input ports. Nothing of the plan is built.
 
+Release 2.0, under way
+----------------------
+
+Release 2.0 is the 1.2 GHz grade of release 1.3 (clk at 833 ps) on new base layers, with release 1.3's
+ports, cycles, registers, die and pins. It is not released. From commit 95eb5bb on, the project's sources
+are release 2.0's: a reset register in each mesh link, the lanes' zeroing flags registered one set ahead,
+copies of the gearbox's rotation selects, and REVISION 0x0000_0400 (`release 2.0 RTL <grade-rtl.rst>`__).
+Release 1.3's sources are made from them by a reverse patch, and release 1.1's and 1.0's from that copy
+(`release 2.0 sources <sources-2.0.rst>`__); a fresh clone of 93904fe rebuilt every layout and view of
+releases 1.0 to 1.3 byte for byte (run RB1).
+
+The grade's levels have constraints, settings, spare plans and a bus plan of their own. Its partitions take
+their outlines from their own synthesis at the specification's starting utilizations, and its top keeps
+release 1.3's die, so the top's channels narrow to 9.2 to 9.5 um and its west strip to 11.232 um. The
+layout trials GP1 to GP6, GT1 to GT8 and FT1 to FT6 are in the `layout record <release-2.0-layout.rst>`__;
+the README gives the figures of the whole sign-off run S9 and the flat timing of its layouts.
+
+The locked testbench fails two entries at 833 ps in the sign-off's simulator, by a fault of the simulator
+(`bench at 833 ps <grade-bench-833.rst>`__). They pass in the project's simulator, but the sign-off command
+can say no more than SIGNOFF OPEN on the grade until that is mended, so the release is held.
+
 Release 1.3
 -----------
 
@@ -244,6 +265,97 @@ S6-1.x   ``make signoff-1.0``, ``-1.1`` and ``-1.2`` on a fresh clone of d7c2e52
 V7       ``make handoff`` after S7                                                  four releases' views
 R4       ``signoff run ... --release`` on the three release 1.3 configurations      SIGNOFF PASS each
 ======== ========================================================================== ======================
+
+Release 1.3's figures, as the README gave them until release 2.0's replaced them there, come from the
+whole sign-off runs SP2 (lane and gearbox) and SR2 (top) and flat run F6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.3
+     - run
+   * - setup at SS, 941 ps with 5% OCV, flat across both levels
+     - 0 ps
+     - +27.2 ps
+     - F6
+   * - hold at SS and FF, flat
+     - 0 ps
+     - +27.1 ps (SS), +1.8 ps (FF)
+     - F6
+   * - setup at SS, each level alone on its budgets
+     - 0 ps
+     - lane +20.2, gearbox +51.5, top +21.4
+     - SP2, SR2
+   * - hold, each level alone (worst corner)
+     - 0 ps
+     - lane +5.6, gearbox +7.6, top +1.8
+     - SP2, SR2
+   * - scan shift mode at 100 MHz, flat
+     - 0 ps
+     - setup +369.2, hold +1.8
+     - F6
+   * - clock insertion, corner pin to any flop or SRAM
+     - 595 ps
+     - 519.2 ps
+     - F6
+   * - clock skew
+     - 100 ps
+     - 93.7 ps
+     - F6
+   * - hold buffers
+     - under 8% of cell area
+     - top 4.7%, lane 3.1%, gearbox 4.6%
+     - F6
+   * - SLVT
+     - at most 32% of cells
+     - 5.2% of the die (top 2.1%, lane 10.4%, gearbox 2.2%)
+     - F6
+   * - static IR drop (estimates, see below)
+     - 3%: 2.5% top, 0.5% a partition
+     - top 1.93%, lane 0.21%, gearbox 0.28% (worst net)
+     - SP2, SR2
+   * - coded bits per cycle, sustained workload
+     - 1,024
+     - 1,024
+     - bench in SP2, SR2
+   * - payload latency, worst over start phases
+     - 13 cycles
+     - 12 cycles
+     - bench in SP2, SR2
+   * - mesh latency, every link
+     - 3 cycles
+     - 3 cycles on all 16 links (no mesh net touched since 1.0)
+     - bus plan check on SR2's layout
+   * - lane / gearbox starting utilization
+     - 52% / 50%
+     - 52% / 50%, unchanged
+     - partitions of 1.0 with spares
+   * - plain channels
+     - at most 12 um
+     - 10.0 to 10.2 um
+     - F6
+   * - outline
+     - about 3:1
+     - 3.11:1, die 47,177.6 um2
+     - F6, SR2
+   * - scan chains
+     - at most 500 flops
+     - lane 4 x 434, gearbox 16 x 372 to 373, top 14 x 385 to 386 and 1 x 151 (hclk)
+     - scan shift check on SP2's and SR2's layouts
+   * - DRC, LVS, routing
+     - clean
+     - clean (DRC on the sampled windows, which include every window of the change)
+     - SP2, SR2
+   * - placed cells
+     - about 122,000 (statement of work)
+     - lanes 4 x 8,336, gearbox 24,619, top 32,322, unchanged
+     - SP2, SR2
+   * - spare cells
+     - about 2% of cells; the plan's reach
+     - lane 2.08%, gearbox 1.97%, top 1.93% (17 used); reach within the plan
+     - spare figures of SP2 and SR2
 
 Open at release 1.3: all that release 1.2 left open but the spares' first use; hold of +1.8 ps at FF on
 the REVISION register's ``hresetn`` input, the top's new worst hold; groups g32 and g35 are no longer

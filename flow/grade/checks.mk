@@ -14,7 +14,7 @@ GRADE_FINAL = $(if $(filter ofec_top,$(1)),$(GRADE_TOP)/14_final,build/$(1)_$(GR
 # spare flip-flops of a level, from its final layout
 $(GRADE_CHECKS)/%.spare_flops.txt: FORCE
 	@mkdir -p $(@D)
-	grep -oE '^- spare_g[0-9]+_flop[0-9]+ ' $(call GRADE_FINAL,$*).def | sed 's/^- //; s/ $$//' > $@
+	grep -oE '^ *- spare_g[0-9]+_flop[0-9]+ ' $(call GRADE_FINAL,$*).def | sed 's/^ *- //; s/ $$//' > $@
 
 grade-scan-check: $(addprefix grade-scan-check-,$(SPARE_LEVELS))
 
@@ -50,7 +50,7 @@ $(addprefix grade-spare-figures-,$(SPARE_LEVELS)): grade-spare-figures-%:
 GRADE_BLOCK_LEFS = $(foreach level,$(GRADE_LEVELS),build/$(level)_$(GRADE)/$(level).lef)
 
 # the grade's bus plan, written from its routed top and checked against the committed one
-GRADE_BUS_PLAN_RUN ?= the last routed top of release 2.0
+GRADE_BUS_PLAN_RUN ?= GT8 (commit 75a1137)
 grade-bus-plan: $(GRADE_TOP)/14_final.def flow/top/bus_plan.py
 	python3 flow/top/bus_plan.py --def $< --run "$(GRADE_BUS_PLAN_RUN)" --out doc/bus_plan_$(GRADE).rst
 
