@@ -5,7 +5,7 @@ Release 2.0 runs clk at 833 ps on new base layers. Its partitions are built by `
 ``make ofec_gearbox_1200`` into ``build/LEVEL_1200``, and its top by ``make top_1200-final`` into
 ``build/top_1200``, with the grade's constraints (``constraints/*_1200.*``), settings (``flow/grade``) and
 the release 1.0 scripts. The runs below were made in the working checkout on 2026-12-25, between commits
-71596a1 and 93904fe, four threads a run. A partition took about 6 minutes from synthesis to its views, the
+71596a1 and 75a1137, four threads a run. A partition took about 6 minutes from synthesis to its views, the
 top about 9 minutes from synthesis to its final extraction.
 
 Partitions
@@ -42,25 +42,25 @@ Top
 
 Top alone is the flow's slack on the partitions' views; overflow is the global route's last figure.
 
-====== ============================================ ============= ============ =========== ========================
-run    change                                       global route  final (ps)   overflow    what limited it
-                                                    (ps)                       (tracks)
-====== ============================================ ============= ============ =========== ========================
-GT1    release 1.3's RTL on GP3's partitions,       +13.3 / -1.3  +16.4 / +8.2 133         none at the top alone
-       east strip 16.8 um
-GT2    release 2.0's RTL on GP4's partitions, 10    stopped                                the clock tree stage's
-       um channels, east strip 13.5 um                                                      legalizer, 5,063 sites
-                                                                                            short in the east strip
-GT3    channels narrowed until the east strip has   -447.9 / -6.8 -119.5 / +2.9 824        clock arrivals of the
-       18 um (8.7 um channels)                                                              top's registers 407 to
-                                                                                            671 ps
-GT4    11.232 um west strip, channels 9.2 to 9.5    -36.3 / -9.7  (not routed) 518         the same clock spread
-       um, east strip 17.8 um
-GT5    each link's reset register in its station    +6.1 / -3.7   -18.4 / +4.3 55          payload inputs: eleven
-       A's fence                                                                            delay cells
-GT6    routed hold margin 3 ps in place of 8        +6.1 / -3.7   +14.9 / +0.9 55          none at the top alone
-GT7    GP6's lane                                   +23.0 / -3.0  +15.9 / +4.4 (as GT6)    none at the top alone
-====== ============================================ ============= ============ =========== ========================
+=== ========================================== ================= ============= ================= =======================
+run change                                     global route (ps) final (ps)    overflow (tracks) what limited it
+=== ========================================== ================= ============= ================= =======================
+GT1 release 1.3's RTL on GP3's partitions,     +13.3 / -1.3      +16.4 / +8.2  133               none at the top alone
+    east strip 16.8 um
+GT2 release 2.0's RTL on GP4's partitions, 10  stopped                                           the clock tree stage's
+    um channels, east strip 13.5 um                                                              legalizer, 5,063 sites
+                                                                                                 short in the east strip
+GT3 channels narrowed until the east strip has -447.9 / -6.8     -119.5 / +2.9 824               clock arrivals of the
+    18 um (8.7 um channels)                                                                      top's registers 407 to
+                                                                                                 671 ps
+GT4 11.232 um west strip, channels 9.2 to 9.5  -36.3 / -9.7      not routed    518               the same clock spread
+    um, east strip 17.8 um
+GT5 each link's reset register in its station  +6.1 / -3.7       -18.4 / +4.3  55                payload inputs: eleven
+    A's fence                                                                                    delay cells
+GT6 routed hold margin 3 ps in place of 8      +6.1 / -3.7       +14.9 / +0.9  55                none at the top alone
+GT7 GP6's lane                                 +23.0 / -3.0      +15.9 / +4.4  54                none at the top alone
+GT8 8 ps more hold kept at the input station   +23.0 / -3.0      +15.0 / +8.4  54                none at the top alone
+=== ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
 no fence, since each drives both stations of its link and the stations stand in two slots. The placer put
@@ -90,13 +90,23 @@ FT1    GT1 at global -6.2 (estimated)   -75.0 (estimated)     a trial of the scr
 FT4    GT6, GP6, GP4 -10.5, 1 endpoint  -6.5, 51 endpoints    setup: ``u_lane0/row_q[87]`` to row station
                                                               quarter 0; hold: payload inputs into the input
                                                               station
+FT5    GT7, GP6, GP4 +26.5              -6.5, 1 endpoint      hold: ``pay_data[270]`` into the input station
+FT6    GT8, GP6, GP4 +30.7              +1.8                  FLAT TIMING PASS, both modes
 ====== ============= ================== ===================== ==================================================
 
 FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against
 -51.7 ps in the speed grade study's SG3, and the mesh, the reset and the zeroing paths meet. Shift mode
 meets setup, and its hold is that of the functional mode.
 
-The payload inputs have no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
+In FT5 the row station bit met (+26.5 ps) once the top had the lane of GP6, and a single payload input,
+``pay_data[270]``, missed hold at FF by 6.5 ps, with the next at +0.6 ps and every input's setup at SS at
++38.6 ps or more. The top alone had passed it: it reads the ports' reference from the partitions' views,
+and finds up to 7.4 ps more hold at FF than flat timing. GT8 therefore keeps 8 ps more hold in hand at the
+input station's clock pins in the routed repair (``before_routed_repair`` in ``flow/grade/top.tcl``), and
+FT6 passes. GT8's top is GT7's to the global route; its final DEF is byte for byte that of a second build
+from the committed scripts.
+
+Before GT8, the payload inputs had no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
 the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF
 delay at SS. The top alone reads the ports' reference from the partitions' views and finds 7.4 ps more
 hold at FF than flat timing does, which is why its repair stopped short. This is the limit that the speed
@@ -105,5 +115,5 @@ grade study named (its section Highest clock), now measured on a layout.
 Not run or not checked
 ----------------------
 
-No ECO was tried on the payload inputs or on the row station bit. GT2 to GT4 were stopped or judged at
+No ECO was needed; the fixes went into the next run each time. GT2 to GT4 were stopped or judged at
 the stage named and not routed to the end where the table says so.
