@@ -30,7 +30,9 @@ set_input_delay {*}$outside -min 0 [get_ports {beat_valid beat_sof}]
 set_output_delay {*}$outside -max 564 [get_ports {set_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {set_data[*]}]
 # adv leaves straight from its register, so the lanes get the time it does not need here
-set_output_delay {*}$outside -max 688 [get_ports {set_valid set_restart}]
+# With adv's registers clocked one buffer ahead rather than two, adv keeps 28 ps more of the cycle here; the top's
+# wire to the lanes met with 90 ps in hand in flat timing (run FT4).
+set_output_delay {*}$outside -max 660 [get_ports {set_valid set_restart}]
 set_output_delay {*}$outside -min 0 [get_ports {set_valid set_restart}]
 
 # status pulses to the counters

@@ -953,8 +953,8 @@ gearbox   ``beat_data``        397
 gearbox   ``beat_valid``,      350                    they steer the queue's clock gates,
           ``beat_sof``                                whose check comes about 220 ps ahead
 gearbox   ``set_data``, status            564
-gearbox   ``set_valid``,                  688
-          ``set_restart``
+gearbox   ``set_valid``,                  660         the registers leave straight for the
+          ``set_restart``                             pins, clocked one buffer early
 gearbox   ``rst_n``, ``cfg_*`` 342                    the top's side had 70 ps in hand
 lane      ``pay_data``         564
 lane      ``pay_valid``,       414

@@ -33,7 +33,7 @@ input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["set_valid", "set_restart"]
-output_ns = [0.0, 0.688]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = ["set_data", "stat_accept", "stat_drop", "stat_slip", "stat_locked"]
