@@ -1550,6 +1550,105 @@ for each run that changed the design or the flow.
      - none
      - not judged
      - this table
+   * - GP7
+     - gearbox, adv one buffer early, adv at 660 ps
+     - c7b68bf
+     - routed
+     - +24.1
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 4,215
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT9
+     - top on GP7
+     - c7b68bf
+     - routed
+     - +4.0
+     - 0
+     - +3.4
+     - 24
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S9-lane
+     - lane, whole sign-off run with --record (GP6)
+     - 3ab2b18
+     - SIGNOFF OPEN: bench, coverage, mutants, gatesim on tool rows; 23 passed
+     - +4.1
+     - 0
+     - +8.4
+     - none
+     - clean (sampled windows)
+     - 1,387
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S9-gearbox
+     - gearbox, whole sign-off run with --record (GP4)
+     - 95eb5bb
+     - SIGNOFF OPEN: as the lane; 22 passed
+     - +23.5
+     - 0
+     - +7.1
+     - none
+     - clean (sampled windows)
+     - 4,209
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S9-top
+     - top, whole sign-off run with --record (GT8)
+     - 75a1137
+     - SIGNOFF OPEN: as the lane, and levels open on the partitions' runs; 24 passed, frozen included
+     - +29.4
+     - 0
+     - +7.3
+     - none
+     - clean (sampled windows)
+     - 4,776
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FL9
+     - flat timing of S9's runs, and the figures
+     - 75a1137
+     - FLAT TIMING PASS; FIGURES FAIL: worst pair 104.1 ps of skew against 100
+     - +30.7
+     - 0
+     - +1.8 (FF)
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT7
+     - flat trial on GT9, GP6, GP7, and the figures
+     - c7b68bf
+     - FLAT TIMING PASS; FIGURES PASS (skew 76.7 ps)
+     - +13.0
+     - 0
+     - +1.1 (FF), shift +0.1
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S10-top
+     - top, whole sign-off run (GT9), stopped
+     - c7b68bf
+     - electrical FAIL: u_lane0/scan_en slew 304.7 ps against 274.6 ps; stopped and rebuilt
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - MS1
+     - make signoff, fresh clone
+     - b830fce
+     - built every layout of releases 1.0 to 1.3 and 2.0 in 35 minutes; stopped in the lane's sign-off run to free the machine; its lane and top DEFs are the working build's byte for byte
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - this table
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -27,6 +27,8 @@ GP4    release 2.0's RTL                            -15.3 / +7.6  +2.5 / +3.7   
 GP5    ``hist_out`` at 570 ps                       +5.8 / +8.2   (GP4)         none
 GP6    ``lane_id`` at 300 ps (tied at the top)      +6.1 / +7.8   (GP4)         none; the whole sign-off run of GP5
                                                                                 had missed by 0.7 ps on ``lane_id``
+GP7    adv's registers one buffer early, adv at     (GP6)         +24.1 / +5.7  none
+       660 ps
 ====== ============================================ ============= ============= ======================================
 
 Each cell gives the worst setup slack at SS and the worst hold slack at FF. GP6's lane has 9,123 cells
@@ -60,6 +62,7 @@ GT5 each link's reset register in its station  +6.1 / -3.7       -18.4 / +4.3  5
 GT6 routed hold margin 3 ps in place of 8      +6.1 / -3.7       +14.9 / +0.9  55                none at the top alone
 GT7 GP6's lane                                 +23.0 / -3.0      +15.9 / +4.4  54                none at the top alone
 GT8 8 ps more hold kept at the input station   +23.0 / -3.0      +15.0 / +8.4  54                none at the top alone
+GT9 GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   24                none at the top alone
 === ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
@@ -92,6 +95,7 @@ FT4    GT6, GP6, GP4 -10.5, 1 endpoint  -6.5, 51 endpoints    setup: ``u_lane0/r
                                                               station
 FT5    GT7, GP6, GP4 +26.5              -6.5, 1 endpoint      hold: ``pay_data[270]`` into the input station
 FT6    GT8, GP6, GP4 +30.7              +1.8                  FLAT TIMING PASS, both modes
+FT7    GT9, GP6, GP7 +13.0              +1.1, shift +0.1      FLAT TIMING PASS; figures pass, skew 76.7 ps
 ====== ============= ================== ===================== ==================================================
 
 FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against
@@ -105,6 +109,14 @@ and finds up to 7.4 ps more hold at FF than flat timing. GT8 therefore keeps 8 p
 input station's clock pins in the routed repair (``before_routed_repair`` in ``flow/grade/top.tcl``), and
 FT6 passes. GT8's top is GT7's to the global route; its final DEF is byte for byte that of a second build
 from the committed scripts.
+
+The flat run of the whole sign-off runs on GT8's layouts (FL9) equalled FT6, but the clock figures failed
+one: the worst register pair had 104.1 ps of skew against the specification's 100 ps, the top's
+``u_clkrst.gearbox_rst_q`` to the gearbox's ``u_control.set_restart``, which the gearbox clocks two buffers
+ahead of its tree for adv's sake (45 ps before the gearbox's mean). GP7 clocks adv's registers one buffer
+ahead and gives adv 28 ps more inside the gearbox (budget 660 ps, the top's wire having met with 90 ps in
+hand in FT4), and with it FT7 passes with every figure (skew 76.7 ps, insertion 533.8 ps). The top alone
+then had +4.0 ps on a row station bit, which flat timing sees at +13.0 ps.
 
 Before GT8, the payload inputs had no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
 the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF

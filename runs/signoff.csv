@@ -15,18 +15,18 @@ ofec_gearbox,timed_endpoints,25676
 ofec_gearbox,wire_length_um,220598
 ofec_gearbox_1200,bench_coded_bits_per_cycle,1024
 ofec_gearbox_1200,bench_payload_latency_cycles,12
-ofec_gearbox_1200,cell_area_um2,4209.06
+ofec_gearbox_1200,cell_area_um2,4217.51
 ofec_gearbox_1200,core_area_um2,7303.68
 ofec_gearbox_1200,die_area_um2,7779.51
 ofec_gearbox_1200,excepted_endpoints,0
 ofec_gearbox_1200,exceptions,2
-ofec_gearbox_1200,hold_slack_ns,0.00707
+ofec_gearbox_1200,hold_slack_ns,0.006112
 ofec_gearbox_1200,period_ns,0.833
-ofec_gearbox_1200,power_mw,22.2472
-ofec_gearbox_1200,setup_slack_ns,0.023451
+ofec_gearbox_1200,power_mw,22.2649
+ofec_gearbox_1200,setup_slack_ns,0.029269
 ofec_gearbox_1200,synth_cells,18866
 ofec_gearbox_1200,timed_endpoints,26852
-ofec_gearbox_1200,wire_length_um,225027
+ofec_gearbox_1200,wire_length_um,224409
 ofec_gearbox_spares,bench_coded_bits_per_cycle,1024
 ofec_gearbox_spares,bench_payload_latency_cycles,12
 ofec_gearbox_spares,cell_area_um2,4097.78
@@ -100,19 +100,19 @@ ofec_top,timed_endpoints,30383
 ofec_top,wire_length_um,656366
 ofec_top_1200,bench_coded_bits_per_cycle,1024
 ofec_top_1200,bench_payload_latency_cycles,12
-ofec_top_1200,cell_area_um2,4785.17
+ofec_top_1200,cell_area_um2,4776.2
 ofec_top_1200,core_area_um2,47177.6
 ofec_top_1200,die_area_um2,47177.6
 ofec_top_1200,excepted_endpoints,1776
 ofec_top_1200,exceptions,12
-ofec_top_1200,hold_slack_ns,0.002448
+ofec_top_1200,hold_slack_ns,0.007262
 ofec_top_1200,max_delays_ns,0.833
 ofec_top_1200,period_ns,0.833
-ofec_top_1200,power_mw,41.6372
-ofec_top_1200,setup_slack_ns,0.024418
+ofec_top_1200,power_mw,208.151
+ofec_top_1200,setup_slack_ns,0.029402
 ofec_top_1200,synth_cells,13141
 ofec_top_1200,timed_endpoints,30451
-ofec_top_1200,wire_length_um,653151
+ofec_top_1200,wire_length_um,652921
 ofec_top_eco,bench_coded_bits_per_cycle,1024
 ofec_top_eco,bench_payload_latency_cycles,12
 ofec_top_eco,cell_area_um2,4689.69

@@ -12,3 +12,19 @@ set top_routed_hold_margin 3
 proc before_routed_repair {} {
     set_clock_uncertainty -hold 16 [get_pins u_in_station.data_q*/CLK]
 }
+
+# scan_en reaches each partition's pin under case analysis, so no repair after placement looks at it again.
+# Routed, its slew at u_lane0 came to 304.7 ps against the lane's limit of 274.6 ps (run S10-top on GT9), so
+# the buffer that drives each partition's scan_en pin is made a BUFx12f once the design rules are repaired.
+proc after_design_repair {} {
+    set block [ord::get_db_block]
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    foreach name {u_lane0 u_lane1 u_lane2 u_lane3 u_gearbox} {
+        set pin [[$block findInst $name] findITerm scan_en]
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            $driver swapMaster $strong
+            puts "scan_en of $name: [$driver getName] now BUFx12f"
+        }
+    }
+}

@@ -34,6 +34,7 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 set_max_transition 320 [all_outputs]
 repair_design {*}[case_port_options]
+if {[llength [info procs after_design_repair]]} { after_design_repair }
 repair_timing -setup -skip_pin_swap
 settle_fences
 detailed_placement
