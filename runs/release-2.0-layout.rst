@@ -44,26 +44,28 @@ Top
 
 Top alone is the flow's slack on the partitions' views; overflow is the global route's last figure.
 
-=== ========================================== ================= ============= ================= =======================
-run change                                     global route (ps) final (ps)    overflow (tracks) what limited it
-=== ========================================== ================= ============= ================= =======================
-GT1 release 1.3's RTL on GP3's partitions,     +13.3 / -1.3      +16.4 / +8.2  133               none at the top alone
-    east strip 16.8 um
-GT2 release 2.0's RTL on GP4's partitions, 10  stopped                                           the clock tree stage's
-    um channels, east strip 13.5 um                                                              legalizer, 5,063 sites
-                                                                                                 short in the east strip
-GT3 channels narrowed until the east strip has -447.9 / -6.8     -119.5 / +2.9 824               clock arrivals of the
-    18 um (8.7 um channels)                                                                      top's registers 407 to
-                                                                                                 671 ps
-GT4 11.232 um west strip, channels 9.2 to 9.5  -36.3 / -9.7      not routed    518               the same clock spread
-    um, east strip 17.8 um
-GT5 each link's reset register in its station  +6.1 / -3.7       -18.4 / +4.3  55                payload inputs: eleven
-    A's fence                                                                                    delay cells
-GT6 routed hold margin 3 ps in place of 8      +6.1 / -3.7       +14.9 / +0.9  55                none at the top alone
-GT7 GP6's lane                                 +23.0 / -3.0      +15.9 / +4.4  54                none at the top alone
-GT8 8 ps more hold kept at the input station   +23.0 / -3.0      +15.0 / +8.4  54                none at the top alone
-GT9 GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   24                none at the top alone
-=== ========================================== ================= ============= ================= =======================
+==== ========================================== ================= ============= ================= =======================
+run  change                                     global route (ps) final (ps)    overflow (tracks) what limited it
+==== ========================================== ================= ============= ================= =======================
+GT1  release 1.3's RTL on GP3's partitions,     +13.3 / -1.3      +16.4 / +8.2  133               none at the top alone
+     east strip 16.8 um
+GT2  release 2.0's RTL on GP4's partitions, 10  stopped                                           the clock tree stage's
+     um channels, east strip 13.5 um                                                              legalizer, 5,063 sites
+                                                                                                  short in the east strip
+GT3  channels narrowed until the east strip has -447.9 / -6.8     -119.5 / +2.9 824               clock arrivals of the
+     18 um (8.7 um channels)                                                                      top's registers 407 to
+                                                                                                  671 ps
+GT4  11.232 um west strip, channels 9.2 to 9.5  -36.3 / -9.7      not routed    518               the same clock spread
+     um, east strip 17.8 um
+GT5  each link's reset register in its station  +6.1 / -3.7       -18.4 / +4.3  55                payload inputs: eleven
+     A's fence                                                                                    delay cells
+GT6  routed hold margin 3 ps in place of 8      +6.1 / -3.7       +14.9 / +0.9  55                none at the top alone
+GT7  GP6's lane                                 +23.0 / -3.0      +15.9 / +4.4  54                none at the top alone
+GT8  8 ps more hold kept at the input station   +23.0 / -3.0      +15.0 / +8.4  54                none at the top alone
+GT9  GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   24                none at the top alone
+GT10 scan_en drivers made BUFx12f               -38.0 / +3.9      +8.3 / +3.7   25                none at the top alone
+GT11 12 ps more hold kept at the input station  @GT11GR@          @GT11FIN@     @GT11OV@          none at the top alone
+==== ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
 no fence, since each drives both stations of its link and the stations stand in two slots. The placer put
@@ -96,6 +98,8 @@ FT4    GT6, GP6, GP4 -10.5, 1 endpoint  -6.5, 51 endpoints    setup: ``u_lane0/r
 FT5    GT7, GP6, GP4 +26.5              -6.5, 1 endpoint      hold: ``pay_data[270]`` into the input station
 FT6    GT8, GP6, GP4 +30.7              +1.8                  FLAT TIMING PASS, both modes
 FT7    GT9, GP6, GP7 +13.0              +1.1, shift +0.1      FLAT TIMING PASS; figures pass, skew 76.7 ps
+FT8    GT10, GP6,    +16.4              -1.4, 10 endpoints    hold: payload inputs into the input station
+       GP7
 ====== ============= ================== ===================== ==================================================
 
 FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against

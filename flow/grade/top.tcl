@@ -7,10 +7,11 @@ set spare_sites $results/spare_sites.tcl
 set top_routed_hold_margin 3
 
 # The top alone reads the payload ports' reference from the partitions' views and finds up to 7.4 ps more
-# hold at FF than flat timing does (run FT5: -6.5 ps flat on pay_data[270], which the top alone passed). The
-# routed repair therefore keeps 8 ps more in hand at the input station, whose inputs had 38 ps of setup at SS.
+# hold at FF than flat timing does (run FT5: -6.5 ps flat on pay_data[270], which the top alone passed; run
+# FT8: -1.4 ps with 8 ps more kept). The routed repair therefore keeps 12 ps more in hand at the input
+# station, whose inputs had 38 ps of setup at SS.
 proc before_routed_repair {} {
-    set_clock_uncertainty -hold 16 [get_pins u_in_station.data_q*/CLK]
+    set_clock_uncertainty -hold 20 [get_pins u_in_station.data_q*/CLK]
 }
 
 # scan_en reaches each partition's pin under case analysis, so no repair after placement looks at it again.
