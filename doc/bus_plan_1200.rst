@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-This page is written by ``flow/top/bus_plan.py`` from the routed top of run GT8 (commit 75a1137). It gives what
+This page is written by ``flow/top/bus_plan.py`` from the routed top of run GT11 (commit 2b52422). It gives what
 the layout holds, traced from each bus's driving pin to its register, not what was planned.
 
 History mesh
@@ -25,115 +25,115 @@ gating in front of the station registers, and wire length is for one bit from pi
    * - 0 to 0
      - 137, 10
      - 138, 11
-     - 136
+     - 191
      - 128
-     - 81
-     - M5 39%, M4 24%, M3 22%, M2 8%
+     - 80
+     - M5 42%, M4 23%, M3 21%, M2 9%, M6 5%
    * - 0 to 1
-     - 170, 8
-     - 180, 9
-     - 237
-     - 129
-     - 183
-     - M6 30%, M5 21%, M4 18%, M7 15%, M3 12%, M2 5%
+     - 171, 7
+     - 180, 7
+     - 241
+     - 128
+     - 177
+     - M6 31%, M5 22%, M4 15%, M7 15%, M3 13%
    * - 0 to 2
      - 193, 7
      - 230, 8
-     - 384
+     - 386
      - 128
-     - 247
-     - M6 32%, M4 23%, M5 19%, M7 12%, M3 9%, M2 5%
+     - 248
+     - M6 32%, M4 22%, M5 19%, M7 11%, M3 10%, M2 6%
    * - 0 to 3
-     - 212, 9
+     - 211, 9
      - 275, 10
-     - 443
+     - 420
      - 128
-     - 306
-     - M6 41%, M4 19%, M5 14%, M7 13%, M3 8%, M2 5%
+     - 302
+     - M6 41%, M4 21%, M5 14%, M7 10%, M3 8%, M2 6%
    * - 1 to 0
-     - 178, 6
-     - 161, 10
-     - 252
+     - 179, 8
+     - 160, 11
+     - 264
      - 128
-     - 176
-     - M6 27%, M4 23%, M5 21%, M3 12%, M7 11%, M2 5%
+     - 167
+     - M4 28%, M6 23%, M5 22%, M3 12%, M7 8%, M2 6%
    * - 1 to 1
-     - 205, 5
+     - 205, 4
      - 206, 6
-     - 142
+     - 139
      - 128
      - 102
-     - M5 36%, M3 18%, M6 17%, M4 15%, M7 9%
+     - M5 39%, M4 17%, M3 16%, M6 15%, M7 8%, M2 6%
    * - 1 to 2
-     - 235, 7
+     - 236, 7
      - 246, 8
-     - 229
+     - 257
      - 128
-     - 175
-     - M6 24%, M5 24%, M4 21%, M7 15%, M3 11%, M2 5%
+     - 188
+     - M6 24%, M5 21%, M4 20%, M7 16%, M3 13%, M2 6%
    * - 1 to 3
      - 256, 8
-     - 295, 8
-     - 314
+     - 296, 8
+     - 340
      - 128
-     - 223
-     - M6 36%, M4 20%, M5 19%, M7 13%, M3 8%
+     - 216
+     - M6 34%, M4 23%, M5 17%, M3 10%, M7 9%, M2 7%
    * - 2 to 0
-     - 221, 8
+     - 220, 7
      - 184, 8
-     - 329
+     - 338
      - 128
-     - 258
-     - M6 35%, M4 22%, M5 17%, M7 15%, M3 7%
+     - 249
+     - M6 36%, M4 23%, M5 17%, M7 11%, M3 9%, M2 5%
    * - 2 to 1
-     - 243, 5
-     - 230, 7
-     - 232
+     - 244, 6
+     - 228, 8
+     - 239
      - 128
-     - 178
-     - M6 28%, M5 21%, M4 19%, M7 16%, M3 11%
+     - 173
+     - M6 29%, M5 21%, M4 19%, M7 14%, M3 12%, M2 6%
    * - 2 to 2
-     - 272, 6
-     - 274, 7
-     - 137
+     - 272, 5
+     - 273, 6
+     - 136
      - 128
-     - 99
-     - M5 37%, M6 18%, M3 16%, M4 15%, M7 9%, M2 5%
+     - 101
+     - M5 39%, M6 21%, M3 13%, M7 12%, M4 10%, M2 5%
    * - 2 to 3
-     - 300, 8
-     - 311, 9
-     - 306
-     - 128
-     - 187
-     - M5 24%, M4 23%, M6 21%, M7 15%, M3 13%
-   * - 3 to 0
-     - 267, 7
-     - 202, 9
-     - 457
-     - 128
-     - 317
-     - M6 44%, M7 19%, M4 17%, M5 9%, M3 6%
-   * - 3 to 1
-     - 285, 6
-     - 251, 7
-     - 366
-     - 128
-     - 234
-     - M6 32%, M4 23%, M5 17%, M7 15%, M3 8%, M2 5%
-   * - 3 to 2
+     - 301, 7
      - 310, 8
-     - 293, 8
-     - 268
+     - 298
      - 128
-     - 171
-     - M6 27%, M5 22%, M4 19%, M7 14%, M3 13%
+     - 190
+     - M6 25%, M5 24%, M7 17%, M4 17%, M3 11%, M2 5%
+   * - 3 to 0
+     - 267, 8
+     - 203, 10
+     - 472
+     - 129
+     - 307
+     - M6 44%, M7 17%, M4 16%, M5 10%, M3 7%, M2 5%
+   * - 3 to 1
+     - 285, 5
+     - 250, 7
+     - 352
+     - 128
+     - 240
+     - M6 30%, M4 26%, M5 18%, M7 12%, M3 9%, M2 5%
+   * - 3 to 2
+     - 311, 9
+     - 292, 10
+     - 274
+     - 128
+     - 154
+     - M4 24%, M6 24%, M5 21%, M7 14%, M3 12%, M2 6%
    * - 3 to 3
-     - 338, 10
+     - 339, 10
      - 339, 11
-     - 146
+     - 145
      - 128
-     - 80
-     - M5 43%, M4 20%, M3 19%, M6 8%, M2 7%
+     - 82
+     - M5 45%, M4 21%, M3 18%, M6 8%, M2 7%
 
 Payload and coded-row buses
 ---------------------------
@@ -147,9 +147,9 @@ Payload and coded-row buses
      - layers
    * - payload, gearbox to lanes
      - 888
-     - 3503
-     - M6 46%, M7 21%, M4 10%, M5 10%, M3 7%, M2 6%
+     - 3560
+     - M6 45%, M7 20%, M4 10%, M5 10%, M3 8%, M2 6%
    * - coded rows, lanes to the output station
      - 1,024
-     - 3397
-     - M6 45%, M7 24%, M4 11%, M5 8%, M2 7%
+     - 3444
+     - M6 45%, M7 23%, M4 12%, M5 8%, M2 7%, M3 5%

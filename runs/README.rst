@@ -1649,6 +1649,83 @@ for each run that changed the design or the flow.
      - not run
      - not judged
      - this table
+   * - S10-gearbox
+     - gearbox, whole sign-off run with --record (GP7)
+     - c7b68bf
+     - SIGNOFF OPEN: bench, coverage, mutants, gatesim on tool rows
+     - +29.3
+     - 0
+     - +6.1
+     - none
+     - clean (sampled windows)
+     - 4,215
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT10
+     - top, scan_en drivers made BUFx12f
+     - 4932dc6
+     - routed
+     - +8.3
+     - 0
+     - +3.7
+     - 25
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT8
+     - flat trial on GT10, GP6, GP7
+     - 4932dc6
+     - flat timing FAIL: payload inputs' hold at FF
+     - +16.4
+     - 0
+     - -1.4 (FF, 10 endpoints)
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT11
+     - top, 12 ps more hold kept at the input station
+     - 2b52422
+     - routed
+     - +2.1
+     - 0
+     - +3.7
+     - 25
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT9
+     - flat trial on GT11, GP6, GP7, and the figures
+     - 2b52422
+     - flat timing FAIL in shift mode only; FIGURES PASS (17 of 17)
+     - +13.1
+     - 0
+     - +1.6 (FF); shift -0.4
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT12
+     - top, the same 12 ps in the shift-mode hold repair
+     - working tree after 2b52422
+     - routed; dropped
+     - -69.7
+     - not judged
+     - +5.5
+     - 268
+     - not run
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - CI4
+     - CI, fresh clone, empty HOME
+     - b830fce
+     - make ci passed in 53 minutes
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - this table
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

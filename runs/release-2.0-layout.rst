@@ -62,9 +62,10 @@ GT5  each link's reset register in its station  +6.1 / -3.7       -18.4 / +4.3  
 GT6  routed hold margin 3 ps in place of 8      +6.1 / -3.7       +14.9 / +0.9  55                none at the top alone
 GT7  GP6's lane                                 +23.0 / -3.0      +15.9 / +4.4  54                none at the top alone
 GT8  8 ps more hold kept at the input station   +23.0 / -3.0      +15.0 / +8.4  54                none at the top alone
-GT9  GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   24                none at the top alone
+GT9  GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   24                scan_en slew at u_lane0
 GT10 scan_en drivers made BUFx12f               -38.0 / +3.9      +8.3 / +3.7   25                none at the top alone
-GT11 12 ps more hold kept at the input station  @GT11GR@          @GT11FIN@     @GT11OV@          none at the top alone
+GT11 12 ps more hold kept at the input station  -38.0 / +3.9      +2.1 / +3.7   25                none at the top alone
+GT12 the same in the shift-mode hold repair     -76.5 / -2.6      -69.7 / +5.5  268               payload inputs' setup
 ==== ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
@@ -100,6 +101,8 @@ FT6    GT8, GP6, GP4 +30.7              +1.8                  FLAT TIMING PASS, 
 FT7    GT9, GP6, GP7 +13.0              +1.1, shift +0.1      FLAT TIMING PASS; figures pass, skew 76.7 ps
 FT8    GT10, GP6,    +16.4              -1.4, 10 endpoints    hold: payload inputs into the input station
        GP7
+FT9    GT11, GP6,    +13.1              +1.6, shift -0.4      shift hold: ``scan_in[1]`` into the input station
+       GP7
 ====== ============= ================== ===================== ==================================================
 
 FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against
@@ -121,6 +124,18 @@ ahead of its tree for adv's sake (45 ps before the gearbox's mean). GP7 clocks a
 ahead and gives adv 28 ps more inside the gearbox (budget 660 ps, the top's wire having met with 90 ps in
 hand in FT4), and with it FT7 passes with every figure (skew 76.7 ps, insertion 533.8 ps). The top alone
 then had +4.0 ps on a row station bit, which flat timing sees at +13.0 ps.
+
+The whole sign-off run of GT9 (S10-top) failed one electrical item: ``scan_en`` reached ``u_lane0`` with a
+slew of 304.7 ps against the lane's limit of 274.6 ps. ``scan_en`` is under case analysis in both modes, so
+only the placement's design rule repair buffers it; GT10 makes the buffer that drives each partition's
+``scan_en`` pin a BUFx12f after that repair. With GP7's gearbox the ports' reference moved, and 8 ps more of
+hold at the input station was no longer enough (FT8, -1.4 ps at FF on ten payload inputs): GT11 keeps 12
+ps more, and FT9 passes the functional mode, but shift mode missed by 0.4 ps on ``scan_in[1]`` into the
+input station, whose hold the shift-mode repair sets before the global route. GT12 keeps the same 12 ps in
+that repair, and missed setup by 69.7 ps: the flip-flops' hold checks take the clock pin's uncertainty for
+D and SI alike, and shift mode times the payload ports too, so the repair padded the functional inputs as
+well. GT12 was dropped and GT11 built again from the committed scripts; its shift-mode miss of 0.4 ps stays
+open.
 
 Before GT8, the payload inputs had no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
 the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF
