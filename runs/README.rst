@@ -1726,6 +1726,28 @@ for each run that changed the design or the flow.
      - none
      - not judged
      - this table
+   * - S11-top
+     - top, whole sign-off run with --record (GT11)
+     - 2b52422
+     - SIGNOFF OPEN: bench, coverage, mutants, gatesim on tool rows, levels open on the partitions' runs; frozen, electrical, drc, lvs, ir pass
+     - +10.6
+     - 0
+     - +3.2
+     - none
+     - clean (sampled windows)
+     - 4,758
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FL10
+     - flat timing of S9-lane, S10-gearbox and S11-top, and the figures
+     - 2b52422
+     - FLAT TIMING FAIL in shift mode only (hold -0.4 ps at FF); FIGURES PASS (17 of 17)
+     - +13.1
+     - 0
+     - +1.6 (FF); shift -0.4
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -143,6 +143,20 @@ delay at SS. The top alone reads the ports' reference from the partitions' views
 hold at FF than flat timing does, which is why its repair stopped short. This is the limit that the speed
 grade study named (its section Highest clock), now measured on a layout.
 
+Sign-off runs
+-------------
+
+The whole sign-off runs with ``--record`` were made on the layouts GP6 (S9-lane, commit 3ab2b18), GP7
+(S10-gearbox, c7b68bf) and GT11 (S11-top, 2b52422). Each says SIGNOFF OPEN: every check passes but bench,
+coverage, mutants and the gate-level runs, which are open on the ``tool:`` rows of ``tb/pending`` for the
+two bench entries that the sign-off's simulator mis-schedules, and the top's levels, which stays open
+while its partitions are. The top passes ``frozen`` against release 1.3's final layout, ``electrical``
+(which S10-top on GT9 had failed) and the drop check at 2.38% against 2.5%. Setup and hold alone are
++4.1 / +8.4 ps (lane), +29.3 / +6.1 ps (gearbox) and +10.6 / +3.2 ps (top). Flat timing of these three runs (FL10, ``make grade-flat-timing``) gives FT9's figures exactly: every
+functional and shift setup and the functional hold pass, shift-mode hold at FF misses by 0.4 ps on
+``scan_in[1]``, and every clock, area and floorplan figure passes (``make grade-figures``: insertion
+534.9 ps, worst pair 75.9 ps).
+
 Not run or not checked
 ----------------------
 

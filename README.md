@@ -17,29 +17,29 @@ strip, and the history mesh in the corridor along the south edge.
 ## Status
 
 Release 2.0 is not released. Its layouts at every level are built by `make signoff` from the project's
-sources, and these figures come from commit @COMMIT@:
+sources, and these figures come from commit 2b52422 (layouts GP6, GP7 and GT11, which the later commits leave as they are):
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
-| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FT9 |
-| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.6 ps (FF) | FT9 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top @TOPSETUP@ | S9-lane, S10-gearbox, S11-top |
-| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top @TOPHOLD@ | S9-lane, S10-gearbox, S11-top |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold -0.4 (one chain input, see Open) | FT9 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FT9 |
-| clock skew | 100 ps | 75.9 ps | FT9 |
-| hold buffers | under 8% of cell area | top 4.9%, lane 6.6%, gearbox 4.8% | FT9 |
-| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FT9 |
-| static IR drop (estimates) | 2.5% top, 0.5% a partition | top @TOPIR@, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S11-top |
+| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FL10 |
+| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.6 ps (FF) | FL10 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top +10.6 | S9-lane, S10-gearbox, S11-top |
+| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top +3.2 | S9-lane, S10-gearbox, S11-top |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold -0.4 (one chain input, see Open) | FL10 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FL10 |
+| clock skew | 100 ps | 75.9 ps | FL10 |
+| hold buffers | under 8% of cell area | top 4.9%, lane 6.6%, gearbox 4.8% | FL10 |
+| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FL10 |
+| static IR drop (estimates) | 2.5% top, 0.5% a partition | top 2.38%, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S11-top |
 | coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in S9-lane to S11-top |
 | payload latency, worst over start phases | 13 cycles (12 stated) | 12 cycles | bench in S9-lane to S11-top |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh probe, CI4 |
 | die and pins | release 1.3's | equal: ports, pins, pin order and outline | `frozen` in S11-top |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% (56.052 and 92.934 um wide) | GP6, GP7 |
-| plain channels | at most 12 um | 9.2 to 9.5 um | FT9 |
+| plain channels | at most 12 um | 9.2 to 9.5 um | FL10 |
 | scan chains | at most 500 flops | lane 4 x 450, gearbox 16 x 391, top 14 x 387 to 388 and 1 x 151 (hclk) | scan check on GP6, GP7, GT11 |
 | DRC, LVS, routing | clean | clean (DRC on the sampled windows) | S9-lane, S10-gearbox, S11-top |
-| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top @TOPCELLS@ | S9-lane, S10-gearbox, S11-top |
+| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top 32,809 | S9-lane, S10-gearbox, S11-top |
 | spare cells, placed before routing | about 2% of cells | lane 1.90%, gearbox 1.94%, top 1.96%; reach at most 13.7 um | spare figures on GP6, GP7, GT11 |
 | REVISION | 0x0000_0400 | 0x0000_0400 | bench in S9-lane to S11-top |
 
@@ -55,13 +55,17 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
 ### Closed
 
 - Timing of release 2.0 at 833 ps: every level alone (S9-lane, S10-gearbox, S11-top), and flat setup in
-  both modes and functional hold at SS and FF (FT9), with no useful skew; every clock, area and floorplan
+  both modes and functional hold at SS and FF (FL10), with no useful skew; every clock, area and floorplan
   figure within its limit; the layouts route with no fault.
-- @SIGNOFFLINE@
+- The sign-off command says SIGNOFF OPEN on all three configurations (S9-lane, S10-gearbox, S11-top): every
+  check passes but bench, coverage, mutants and gate-level runs, which are open on `tool:` rows, and the
+  top's levels, which is open while its partitions are. The top keeps release 1.3's ports, pins, pin order
+  and outline (`frozen`).
 - Releases 1.0 to 1.3 are built from a chain of reverse patches (project to 1.3 to 1.1 to 1.0), each copy
   checked against its manifest by `make release-check`. A fresh clone of 93904fe built every layout,
   netlist, SPEF, view and hand-off of releases 1.0 to 1.3 byte for byte as S7 and S8; only the hand-off
-  manifests differ, in the line that names the commit (run RB1).
+  manifests differ, in the line that names the commit (run RB1). Since then the top's repair and route stages
+  gained two calls that do nothing unless a grade's settings define them; RB1 was not repeated.
 - CI passes on a fresh clone with an empty HOME (runs CI3 and CI4, 48 and 53 minutes). `make signoff` on a
   fresh clone built every layout of releases 1.0 to 1.3 and 2.0 in 35 minutes before it was stopped in its
   first sign-off run (MS1).
@@ -86,7 +90,7 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
   where the top alone reads up to 9 ps more hold than flat timing. Keeping 12 ps more in the shift-mode hold
   repair (GT12) padded the payload inputs as well and broke their setup by 69.7 ps, so it was dropped.
 - Thin margins: the payload inputs have almost no window left at 833 ps (the speed grade study's limit):
-  flat hold at FF +1.6 ps, top alone setup +2.1 ps; the lane alone +4.1 ps.
+  flat hold at FF +1.6 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%.
 - The interleave map is the design's own; conformance to the published open-FEC interleave is not
   checked, since that document is not available (design review, R3-1).
 - DRC runs on sampled windows of each level; windows that no draw chose are unchecked.
@@ -111,7 +115,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 ## Records
 
 - [Release history](runs/release-history.rst) and [runs](runs/README.rst), with every run's commit
-- Release 2.0: [RTL](runs/grade-rtl.rst), [layout trials](runs/release-2.0-layout.rst), [bench at 833 ps](runs/grade-bench-833.rst), [sources](runs/sources-2.0.rst), [bus plan](doc/bus_plan_1200.rst), [speed grade study](runs/speed-grade-study.rst)
+- Release 2.0: [RTL](runs/grade-rtl.rst), [layout trials](runs/release-2.0-layout.rst), [sign-off excerpts](runs/excerpts/signoff_2.0.txt), [bench at 833 ps](runs/grade-bench-833.rst), [sources](runs/sources-2.0.rst), [bus plan](doc/bus_plan_1200.rst), [speed grade study](runs/speed-grade-study.rst)
 - [Release sources](releases/README.rst), [specification](doc/specification.rst), [interface specification](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [bus plan of release 1.3](doc/bus_plan.rst)
 - [Top-level testbench](tests/bench/README.rst), [grade checks](tests/grade/README.rst)
 - Layout flow: [partitions](flow/README.rst), [top level](flow/top/README.rst), [spare stage](flow/spares/README.rst), [release 1.1 ECO](eco/README.rst), [release 1.3 sources](eco/revision/README.rst)
