@@ -109,6 +109,8 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_level_rules,$(level))))
 # constraints and partitions, and the released die.
 GRADE_TOP := build/top_$(GRADE)
 GRADE_TOP_SDCS := $(addprefix constraints/ofec_top_$(GRADE).,func.sdc shift.sdc sdc)
+# The top's west strip and its least east strip, in um. The wider partitions of the grade take 0.864 um of
+# the west strip and the rest from the channels, so that the east strip keeps nearly release 1.3's width.
 GRADE_TOP_STRIPS ?= 11.232 16.85
 GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_STRIPS="$(GRADE_TOP_STRIPS)" \
     TOP_SHIFT_SDC=constraints/ofec_top_$(GRADE).shift.sdc \
