@@ -970,6 +970,6 @@ lane      ``lane_id``          300 (tied)             tied at the top
 The chain ports of the partitions carry 176 ps in the functional mode. The top keeps release 1.3's die, so
 the wider partitions of the grade (gearbox 92.934 um, lanes 56.052 um, from its own synthesis at the
 starting utilizations of 50% and 52%) leave the top an 11.232 um west strip, plain channels of 9.2 to
-9.5 um and a 17.82 um east strip, where release 1.3 had 12.096, 10.0 to 10.2 and 18.25 um. With 10 um
-channels the east strip was 13.5 um wide, and the detailed placer could not fit the hold cells of the
-clock tree stage into it.
+9.5 um and a 17.82 um east strip (runs GP6, GP7, GT11), where release 1.3 had 12.096, 10.0 to 10.2 and
+18.25 um. With 10 um channels the east strip was 13.5 um wide, and the detailed placer could not fit the
+hold cells of the clock tree stage into it (run GT2).
