@@ -11,6 +11,9 @@ synthesize = $(GATESYN) --run-record $(dir $(2))synth_record.json tools/synth.tc
 # repair on extracted wires, sourced by the route stage
 export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 
+# hold repair alone on extracted wires, sourced by the grade's shift-mode ECO stage of the top
+export ROUTED_HOLD_HOOK := tools/routed_hold_repair.tcl
+
 # the top's layout settings that only laypnr has, sourced by flow/top/setup.tcl
 export TOP_LAYOUT_HOOK := tools/top_layout.tcl
 

@@ -1,0 +1,7 @@
+# Hold repair alone on extracted wires after detailed routing, with laypnr's repair_routed_timing: no
+# design-rule repair (-skip_design) and no second route of late nets on faster layers (-skip_layers), so that
+# only the nets of the paths that miss hold change. It runs in the stage script's session, where platform and
+# the margins are set.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -skip_design \
+    -skip_layers -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -hold_args [list -max_buffer_percent 40]
