@@ -112,12 +112,16 @@ GRADE_TOP_SDCS := $(addprefix constraints/ofec_top_$(GRADE).,func.sdc shift.sdc 
 # The top's west strip and its least east strip, in um. The wider partitions of the grade take 0.864 um of
 # the west strip and the rest from the channels, so that the east strip keeps nearly release 1.3's width.
 GRADE_TOP_STRIPS ?= 11.232 16.85
-GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_STRIPS="$(GRADE_TOP_STRIPS)" \
+GRADE_TOP_MAKE = TOP_DIE="383.184 123.12" TOP_STRIPS="$(GRADE_TOP_STRIPS)" TOP_ROUTED_STAGE=13_shift_eco \
     TOP_SHIFT_SDC=constraints/ofec_top_$(GRADE).shift.sdc \
     TOP_SETTINGS=flow/grade/top.tcl \
     $(MAKE) TOP_BUILD=$(GRADE_TOP) TOP_SDC=constraints/ofec_top_$(GRADE).func.sdc TOP_SDCS="$(GRADE_TOP_SDCS)" \
     TOP_SYNTH_RTL="$(TOP_RTL)" TOP_PARTITION_SUFFIX=_$(GRADE) \
     TOP_SETTINGS_FILES="flow/grade/top.tcl flow/grade/spares.tcl" TOP_GLOBAL_ROUTE_INPUTS="$(GRADE_TOP)/spare_sites.tcl"
+
+# Shift-mode hold of the scan inputs, repaired on the routed layout (flow/grade/shift_eco.tcl gives the reason).
+$(GRADE_TOP)/13_shift_eco.odb: $(GRADE_TOP)/13_route.odb flow/grade/shift_eco.tcl $(ROUTED_HOLD_HOOK) $(TOP_COMMON)
+	TOP_CORNERS="slow fast" $(call top_stage,flow/grade/shift_eco.tcl,$(GRADE_TOP)/13_shift_eco.log)
 
 $(GRADE_TOP)/11_shift_hold.def: $(GRADE_TOP)/11_shift_hold.odb ;
 $(GRADE_TOP)/spare_sites.tcl: $(GRADE_TOP)/11_shift_hold.def flow/grade/spare_sites.py flow/grade/spares/ofec_top.toml \

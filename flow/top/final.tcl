@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/top/setup.tcl
-load_stage 13_route
+load_stage [expr {[info exists ::env(TOP_ROUTED_STAGE)] ? $::env(TOP_ROUTED_STAGE) : "13_route"}]
 source flow/top/clock_balance.tcl
 
 check_placement -verbose

@@ -138,7 +138,10 @@ $(TOP_BUILD)/13_route.odb: $(TOP_BUILD)/12_global_route.odb flow/top/route.tcl f
     $(ROUTED_REPAIR_HOOK) $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/route.tcl,$(TOP_BUILD)/13_route.log)
 
-$(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.def &: $(TOP_BUILD)/13_route.odb flow/top/final.tcl \
+# A speed grade may put an ECO stage between the route and the final stage, named by TOP_ROUTED_STAGE in the
+# environment, which the final stage loads.
+TOP_ROUTED_STAGE ?= 13_route
+$(TOP_BUILD)/14_final.odb $(TOP_BUILD)/14_final.def &: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/top/final.tcl \
     flow/top/clock_balance.tcl $(TOP_COMMON)
 	TOP_CORNERS="slow fast" $(call top_stage,flow/top/final.tcl,$(TOP_BUILD)/14_final.log)
 
