@@ -111,6 +111,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
 
+# the sign-off configurations of each release, and the sign-off runs' folder
+SIGNOFF_OUT := build/signoff
+SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
+SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
+SIGNOFF_1.2 := ofec_lane_spares ofec_gearbox_spares ofec_top_spares
+SIGNOFF_1.3 := ofec_lane_spares ofec_gearbox_spares ofec_top_revision
+SIGNOFF_2.0 := ofec_lane_1200 ofec_gearbox_1200 ofec_top_1200
+
 # Continuous integration: release 2.0's function checks and the project's own tests on its sources, the
 # grade checks and their mutants, the grade's lane through placement with its gate, equivalence and
 # floorplan targets, and the early sign-off check of every level of the grade. Releases 1.0 to 1.3 enter
@@ -119,8 +127,16 @@ FORCE:
 CI := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
-ci: ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-parts ci-tests ci-function ci-flow ci-equivalence ci-early ci-floorplan
+# The parts run side by side, four at a time: the three function runs, which took 10 to 12 minutes each
+# one after the other (CI4), share the cores with the tests and the lane's flow. Each function run gets a
+# quarter of the cores.
+CI_PARALLEL ?= 4
+CI_SIGNOFF_JOBS ?= $(shell n=$$(nproc); j=$$((n / 4)); [ $$j -ge 1 ] || j=1; echo $$j)
+CI_FUNCTION := $(addprefix ci-function-,$(SIGNOFF_2.0))
+ci: release-check
+	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-parts
+ci-parts: ci-tests $(CI_FUNCTION) ci-flow ci-equivalence ci-early ci-floorplan
 
 # The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
 # cannot reach inside the design, so this run is where the mesh latency is measured.
@@ -134,13 +150,9 @@ ci-tests: release-check
 	python3 tests/grade/mutants.py
 	$(MAKE) grade-bench-stand-in
 
-ci-function:
-	signoff run signoff/ofec_top_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_top_1200
-	signoff run signoff/ofec_lane_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_lane_1200
-	signoff run signoff/ofec_gearbox_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	    --out $(CI)/ofec_gearbox_1200
+ci-function: $(CI_FUNCTION)
+$(CI_FUNCTION): ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI)/$*
 
 ci-flow: ofec_lane_1200-gate ofec_gearbox_1200-gate top_1200-synth
 
@@ -197,12 +209,6 @@ bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 # release 1.2 and the top of release 1.3, and the project's own checks. make signoff-1.0, make signoff-1.1
 # and make signoff-1.2 sign off the earlier releases as they were. Every step runs even when one before it
 # fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
-SIGNOFF_OUT := build/signoff
-SIGNOFF_1.0 := ofec_lane ofec_gearbox ofec_top
-SIGNOFF_1.1 := ofec_lane ofec_gearbox ofec_top_eco
-SIGNOFF_1.2 := ofec_lane_spares ofec_gearbox_spares ofec_top_spares
-SIGNOFF_1.3 := ofec_lane_spares ofec_gearbox_spares ofec_top_revision
-SIGNOFF_2.0 := ofec_lane_1200 ofec_gearbox_1200 ofec_top_1200
 
 # $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
 check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)
