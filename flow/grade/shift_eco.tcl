@@ -6,9 +6,13 @@
 # views. On scan_in[1] into u_in_station.data_q[349]/SI, hold at FF read -0.43 ps in flat run FL10, +8.1 ps
 # in sign-off run S11-top, and +13.9 ps in this stage's own session on the same routed layout (trial E1,
 # both corners loaded). This stage therefore repairs hold in shift mode on extracted wires with the scan
-# inputs' minimum delay 20 ps below the constraint, so that only paths from the scan_in ports count the
-# difference, and 3 ps more in hand. Keeping 12 ps more on the input station's clock pins instead (run GT12)
-# counted it on the payload inputs too and broke their setup by 69.7 ps.
+# inputs' minimum delay 20 ps below the constraint and no further margin, so that the repair aims at the
+# paths from the scan_in ports alone: in this session every other path meets hold at FF in shift mode by
+# 3 ps or more before the repair. The repair still resized 14 buffers and padded 18 coded-row bits into the
+# output station (trial E3; 34 bits with 3 ps in hand, E2), paths that flat timing reads at +7 ps or more;
+# its own quick extraction is the likely cause, and it was not traced further. Keeping 12 ps more on the
+# input station's clock pins instead (run GT12) counted it on the payload inputs too and broke their setup
+# by 69.7 ps.
 set ::clock_tree_built 1
 source flow/top/setup.tcl
 load_stage 13_route $shift_sdc
@@ -31,8 +35,13 @@ proc report_scan_hold {file} {
             report_checks -path_delay min {*}$scene -from $::scan_inputs -group_path_count 5 -digits 2 \
                 -format end
         }
-        puts $out "corner $corner"
+        with_output_to_variable every {
+            report_checks -path_delay min {*}$scene -group_path_count 40 -digits 2 -format end
+        }
+        puts $out "corner $corner, paths from the scan inputs"
         puts $out $text
+        puts $out "corner $corner, every path"
+        puts $out $every
     }
     close $out
 }
@@ -43,7 +52,7 @@ set_input_delay {*}$::outside_clk -min [expr {-$scan_early}] $::clk_scan_in
 set_input_delay {*}$::outside_hclk -min [expr {-$scan_early}] $::hclk_scan_in
 
 set routed_setup_margin 5
-set routed_hold_margin 3
+set routed_hold_margin 0
 # hold alone: the routed repair's design-rule pass, run in this mode, buffered functional nets that this
 # session times only in shift mode, and a mesh link then missed setup by 300.7 ps (trial E1)
 if {![info exists ::env(ROUTED_HOLD_HOOK)]} {
