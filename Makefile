@@ -425,6 +425,9 @@ $(TOP_BUILD)/ofec_top.$(1).lib $(TOP_VIEW_DIR)/ofec_top.$(1).arrival $(if $(filt
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
 
+.PHONY: top-views
+top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/ofec_top.$(corner).lib)
+
 # second streams, after the first and from the same inputs
 $(HANDOFF_CHECK)/ofec_top.gds: $(TOP_BUILD)/14_final.def flow/top/stream.py flow/stream_gds.py $(TOP_VIEWS) \
     $(TOP_BLOCK_GDS) | $(TOP_BUILD)/ofec_top.gds
@@ -462,3 +465,4 @@ include flow/revision/revision.mk
 include study/speed_grade/study.mk
 include flow/grade/grade.mk
 include flow/grade/checks.mk
+include flow/grade/handoff.mk
