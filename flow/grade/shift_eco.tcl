@@ -4,12 +4,12 @@
 # (11_shift_hold). The scan inputs' delays count from the mean clock arrival of the registers. Flat timing
 # takes that mean over every register of the die, the top alone over its own registers and the partitions'
 # views. On scan_in[1] into u_in_station.data_q[349]/SI, hold at FF read -0.43 ps in flat run FL10, +8.1 ps
-# in sign-off run S11-top, and +13.9 ps in this stage's own session on the same routed layout (trial E1,
+# in sign-off run S11-top, and +13.9 ps in this stage's own session on the same routed layout (trial SE1,
 # both corners loaded). This stage therefore repairs hold in shift mode on extracted wires with the scan
 # inputs' minimum delay 20 ps below the constraint and no further margin, so that the repair aims at the
 # paths from the scan_in ports alone: in this session every other path meets hold at FF in shift mode by
 # 3 ps or more before the repair. The repair still resized 14 buffers and padded 18 coded-row bits into the
-# output station (trial E3; 34 bits with 3 ps in hand, E2), paths that flat timing reads at +7 ps or more;
+# output station (trial SE3; 34 bits with 3 ps in hand, SE2), paths that flat timing reads at +7 ps or more;
 # its own quick extraction is the likely cause, and it was not traced further. Keeping 12 ps more on the
 # input station's clock pins instead (run GT12) counted it on the payload inputs too and broke their setup
 # by 69.7 ps.
@@ -54,7 +54,7 @@ set_input_delay {*}$::outside_hclk -min [expr {-$scan_early}] $::hclk_scan_in
 set routed_setup_margin 5
 set routed_hold_margin 0
 # hold alone: the routed repair's design-rule pass, run in this mode, buffered functional nets that this
-# session times only in shift mode, and a mesh link then missed setup by 300.7 ps (trial E1)
+# session times only in shift mode, and a mesh link then missed setup by 300.7 ps (trial SE1)
 if {![info exists ::env(ROUTED_HOLD_HOOK)]} {
     error "the shift-mode ECO needs ROUTED_HOLD_HOOK"
 }
