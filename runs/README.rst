@@ -1748,6 +1748,127 @@ for each run that changed the design or the flow.
      - none
      - not judged
      - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - B833-2
+     - lane bench, release 2.0, sign-off 1.6d
+     - 26318dc
+     - bench: reset_clk and snapshots fail as in B833 (the tool rows tried again)
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - `bench at 833 ps <grade-bench-833.rst>`__
+   * - SE1
+     - top, ECO stage on GT11's route: shift-mode hold with the routed repair
+     - working tree after 26318dc
+     - final stage; dropped
+     - -300.7 (a mesh link behind buffer chains of the design-rule pass)
+     - -593.3
+     - +3.7
+     - as GT11
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - SE2
+     - top, ECO stage: hold alone, 3 ps in hand
+     - ba2aeec
+     - final stage; dropped for SE3 (34 coded-row bits padded)
+     - +2.1
+     - 0
+     - +3.7
+     - as GT11
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT10
+     - flat trial on SE2, GP6, GP7, and the figures
+     - ba2aeec
+     - FLAT TIMING PASS in both modes; FIGURES PASS (17 of 17)
+     - +10.9
+     - 0
+     - +0.8 (FF); shift +0.8
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S12-top
+     - top, whole sign-off run with --record (SE2)
+     - 0652793
+     - SIGNOFF OPEN: bench, coverage, mutants, gatesim on tool rows, levels open on the partitions' runs
+     - +10.1
+     - 0
+     - +3.2
+     - none
+     - clean (sampled windows)
+     - 4,760
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FL11
+     - flat timing of S9-lane, S10-gearbox and S12-top, and the figures
+     - 0652793
+     - FLAT TIMING PASS; FIGURES PASS (17 of 17); bus plan check FAIL against GT11's plan
+     - +10.9
+     - 0
+     - +0.8 (FF); shift +0.8
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - GT13
+     - top, GT11 and the ECO stage with no margin beyond the scan inputs' 20 ps (SE3)
+     - bbc54b8
+     - routed, ECO stage, final
+     - +2.1
+     - 0
+     - +3.7
+     - 25 (global route)
+     - 0
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FT11
+     - flat trial on GT13, GP6, GP7, and the figures
+     - bbc54b8
+     - FLAT TIMING PASS in both modes; FIGURES PASS (17 of 17)
+     - +13.1
+     - 0
+     - +1.65 (FF); shift +1.65
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - S13-top
+     - top, whole sign-off run with --record (GT13)
+     - 976cfb7
+     - SIGNOFF OPEN: bench, coverage, mutants, gatesim on tool rows, levels open on the partitions' runs; frozen, electrical, drc, lvs, ir pass
+     - +10.1
+     - 0
+     - +3.2
+     - none
+     - clean (sampled windows)
+     - 4,758
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - FL12
+     - flat timing of S9-lane, S10-gearbox and S13-top, the figures and every project check of make signoff-checks-2.0
+     - 976cfb7
+     - FLAT TIMING PASS; FIGURES PASS (17 of 17); scan, reset, spare figures, bus plan, bench latencies, stand-in, grade checks and mutants PASS
+     - +13.1
+     - 0
+     - +1.65 (FF); shift +1.65
+     - none
+     - none
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
+   * - V9
+     - hand-off of release 2.0
+     - 976cfb7 with uncommitted records
+     - make handoff-2.0: 27 files, three GDS streamed twice and equal; the top's database built again byte for byte
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - this table
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

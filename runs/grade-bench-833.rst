@@ -135,6 +135,14 @@ a missed step, and both fail the locked bench in the same way on release 1.3's a
 ``snapshots`` at 9 phases with seed 12, missed no step at 0.941 ns. The same 150 runs at 0.833 ns missed
 one step, in the run with seed 1 and phase 2.00 ns (cycle 1,850).
 
+Tried again (B833-2)
+--------------------
+
+Run B833-2 repeated the bench on release 2.0's lane configuration with sign-off command 1.6d and the same
+Verilator 5.046 (``signoff run signoff/ofec_lane_1200.toml --only bench``, commit 26318dc): 13 of 15
+entries pass, and ``reset_clk`` and ``snapshots`` fail as before, at clk cycles 521 and 4,281 (set 117
+missing in cycle 520, set 79 missing in cycle 4,280). The ``tool:`` rows stay.
+
 Verdict and open items
 ----------------------
 

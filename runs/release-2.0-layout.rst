@@ -66,6 +66,9 @@ GT9  GP7's gearbox                              -20.5 / -3.3      +4.0 / +3.4   
 GT10 scan_en drivers made BUFx12f               -38.0 / +3.9      +8.3 / +3.7   25                none at the top alone
 GT11 12 ps more hold kept at the input station  -38.0 / +3.9      +2.1 / +3.7   25                none at the top alone
 GT12 the same in the shift-mode hold repair     -76.5 / -2.6      -69.7 / +5.5  268               payload inputs' setup
+GT13 GT11 and an ECO stage on the routed        -38.0 / +3.9      +2.1 / +3.7   25                none at the top alone
+     layout: scan inputs' hold in shift mode
+     (trial SE3)
 ==== ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
@@ -103,6 +106,10 @@ FT8    GT10, GP6,    +16.4              -1.4, 10 endpoints    hold: payload inpu
        GP7
 FT9    GT11, GP6,    +13.1              +1.6, shift -0.4      shift hold: ``scan_in[1]`` into the input station
        GP7
+FT10   SE2, GP6,     +10.9              +0.8, shift +0.8      FLAT TIMING PASS, both modes; figures pass
+       GP7
+FT11   GT13 (SE3),   +13.1              +1.65, shift +1.65    FLAT TIMING PASS, both modes; figures pass
+       GP6, GP7
 ====== ============= ================== ===================== ==================================================
 
 FT4 meets every crossing but the one row station bit: ``set_data`` to ``pay_q`` has +39.5 ps, against
@@ -137,6 +144,38 @@ D and SI alike, and shift mode times the payload ports too, so the repair padded
 well. GT12 was dropped and GT11 built again from the committed scripts; its shift-mode miss of 0.4 ps stays
 open.
 
+GT13 closes that miss on the routed layout, as an ECO stage of the flow (``13_shift_eco``,
+``flow/grade/shift_eco.tcl``, between the route and the final stage). The scan inputs' delays count from
+the mean clock arrival of the registers, which flat timing takes over every register of the die and the
+top alone over its own and the partitions' views: on ``scan_in[1]`` into ``u_in_station.data_q[349]/SI``
+hold at FF read -0.43 ps flat (FL10), +8.1 ps in the sign-off's top alone (S11-top) and +13.9 ps in the
+stage's own session with both corners loaded. The stage reads the shift-mode constraints, sets the scan
+inputs' minimum delay 20 ps below the constraint, against the same references, and repairs hold on
+extracted wires. Three trials, each from GT11's routed layout (named E1 to E3 in the messages of commits
+43bbc90 to bbc54b8):
+
+- SE1 used the routed repair of the route stage, whose design-rule pass, run in shift mode, inserted 88
+  buffers in 70 nets and resized 35 cells, among them chains of small buffers on a mesh link, and that link
+  missed setup by 300.7 ps in the final stage's functional report. Dropped; the stage now repairs hold alone
+  (no design-rule pass, no second route on faster layers; ``tools/routed_hold_repair.tcl``).
+- SE2, 3 ps in hand: 46 hold cells and 18 resized cells. Flat timing (FT10) passes both modes, shift-mode
+  hold at FF from -0.43 to +0.8 ps, but 34 of the hold cells went on coded-row bits into the output station,
+  which flat timing reads at +7 ps or more, and the router's second pass moved the clock arrivals: the
+  register nearest the mean arrival, which the ports count from, became ``u_lane0/row_q[45]``, 0.87 ps
+  earlier, and the payload inputs lost 0.85 ps of hold at FF and 2.2 ps of setup at SS with their cells and
+  delays unchanged. Signed off as S12-top (below) and dropped for SE3.
+- SE3, no margin beyond the 20 ps, kept as GT13: in the stage's session every other path meets hold at FF in
+  shift mode by 3.09 ps or more before the repair; the repair found 3 endpoints (from ``scan_in[0]``,
+  ``scan_in[1]`` and ``scan_in[14]``) and inserted 22 hold cells and resized 16 cells. 18 of the hold cells
+  and 14 of the resized buffers are on coded-row bits into the output station, which no report of the stage
+  shows near a hold miss; the router's quick extraction inside its repair is the likely cause, and it was
+  not traced further. The top alone stays at +2.1 / +3.7 ps. Flat timing (FT11) passes both modes with
+  FT9's functional figures exactly (setup +13.1 ps at SS, hold +1.65 ps at FF, the same reference
+  register), and shift-mode hold at FF is +1.65 ps, now on the payload inputs as in the functional mode.
+
+GT13's stages up to the route are GT11's, built again from the committed scripts: the payload paths' cells
+and delays in FT11 equal FT9's, and the stage's output is byte for byte the same when built twice.
+
 Before GT8, the payload inputs had no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
 the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF
 delay at SS. The top alone reads the ports' reference from the partitions' views and finds 7.4 ps more
@@ -157,8 +196,26 @@ functional and shift setup and the functional hold pass, shift-mode hold at FF m
 ``scan_in[1]``, and every clock, area and floorplan figure passes (``make grade-figures``: insertion
 534.9 ps, worst pair 75.9 ps).
 
+The top was signed off again on SE2 (S12-top, commit 0652793, with the lane's S9-lane and the gearbox's
+S10-gearbox): SIGNOFF OPEN with 25 checks passed, the same open checks as S11-top (bench, coverage,
+mutants and gate-level runs on the ``tool:`` rows, and levels while the partitions are open); setup +10.1
+ps, hold +3.2 ps, IR drop 2.38%, 32,855 placed cells, and ``frozen``, ``electrical``, ``drc`` and ``lvs``
+pass. Flat timing of S9-lane, S10-gearbox and S12-top (FL11) gave FT10's figures, FLAT TIMING PASS, and the
+figures passed. The bus plan check then failed, as it should: SE2's hold cells changed the repeater counts of
+one mesh link and of the coded-row bus against the plan written from GT11.
+
+GT13 was signed off as S13-top (commit 976cfb7): SIGNOFF OPEN with 25 checks passed and the same open
+checks; setup +10.1 ps, hold +3.2 ps, IR drop 2.38%, 32,831 placed cells (22 more than S11-top),
+``frozen``, ``electrical``, ``drc`` and ``lvs`` pass. Every project check of ``make signoff-checks-2.0``
+passes on S9-lane, S10-gearbox and S13-top (FL12): flat timing equals FT11 (setup +13.1 ps at SS, hold
++1.65 ps at FF in each mode, shift setup +214.8 ps at SS), the figures pass (17 of 17; insertion 534.9 ps,
+worst pair 75.9 ps, hold buffers at most 6.6%), scan (top 14 x 387 to 388 and 1 x 151), reset, spare
+figures (top 1.95%), the bus plan written from GT13, the bench latencies, the stand-in, the grade checks
+and their mutants.
+
 Not run or not checked
 ----------------------
 
-No ECO was needed; the fixes went into the next run each time. GT2 to GT4 were stopped or judged at
+The shift-mode miss of GT11 was closed by the scripted ECO stage of GT13; every other fix went into the
+next run. GT2 to GT4 were stopped or judged at
 the stage named and not routed to the end where the table says so.
