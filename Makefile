@@ -208,7 +208,8 @@ bus-plan-check: $(BUS_PLAN_DEF) flow/top/bus_plan.py
 # on all three, the REVISION change on the top of release 1.2, the sign-off command on the partitions of
 # release 1.2 and the top of release 1.3, and the project's own checks. make signoff-1.0, make signoff-1.1
 # and make signoff-1.2 sign off the earlier releases as they were. Every step runs even when one before it
-# fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes.
+# fails, and the last one fails unless every configuration says SIGNOFF PASS and every check passes. The
+# configurations of each release (SIGNOFF_1.0 to SIGNOFF_2.0) are listed ahead of the CI rules.
 
 # $(call check,TARGET,NAME,SUMMARY): one own check, its verdict appended to the summary
 check = -$(MAKE) $(1) && echo "$(2) PASS" >> $(3) || echo "$(2) FAIL" >> $(3)

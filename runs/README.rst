@@ -1869,6 +1869,61 @@ for each run that changed the design or the flow.
      - none
      - not judged
      - this table
+   * - S14-1.3
+     - release 1.3, fresh clone
+     - ba2aeec
+     - make signoff-1.3 beside S14-1.0, S14-1.2 and SE1 to S13-top: SIGNOFF SUMMARY PASS (29, 28, 30 passed), every project check PASS, 122 minutes
+     - as SP2, SR2
+     - 0
+     - as SP2, SR2
+     - none
+     - 0
+     - as SP2, SR2
+     - this table
+   * - S14-1.0, S14-1.1
+     - releases 1.0, 1.1, a second fresh clone
+     - ba2aeec
+     - make signoff-1.0 then make signoff-1.1: SIGNOFF SUMMARY PASS each (27, 26, 29 and 27, 26, 30 passed), 57 and 67 minutes; 164 files byte for byte S7's
+     - as S6-1.0, S6-1.1
+     - 0
+     - as S6-1.0, S6-1.1
+     - none
+     - 0
+     - as S6-1.0, S6-1.1
+     - this table
+   * - S14-1.2
+     - release 1.2, a third fresh clone
+     - ba2aeec
+     - make signoff-1.2: SIGNOFF SUMMARY PASS (29, 28, 31 passed), 106 minutes; 228 files byte for byte S7's
+     - as SP2, SP3
+     - 0
+     - as SP2, SP3
+     - none
+     - 0
+     - as SP2, SP3
+     - this table
+   * - V10
+     - hand-off, releases 1.0 to 1.3, after S14-1.3
+     - ba2aeec
+     - make handoff: 455 of S7's 459 files byte for byte; the four manifests differ only in the line that names the commit
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run
+     - not judged
+     - this table
+   * - CI5
+     - CI, fresh clone, empty HOME
+     - e18f5ac
+     - .ci/run with its parts side by side (four at a time, 3 cores for each function run on 15), beside MS2: passed in 866 s (14.4 minutes)
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - none
+     - not judged
+     - this table
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -229,7 +229,10 @@ are release 2.0's: a reset register in each mesh link, the lanes' zeroing flags 
 copies of the gearbox's rotation selects, and REVISION 0x0000_0400 (`release 2.0 RTL <grade-rtl.rst>`__).
 Release 1.3's sources are made from them by a reverse patch, and release 1.1's and 1.0's from that copy
 (`release 2.0 sources <sources-2.0.rst>`__); a fresh clone of 93904fe rebuilt every layout and view of
-releases 1.0 to 1.3 byte for byte (run RB1).
+releases 1.0 to 1.3 byte for byte (run RB1), and fresh clones of ba2aeec, whose top flow has the grade's
+ECO stage as an option, signed them off again: ``make signoff-1.0`` to ``make signoff-1.3`` each gave
+SIGNOFF SUMMARY PASS, and ``make handoff`` after them gave 455 of S7's 459 files byte for byte, the four
+hand-off manifests differing only in the line that names the commit (runs S14-1.0 to S14-1.3, V10).
 
 The grade's levels have constraints, settings, spare plans and a bus plan of their own. Its partitions take
 their outlines from their own synthesis at the specification's starting utilizations, and its top keeps
