@@ -1924,6 +1924,17 @@ for each run that changed the design or the flow.
      - none
      - not judged
      - this table
+   * - RL1
+     - lane, sign-off run with --release (GP6)
+     - c85a7e6
+     - SIGNOFF FAIL: 24 passed; bench, coverage, mutants, gatesim fail on the two mis-scheduled bench entries, which --release does not take as pending
+     - +4.1
+     - 0
+     - +8.4
+     - none
+     - clean (sampled windows)
+     - not judged
+     - `release 2.0 layout <release-2.0-layout.rst>`__
 
 Hold in runs P1 to T3 is reported before the clock tree and is not repaired at placement. From L1 on,
 setup is at SS and hold at FF from the whole sign-off runs, with parasitics extracted from the routed

@@ -213,9 +213,18 @@ worst pair 75.9 ps, hold buffers at most 6.6%), scan (top 14 x 387 to 388 and 1 
 figures (top 1.95%), the bus plan written from GT13, the bench latencies, the stand-in, the grade checks
 and their mutants.
 
+The lane's configuration was run with ``--release`` once (RL1, commit c85a7e6, on GP6): SIGNOFF FAIL with
+24 checks passed and bench, coverage, mutants and the gate-level runs failed, the two bench entries that
+the sign-off's simulator mis-schedules, since ``--release`` takes no pending row. This is the release bar
+that the ``tool:`` rows hold.
+
 Not run or not checked
 ----------------------
 
 The shift-mode miss of GT11 was closed by the scripted ECO stage of GT13; every other fix went into the
-next run. GT2 to GT4 were stopped or judged at
-the stage named and not routed to the end where the table says so.
+next run. GT2 to GT4 were stopped or judged at the stage named and not routed to the end where the table
+says so. Why the ECO stage's repair also padded 18 coded-row bits (SE3) that its own timing shows well
+clear of a hold miss was not traced: the repair's internal extraction was not read out. The ECO stage was
+not tried with the partitions' views written again, since the partitions did not change. Only the lane's
+configuration was run with ``--release`` (below); the gearbox's and the top's were not, as they carry the
+same open rows.
