@@ -10,87 +10,83 @@ Release 1.3 runs clk at 1.0625 GHz (941 ps, 1.09 Tb/s); release 2.0, under way, 
 
 <img src="runs/pictures/ofec_top_1200_routed.png" width="600" alt="routed top level of release 2.0">
 
-The routed top of release 2.0 (run GT11, commit 2b52422): the input station in the west strip, then the
+The routed top of release 2.0 (run GT13, commit bbc54b8): the input station in the west strip, then the
 gearbox and lanes 0 to 3 with the payload and row buses over them on M6, the output station in the east
 strip, and the history mesh in the corridor along the south edge.
 
 ## Status
 
-Release 2.0 is not released. Its layouts at every level are built by `make signoff` from the project's
-sources, and these figures come from commit 2b52422 (layouts GP6, GP7 and GT11, which the later commits leave as they are):
+Release 2.0 is not released. `make signoff` builds its layouts at every level from the project's sources.
+These figures come from commit 976cfb7 (layouts GP6, GP7 and GT13; whole sign-off runs S9-lane,
+S10-gearbox and S13-top; flat timing FL12 of those three runs):
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
-| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FL10 |
-| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.6 ps (FF) | FL10 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top +10.6 | S9-lane, S10-gearbox, S11-top |
-| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top +3.2 | S9-lane, S10-gearbox, S11-top |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold -0.4 (one chain input, see Open) | FL10 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FL10 |
-| clock skew | 100 ps | 75.9 ps | FL10 |
-| hold buffers | under 8% of cell area | top 4.9%, lane 6.6%, gearbox 4.8% | FL10 |
-| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FL10 |
-| static IR drop (estimates) | 2.5% top, 0.5% a partition | top 2.38%, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S11-top |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in S9-lane to S11-top |
-| payload latency, worst over start phases | 13 cycles (12 stated) | 12 cycles | bench in S9-lane to S11-top |
+| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FL12 |
+| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.65 ps (FF) | FL12 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top +10.1 | S9-lane, S10-gearbox, S13-top |
+| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top +3.2 | S9-lane, S10-gearbox, S13-top |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold +1.65 (FF) | FL12 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FL12 |
+| clock skew | 100 ps | 75.9 ps | FL12 |
+| hold buffers | under 8% of cell area | top 5.0%, lane 6.6%, gearbox 4.8% | FL12 |
+| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FL12 |
+| static IR drop (estimates) | 2.5% top, 0.5% a partition | top 2.38%, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S13-top |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in S9-lane to S13-top |
+| payload latency, worst over start phases | 13 cycles (12 stated) | 12 cycles | bench in S9-lane to S13-top |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh probe, CI4 |
-| die and pins | release 1.3's | equal: ports, pins, pin order and outline | `frozen` in S11-top |
+| die and pins | release 1.3's | equal: ports, pins, pin order and outline | `frozen` in S13-top |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% (56.052 and 92.934 um wide) | GP6, GP7 |
-| plain channels | at most 12 um | 9.2 to 9.5 um | FL10 |
-| scan chains | at most 500 flops | lane 4 x 450, gearbox 16 x 391, top 14 x 387 to 388 and 1 x 151 (hclk) | scan check on GP6, GP7, GT11 |
-| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | S9-lane, S10-gearbox, S11-top |
-| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top 32,809 | S9-lane, S10-gearbox, S11-top |
-| spare cells, placed before routing | about 2% of cells | lane 1.90%, gearbox 1.94%, top 1.96%; reach at most 13.7 um | spare figures on GP6, GP7, GT11 |
-| REVISION | 0x0000_0400 | 0x0000_0400 | bench in S9-lane to S11-top |
+| plain channels | at most 12 um | 9.2 to 9.5 um | FL12 |
+| scan chains | at most 500 flops | lane 4 x 450, gearbox 16 x 391, top 14 x 387 to 388 and 1 x 151 (hclk) | scan check on GP6, GP7, GT13 |
+| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | S9-lane, S10-gearbox, S13-top |
+| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top 32,831 | S9-lane, S10-gearbox, S13-top |
+| spare cells, placed before routing | about 2% of cells | lane 1.90%, gearbox 1.94%, top 1.95%; reach at most 13.7 um | spare figures on GP6, GP7, GT13 |
+| REVISION | 0x0000_0400 | 0x0000_0400 | bench in S9-lane to S13-top |
 
-S9-lane, S10-gearbox and S11-top are the whole sign-off runs of the three release 2.0 configurations with
-`--record`, on the layouts GP6, GP7 and GT11; the levels' own slacks are their figures. The drop counts each SRAM at its Liberty's 5.86 mW, where the grade counts
-3.39 mW, so it is pessimistic. The partitions' budgets and the top's strips are derived in the
-specification (Release 2.0), the RTL changes in its record ([release 2.0 RTL](runs/grade-rtl.rst)) and the
-layout trials GP1 to GT12 and FT1 to FT9 in the [layout record](runs/release-2.0-layout.rst).
+The runs are recorded with `--record`; the drop counts each SRAM at its Liberty's 5.86 mW, where the grade
+counts 3.39 mW, so it is pessimistic. Budgets and strips are derived in the specification (Release 2.0),
+the RTL changes in [release 2.0 RTL](runs/grade-rtl.rst), and the trials GP1 to GT13 and FT1 to FT11 in
+the [layout record](runs/release-2.0-layout.rst). `make handoff-2.0` writes the grade's hand-off views
+with their manifest.
 
 Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its figures are in the
 [release history](runs/release-history.rst).
 
 ### Closed
 
-- Timing of release 2.0 at 833 ps: every level alone (S9-lane, S10-gearbox, S11-top), and flat setup in
-  both modes and functional hold at SS and FF (FL10), with no useful skew; every clock, area and floorplan
-  figure within its limit; the layouts route with no fault.
-- The sign-off command says SIGNOFF OPEN on all three configurations (S9-lane, S10-gearbox, S11-top): every
-  check passes but bench, coverage, mutants and gate-level runs, which are open on `tool:` rows, and the
-  top's levels, which is open while its partitions are. The top keeps release 1.3's ports, pins, pin order
-  and outline (`frozen`).
+- Timing of release 2.0 at 833 ps: every level alone and flat in both modes at SS and FF, with no useful
+  skew; every clock, area and floorplan figure within its limit; the layouts route with no fault. The
+  flat shift-mode hold miss on `scan_in[1]` (-0.4 ps at FF on GT11) was closed by an ECO stage on the
+  routed top (GT13: +1.65 ps).
+- The sign-off command says SIGNOFF OPEN on all three configurations: every check passes but bench,
+  coverage, mutants and gate-level runs, open on `tool:` rows, and the top's levels, open while its
+  partitions are. The top keeps release 1.3's ports, pins, pin order and outline (`frozen`).
 - Releases 1.0 to 1.3 are built from a chain of reverse patches (project to 1.3 to 1.1 to 1.0), each copy
-  checked against its manifest by `make release-check`. A fresh clone of 93904fe built every layout,
-  netlist, SPEF, view and hand-off of releases 1.0 to 1.3 byte for byte as S7 and S8; only the hand-off
-  manifests differ, in the line that names the commit (run RB1). Since then the top's repair and route stages
-  gained two calls that do nothing unless a grade's settings define them; RB1 was not repeated.
-- CI passes on a fresh clone with an empty HOME (runs CI3 and CI4, 48 and 53 minutes). `make signoff` on a
-  fresh clone built every layout of releases 1.0 to 1.3 and 2.0 in 35 minutes before it was stopped in its
-  first sign-off run (MS1).
+  checked against its manifest by `make release-check`. On fresh clones of ba2aeec,
+  `make signoff-1.0` to `make signoff-1.3` each gave SIGNOFF SUMMARY PASS with every project check, and
+  `make handoff` after them gave 455 of S7's 459 files byte for byte; only the four hand-off manifests
+  differ, in the line that names the commit (runs S14-1.0 to S14-1.3, V10).
+- `make signoff` ran to its end on a fresh clone of eceef5d in 105 minutes (MS2): it built every layout of
+  releases 1.0 to 1.3 and 2.0 (2.0's byte for byte the figures' layouts), the three sign-off runs gave the
+  figures above, SIGNOFF OPEN on the `tool:` rows alone, and every project check passed; its summary says
+  FAIL, since it asks every configuration for SIGNOFF PASS.
+- CI runs its parts side by side since 0652793 and passed on a fresh clone with an empty HOME in 14
+  minutes (run CI5, beside a `make signoff` run), against the statement of work's 20; CI3 and CI4 had
+  taken 48 and 53.
 
 ### Open
 
 - tb/pending: the locked testbench's entries `reset_clk` and `snapshots` fail at 833 ps in Verilator
   5.046, which the sign-off command runs, because the simulator skips the testbench's falling-edge step at
-  an instant where the bus task resumes ([record](runs/grade-bench-833.rst)). Bench, coverage, mutants and
-  gate-level runs of the three configurations are therefore OPEN with `tool:` rows, and no release 2.0
-  configuration can say SIGNOFF PASS or pass `--release`. Both entries pass in the project's simulator
-  (`make grade-bench-stand-in`), and the equivalence checks prove the netlists equal to that RTL. The same
-  fault can hit release 1.3 at 941 ps at two of 2,500 hclk phases of `reset_clk` (not at the released
-  phases).
-- No `make signoff` ran to its end on a fresh clone, and `make signoff-1.0` to `make signoff-1.3` were
-  not run after the source chain moved; RB1 rebuilt their
-  layouts but ran no sign-off command on them. The hand-off views and manifest of release 2.0 are not
-  written yet, and no 2.0 source manifest exists (it is written at the release).
-- CI takes 48 to 53 minutes against the statement of work's 20 (runs CI3 and CI4, on a loaded machine):
-  the three configurations' bench, coverage and mutants take most of it.
-- Flat shift-mode hold at FF misses by 0.4 ps on one chain input (`scan_in[1]` into the input station),
-  where the top alone reads up to 9 ps more hold than flat timing. Keeping 12 ps more in the shift-mode hold
-  repair (GT12) padded the payload inputs as well and broke their setup by 69.7 ps, so it was dropped.
+  an instant where the bus task resumes ([record](runs/grade-bench-833.rst); tried again with sign-off
+  1.6d, run B833-2). Bench, coverage, mutants and gate-level runs are therefore OPEN on `tool:` rows, and
+  no release 2.0 configuration can say SIGNOFF PASS or pass `--release` (the lane's `--release` run RL1
+  fails on them), so the release and its source manifest wait. Both entries pass in the project's simulator
+  (`make grade-bench-stand-in`), and the equivalence checks prove the netlists equal to that RTL.
 - Thin margins: the payload inputs have almost no window left at 833 ps (the speed grade study's limit):
-  flat hold at FF +1.6 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%.
+  flat hold at FF +1.65 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%. The top's ECO
+  stage also padded 18 coded-row bits that did not need it (layout record).
 - The interleave map is the design's own; conformance to the published open-FEC interleave is not
   checked, since that document is not available (design review, R3-1).
 - DRC runs on sampled windows of each level; windows that no draw chose are unchecked.
@@ -107,6 +103,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 | `make signoff` | builds releases 1.0 to 1.3's layouts, then release 2.0's levels, signs them off and runs the project's checks, with a summary that fails unless all pass |
 | `make signoff-1.0` ... `make signoff-1.3` | signs off an earlier release from its copy of the sources |
 | `make ofec_lane_1200`, `make ofec_gearbox_1200`, `make top_1200-gds` | a level of release 2.0 to GDS |
+| `make handoff-2.0` | release 2.0's hand-off views and manifest |
 | `make ofec_lane`, `make ofec_gearbox`, `make top-gds`, `make eco`, `make spares`, `make revision` | the layouts of releases 1.0 to 1.3 |
 | `make grade-bench-stand-in` | the two mis-scheduled bench entries in the project's simulator |
 | `make speed-study` | the speed grade study's timing of release 1.3 at 941, 889 and 833 ps |
