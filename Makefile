@@ -135,7 +135,7 @@ CI_PARALLEL ?= 4
 CI_SIGNOFF_JOBS ?= $(shell n=$$(nproc); j=$$((n / 4)); [ $$j -ge 1 ] || j=1; echo $$j)
 CI_FUNCTION := $(addprefix ci-function-,$(SIGNOFF_2.0))
 ci: release-check
-	$(MAKE) -j $(CI_PARALLEL) --output-sync=target ci-parts
+	$(MAKE) -j $(CI_PARALLEL) --output-sync=target -o release-check ci-parts
 ci-parts: ci-tests $(CI_FUNCTION) ci-flow ci-equivalence ci-early ci-floorplan
 
 # The workload run of the top-level bench measures both latencies on the assembled RTL. The sign-off bench
