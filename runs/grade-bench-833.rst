@@ -143,6 +143,13 @@ Verilator 5.046 (``signoff run signoff/ofec_lane_1200.toml --only bench``, commi
 entries pass, and ``reset_clk`` and ``snapshots`` fail as before, at clk cycles 521 and 4,281 (set 117
 missing in cycle 520, set 79 missing in cycle 4,280). The ``tool:`` rows stay.
 
+Tried again (B833-3)
+--------------------
+
+Run B833-3 repeated the same command with sign-off command 1.6d and Verilator 5.046 at commit 507a6ab, on
+2026-12-25 (182 s): 13 of 15 entries pass, and ``reset_clk`` and ``snapshots`` fail at clk cycles 521 and
+4,281 with the same messages as in B833 and B833-2. The ``tool:`` rows stay.
+
 Verdict and open items
 ----------------------
 
