@@ -1,4 +1,4 @@
-# Sources of every release. rtl/, tb/, model/ and tests/ are the project's, which become release 2.0's.
+# Sources of every release. rtl/, tb/, model/ and tests/ are the project's, which are release 2.0's.
 # Releases 1.0 to 1.3 are built from copies under build/sources, each made by a reverse patch from the one
 # after it: release 1.3's from the project's sources by releases/reverse-1.3.patch, release 1.1's (which
 # release 1.2 shares) from that by eco/revision/reverse.patch, and release 1.0's from that by
@@ -51,8 +51,10 @@ $(BASE_SRC)/.made: $(SOURCES)/1.0.hash
 	python3 releases/manifest.py copy $(ECO_SRC) --patch eco/reverse.patch --to $(BASE_SRC) \
 	    --manifest releases/1.0.sha256
 
-# before any sign-off run: each copy is its release's, and the partitions' files are the same in all three
+# before any sign-off run: the project's sources are release 2.0's, each copy is its release's, and the
+# partitions' files are the same in the three earlier releases
 release-check: release-sources
+	python3 releases/manifest.py check . releases/2.0.sha256
 	python3 releases/manifest.py check $(REVISION_SRC) releases/1.3.sha256
 	python3 releases/manifest.py check $(ECO_SRC) releases/1.1.sha256
 	python3 releases/manifest.py check $(BASE_SRC) releases/1.0.sha256
@@ -71,6 +73,7 @@ release-patch-1.1:
 	python3 releases/manifest.py patch $(REVISION_SRC) $(ECO_SRC) --out eco/revision/reverse.patch \
 	    --title "Release 1.3's sources to release 1.1's: no REVISION register, and the bench and model of release 1.1."
 
-# at the release of 2.0, the manifest of its sources
+# at the release of 2.0, the manifest of its sources (written at the release; release-check holds the
+# project's sources to it from then on)
 release-manifest-2.0:
 	python3 releases/manifest.py write . 2.0 --out releases/2.0.sha256 --origin "rtl/, tb/, model/ and tests/"
