@@ -4,15 +4,16 @@
 # (11_shift_hold). The scan inputs' delays count from the mean clock arrival of the registers. Flat timing
 # takes that mean over every register of the die, the top alone over its own registers and the partitions'
 # views. On scan_in[1] into u_in_station.data_q[349]/SI, hold at FF read -0.43 ps in flat run FL10, +8.1 ps
-# in sign-off run S11-top, and +13.9 ps in this stage's own session on the same routed layout (trial SE1,
-# both corners loaded). This stage therefore repairs hold in shift mode on extracted wires with the scan
-# inputs' minimum delay 20 ps below the constraint and no further margin, so that the repair aims at the
-# paths from the scan_in ports alone: in this session every other path meets hold at FF in shift mode by
-# 3 ps or more before the repair. The repair still resized 14 buffers and padded 18 coded-row bits into the
-# output station (trial SE3; 34 bits with 3 ps in hand, SE2), paths that flat timing reads at +7 ps or more;
-# its own quick extraction is the likely cause, and it was not traced further. Keeping 12 ps more on the
-# input station's clock pins instead (run GT12) counted it on the payload inputs too and broke their setup
-# by 69.7 ps.
+# in sign-off run S11-top, and +9.1 ps in this stage's session on extracted wires (trial SE4; the +13.9 ps
+# that trial SE1 read here came from placement estimates, since the extraction reached the timer only from
+# SE4 on). This stage therefore repairs hold in shift mode on extracted wires with the scan inputs' minimum
+# delay 20 ps below the constraint and no further margin, so that the repair aims at the paths from the
+# scan_in ports alone: in this session every other path meets hold at FF in shift mode by 3.7 ps or more
+# before the repair. The repair mends only the ends that miss (the hook's reason): 3 hold buffers on the
+# scan inputs' paths (trial SE4, layout GT14), where the repair that also kept slack in hand at ends that
+# met hold padded 18 coded-row bits and resized 16 cells (trial SE3). Keeping 12 ps more on the input
+# station's clock pins instead (run GT12) counted it on the payload inputs too and broke their setup by
+# 69.7 ps.
 set ::clock_tree_built 1
 source flow/top/setup.tcl
 load_stage 13_route $shift_sdc
@@ -25,7 +26,7 @@ if {![info exists ::outside_clk] || ![info exists ::outside_hclk] || ![info exis
 puts "scan inputs' reference: $::outside_clk; $::outside_hclk"
 
 cut_resistances
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 file mkdir $results/reports
 proc report_scan_hold {file} {
     set out [open $file w]
@@ -64,7 +65,7 @@ check_placement -verbose
 # the constraints as written, for the record
 set_input_delay {*}$::outside_clk -min 0 $::clk_scan_in
 set_input_delay {*}$::outside_hclk -min 0 $::hclk_scan_in
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scan_hold $results/reports/13_shift_eco_after.txt
 report_corners $results/reports/13_shift_eco.txt
 
