@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-This page is written by ``flow/top/bus_plan.py`` from the routed top of run GT13 (commit bbc54b8). It gives what
+This page is written by ``flow/top/bus_plan.py`` from the routed top of run GT14 (commit 972435d). It gives what
 the layout holds, traced from each bus's driving pin to its register, not what was planned.
 
 History mesh
@@ -151,5 +151,5 @@ Payload and coded-row buses
      - M6 45%, M7 20%, M4 10%, M5 10%, M3 8%, M2 6%
    * - coded rows, lanes to the output station
      - 1,024
-     - 3462
+     - 3444
      - M6 45%, M7 23%, M4 12%, M5 8%, M2 7%, M3 5%
