@@ -69,6 +69,8 @@ GT12 the same in the shift-mode hold repair     -76.5 / -2.6      -69.7 / +5.5  
 GT13 GT11 and an ECO stage on the routed        -38.0 / +3.9      +2.1 / +3.7   25                none at the top alone
      layout: scan inputs' hold in shift mode
      (trial SE3)
+GT14 GT13, the ECO stage's hold repair mending  -38.0 / +3.9      +2.1 / +3.7   25                none at the top alone
+     only the ends that miss (trial SE4)
 ==== ========================================== ================= ============= ================= =======================
 
 GT3 and GT4 had their register trees spread over 400 ps. The 16 link reset registers of release 2.0 were in
@@ -109,6 +111,8 @@ FT9    GT11, GP6,    +13.1              +1.6, shift -0.4      shift hold: ``scan
 FT10   SE2, GP6,     +10.9              +0.8, shift +0.8      FLAT TIMING PASS, both modes; figures pass
        GP7
 FT11   GT13 (SE3),   +13.1              +1.65, shift +1.65    FLAT TIMING PASS, both modes; figures pass
+       GP6, GP7
+FT12   SE4 (GT14),   +13.1              +1.65, shift +1.65    FLAT TIMING PASS, both modes
        GP6, GP7
 ====== ============= ================== ===================== ==================================================
 
@@ -168,13 +172,33 @@ extracted wires. Three trials, each from GT11's routed layout (named E1 to E3 in
   shift mode by 3.09 ps or more before the repair; the repair found 3 endpoints (from ``scan_in[0]``,
   ``scan_in[1]`` and ``scan_in[14]``) and inserted 22 hold cells and resized 16 cells. 18 of the hold cells
   and 14 of the resized buffers are on coded-row bits into the output station, which no report of the stage
-  shows near a hold miss; the router's quick extraction inside its repair is the likely cause, and it was
-  not traced further. The top alone stays at +2.1 / +3.7 ps. Flat timing (FT11) passes both modes with
+  shows near a hold miss. The cause, found in SE4: the repair by default keeps slack in hand at ends that
+  already meet the hold margin, beyond the three that miss. The top alone stays at +2.1 / +3.7 ps. Flat timing (FT11) passes both modes with
   FT9's functional figures exactly (setup +13.1 ps at SS, hold +1.65 ps at FF, the same reference
   register), and shift-mode hold at FF is +1.65 ps, now on the payload inputs as in the functional mode.
 
-GT13's stages up to the route are GT11's, built again from the committed scripts: the payload paths' cells
-and delays in FT11 equal FT9's, and the stage's output is byte for byte the same when built twice.
+- SE4, kept as GT14: SE3 with the repair mending only the ends that miss the margin (the router's option
+  for that, ``tools/routed_hold_repair.tcl``). It found the same 3 endpoints (-10.9 ps worst, -24.0 ps
+  total, on the router's own extraction inside the repair) and inserted 3 hold buffers, one into the SI pin
+  of each chain's first register (``u_in_station.data_q[349]``, ``u_regs.u_counters.count_q[113]``,
+  ``u_regs.u_bus.copies[51]``), with no cell resized and the same final worst slack as SE3 (+1.0 ps on the
+  repair's extraction). The 19 other buffers and 16 resized cells of SE3 had gone to ends that met hold.
+  The coded-row bus carries 18 repeaters fewer (3,444, bus plan written from GT14). Flat timing (FT12)
+  gives FT11's worst figures (setup +13.1 ps at SS, hold +1.65 ps at FF in both modes); the coded-row bits
+  of lane 2 that SE3 had padded read +27.5 ps at FF, and their setup at SS is 0.01 to 0.03 ps better.
+
+The stage's own reports had read placement estimates: the layout tool hands an extraction to the timer
+only when asked (``-for_timing``), and the stage had not asked, so the +13.9 ps of the stage's session
+above and the 3.09 ps of SE3 came from estimates. From SE4 on the stage's reports read its extraction:
+``scan_in[1]`` into ``u_in_station.data_q[349]/SI`` had +9.1 ps at FF before the repair (against +8.1 ps in
+the sign-off's top alone and -0.43 ps flat), and every other path +3.7 ps or more. The 20 ps taken off the
+scan inputs' minimum delay thus cover a gap of 9.5 ps between the stage and flat timing on that path. The
+repair runs on its own extraction either way, and SE4's layout was byte for byte the same with and without
+the reports' change.
+
+GT13's and GT14's stages up to the route are GT11's, built again from the committed scripts: the payload
+paths' cells and delays in FT11 equal FT9's, and the stage's output is byte for byte the same when built
+twice (GT13 was rebuilt by the trial folder's own run of the stage, SE3 again, before SE4).
 
 Before GT8, the payload inputs had no window left in flat timing. The worst input meets setup by 16.0 ps at SS, and
 the worst misses hold by 6.5 ps at FF; the delay cells that hold needs cost about 2.5 times their FF
@@ -213,18 +237,32 @@ worst pair 75.9 ps, hold buffers at most 6.6%), scan (top 14 x 387 to 388 and 1 
 figures (top 1.95%), the bus plan written from GT13, the bench latencies, the stand-in, the grade checks
 and their mutants.
 
+GT14 was signed off as S15-top (commit 972435d): SIGNOFF OPEN with 26 checks passed and the same open checks
+as S13-top; setup +10.6 ps, hold +3.2 ps, IR drop 2.38%, 32,812 placed cells (19 fewer than S13-top),
+``frozen``, ``electrical``, ``drc`` and ``lvs`` pass. It ran without ``--record``, so its ``record`` check
+compared its figures with S13-top's in ``runs/signoff.csv`` and passed (S13-top, which wrote them, had it
+not applicable); a second run with ``--only slack,size,routing,power,design --record`` then wrote the
+figures that moved (setup slack, wire length, power). Every project check of ``make signoff-checks-2.0``
+passes on S9-lane, S10-gearbox and S15-top (FL13, at 0cedc5c, with the bus plan written from GT14): its
+flat timing summaries are byte for byte FT12's, the figures pass (17 of 17; insertion 534.9 ps, worst pair
+75.9 ps, hold buffers top 4.9%, lane 6.6%, gearbox 4.8%), and scan, reset, spare figures, bus plan, bench
+latencies, the stand-in, the grade checks and their mutants pass.
+
 The lane's configuration was run with ``--release`` once (RL1, commit c85a7e6, on GP6): SIGNOFF FAIL with
 24 checks passed and bench, coverage, mutants and the gate-level runs failed, the two bench entries that
-the sign-off's simulator mis-schedules, since ``--release`` takes no pending row. This is the release bar
-that the ``tool:`` rows hold.
+the sign-off's simulator mis-schedules, since ``--release`` takes no pending row. The gearbox's
+configuration gave the same (RL2, commit 0cedc5c, on GP7): SIGNOFF FAIL with 23 checks passed and the same
+four failed. This is the release bar that the ``tool:`` rows hold.
 
 Not run or not checked
 ----------------------
 
 The shift-mode miss of GT11 was closed by the scripted ECO stage of GT13; every other fix went into the
 next run. GT2 to GT4 were stopped or judged at the stage named and not routed to the end where the table
-says so. Why the ECO stage's repair also padded 18 coded-row bits (SE3) that its own timing shows well
-clear of a hold miss was not traced: the repair's internal extraction was not read out. The ECO stage was
-not tried with the partitions' views written again, since the partitions did not change. Only the lane's
-configuration was run with ``--release`` (below); the gearbox's and the top's were not, as they carry the
-same open rows.
+says so. The ECO stage's padding of 18 coded-row bits in SE3 was traced to the repair's default of keeping
+slack in hand at ends that meet hold, and removed in SE4. The repair's own extraction agrees with the
+stage's on the worst end (-10.916 ps in the repair, +9.08 ps less the 20 ps offset in the stage's report);
+its other ends were not compared. The ECO stage was
+not tried with the partitions' views written again, since the partitions did not change. The lane's and the gearbox's
+configurations were run with ``--release`` (RL1, RL2); the top's was not, as it carries the same open rows
+and its partitions' runs are open.

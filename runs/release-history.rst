@@ -237,11 +237,11 @@ hand-off manifests differing only in the line that names the commit (runs S14-1.
 The grade's levels have constraints, settings, spare plans and a bus plan of their own. Its partitions take
 their outlines from their own synthesis at the specification's starting utilizations, and its top keeps
 release 1.3's die, so the top's channels narrow to 9.2 to 9.5 um and its west strip to 11.232 um. The
-layout trials GP1 to GP7, GT1 to GT13, SE1 to SE3 and FT1 to FT11 are in the `layout record
+layout trials GP1 to GP7, GT1 to GT14, SE1 to SE4 and FT1 to FT12 are in the `layout record
 <release-2.0-layout.rst>`__; the README gives the figures of the whole sign-off runs S9-lane, S10-gearbox
-and S13-top and of their flat timing FL12, which meets every target of the grade. The top's last stage
+and S15-top and of their flat timing FL13, which meets every target of the grade. The top's last stage
 before the final one is a scripted ECO that repairs the scan inputs' hold in shift mode on the routed
-layout (GT13).
+layout with 3 hold buffers (GT14).
 
 The locked testbench fails two entries at 833 ps in the sign-off's simulator, by a fault of the simulator
 (`bench at 833 ps <grade-bench-833.rst>`__). They pass in the project's simulator, but the sign-off command

@@ -108,11 +108,11 @@ ofec_top_1200,exceptions,12
 ofec_top_1200,hold_slack_ns,0.003219
 ofec_top_1200,max_delays_ns,0.833
 ofec_top_1200,period_ns,0.833
-ofec_top_1200,power_mw,207.895
-ofec_top_1200,setup_slack_ns,0.010089
+ofec_top_1200,power_mw,207.897
+ofec_top_1200,setup_slack_ns,0.010551
 ofec_top_1200,synth_cells,13141
 ofec_top_1200,timed_endpoints,30451
-ofec_top_1200,wire_length_um,649383
+ofec_top_1200,wire_length_um,649367
 ofec_top_eco,bench_coded_bits_per_cycle,1024
 ofec_top_eco,bench_payload_latency_cycles,12
 ofec_top_eco,cell_area_um2,4689.69

@@ -10,43 +10,43 @@ Release 1.3 runs clk at 1.0625 GHz (941 ps, 1.09 Tb/s); release 2.0, under way, 
 
 <img src="runs/pictures/ofec_top_1200_routed.png" width="600" alt="routed top level of release 2.0">
 
-The routed top of release 2.0 (run GT13, commit bbc54b8): the input station in the west strip, then the
+The routed top of release 2.0 (run GT14, commit 972435d): the input station in the west strip, then the
 gearbox and lanes 0 to 3 with the payload and row buses over them on M6, the output station in the east
 strip, and the history mesh in the corridor along the south edge.
 
 ## Status
 
 Release 2.0 is not released. `make signoff` builds its layouts at every level from the project's sources.
-These figures come from commit 976cfb7 (layouts GP6, GP7 and GT13; whole sign-off runs S9-lane,
-S10-gearbox and S13-top; flat timing FL12 of those three runs):
+These figures come from commit 972435d (layouts GP6, GP7 and GT14; whole sign-off runs S9-lane,
+S10-gearbox and S15-top; flat timing FL13 of those three runs, at 0cedc5c, which adds the bus plan):
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
-| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FL12 |
-| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.65 ps (FF) | FL12 |
-| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top +10.1 | S9-lane, S10-gearbox, S13-top |
-| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top +3.2 | S9-lane, S10-gearbox, S13-top |
-| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold +1.65 (FF) | FL12 |
-| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FL12 |
-| clock skew | 100 ps | 75.9 ps | FL12 |
-| hold buffers | under 8% of cell area | top 5.0%, lane 6.6%, gearbox 4.8% | FL12 |
-| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FL12 |
-| static IR drop (estimates) | 2.5% top, 0.5% a partition | top 2.38%, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S13-top |
-| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in S9-lane to S13-top |
-| payload latency, worst over start phases | 13 cycles (12 stated) | 12 cycles | bench in S9-lane to S13-top |
+| setup at SS, 833 ps with 5% OCV, flat across both levels | 0 ps | +13.1 ps | FL13 |
+| hold at SS and FF, flat | 0 ps | +28.7 ps (SS), +1.65 ps (FF) | FL13 |
+| setup at SS, each level alone on its budgets | 0 ps | lane +4.1, gearbox +29.3, top +10.6 | S9-lane, S10-gearbox, S15-top |
+| hold, each level alone (worst corner) | 0 ps | lane +8.4, gearbox +6.1, top +3.2 | S9-lane, S10-gearbox, S15-top |
+| scan shift mode at 100 MHz, flat | 0 ps | setup +214.8, hold +1.65 (FF) | FL13 |
+| clock insertion, corner pin to any flop or SRAM | 595 ps | 534.9 ps | FL13 |
+| clock skew | 100 ps | 75.9 ps | FL13 |
+| hold buffers | under 8% of cell area | top 4.9%, lane 6.6%, gearbox 4.8% | FL13 |
+| SLVT | at most 32% of cells | 4.8% of the die (top 2.5%, lane 9.8%, gearbox 0.7%) | FL13 |
+| static IR drop (estimates) | 2.5% top, 0.5% a partition | top 2.38%, lane 0.20%, gearbox 0.39% | S9-lane, S10-gearbox, S15-top |
+| coded bits per cycle, sustained workload | 1,024 | 1,024 | bench in S9-lane to S15-top |
+| payload latency, worst over start phases | 13 cycles (12 stated) | 12 cycles | bench in S9-lane to S15-top |
 | mesh latency, every link | 3 cycles | 3 cycles on all 16 links | mesh probe, CI4 |
-| die and pins | release 1.3's | equal: ports, pins, pin order and outline | `frozen` in S13-top |
+| die and pins | release 1.3's | equal: ports, pins, pin order and outline | `frozen` in S15-top |
 | lane / gearbox starting utilization | 52% / 50% | 52% / 50% (56.052 and 92.934 um wide) | GP6, GP7 |
-| plain channels | at most 12 um | 9.2 to 9.5 um | FL12 |
-| scan chains | at most 500 flops | lane 4 x 450, gearbox 16 x 391, top 14 x 387 to 388 and 1 x 151 (hclk) | scan check on GP6, GP7, GT13 |
-| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | S9-lane, S10-gearbox, S13-top |
-| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top 32,831 | S9-lane, S10-gearbox, S13-top |
-| spare cells, placed before routing | about 2% of cells | lane 1.90%, gearbox 1.94%, top 1.95%; reach at most 13.7 um | spare figures on GP6, GP7, GT13 |
-| REVISION | 0x0000_0400 | 0x0000_0400 | bench in S9-lane to S13-top |
+| plain channels | at most 12 um | 9.2 to 9.5 um | FL13 |
+| scan chains | at most 500 flops | lane 4 x 450, gearbox 16 x 391, top 14 x 387 to 388 and 1 x 151 (hclk) | scan check on GP6, GP7, GT14 |
+| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | S9-lane, S10-gearbox, S15-top |
+| placed cells | about 122,000 | lanes 4 x 9,123, gearbox 25,058, top 32,812 | S9-lane, S10-gearbox, S15-top |
+| spare cells, placed before routing | about 2% of cells | lane 1.90%, gearbox 1.94%, top 1.95%; reach at most 13.7 um | spare figures on GP6, GP7, GT14 |
+| REVISION | 0x0000_0400 | 0x0000_0400 | bench in S9-lane to S15-top |
 
 The runs are recorded with `--record`; the drop counts each SRAM at its Liberty's 5.86 mW, where the grade
 counts 3.39 mW, so it is pessimistic. Budgets and strips are derived in the specification (Release 2.0),
-the RTL changes in [release 2.0 RTL](runs/grade-rtl.rst), and the trials GP1 to GT13 and FT1 to FT11 in
+the RTL changes in [release 2.0 RTL](runs/grade-rtl.rst), and the trials GP1 to GT14 and FT1 to FT12 in
 the [layout record](runs/release-2.0-layout.rst). `make handoff-2.0` writes the grade's hand-off views
 with their manifest.
 
@@ -58,7 +58,7 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
 - Timing of release 2.0 at 833 ps: every level alone and flat in both modes at SS and FF, with no useful
   skew; every clock, area and floorplan figure within its limit; the layouts route with no fault. The
   flat shift-mode hold miss on `scan_in[1]` (-0.4 ps at FF on GT11) was closed by an ECO stage on the
-  routed top (GT13: +1.65 ps).
+  routed top, which adds 3 hold buffers on the scan inputs' paths and nothing else (GT14: +1.65 ps).
 - The sign-off command says SIGNOFF OPEN on all three configurations: every check passes but bench,
   coverage, mutants and gate-level runs, open on `tool:` rows, and the top's levels, open while its
   partitions are. The top keeps release 1.3's ports, pins, pin order and outline (`frozen`).
@@ -67,26 +67,25 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
   `make signoff-1.0` to `make signoff-1.3` each gave SIGNOFF SUMMARY PASS with every project check, and
   `make handoff` after them gave 455 of S7's 459 files byte for byte; only the four hand-off manifests
   differ, in the line that names the commit (runs S14-1.0 to S14-1.3, V10).
-- `make signoff` ran to its end on a fresh clone of eceef5d in 105 minutes (MS2): it built every layout of
-  releases 1.0 to 1.3 and 2.0 (2.0's byte for byte the figures' layouts), the three sign-off runs gave the
-  figures above, SIGNOFF OPEN on the `tool:` rows alone, and every project check passed; its summary says
-  FAIL, since it asks every configuration for SIGNOFF PASS.
+- `make signoff` ran to its end on a fresh clone of eceef5d in 105 minutes (MS2, with the top of GT13):
+  it built every layout of releases 1.0 to 1.3 and 2.0 byte for byte as the working build, the three
+  sign-off runs said SIGNOFF OPEN on the `tool:` rows alone, and every project check passed; its summary
+  says FAIL, since it asks every configuration for SIGNOFF PASS.
 - CI runs its parts side by side since 0652793 and passed on a fresh clone with an empty HOME in 14
-  minutes (run CI5, beside a `make signoff` run), against the statement of work's 20; CI3 and CI4 had
-  taken 48 and 53.
+  minutes (run CI5, beside a `make signoff` run) and on the CI host in 19 minutes (CI6, 507a6ab), against
+  the statement of work's 20; CI3 and CI4 had taken 48 and 53.
 
 ### Open
 
 - tb/pending: the locked testbench's entries `reset_clk` and `snapshots` fail at 833 ps in Verilator
   5.046, which the sign-off command runs, because the simulator skips the testbench's falling-edge step at
   an instant where the bus task resumes ([record](runs/grade-bench-833.rst); tried again with sign-off
-  1.6d, run B833-2). Bench, coverage, mutants and gate-level runs are therefore OPEN on `tool:` rows, and
+  1.6d, runs B833-2 and B833-3). Bench, coverage, mutants and gate-level runs are therefore OPEN on `tool:` rows, and
   no release 2.0 configuration can say SIGNOFF PASS or pass `--release` (the lane's `--release` run RL1
   fails on them), so the release and its source manifest wait. Both entries pass in the project's simulator
   (`make grade-bench-stand-in`), and the equivalence checks prove the netlists equal to that RTL.
 - Thin margins: the payload inputs have almost no window left at 833 ps (the speed grade study's limit):
-  flat hold at FF +1.65 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%. The top's ECO
-  stage also padded 18 coded-row bits that did not need it (layout record).
+  flat hold at FF +1.65 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%.
 - The interleave map is the design's own; conformance to the published open-FEC interleave is not
   checked, since that document is not available (design review, R3-1).
 - DRC runs on sampled windows of each level; windows that no draw chose are unchecked.
