@@ -187,14 +187,17 @@ extracted wires. Three trials, each from GT11's routed layout (named E1 to E3 in
   gives FT11's worst figures (setup +13.1 ps at SS, hold +1.65 ps at FF in both modes); the coded-row bits
   of lane 2 that SE3 had padded read +27.5 ps at FF, and their setup at SS is 0.01 to 0.03 ps better.
 
-The stage's own reports had read placement estimates: the layout tool hands an extraction to the timer
-only when asked (``-for_timing``), and the stage had not asked, so the +13.9 ps of the stage's session
-above and the 3.09 ps of SE3 came from estimates. From SE4 on the stage's reports read its extraction:
+The stage's own reports had read placement estimates: the extraction reaches the timer only as SPEF
+written and read back (as the final stage does), and the stage had not done that, so the +13.9 ps of the
+stage's session above and the 3.09 ps of SE3 came from estimates. From SE4 on the stage's reports read its
+extraction back, one read a corner:
 ``scan_in[1]`` into ``u_in_station.data_q[349]/SI`` had +9.1 ps at FF before the repair (against +8.1 ps in
 the sign-off's top alone and -0.43 ps flat), and every other path +3.7 ps or more. The 20 ps taken off the
 scan inputs' minimum delay thus cover a gap of 9.5 ps between the stage and flat timing on that path. The
 repair runs on its own extraction either way, and SE4's layout was byte for byte the same with and without
-the reports' change.
+the reports' change (a first form of it, with the extraction handed to the timer by an option of the layout
+tool, gave the same reports to the digit and was replaced at the next commit, since the flow's scripts use
+OpenROAD's commands only).
 
 GT13's and GT14's stages up to the route are GT11's, built again from the committed scripts: the payload
 paths' cells and delays in FT11 equal FT9's, and the stage's output is byte for byte the same when built

@@ -5,8 +5,8 @@
 # takes that mean over every register of the die, the top alone over its own registers and the partitions'
 # views. On scan_in[1] into u_in_station.data_q[349]/SI, hold at FF read -0.43 ps in flat run FL10, +8.1 ps
 # in sign-off run S11-top, and +9.1 ps in this stage's session on extracted wires (trial SE4; the +13.9 ps
-# that trial SE1 read here came from placement estimates, since the extraction reached the timer only from
-# SE4 on). This stage therefore repairs hold in shift mode on extracted wires with the scan inputs' minimum
+# that trial SE1 read here came from placement estimates, since the stage's reports read the extraction
+# back as SPEF only from SE4 on). This stage therefore repairs hold in shift mode on extracted wires with the scan inputs' minimum
 # delay 20 ps below the constraint and no further margin, so that the repair aims at the paths from the
 # scan_in ports alone: in this session every other path meets hold at FF in shift mode by 3.7 ps or more
 # before the repair. The repair mends only the ends that miss (the hook's reason): 3 hold buffers on the
@@ -25,8 +25,19 @@ if {![info exists ::outside_clk] || ![info exists ::outside_hclk] || ![info exis
 }
 puts "scan inputs' reference: $::outside_clk; $::outside_hclk"
 
+# The stage's reports time extracted wires: the extraction reaches the timer as SPEF, one read a corner, as
+# in the final stage. The repair extracts again on its own.
+proc time_extracted {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::results/$name.spef
+    foreach corner $::corners {
+        set scene [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$scene $::results/$name.spef
+    }
+}
+
 cut_resistances
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+time_extracted 13_shift_eco_before
 file mkdir $results/reports
 proc report_scan_hold {file} {
     set out [open $file w]
@@ -65,7 +76,7 @@ check_placement -verbose
 # the constraints as written, for the record
 set_input_delay {*}$::outside_clk -min 0 $::clk_scan_in
 set_input_delay {*}$::outside_hclk -min 0 $::hclk_scan_in
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+time_extracted 13_shift_eco_after
 report_scan_hold $results/reports/13_shift_eco_after.txt
 report_corners $results/reports/13_shift_eco.txt
 
