@@ -59,8 +59,9 @@ own synthesis: the gearbox is 92.934 um and each lane 56.052 um wide, so the top
 um, its plain channels 9.2 to 9.5 um and its east strip 17.82 um (runs GP6, GP7 and GT11). The scan chains keep their ports, and
 their lengths follow the new flip-flop counts. A flow that took release 1.3 replaces every level's GDS,
 LEF, netlist, SPEF and timing models; ``make handoff-2.0`` writes them into ``build/handoff_2.0/LEVEL/``
-with a manifest of their own, in the layout described below (run V9 on GT13). The grade's sign-off state
-is in the README; what it has not closed is listed there.
+with a manifest of their own, in the layout described below (run V12 on GT14, at the release commit
+cbeeea6). Release 2.0 is not signed off: the sign-off command's state is in the README, with what it has not
+closed.
 
 Views
 -----

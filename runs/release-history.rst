@@ -4,7 +4,8 @@ Release history
 Each release of Crestline-OFEC is a named commit that is signed off on a fresh clone with an empty
 ``build`` folder. Release 1.0 is the encoder as designed, release 1.1 changes the counters by an ECO on its
 routed top, release 1.2 adds spare cells to every level, release 1.3 adds the REVISION register in
-metal alone from spare cells of the top, and release 2.0, under way, is its 1.2 GHz grade. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
+metal alone from spare cells of the top, and release 2.0 is its 1.2 GHz grade, released without
+sign-off on a fault of the sign-off command's simulator. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
 
 Targets by release
 ------------------
@@ -220,11 +221,13 @@ A study on release 1.3's layouts timed every level at 889 and 833 ps (runs SG1 t
 plan, which adds a payload station in the spare payload cycle, supports 1.2 GHz by estimate, limited by
 the payload input ports. Nothing of the plan is built.
 
-Release 2.0, under way
-----------------------
+Release 2.0
+-----------
 
-Release 2.0 is the 1.2 GHz grade of release 1.3 (clk at 833 ps) on new base layers, with release 1.3's
-ports, cycles, registers, die and pins. It is not released. From commit 95eb5bb on, the project's sources
+Release 2.0 is commit cbeeea6: the 1.2 GHz grade of release 1.3 (clk at 833 ps) on new base layers, with
+release 1.3's ports, cycles, registers, die and pins. It is not signed off (below). Its tag ``v2.0`` was
+made in the checkout that released it and is not in this repository's history, so the commit is the
+release's name. Its build and runs are in the `release record <release-2.0.rst>`__. From commit 95eb5bb on, the project's sources
 are release 2.0's: a reset register in each mesh link, the lanes' zeroing flags registered one set ahead,
 copies of the gearbox's rotation selects, and REVISION 0x0000_0400 (`release 2.0 RTL <grade-rtl.rst>`__).
 Release 1.3's sources are made from them by a reverse patch, and release 1.1's and 1.0's from that copy
@@ -245,7 +248,12 @@ layout with 3 hold buffers (GT14).
 
 The locked testbench fails two entries at 833 ps in the sign-off's simulator, by a fault of the simulator
 (`bench at 833 ps <grade-bench-833.rst>`__). They pass in the project's simulator, but the sign-off command
-can say no more than SIGNOFF OPEN on the grade until that is mended, so the release is held.
+can say no more than SIGNOFF OPEN on the grade until that is mended, and its release runs fail on them. As
+the statement of work provides for a fault of the command, the release went on from the layouts GP6, GP7
+and GT14: ``make signoff`` on a fresh clone of cbeeea6 (MS3) rebuilt every layout of releases 1.0 to 1.3 and
+2.0 byte for byte, said SIGNOFF OPEN on the ``tool:`` rows alone at each level and passed every project
+check; ``make handoff-2.0`` wrote the hand-off (V12); ``releases/2.0.sha256`` is the manifest of its
+sources, which ``make release-check`` holds the project's sources to.
 
 Release 1.3
 -----------

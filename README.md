@@ -5,8 +5,8 @@ cycle it takes a 1024-bit payload beat from the client framer and emits eight 12
 extended BCH(256,239) code (1,024 coded bits). The code's 128-set history is interleaved over four encoder
 lanes. The block is built in ASAP7 as one top level that contains a gearbox and four identical lane
 partitions, and each lane holds four 128x64 two-port SRAMs. The die is 383.184 x 123.12 um (3.11:1).
-Release 1.3 runs clk at 1.0625 GHz (941 ps, 1.09 Tb/s); release 2.0, under way, is its 1.2 GHz grade
-(833 ps, 1.23 Tb/s) on new base layers, with the same ports, cycles, registers, die and pins.
+Release 1.3 runs clk at 1.0625 GHz (941 ps, 1.09 Tb/s); release 2.0 is its 1.2 GHz grade (833 ps,
+1.23 Tb/s) on new base layers, with the same ports, cycles, registers, die and pins.
 
 <img src="runs/pictures/ofec_top_1200_routed.png" width="600" alt="routed top level of release 2.0">
 
@@ -16,9 +16,12 @@ strip, and the history mesh in the corridor along the south edge.
 
 ## Status
 
-Release 2.0 is not released. `make signoff` builds its layouts at every level from the project's sources.
-These figures come from commit 972435d (layouts GP6, GP7 and GT14; whole sign-off runs S9-lane,
-S10-gearbox and S15-top; flat timing FL13 of those three runs, at 0cedc5c, which adds the bus plan):
+**Release 2.0 is commit cbeeea6 and is not signed off.** The sign-off command says SIGNOFF OPEN on its
+three levels and its release runs fail, all on the `tool:` rows under Open; every other check, and every
+project check, passes. As the statement of work provides for a fault of the command, the release and its
+hand-off go on from these layouts ([release record](runs/release-2.0.rst)). These figures come from commit
+972435d (layouts GP6, GP7 and GT14; whole sign-off runs S9-lane, S10-gearbox and S15-top; flat timing FL13
+of those three runs, at 0cedc5c, which adds the bus plan):
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
@@ -59,36 +62,35 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
   skew; every clock, area and floorplan figure within its limit; the layouts route with no fault. The
   flat shift-mode hold miss on `scan_in[1]` (-0.4 ps at FF on GT11) was closed by an ECO stage on the
   routed top, which adds 3 hold buffers on the scan inputs' paths and nothing else (GT14: +1.65 ps).
-- The sign-off command says SIGNOFF OPEN on all three configurations: every check passes but bench,
-  coverage, mutants and gate-level runs, open on `tool:` rows, and the top's levels, open while its
-  partitions are. The top keeps release 1.3's ports, pins, pin order and outline (`frozen`).
-- Releases 1.0 to 1.3 are built from a chain of reverse patches (project to 1.3 to 1.1 to 1.0), each copy
-  checked against its manifest by `make release-check`. On fresh clones of ba2aeec,
-  `make signoff-1.0` to `make signoff-1.3` each gave SIGNOFF SUMMARY PASS with every project check, and
-  `make handoff` after them gave 455 of S7's 459 files byte for byte; only the four hand-off manifests
-  differ, in the line that names the commit (runs S14-1.0 to S14-1.3, V10).
-- `make signoff` ran to its end on a fresh clone of eceef5d in 105 minutes (MS2, with the top of GT13):
-  it built every layout of releases 1.0 to 1.3 and 2.0 byte for byte as the working build, the three
-  sign-off runs said SIGNOFF OPEN on the `tool:` rows alone, and every project check passed; its summary
-  says FAIL, since it asks every configuration for SIGNOFF PASS.
-- CI runs its parts side by side since 0652793 and passed on a fresh clone with an empty HOME in 14
-  minutes (run CI5, beside a `make signoff` run) and on the CI host in 19 minutes (CI6, 507a6ab), against
-  the statement of work's 20; CI3 and CI4 had taken 48 and 53.
+- Releases 1.0 to 1.3 are built from reverse patches (project to 1.3 to 1.1 to 1.0), each copy checked
+  against its manifest. On fresh clones of ba2aeec, `make signoff-1.0` to `make signoff-1.3` each gave
+  SIGNOFF SUMMARY PASS, and `make handoff` gave S7's files byte for byte, the manifests' commit line aside
+  (S14-1.0 to S14-1.3, V10).
+- `make signoff` on a fresh clone of cbeeea6 (MS3, 106 minutes) built every layout of releases 1.0 to
+  1.3 and 2.0 byte for byte as the working build; the three sign-off runs said SIGNOFF OPEN on the `tool:`
+  rows alone with the figures above, and every project check passed; its summary says FAIL, since it asks
+  every configuration for SIGNOFF PASS. `make handoff-2.0` wrote the hand-off (V12), and the source
+  manifest `releases/2.0.sha256` holds the project's sources to release 2.0 in `make release-check`.
+- CI passed on fresh clones with an empty HOME in 14 and 17 minutes (CI5, CI7) and on the CI host in 19
+  (CI6, 507a6ab), against the statement of work's 20.
 
 ### Open
 
 - tb/pending: the locked testbench's entries `reset_clk` and `snapshots` fail at 833 ps in Verilator
   5.046, which the sign-off command runs, because the simulator skips the testbench's falling-edge step at
   an instant where the bus task resumes ([record](runs/grade-bench-833.rst); tried again with sign-off
-  1.6d, runs B833-2 and B833-3). Bench, coverage, mutants and gate-level runs are therefore OPEN on `tool:` rows, and
-  no release 2.0 configuration can say SIGNOFF PASS or pass `--release` (the lane's `--release` run RL1
-  fails on them), so the release and its source manifest wait. Both entries pass in the project's simulator
-  (`make grade-bench-stand-in`), and the equivalence checks prove the netlists equal to that RTL.
+  1.6d, runs B833-2 and B833-3). Bench, coverage, mutants and gate-level runs are therefore OPEN on
+  `tool:` rows, no release 2.0 configuration can say SIGNOFF PASS, and the release runs fail on them
+  (RL3 to RL5). Both entries pass in the project's simulator (`make grade-bench-stand-in`), and the
+  equivalence checks prove the netlists equal to that RTL.
+- The sign-off's `rtl` check on the lane takes 102 of 6,498 compare points (parity registers) from random
+  cycles, as since release 1.0; CI's equivalence check proves the lane's placed netlist.
 - Thin margins: the payload inputs have almost no window left at 833 ps (the speed grade study's limit):
   flat hold at FF +1.65 ps; the lane alone +4.1 ps; the top's IR drop 2.38% against 2.5%.
 - The interleave map is the design's own; conformance to the published open-FEC interleave is not
   checked, since that document is not available (design review, R3-1).
-- DRC runs on sampled windows of each level; windows that no draw chose are unchecked.
+- DRC runs on sampled windows of each level; windows that no draw chose are unchecked (a second draw on
+  the lane chose 34 of the same 36 windows).
 
 ## Building and testing
 
@@ -111,7 +113,7 @@ The project needs the installed sign-off command `signoff` (read `signoff help`)
 ## Records
 
 - [Release history](runs/release-history.rst) and [runs](runs/README.rst), with every run's commit
-- Release 2.0: [RTL](runs/grade-rtl.rst), [layout trials](runs/release-2.0-layout.rst), [sign-off excerpts](runs/excerpts/signoff_2.0.txt), [bench at 833 ps](runs/grade-bench-833.rst), [sources](runs/sources-2.0.rst), [bus plan](doc/bus_plan_1200.rst), [speed grade study](runs/speed-grade-study.rst)
+- Release 2.0: [release](runs/release-2.0.rst), [RTL](runs/grade-rtl.rst), [layout trials](runs/release-2.0-layout.rst), [sign-off excerpts](runs/excerpts/signoff_2.0.txt), [bench at 833 ps](runs/grade-bench-833.rst), [sources](runs/sources-2.0.rst), [bus plan](doc/bus_plan_1200.rst), [speed grade study](runs/speed-grade-study.rst)
 - [Release sources](releases/README.rst), [specification](doc/specification.rst), [interface specification](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [bus plan of release 1.3](doc/bus_plan.rst)
 - [Top-level testbench](tests/bench/README.rst), [grade checks](tests/grade/README.rst)
 - Layout flow: [partitions](flow/README.rst), [top level](flow/top/README.rst), [spare stage](flow/spares/README.rst), [release 1.1 ECO](eco/README.rst), [release 1.3 sources](eco/revision/README.rst)
