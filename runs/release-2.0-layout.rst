@@ -267,5 +267,5 @@ slack in hand at ends that meet hold, and removed in SE4. The repair's own extra
 stage's on the worst end (-10.916 ps in the repair, +9.08 ps less the 20 ps offset in the stage's report);
 its other ends were not compared. The ECO stage was
 not tried with the partitions' views written again, since the partitions did not change. The lane's and the gearbox's
-configurations were run with ``--release`` (RL1, RL2); the top's was not, as it carries the same open rows
-and its partitions' runs are open.
+configurations were run with ``--release`` in this checkout (RL1, RL2), and all three on the release's
+fresh clone (RL3 to RL5, release record).
