@@ -6,14 +6,14 @@
 # views. On scan_in[1] into u_in_station.data_q[349]/SI, hold at FF read -0.43 ps in flat run FL10, +8.1 ps
 # in sign-off run S11-top, and +9.1 ps in this stage's session on extracted wires (trial SE4; the +13.9 ps
 # that trial SE1 read here came from placement estimates, since the stage's reports read the extraction
-# back as SPEF only from SE4 on). This stage therefore repairs hold in shift mode on extracted wires with the scan inputs' minimum
-# delay 20 ps below the constraint and no further margin, so that the repair aims at the paths from the
-# scan_in ports alone: in this session every other path meets hold at FF in shift mode by 3.7 ps or more
-# before the repair. The repair mends only the ends that miss (the hook's reason): 3 hold buffers on the
-# scan inputs' paths (trial SE4, layout GT14), where the repair that also kept slack in hand at ends that
-# met hold padded 18 coded-row bits and resized 16 cells (trial SE3). Keeping 12 ps more on the input
-# station's clock pins instead (run GT12) counted it on the payload inputs too and broke their setup by
-# 69.7 ps.
+# back as SPEF only from SE4 on). This stage therefore repairs hold in shift mode on extracted wires with
+# the scan inputs' minimum delay 20 ps below the constraint and no further margin, so that the repair aims
+# at the paths from the scan_in ports alone: in this session every other path meets hold at FF in shift
+# mode by 3.7 ps or more before the repair. The repair mends only the ends that miss (the hook's reason):
+# 3 hold buffers on the scan inputs' paths (trial SE4, layout GT14), where the repair that also kept slack
+# in hand at ends that met hold padded 18 coded-row bits and resized 16 cells (trial SE3). Keeping 12 ps
+# more on the input station's clock pins instead (run GT12) counted it on the payload inputs too and broke
+# their setup by 69.7 ps.
 set ::clock_tree_built 1
 source flow/top/setup.tcl
 load_stage 13_route $shift_sdc
