@@ -240,7 +240,7 @@ worst pair 75.9 ps, hold buffers at most 6.6%), scan (top 14 x 387 to 388 and 1 
 figures (top 1.95%), the bus plan written from GT13, the bench latencies, the stand-in, the grade checks
 and their mutants.
 
-GT14 was signed off as S15-top (commit 972435d): SIGNOFF OPEN with 26 checks passed and the same open checks
+GT14 went through the whole sign-off run S15-top (commit 972435d): SIGNOFF OPEN with 26 checks passed and the same open checks
 as S13-top; setup +10.6 ps, hold +3.2 ps, IR drop 2.38%, 32,812 placed cells (19 fewer than S13-top),
 ``frozen``, ``electrical``, ``drc`` and ``lvs`` pass. It ran without ``--record``, so its ``record`` check
 compared its figures with S13-top's in ``runs/signoff.csv`` and passed (S13-top, which wrote them, had it

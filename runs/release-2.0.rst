@@ -46,9 +46,9 @@ MS3 was started twice before and stopped: on dd6684b after 7 minutes, when the E
 coded-row bits was traced and its fix taken (SE4, GT14), and on b02b0d4 after 22 minutes, when the stage's
 report extraction was found to use an option of the layout tool in a flow script; cbeeea6 replaced it with
 OpenROAD's commands, and the stage's reports and the layout stayed byte for byte the same (layout record).
-MS3 then ran from an empty clone of cbeeea6. In the clone the sign-off's ``lock`` check was not applicable (no locked limits
-beside it), as in MS2 and S3 to S8; the whole sign-off runs S9-lane, S10-gearbox and S15-top in the project's
-checkout passed it. CI7 ran on b02b0d4, whose tree differs from cbeeea6's only in that stage script, which CI
+MS3 then ran from an empty clone of cbeeea6. In the clone the sign-off's ``lock`` check was not
+applicable (no locked limits beside it), as in MS2; the whole sign-off runs S9-lane, S10-gearbox and
+S15-top in the project's checkout passed it. CI7 ran on b02b0d4, whose tree differs from cbeeea6's only in that stage script, which CI
 does not run.
 
 MS3's verdicts: ``ofec_lane_1200`` 23 passed, ``ofec_gearbox_1200`` 22, ``ofec_top_1200`` 25, each SIGNOFF
@@ -56,8 +56,7 @@ OPEN on bench, coverage, mutants and the gate-level runs (and the top's ``levels
 partitions are), and every project check PASS: scan at every level, the four-state reset, flat timing in
 both modes at SS and FF, the 17 layout figures, the spare figures, the bus plan, the bench latencies, the two
 entries in the project's simulator, the grade checks and their mutants. The summary says FAIL because it asks
-every configuration for SIGNOFF PASS. The release runs fail on
-exactly those checks, since ``--release`` takes no pending row; their ``frozen`` (top), ``goals`` (top) and
+every configuration for SIGNOFF PASS. The release runs fail on exactly those checks, since ``--release`` takes no pending row; their ``frozen`` (top), ``goals`` (top) and
 ``record`` checks pass, and ``lock`` was not applicable in the clone. Earlier, in the project's checkout,
 the lane's and the gearbox's release runs RL1 and RL2 had failed on the same four checks with ``lock``
 passed. Excerpts: ``runs/excerpts/make_signoff_2.0.txt``, ``handoff_manifest_2.0.txt`` and
@@ -68,7 +67,7 @@ Layouts
 
 MS3's top DEF (after the ECO stage and final), GDS, netlist and SPEF, the partitions' final DEFs, the lane's
 LEF and the gearbox's fast Liberty as the top reads them are byte for byte those of the working build that
-S9-lane, S10-gearbox and S15-top signed off. V12's manifest equals that of the hand-off written in the working
+S9-lane, S10-gearbox and S15-top ran the sign-off command on. V12's manifest equals that of the hand-off written in the working
 checkout at b02b0d4 (V11) in every file's checksum; only the line that names the commit differs. The 30
 final DEFs, GDS, netlists and SPEF files of releases 1.0 to 1.3 that MS3 built are byte for byte the working
 build's.
@@ -101,8 +100,8 @@ Open
 
 - The ``tool:`` rows (above): bench, coverage, mutants and the gate-level runs stay open at every level,
   so no configuration says SIGNOFF PASS and the release runs fail. The two entries pass in the project's
-  simulator (``make grade-bench-stand-in``, in MS3), and the equivalence checks prove the netlists equal
-  to that RTL.
+  simulator (``make grade-bench-stand-in``, in MS3), and the sign-off's ``equiv`` and ``rtl`` checks pass
+  on the netlists against that RTL (``rtl`` on the lane with the note below).
 - The sign-off's ``rtl`` check on the lane proves 6,396 of its 6,498 compare points and takes the other 102
   (the parity registers' ``partial_q``) from 20,000 random cycles, as it did on every lane since release
   1.0; it passes with that note. CI's equivalence check proves the lane's placed netlist equal to the RTL.

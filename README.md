@@ -82,7 +82,7 @@ Release 1.3 (commit 091a285) is the 1.0625 GHz grade and stays buildable: its fi
   1.6d, runs B833-2 and B833-3). Bench, coverage, mutants and gate-level runs are therefore OPEN on
   `tool:` rows, no release 2.0 configuration can say SIGNOFF PASS, and the release runs fail on them
   (RL3 to RL5). Both entries pass in the project's simulator (`make grade-bench-stand-in`), and the
-  equivalence checks prove the netlists equal to that RTL.
+  sign-off's equivalence checks pass on the netlists against that RTL (on the lane, with the note below).
 - The sign-off's `rtl` check on the lane takes 102 of 6,498 compare points (parity registers) from random
   cycles, as since release 1.0; CI's equivalence check proves the lane's placed netlist.
 - Thin margins: the payload inputs have almost no window left at 833 ps (the speed grade study's limit):
