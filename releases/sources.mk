@@ -1,10 +1,12 @@
-# Sources of every release. rtl/, tb/, model/ and tests/ are the project's, which are release 2.0's.
-# Releases 1.0 to 1.3 are built from copies under build/sources, each made by a reverse patch from the one
-# after it: release 1.3's from the project's sources by releases/reverse-1.3.patch, release 1.1's (which
-# release 1.2 shares) from that by eco/revision/reverse.patch, and release 1.0's from that by
-# eco/reverse.patch. Each copy must equal the committed manifest of its release.
+# Sources of every release. rtl/, tb/, model/ and tests/ are the project's. Releases 1.0 to 2.0 are built
+# from copies under build/sources, each made by a reverse patch from the one after it: release 2.0's from
+# the project's sources by releases/reverse-2.0.patch, release 1.3's from that by
+# releases/reverse-1.3.patch, release 1.1's (which release 1.2 shares) from that by
+# eco/revision/reverse.patch, and release 1.0's from that by eco/reverse.patch. Each copy must equal the
+# committed manifest of its release.
 
 SOURCES := build/sources
+GRADE_SRC := $(SOURCES)/2.0
 REVISION_SRC := $(SOURCES)/1.3
 ECO_SRC := $(SOURCES)/1.1
 BASE_SRC := $(SOURCES)/1.0
@@ -24,17 +26,24 @@ PARTITION_SOURCES := $(shell python3 -c 'import json; from pathlib import Path; 
     print(" ".join(sorted({Path(file).relative_to("$(REVISION_SRC)").as_posix() for name in ("ofec_lane", "ofec_gearbox") \
     for file in json.load(open(f"designs/{name}_spares.json"))["files"]})))')
 
-.PHONY: release-sources release-check release-patch-1.3 release-patch-1.1 release-manifest-2.0
+.PHONY: release-sources release-check release-patch-2.0 release-patch-1.3 release-patch-1.1 release-manifest-2.0
 
 release-sources: $(BASE_SRC)/.made
 
 # A copy is made again whenever the hash of the sources that it comes from, its reverse patch or its
 # manifest changes.
-$(SOURCES)/1.3.hash: FORCE
-	@$(call stamp,$@,$(RELEASE_TREE_FILES) releases/reverse-1.3.patch releases/1.3.sha256 releases/manifest.py)
+$(SOURCES)/2.0.hash: FORCE
+	@$(call stamp,$@,$(RELEASE_TREE_FILES) releases/reverse-2.0.patch releases/2.0.sha256 releases/manifest.py)
+
+$(GRADE_SRC)/.made: $(SOURCES)/2.0.hash
+	python3 releases/manifest.py copy . --patch releases/reverse-2.0.patch --to $(GRADE_SRC) \
+	    --manifest releases/2.0.sha256
+
+$(SOURCES)/1.3.hash: $(GRADE_SRC)/.made FORCE
+	@$(call stamp,$@,$(SOURCES)/2.0.hash releases/reverse-1.3.patch releases/1.3.sha256 releases/manifest.py)
 
 $(REVISION_SRC)/.made: $(SOURCES)/1.3.hash
-	python3 releases/manifest.py copy . --patch releases/reverse-1.3.patch --to $(REVISION_SRC) \
+	python3 releases/manifest.py copy $(GRADE_SRC) --patch releases/reverse-1.3.patch --to $(REVISION_SRC) \
 	    --manifest releases/1.3.sha256
 
 $(SOURCES)/1.1.hash: $(REVISION_SRC)/.made FORCE
@@ -51,21 +60,27 @@ $(BASE_SRC)/.made: $(SOURCES)/1.0.hash
 	python3 releases/manifest.py copy $(ECO_SRC) --patch eco/reverse.patch --to $(BASE_SRC) \
 	    --manifest releases/1.0.sha256
 
-# before any sign-off run: the project's sources are release 2.0's, each copy is its release's, and the
-# partitions' files are the same in the three earlier releases
+# before any sign-off run: each copy is its release's, and the partitions' files are the same in the three
+# releases before 2.0
 release-check: release-sources
-	python3 releases/manifest.py check . releases/2.0.sha256
+	python3 releases/manifest.py check $(GRADE_SRC) releases/2.0.sha256
 	python3 releases/manifest.py check $(REVISION_SRC) releases/1.3.sha256
 	python3 releases/manifest.py check $(ECO_SRC) releases/1.1.sha256
 	python3 releases/manifest.py check $(BASE_SRC) releases/1.0.sha256
 	python3 releases/manifest.py same $(RELEASE_MANIFESTS) --files $(PARTITION_SOURCES)
 
-# A change to the project's sources is written into the reverse patch to release 1.3. Make the copies
-# before the change, then run release-patch-1.3 after it. A failed copy leaves the last checked one in place.
+# A change to the project's sources is written into the reverse patch to release 2.0. Make the copies
+# before the change, then run release-patch-2.0 after it. A failed copy leaves the last checked one in place.
+release-patch-2.0:
+	python3 releases/manifest.py check $(GRADE_SRC) releases/2.0.sha256
+	python3 releases/manifest.py patch . $(GRADE_SRC) --out releases/reverse-2.0.patch \
+	    --title "The project's sources to release 2.0's."
+
 release-patch-1.3:
+	python3 releases/manifest.py check $(GRADE_SRC) releases/2.0.sha256
 	python3 releases/manifest.py check $(REVISION_SRC) releases/1.3.sha256
-	python3 releases/manifest.py patch . $(REVISION_SRC) --out releases/reverse-1.3.patch \
-	    --title "The project's sources to release 1.3's."
+	python3 releases/manifest.py patch $(GRADE_SRC) $(REVISION_SRC) --out releases/reverse-1.3.patch \
+	    --title "Release 2.0's sources to release 1.3's."
 
 release-patch-1.1:
 	python3 releases/manifest.py check $(REVISION_SRC) releases/1.3.sha256
@@ -73,7 +88,6 @@ release-patch-1.1:
 	python3 releases/manifest.py patch $(REVISION_SRC) $(ECO_SRC) --out eco/revision/reverse.patch \
 	    --title "Release 1.3's sources to release 1.1's: no REVISION register, and the bench and model of release 1.1."
 
-# at the release of 2.0, the manifest of its sources (written at the release; release-check holds the
-# project's sources to it from then on)
+# at the release of 2.0, the manifest of its sources (written at the release)
 release-manifest-2.0:
 	python3 releases/manifest.py write . 2.0 --out releases/2.0.sha256 --origin "rtl/, tb/, model/ and tests/"

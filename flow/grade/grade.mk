@@ -132,3 +132,8 @@ $(GRADE_TOP)/spare_sites.tcl: $(GRADE_TOP)/11_shift_hold.def flow/grade/spare_si
 .PHONY: top_$(GRADE)
 top_$(GRADE)-%: FORCE
 	$(GRADE_TOP_MAKE) top-$*
+
+# Release 2.0's top, from its copy of the sources, in build/top_1200_2.0. The partitions are the grade's,
+# whose sources are the same in release 2.0.
+top_$(GRADE)_2.0-%: release-sources FORCE
+	$(MAKE) GRADE_TOP=$(GRADE_TOP)_2.0 TOP_RTL="$(call release_rtl,2.0)" top_$(GRADE)-$*
