@@ -148,6 +148,8 @@ ci-tests: release-check
 	QUICK=1 tests/bench/run.sh --rows 1
 	tests/grade/run.sh
 	python3 tests/grade/mutants.py
+	tests/crossing/run.sh
+	python3 tests/crossing/mutants.py
 	$(MAKE) grade-bench-stand-in
 
 ci-function: $(CI_FUNCTION)
@@ -307,6 +309,10 @@ signoff-checks-2.0:
 	    echo "grade checks FAIL" >> build/checks/summary_2.0.txt
 	-python3 tests/grade/mutants.py && echo "grade mutants PASS" >> build/checks/summary_2.0.txt || \
 	    echo "grade mutants FAIL" >> build/checks/summary_2.0.txt
+	-tests/crossing/run.sh && echo "crossing checks PASS" >> build/checks/summary_2.0.txt || \
+	    echo "crossing checks FAIL" >> build/checks/summary_2.0.txt
+	-python3 tests/crossing/mutants.py && echo "crossing mutants PASS" >> build/checks/summary_2.0.txt || \
+	    echo "crossing mutants FAIL" >> build/checks/summary_2.0.txt
 
 signoff-checks-1.0:
 	@mkdir -p build/checks

@@ -52,18 +52,18 @@
     "seconds": 40,
     "instance": "dut.u_gearbox",
     "plusargs": [
-      "+test=workload +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=stalls +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=bursts +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=align +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=enable +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=reset_clk +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=reset_hclk +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=reset_both +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=mode_writes +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=registers,revision +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=model_case +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833",
-      "+test=snapshots +revision=00000400 +payload_latency=12 +link_latency=3 +period_ns=0.833"
+      "+test=workload +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=stalls +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=bursts +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=align +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=enable +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=reset_clk +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=reset_hclk +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=reset_both +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=mode_writes +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=registers,revision +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=model_case +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833",
+      "+test=snapshots +revision=00000500 +payload_latency=12 +link_latency=3 +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",

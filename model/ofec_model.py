@@ -147,7 +147,7 @@ class EncoderModel:
 
 # register map by haddr[11:2]
 REGISTERS = ("MODE", "BLOCK_ALIGN", "STATUS", "SNAPSHOT", "ACCEPTED", "ENCODED", "DROPPED", "SLIPS", "REVISION")
-REVISION = 0x0000_0400
+REVISION = 0x0000_0500
 
 
 def read_register(address):

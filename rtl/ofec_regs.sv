@@ -11,6 +11,7 @@ module ofec_regs (
   output logic [31:0] hrdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        set_valid,
   input  logic        set_restart,
   input  logic        stat_accept,
@@ -24,9 +25,10 @@ module ofec_regs (
 
   logic             request;
   logic             request_snapshot;
-  logic             send_enable;
-  logic             send_align;
-  logic             send_relock;
+  logic [1:0]       send_enable;
+  logic [1:0]       send_align;
+  logic [1:0]       send_relock;
+  logic             send_select;
   logic             acknowledge;
   logic             restart;
   logic             configured;
@@ -43,6 +45,7 @@ module ofec_regs (
     .hwrite           (hwrite),
     .hwdata           (hwdata),
     .hready           (hready),
+    .rst_n            (port_rst_n),
     .hreadyout        (hreadyout),
     .hrdata           (hrdata),
     .request          (request),
@@ -50,6 +53,7 @@ module ofec_regs (
     .send_enable      (send_enable),
     .send_align       (send_align),
     .send_relock      (send_relock),
+    .send_select      (send_select),
     .acknowledge      (acknowledge),
     .configured       (configured),
     .locked           (stat_locked),
@@ -65,6 +69,7 @@ module ofec_regs (
     .send_enable      (send_enable),
     .send_align       (send_align),
     .send_relock      (send_relock),
+    .send_select      (send_select),
     .counts           (counts),
     .acknowledge      (acknowledge),
     .restart          (restart),

@@ -7,13 +7,15 @@ module ofec_regs_bus (
   input  logic            hwrite,
   input  logic [31:0]     hwdata,
   input  logic            hready,
+  input  logic            rst_n,
   output logic            hreadyout,
   output logic [31:0]     hrdata,
   output logic            request,
   output logic            request_snapshot,
-  output logic            send_enable,
-  output logic            send_align,
-  output logic            send_relock,
+  output logic [1:0]      send_enable,
+  output logic [1:0]      send_align,
+  output logic [1:0]      send_relock,
+  output logic            send_select,
   input  logic            acknowledge,
   input  logic            configured,
   input  logic            locked,
@@ -29,8 +31,8 @@ module ofec_regs_bus (
   localparam logic [2:0] DROPPED = 3'd6;
   localparam logic [2:0] SLIPS = 3'd7;
 
-  // metal revision 0 on base-layer revision 4
-  localparam logic [31:0] REVISION = 32'h0000_0400;
+  // metal revision 0 on base-layer revision 5
+  localparam logic [31:0] REVISION = 32'h0000_0500;
 
   // synchronizers from the clk domain
   logic ack_sync;
@@ -53,6 +55,15 @@ module ofec_regs_bus (
     .clk (hclk),
     .d   (locked),
     .q   (locked_sync)
+  );
+
+  // rst_n itself, since ready_sync stays low for two hclk cycles after the clk domain is configured again
+  logic clk_released;
+
+  ofec_sync u_sync_released (
+    .clk (hclk),
+    .d   (rst_n),
+    .q   (clk_released)
   );
 
   // address phase
@@ -126,13 +137,13 @@ module ofec_regs_bus (
   assign phase_end = phase_valid & ~config_wait & ~snapshot_wait;
   assign config_write = phase_end & phase_write & phase_config;
 
-  // held configuration, cleared by hresetn only while the clk domain is unconfigured
+  // held configuration, cleared by hresetn only while the clk domain is in reset
   logic held_enable;
   logic held_align;
   logic held_relock;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn && !ready_sync) begin
+    if (!hresetn && !clk_released) begin
       held_enable <= 1'b0;
       held_align <= 1'b0;
       held_relock <= 1'b1;
@@ -158,16 +169,22 @@ module ofec_regs_bus (
     end
   end
 
-  // sent copy, held while the request is up
-  logic send_enable_q;
-  logic send_align_q;
-  logic send_relock_q;
+  // sent copies
+  // The clk domain loads the copy that the synchronized select points at. A transfer writes that copy
+  // while no request is up. While the clk domain is unconfigured and has not answered, a changed held
+  // value goes into the other copy together with a switch of the select, so that a write during rst_n is
+  // what the clk domain takes when it leaves reset and no copy changes while clk may load it.
+  logic [1:0] send_enable_q;
+  logic [1:0] send_align_q;
+  logic [1:0] send_relock_q;
+  logic       select_q;
+  logic       switched_q;
+  logic       held_changed;
+  logic       follow_held;
 
-  // While the clk domain is unconfigured and has not answered, the sent copy follows the held one, so that
-  // a write during rst_n is what the clk domain takes when it leaves reset.
-  logic follow_held;
-
-  assign follow_held = request_q & ~ready_sync & ~ack_sync;
+  assign held_changed = {held_enable, held_align, held_relock}
+                        != {send_enable_q[select_q], send_align_q[select_q], send_relock_q[select_q]};
+  assign follow_held = request_q & ~ready_sync & ~ack_sync & held_changed & ~switched_q;
 
   always_ff @(posedge hclk) begin
     if (hresetn && (start_config || start_snapshot)) begin
@@ -176,10 +193,25 @@ module ofec_regs_bus (
   end
 
   always_ff @(posedge hclk) begin
-    if (hresetn && (start_config || start_snapshot || follow_held)) begin
-      send_enable_q <= held_enable;
-      send_align_q <= held_align;
-      send_relock_q <= held_relock;
+    if (hresetn && (start_config || start_snapshot)) begin
+      send_enable_q[select_q] <= held_enable;
+      send_align_q[select_q] <= held_align;
+      send_relock_q[select_q] <= held_relock;
+    end else if (hresetn && follow_held) begin
+      send_enable_q[!select_q] <= held_enable;
+      send_align_q[!select_q] <= held_align;
+      send_relock_q[!select_q] <= held_relock;
+    end
+  end
+
+  // the copy left behind is rewritten no sooner than two hclk cycles after the switch
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      select_q <= 1'b0;
+      switched_q <= 1'b0;
+    end else begin
+      select_q <= select_q ^ follow_held;
+      switched_q <= follow_held;
     end
   end
 
@@ -256,5 +288,6 @@ module ofec_regs_bus (
   assign send_enable = send_enable_q;
   assign send_align = send_align_q;
   assign send_relock = send_relock_q;
+  assign send_select = select_q;
 
 endmodule

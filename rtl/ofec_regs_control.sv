@@ -3,9 +3,10 @@ module ofec_regs_control (
   input  logic             rst_n,
   input  logic             request,
   input  logic             request_snapshot,
-  input  logic             send_enable,
-  input  logic             send_align,
-  input  logic             send_relock,
+  input  logic [1:0]       send_enable,
+  input  logic [1:0]       send_align,
+  input  logic [1:0]       send_relock,
+  input  logic             send_select,
   input  logic [3:0][31:0] counts,
   output logic             acknowledge,
   output logic             restart,
@@ -22,6 +23,14 @@ module ofec_regs_control (
     .clk (clk),
     .d   (request),
     .q   (request_sync)
+  );
+
+  logic select_sync;
+
+  ofec_sync u_sync_select (
+    .clk (clk),
+    .d   (send_select),
+    .q   (select_sync)
   );
 
   // four-phase response
@@ -59,9 +68,9 @@ module ofec_regs_control (
       relock_q <= 1'b1;
     end else if (load_config) begin
       valid_q <= 1'b1;
-      enable_q <= send_enable;
-      align_q <= send_align;
-      relock_q <= send_relock;
+      enable_q <= send_enable[select_sync];
+      align_q <= send_align[select_sync];
+      relock_q <= send_relock[select_sync];
     end
   end
 
@@ -71,10 +80,10 @@ module ofec_regs_control (
 
   assign take_snapshot = take & request_snapshot;
 
+  // Neither reset nor loaded during rst_n, because the hclk side may still copy it for two hclk cycles
+  // after the reset clears the acknowledge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot_q <= '0;
-    end else if (take_snapshot) begin
+    if (rst_n && take_snapshot) begin
       snapshot_q <= counts;
     end
   end

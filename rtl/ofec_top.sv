@@ -208,6 +208,7 @@ module ofec_top
     .hrdata      (hrdata),
     .clk         (clk),
     .rst_n       (top_rst_n),
+    .port_rst_n  (rst_n),
     .set_valid   (set_valid),
     .set_restart (set_restart),
     .stat_accept (stat_accept),

@@ -435,8 +435,8 @@ def test_snapshots_add_up_to_the_total():
 
 # registers
 
-def test_revision_reads_metal_0_on_base_4():
-    assert REVISION == 0x0000_0400
+def test_revision_reads_metal_0_on_base_5():
+    assert REVISION == 0x0000_0500
     for address in range(0x020, 0x024):
         assert read_register(address) == REVISION
 

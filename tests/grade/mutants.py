@@ -145,7 +145,7 @@ def mutants():
 
     # REVISION
     add("revision", "REVISION of release 1.3", "REVISION", "32'h0000_0301")
-    add("revision", "REVISION with BASE 3", "REVISION", "32'h0000_0300")
+    add("revision", "REVISION of release 2.0", "REVISION", "32'h0000_0400")
     return found
 
 
