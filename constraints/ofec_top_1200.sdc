@@ -55,16 +55,18 @@ set hclk_scan_out [get_ports {scan_out[14]}]
 
 # reset of the clk domain
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so it is bounded
-# rather than timed against clk. test_mode passes it to the registered resets in shift mode.
+# rather than timed against clk. The register block also samples it through a two-stage synchronizer on
+# hclk. test_mode passes it to the registered resets in shift mode.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
-# hclk to clk: the request enters a two-stage synchronizer and the sent configuration is held while
-# the request is up. The bound keeps every bit within one clk period of the request.
+# hclk to clk: the request and the select of the two sent copies enter two-stage synchronizers. A copy
+# is written only while clk cannot load it, so the bound keeps every bit within one clk period of the
+# request or select that makes it loadable.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # clk to hclk: acknowledge, configured and locked enter synchronizers, and the counter snapshot is
-# held until the acknowledge is seen. Bounded the same way.
+# held from the acknowledge until hclk has copied it, through rst_n too. Bounded the same way.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

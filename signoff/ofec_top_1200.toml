@@ -82,6 +82,12 @@ reason = "byte lanes, transfer sizes, sequential hints and reserved data bits, w
 
 # clock domain crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_bus.u_sync_released.stage1"]
+reason = "rst_n into ofec_sync on hclk, where it decides whether hresetn clears the held configuration"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -95,9 +101,9 @@ reason = "test_mode passes rst_n around its synchronizer while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_bus.request_q"]
-to = ["u_regs.u_control.u_sync_request.stage1"]
-reason = "request of the four-phase handshake from hclk, into ofec_sync on clk"
+from = ["u_regs.u_bus.request_q", "u_regs.u_bus.select_q"]
+to = ["u_regs.u_control.u_sync_request.stage1", "u_regs.u_control.u_sync_select.stage1"]
+reason = "request of the four-phase handshake and select of the two sent copies from hclk, each into ofec_sync on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,12 +114,12 @@ reason = "acknowledge, configured and locked from clk, each into ofec_sync on hc
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_bus.send_enable_q", "u_regs.u_bus.send_align_q", "u_regs.u_bus.send_relock_q", "u_regs.u_bus.op_snapshot_q"]
-reason = "configuration and snapshot request held by hclk while the request is up; clk loads them when the synchronized request arrives"
+reason = "sent copies and snapshot request; clk loads the copy that the synchronized select points at when the synchronized request arrives, and hclk writes a copy only while clk cannot load it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_control.snapshot_q"]
-reason = "counter snapshot held by clk while the acknowledge is up; hclk copies it when the synchronized acknowledge arrives"
+reason = "counter snapshot held by clk from the acknowledge until hclk has copied it, neither reset nor loaded during rst_n; hclk copies it when the synchronized acknowledge arrives"
 
 [[crossing]]
 scheme = "other"
