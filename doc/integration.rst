@@ -172,11 +172,19 @@ passes through a port. All crossings between ``clk`` and ``hclk`` lie inside the
 signal                               direction    scheme
 ==================================== ============ ===================================================
 configuration request                hclk to clk  two-flip-flop synchronizer, four-phase handshake
-MODE, BLOCK_ALIGN, snapshot request  hclk to clk  held on the hclk side while the request is up
+select of the sent copies            hclk to clk  two-flip-flop synchronizer
+MODE, BLOCK_ALIGN (two copies),      hclk to clk  the clk side loads the copy that the synchronized
+snapshot request                                  select points at when the synchronized request
+                                                  arrives, and the hclk side writes a copy only while
+                                                  the clk side cannot load it
 acknowledge, configured, locked      clk to hclk  two-flip-flop synchronizer each
-counter snapshot                     clk to hclk  held on the clk side while the acknowledge is up
+counter snapshot                     clk to hclk  held on the clk side from the acknowledge until the
+                                                  hclk side has copied it, neither reset nor loaded
+                                                  during ``rst_n``
 ``rst_n`` release                    to clk       two-flip-flop reset synchronizer, bypassed by
                                                   ``test_mode``
+``rst_n``                            to hclk      two-flip-flop synchronizer, which decides whether
+                                                  ``hresetn`` clears the held configuration
 ==================================== ============ ===================================================
 
 The block's SDC bounds each crossing to one ``clk`` period with ``set_max_delay -ignore_clock_latency`` and

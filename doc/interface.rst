@@ -64,17 +64,21 @@ address   register      access reset value  fields
 0x000     MODE          rw     0x0000_0000  [0] ENABLE: encoder enable. [1] ALIGN: block alignment to
                                             ``pay_sof``
 0x004     BLOCK_ALIGN   rw     0x0000_0001  [0] RELOCK: restart at a misaligned ``pay_sof``.
-                                            [8] LOCKED (read only): the gearbox is locked to ``pay_sof``
-0x008     STATUS        ro     0x0000_0000  [0] BUSY: a transfer to the clk domain is in progress.
+                                            [8] LOCKED (read only): the gearbox is locked to
+                                            ``pay_sof``, 0 while ENABLE or ALIGN is 0
+0x008     STATUS        ro     0x0000_0000  [0] BUSY: a transfer to the clk domain is in progress or
+                                            waits for the end of its reset.
                                             [1] READY: the clk domain is out of reset and configured
 0x00C     SNAPSHOT      wo                  a write copies the four counters below; reads 0
 0x010     ACCEPTED      ro     0            beats accepted in the interval that the last snapshot ended
-0x014     ENCODED       ro     0            sets encoded in that interval
+0x014     ENCODED       ro     0            sets that the gearbox passed to the lanes in that
+                                            interval
 0x018     DROPPED       ro     0            beats dropped in that interval
 0x01C     SLIPS         ro     0            alignment slips in that interval
-0x020     REVISION      ro     0x0000_0400  [7:0] METAL: metal revision on this base, 0.
-                                            [15:8] BASE: base-layer revision, 4.
-                                            Release 1.3 reads 0x0000_0301 (METAL 1, BASE 3)
+0x020     REVISION      ro     0x0000_0500  [7:0] METAL: metal revision on this base, 0.
+                                            [15:8] BASE: base-layer revision, 5.
+                                            Release 2.0 reads 0x0000_0400 (BASE 4),
+                                            release 1.3 0x0000_0301 (METAL 1, BASE 3)
 ========= ============= ====== ============ ===========================================================
 
 Unused bits read 0. The four counters are 32 bits wide and count in the clk domain. Each counts the events
@@ -91,7 +95,8 @@ REVISION identifies the silicon. BASE counts the sets of base layers, which rele
 made new, and METAL counts the releases on the present base that change metal layers only, of which
 release 1.3 is the first. REVISION is added in release 1.3. In releases 1.0 to 1.2, 0x020 is an unlisted
 address and reads 0, so a read there tells release 1.3 from them. Release 2.0 is made on new base layers, so
-it reads BASE 4 and METAL 0.
+it reads BASE 4 and METAL 0. The register block's crossings were changed after release 2.0 on new base
+layers again, so the design reads BASE 5 and METAL 0.
 
 A read of REVISION returns its value and a write to it is ignored, and both complete without wait states
 whatever the state of the clk domain: in reset, not yet configured, or with a transfer to it in progress.
@@ -124,11 +129,15 @@ Counter snapshot
 A write to SNAPSHOT asks the clk domain to copy the four counters in one cycle and restart them in the same
 cycle, and then copies that snapshot to the hclk side. An event in the cycle of the copy is counted in the
 new interval, so every event is counted in exactly one interval and the readings of successive snapshots
-add up to the events between them. The write's data phase waits until the copy is complete, so a read that
-follows returns the new snapshot. While the clk domain is not configured, the write completes without wait
+add up to the events between them (except for the interval that a SNAPSHOT cut by ``hresetn`` ends, see
+``hresetn`` alone). The write's data phase waits until the copy is complete, so a read that follows
+returns the new snapshot. While the clk domain is not configured, the write completes without wait
 states, sets the four copies to 0, the counters' value in that state, and restarts nothing.
 
-Wait states are bounded: a transfer to the clk domain takes at most 10 hclk cycles while both clocks run.
+Wait states are bounded. A transfer to the clk domain takes at most 10 hclk cycles while both clocks run
+and ``rst_n`` is high. One that finds the clk domain in reset ends within 10 hclk cycles after ``rst_n``'s
+release, so BUSY stays 1 through a reset of the clk domain. A data phase also waits for a transfer queued
+ahead of it, so for at most two transfers, three for SNAPSHOT.
 
 Resets
 ------
@@ -149,7 +158,8 @@ both     overlap of 4 hclk      configuration cleared in both domains
 ~~~~~~~~~~~~~~~
 
 The clk domain takes its reset values: the gearbox buffer is emptied, every set in flight is lost,
-``row_valid`` is 0, the four counters are cleared and the encoder restarts. The hclk side then sends its
+``row_valid`` is 0, the clk domain's counts restart from 0, ACCEPTED to SLIPS keep the last snapshot, and
+the encoder restarts. The hclk side then sends its
 held configuration again, so the encoder resumes with the MODE and BLOCK_ALIGN values that software last
 wrote. Timing after release: let edge 0 be the first rising edge of clk at which the synchronizer samples
 ``rst_n`` high. The partitions leave reset after edge 2, the held configuration is taken at edge 3, and the
@@ -163,22 +173,27 @@ earlier cycle is ignored. This holds when ``rst_n`` was asserted for at least it
 The hclk side takes its reset values, except the held configuration: the clk domain keeps its configuration
 and goes on encoding, and the held copy keeps the values that software last wrote. After release the hclk
 side sends the held configuration once more, which changes nothing in the clk domain unless a write had not
-reached it before the reset. A transfer whose address phase is in the first hclk cycle after release is
-taken. A write whose data phase was cut by the reset is lost.
+reached it before the reset. READY reads 1 from the first cycle after release. A transfer whose address
+phase is in the first hclk cycle after release is taken. A data phase that would end at an hclk edge with
+``hresetn`` low is cut by the reset, and a write whose data phase was cut is lost. A SNAPSHOT that the clk
+domain has already taken restarts the counters all the same, and the interval that it ended is lost.
 
 Reads of REVISION follow the same rule. A read whose address phase ends at an hclk edge with ``hresetn``
 low is not taken, and its data phase returns 0. A read taken at the last edge before ``hresetn`` falls
 holds the value on ``hrdata`` until the next edge, at which the reset ends it. A read whose address phase
 is in the first hclk cycle after release is taken and returns the value (0x0000_0301 in release 1.3,
-0x0000_0400 in release 2.0).
+0x0000_0400 in release 2.0, 0x0000_0500 now).
 
 Both resets
 ~~~~~~~~~~~
 
-When ``rst_n`` is asserted at least 4 hclk cycles before ``hresetn`` is released, the held configuration
-takes its reset value as well, and after both releases the clk domain receives the reset values (ENABLE at
-0). With a shorter overlap the held configuration is either cleared or kept, and in both cases the clk
-domain ends with the held values, so MODE and BLOCK_ALIGN read back what the clk domain uses. At power-up
+When the two resets overlap by at least 4 hclk cycles, the held configuration takes its reset value as
+well, and after both releases the clk domain receives the reset values (ENABLE at 0). An ``hresetn`` first
+sampled low less than 2 hclk cycles after ``rst_n``'s release counts as an overlap too. With a shorter
+overlap the held configuration is either cleared or kept, and in both cases the clk domain ends with the
+held values, so MODE and BLOCK_ALIGN read back what the clk domain uses. When ``rst_n`` is released first,
+the clk domain takes the held values after ``hresetn``'s release, and until then the clk domain stays
+unconfigured, with ENABLE at 0. At power-up
 both resets must be asserted together for their minimum lengths.
 
 Partition ports

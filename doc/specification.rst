@@ -207,8 +207,9 @@ Alignment
   Its bit 0 is aligned when the number of stream bits accepted since the last restart is a multiple of
   1,776 (one block), which happens once every 111 beats. A beat that is not aligned is a slip, and SLIPS
   counts it. With BLOCK_ALIGN.RELOCK at 1 the gearbox then restarts the encoder at that beat: the beat is
-  accepted, every buffered bit ahead of it and the set in the packing register are discarded, and block 0
-  starts at its bit 0. With RELOCK at 0 the slip is only counted, and the beat is accepted or dropped as
+  accepted, every buffered bit ahead of it and the set in the packing register are discarded (the set
+  that left the buffer in cycle c, for a slip beat on the ports in cycle c), no set leaves the buffer in
+  cycle c+1, and block 0 starts at its bit 0. With RELOCK at 0 the slip is only counted, and the beat is accepted or dropped as
   any other.
 
 Since a restart empties the buffer, the beat that locks or relocks always finds room.
@@ -217,13 +218,13 @@ Restart
 ~~~~~~~
 
 The encoder restarts when its enable rises (MODE.ENABLE seen by the clk domain), on a relock, and after
-the clk domain's reset. On a restart the gearbox empties its buffer, and its first set after the restart
-carries ``set_restart``. Every lane then counts that set as set 0, applies the start-up zeroing, and
+the clk domain's reset. On a restart the gearbox empties its buffer, and no set leaves it in the cycle of
+the restart. Its first set after the restart carries ``set_restart``. Every lane then counts that set as set 0, applies the start-up zeroing, and
 ``row_bstart`` marks sets 0, 2, 4 and so on. Sets already emitted before the restart are completed and
 leave the output normally.
 
 With MODE.ENABLE at 0 the gearbox accepts no beat (beats are neither accepted nor dropped), emits no set,
-and holds its buffer empty.
+and holds its buffer empty. Sets that left the buffer before ENABLE fell complete.
 
 Latency
 -------
@@ -305,6 +306,10 @@ destination row 2j+h needs: bit 8g + 2q + p of ``hist_out[32j+31:32j]`` is row 2
 ``hist_in[32k+31:32k]``. The mesh stations and ``hist_in_q`` advance on every half,
 so the mesh latency stays 3 cycles, and a piece delay of q sets is 2q adv edges. The top's
 ports do not change: the output row station collects both halves and presents the whole set for one cycle.
+At 1 a set leaves the buffer at most every other cycle, when the buffer holds at least 888 bits at the start
+of the cycle, and its bits leave the buffer in that cycle for the drop rule. Its rows are on the ports 8
+cycles later. The admitted pattern has 111 beats in 256 cycles (256 in place of 128 in the formula), under
+which the latency is 10 to 15 cycles.
 The parameter is set once for the whole design, as ``ROWS_PER_LANE`` in the package ``ofec_pkg``, from the
 define ``OFEC_ROWS_PER_LANE`` (default 2), because partitions are instantiated without parameter overrides.
 
@@ -323,7 +328,9 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks, in both mod
 
 Every register has a scan twin, so registers use synchronous reset. Only the two flip-flops of the
 ``rst_n`` synchronizer reset asynchronously. ``rst_n`` is asserted asynchronously and released through that
-synchronizer, and ``test_mode`` bypasses it. Partitions take a registered synchronous reset from the top
+synchronizer, and ``test_mode`` bypasses it. The register block also samples ``rst_n`` on hclk through a
+plain two-flip-flop synchronizer (``u_regs.u_bus.u_sync_released``), so that an ``hresetn`` alone is told
+from one that overlaps ``rst_n`` without waiting for the clk domain to be configured again. Partitions take a registered synchronous reset from the top
 and hold no clock-domain crossing. ``hresetn`` has no release synchronizer, because an AHB-Lite master may
 start a transfer on the first hclk edge after release and that transfer must be taken. Its release is
 timed as a synchronous input on hclk.
@@ -337,8 +344,8 @@ register                                    clears
 ``u_clkrst.gearbox_rst_q``                  the gearbox
 ``u_clkrst.lane_rst_q[k]``                  lane k, and opens its clock gates
 ``u_clkrst.top_rst_q``                      the input station, the output station and the clk side of the
-                                            register block; in release 1.3 also every mesh station, and it
-                                            opens the mesh's clock gates
+                                            register block but its counter snapshot; in release 1.3 also
+                                            every mesh station, and it opens the mesh's clock gates
 ``u_mesh.u_link_K_J.link_rst_q`` (16)       release 2.0: stations A and B of link K to J, and opens that
                                             link's two clock gates
 =========================================== ================================================================
@@ -973,3 +980,29 @@ starting utilizations of 50% and 52%) leave the top an 11.232 um west strip, pla
 9.5 um and a 17.82 um east strip (runs GP6, GP7, GT11), where release 1.3 had 12.096, 10.0 to 10.2 and
 18.25 um. With 10 um channels the east strip was 13.5 um wide, and the detailed placer could not fit the
 hold cells of the clock tree stage into it (run GT2).
+
+Register block after release 2.0
+--------------------------------
+
+The register block's crossings were changed after release 2.0 (interface specification, Configuration and
+Resets; integration notes, Clock-domain crossings), on new base layers, so REVISION reads 0x0000_0500
+(BASE 5, METAL 0). The partitions are release 2.0's. The change adds 9 registers to the top:
+
+=============================== ===== ===========================================================================
+register                        clock use
+=============================== ===== ===========================================================================
+``u_bus.u_sync_released`` (2)   hclk  ``rst_n`` as the hclk side sees it: ``hresetn`` clears the held
+                                      configuration only while it reads 0
+``u_bus.send_*_q[1]`` (3)       hclk  the second copy of the sent configuration
+``u_bus.select_q``              hclk  the copy that the clk domain loads
+``u_bus.switched_q``            hclk  bars a write to the copy left behind for two hclk cycles after a switch
+``u_control.u_sync_select`` (2) clk   the select, synchronized
+=============================== ===== ===========================================================================
+
+The counter snapshot (``u_control.snapshot_q``) loses its reset, so its 128 registers are neither reset
+nor loaded during ``rst_n``. The configuration that a transfer carries is written into the selected copy
+while no request is up, and a change of the held configuration while the clk domain is unconfigured and
+has not answered goes into the other copy together with a switch of the select. The clk domain loads the
+copy that the synchronized select points at, so no copy changes within one clk period before an edge
+that can load it, and a write that ends at least 3 hclk cycles before ``rst_n``'s release still reaches
+the copy that edge 3 loads (at most 2 hclk cycles and 3 clk cycles later).
