@@ -63,6 +63,16 @@ with a manifest of their own, in the layout described below (run V12 on GT14, at
 cbeeea6). Release 2.0 is not signed off: the sign-off command's state is in the README, with what it has not
 closed.
 
+After release 2.0 the register block's crossings were changed on new base layers of the top (interface
+specification, Configuration and Resets; specification, Register block after release 2.0). The partitions,
+the port list, the pins, the die and the AHB-Lite timing are release 2.0's, and REVISION reads 0x0000_0500.
+A flow that took release 2.0 replaces the top's GDS, LEF, netlist, SPEF and timing models and keeps the
+partitions' views; ``make handoff-2.0`` now writes the top from the project's sources. Software sees two
+differences: an ``hresetn`` alone that is first sampled low 2 or more hclk cycles after ``rst_n``'s release
+keeps MODE and BLOCK_ALIGN, where release 2.0 could clear them up to about 3.3 hclk cycles after it, and a
+counter copy is never a mix of the interval and 0. The top's hclk scan chain (``scan_in[14]``) grows from
+151 to 158 flip-flops, and its clk chains keep 387 to 388.
+
 Views
 -----
 

@@ -1,5 +1,5 @@
-# Release 2.0, the 1.2 GHz grade: the partitions from the project's sources into build/LEVEL_1200, with the
-# grade's own constraints and settings and the partition scripts of release 1.0
+# The 1.2 GHz grade of release 2.0 and after: the partitions from the project's sources into
+# build/LEVEL_1200, with the grade's own constraints and settings and the partition scripts of release 1.0
 
 GRADE := 1200
 GRADE_LEVELS := ofec_lane ofec_gearbox

@@ -1,8 +1,10 @@
-# Hand-off of release 2.0: the views of the grade's three levels from their routed databases, the top's one
-# corner a session, with a manifest of their own. make handoff-2.0 writes the top's views in the top's
-# flow and then the folder; each GDS is streamed a second time from the same inputs. The rules repeat the
-# shape of those of releases 1.0 to 1.3, whose make files stay as released (their hand-offs were built again
-# byte for byte in run V10), with the grade's folders and constraint names.
+# Hand-off of the grade: the views of its three levels from their routed databases, the top's one corner a
+# session, with a manifest of their own. The top is the one built from the project's sources, which since
+# release 2.0 has the changed register block; release 2.0's own top is built by make top_1200_2.0-gds.
+# make handoff-2.0 writes the top's views in the top's flow and then the folder; each GDS is streamed a
+# second time from the same inputs. The rules repeat the shape of those of releases 1.0 to 1.3, whose make
+# files stay as released (their hand-offs were built again byte for byte in run V10), with the grade's
+# folders and constraint names.
 HANDOFF_GRADE := build/handoff_2.0
 HANDOFF_GRADE_CHECK := build/handoff_2.0_check
 HANDOFF_GRADE_FILES :=
