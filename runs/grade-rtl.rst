@@ -151,16 +151,16 @@ in it up to its stop at cycle 525, after its two resets in traffic.
 with ``workload``, ``reset_both``, ``mode_writes`` and ``registers,revision``, in 412 s, of which the build and
 the run without a mutant took 261 s on a loaded machine:
 
-============================= ======= ================= ========================= ============== ==========
+============================= ======= =================== ========================= ============== ==========
 statements                    mutants killed by the bench killed by the checks only killed by both equivalent
-============================= ======= ================= ========================= ============== ==========
-link reset, gate enable,      14      1                 8                         3              2
+============================= ======= =================== ========================= ============== ==========
+link reset, gate enable,      14      1                   8                         3              2
 stations, mesh release
-next count, zeroing flags     14      4                 2                         7              1
-head and offset, select next, 13      2                 1                         8              2
+next count, zeroing flags     14      4                   2                         7              1
+head and offset, select next, 13      2                   1                         8              2
 copies, slices
-REVISION                      2       2                 0                         0              0
-============================= ======= ================= ========================= ============== ==========
+REVISION                      2       2                   0                         0              0
+============================= ======= =================== ========================= ============== ==========
 
 MUTANTS PASS: 38 killed, 5 equivalent, none survived. Eleven mutants change no port in these runs and
 only the checks kill them: the link register held released or a cycle late, the mesh
