@@ -150,6 +150,14 @@ Run B833-3 repeated the same command with sign-off command 1.6d and Verilator 5.
 2026-12-25 (182 s): 13 of 15 entries pass, and ``reset_clk`` and ``snapshots`` fail at clk cycles 521 and
 4,281 with the same messages as in B833 and B833-2. The ``tool:`` rows stay.
 
+Tried again (B833-4)
+--------------------
+
+Run B833-4 repeated the bench alone (``--only bench``) with sign-off command 1.6d and Verilator 5.046 at
+commit 64a15b7 on a replaced machine, on 2026-12-25: ``reset_clk`` and ``snapshots`` fail at clk cycles
+521 and 4,281 with the same messages, and the command says SIGNOFF PARTIAL with bench open on the
+``tool:`` rows. The rows stay.
+
 Verdict and open items
 ----------------------
 

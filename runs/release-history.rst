@@ -5,7 +5,8 @@ Each release of Crestline-OFEC is a named commit that is signed off on a fresh c
 ``build`` folder. Release 1.0 is the encoder as designed, release 1.1 changes the counters by an ECO on its
 routed top, release 1.2 adds spare cells to every level, release 1.3 adds the REVISION register in
 metal alone from spare cells of the top, and release 2.0 is its 1.2 GHz grade, released without
-sign-off on a fault of the sign-off command's simulator. The README gives the newest release's targets and open items. This page keeps the figures, runs and open items of every release, newest first.
+sign-off on a fault of the sign-off command's simulator; after it the register block was changed. The
+README gives the targets and open items of the project's sources. This page keeps the figures, runs and open items of every release, newest first.
 
 Targets by release
 ------------------
@@ -221,6 +222,16 @@ A study on release 1.3's layouts timed every level at 889 and 833 ps (runs SG1 t
 plan, which adds a payload station in the spare payload cycle, supports 1.2 GHz by estimate, limited by
 the payload input ports. Nothing of the plan is built.
 
+Register block after release 2.0
+--------------------------------
+
+After release 2.0 three faults of the register block's clock-domain crossings were mended in the RTL
+(commit 156ff21) and laid out in a new top, GT15, on release 2.0's partitions, with REVISION 0x0000_0500
+for the new base layers (`register block record <register-crossings.rst>`__). The project's sources are no
+longer release 2.0's: its copy is made by ``releases/reverse-2.0.patch`` and checked against
+``releases/2.0.sha256``, release 1.3's copy is made from it, and ``make top_1200_2.0-gds`` builds release
+2.0's top from it byte for byte as GT14 (RB3). This is no release. The README gives its figures.
+
 Release 2.0
 -----------
 
@@ -253,7 +264,7 @@ the statement of work provides for a fault of the command, the release went on f
 and GT14: ``make signoff`` on a fresh clone of cbeeea6 (MS3) rebuilt every layout of releases 1.0 to 1.3 and
 2.0 byte for byte, said SIGNOFF OPEN on the ``tool:`` rows alone at each level and passed every project
 check; ``make handoff-2.0`` wrote the hand-off (V12); ``releases/2.0.sha256`` is the manifest of its
-sources, which ``make release-check`` holds the project's sources to.
+sources.
 
 Release 1.3
 -----------

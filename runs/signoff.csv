@@ -100,19 +100,19 @@ ofec_top,timed_endpoints,30383
 ofec_top,wire_length_um,656366
 ofec_top_1200,bench_coded_bits_per_cycle,1024
 ofec_top_1200,bench_payload_latency_cycles,12
-ofec_top_1200,cell_area_um2,4758.31
+ofec_top_1200,cell_area_um2,4774.44
 ofec_top_1200,core_area_um2,47177.6
 ofec_top_1200,die_area_um2,47177.6
-ofec_top_1200,excepted_endpoints,1772
+ofec_top_1200,excepted_endpoints,1784
 ofec_top_1200,exceptions,12
-ofec_top_1200,hold_slack_ns,0.003219
+ofec_top_1200,hold_slack_ns,0.006181
 ofec_top_1200,max_delays_ns,0.833
 ofec_top_1200,period_ns,0.833
-ofec_top_1200,power_mw,207.897
-ofec_top_1200,setup_slack_ns,0.010551
-ofec_top_1200,synth_cells,13141
-ofec_top_1200,timed_endpoints,30451
-ofec_top_1200,wire_length_um,649367
+ofec_top_1200,power_mw,207.968
+ofec_top_1200,setup_slack_ns,0.001178
+ofec_top_1200,synth_cells,13208
+ofec_top_1200,timed_endpoints,30487
+ofec_top_1200,wire_length_um,651883
 ofec_top_eco,bench_coded_bits_per_cycle,1024
 ofec_top_eco,bench_payload_latency_cycles,12
 ofec_top_eco,cell_area_um2,4689.69

@@ -50,7 +50,7 @@ $(addprefix grade-spare-figures-,$(SPARE_LEVELS)): grade-spare-figures-%:
 GRADE_BLOCK_LEFS = $(foreach level,$(GRADE_LEVELS),build/$(level)_$(GRADE)/$(level).lef)
 
 # the grade's bus plan, written from its routed top and checked against the committed one
-GRADE_BUS_PLAN_RUN ?= GT14 (commit 972435d)
+GRADE_BUS_PLAN_RUN ?= GT15 (commit 826a9c2)
 grade-bus-plan: $(GRADE_TOP)/14_final.def flow/top/bus_plan.py
 	python3 flow/top/bus_plan.py --def $< --run "$(GRADE_BUS_PLAN_RUN)" --out doc/bus_plan_$(GRADE).rst
 
