@@ -117,7 +117,8 @@ handshake with held data. Reads of MODE and BLOCK_ALIGN return the values that t
   arrived), reads and writes of MODE and BLOCK_ALIGN complete without wait states on the held values, and
   the clk domain takes them as soon as it leaves reset. A write whose data phase ends at least 3 hclk
   cycles before ``rst_n`` is released is the one taken at edge 3; a later write reaches the clk domain
-  through the transfer that follows.
+  at edge 3 or through the transfer that follows. Edge 3 takes the earlier or the later values whole,
+  never a mix of their bits.
 
 The encoder restarts (see the specification) when ENABLE rises in the clk domain, and when ALIGN changes
 while ENABLE is 1. A write that changes neither bit has no effect on traffic. RELOCK takes effect at the
@@ -158,14 +159,13 @@ both     overlap of 4 hclk      configuration cleared in both domains
 ~~~~~~~~~~~~~~~
 
 The clk domain takes its reset values: the gearbox buffer is emptied, every set in flight is lost,
-``row_valid`` is 0, the clk domain's counts restart from 0, ACCEPTED to SLIPS keep the last snapshot, and
-the encoder restarts. The hclk side then sends its
-held configuration again, so the encoder resumes with the MODE and BLOCK_ALIGN values that software last
-wrote. Timing after release: let edge 0 be the first rising edge of clk at which the synchronizer samples
-``rst_n`` high. The partitions leave reset after edge 2, the held configuration is taken at edge 3, and the
-first beat that can be accepted is the one on the ports in the cycle that ends with edge 3. A beat in an
-earlier cycle is ignored. This holds when ``rst_n`` was asserted for at least its minimum length, with
-``hresetn`` high and hclk running.
+``row_valid`` is 0, the clk domain's counts restart from 0, ACCEPTED to SLIPS keep the last snapshot, and the
+encoder restarts. The hclk side then sends its held configuration again, so the encoder resumes with the MODE
+and BLOCK_ALIGN values that software last wrote. Timing after release: let edge 0 be the first rising edge of
+clk at which the synchronizer samples ``rst_n`` high. The partitions leave reset after edge 2, the held
+configuration is taken at edge 3, and the first beat that can be accepted is the one on the ports in the cycle
+that ends with edge 3. A beat in an earlier cycle is ignored. This holds when ``rst_n`` was asserted for at
+least its minimum length, with ``hresetn`` high and hclk running.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -187,14 +187,13 @@ is in the first hclk cycle after release is taken and returns the value (0x0000_
 Both resets
 ~~~~~~~~~~~
 
-When the two resets overlap by at least 4 hclk cycles, the held configuration takes its reset value as
-well, and after both releases the clk domain receives the reset values (ENABLE at 0). An ``hresetn`` first
-sampled low less than 2 hclk cycles after ``rst_n``'s release counts as an overlap too. With a shorter
-overlap the held configuration is either cleared or kept, and in both cases the clk domain ends with the
-held values, so MODE and BLOCK_ALIGN read back what the clk domain uses. When ``rst_n`` is released first,
-the clk domain takes the held values after ``hresetn``'s release, and until then the clk domain stays
-unconfigured, with ENABLE at 0. At power-up
-both resets must be asserted together for their minimum lengths.
+When the two resets overlap by at least 4 hclk cycles, the held configuration takes its reset value as well,
+and after both releases the clk domain receives the reset values (ENABLE at 0). An ``hresetn`` first sampled
+low less than 2 hclk cycles after ``rst_n``'s release counts as an overlap too. With a shorter overlap the
+held configuration is either cleared or kept, and in both cases the clk domain ends with the held values, so
+MODE and BLOCK_ALIGN read back what the clk domain uses. When ``rst_n`` is released first, the clk domain
+takes the held values after ``hresetn``'s release, and until then the clk domain stays unconfigured, with
+ENABLE at 0. At power-up both resets must be asserted together for their minimum lengths.
 
 Partition ports
 ---------------

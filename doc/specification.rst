@@ -203,25 +203,25 @@ Alignment
 
 * after a restart the gearbox is unlocked. It ignores beats (they are neither accepted nor dropped) until a
   beat with ``pay_sof`` arrives, accepts that beat, starts block 0 at its bit 0 and becomes locked;
-* when locked, every beat with ``pay_sof`` that reaches the gearbox is checked before the drop decision.
-  Its bit 0 is aligned when the number of stream bits accepted since the last restart is a multiple of
-  1,776 (one block), which happens once every 111 beats. A beat that is not aligned is a slip, and SLIPS
-  counts it. With BLOCK_ALIGN.RELOCK at 1 the gearbox then restarts the encoder at that beat: the beat is
-  accepted, every buffered bit ahead of it and the set in the packing register are discarded (the set
-  that left the buffer in cycle c, for a slip beat on the ports in cycle c), no set leaves the buffer in
-  cycle c+1, and block 0 starts at its bit 0. With RELOCK at 0 the slip is only counted, and the beat is accepted or dropped as
-  any other.
+* when locked, every beat with ``pay_sof`` that reaches the gearbox is checked before the drop decision. Its
+  bit 0 is aligned when the number of stream bits accepted since the last restart is a multiple of 1,776
+  (one block), which happens once every 111 beats. A beat that is not aligned is a slip, and SLIPS counts
+  it. With BLOCK_ALIGN.RELOCK at 1 the gearbox then restarts the encoder at that beat: the beat is accepted,
+  every buffered bit ahead of it and the set in the packing register are discarded (the set that left the
+  buffer in cycle c, for a slip beat on the ports in cycle c), no set leaves the buffer in cycle c+1, and
+  block 0 starts at its bit 0. With RELOCK at 0 the slip is only counted, and the beat is accepted or
+  dropped as any other.
 
 Since a restart empties the buffer, the beat that locks or relocks always finds room.
 
 Restart
 ~~~~~~~
 
-The encoder restarts when its enable rises (MODE.ENABLE seen by the clk domain), on a relock, and after
-the clk domain's reset. On a restart the gearbox empties its buffer, and no set leaves it in the cycle of
-the restart. Its first set after the restart carries ``set_restart``. Every lane then counts that set as set 0, applies the start-up zeroing, and
-``row_bstart`` marks sets 0, 2, 4 and so on. Sets already emitted before the restart are completed and
-leave the output normally.
+The encoder restarts when its enable rises (MODE.ENABLE seen by the clk domain), on a relock, and after the
+clk domain's reset. On a restart the gearbox empties its buffer, and no set leaves it in the cycle of the
+restart. Its first set after the restart carries ``set_restart``. Every lane then counts that set as set 0,
+applies the start-up zeroing, and ``row_bstart`` marks sets 0, 2, 4 and so on. Sets already emitted before
+the restart are completed and leave the output normally.
 
 With MODE.ENABLE at 0 the gearbox accepts no beat (beats are neither accepted nor dropped), emits no set,
 and holds its buffer empty. Sets that left the buffer before ENABLE fell complete.
@@ -326,14 +326,14 @@ clk, hclk (shift)  10 ns    scan shift mode
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks, in both modes.
 
-Every register has a scan twin, so registers use synchronous reset. Only the two flip-flops of the
-``rst_n`` synchronizer reset asynchronously. ``rst_n`` is asserted asynchronously and released through that
+Every register has a scan twin, so registers use synchronous reset. Only the two flip-flops of the ``rst_n``
+synchronizer reset asynchronously. ``rst_n`` is asserted asynchronously and released through that
 synchronizer, and ``test_mode`` bypasses it. The register block also samples ``rst_n`` on hclk through a
 plain two-flip-flop synchronizer (``u_regs.u_bus.u_sync_released``), so that an ``hresetn`` alone is told
-from one that overlaps ``rst_n`` without waiting for the clk domain to be configured again. Partitions take a registered synchronous reset from the top
-and hold no clock-domain crossing. ``hresetn`` has no release synchronizer, because an AHB-Lite master may
-start a transfer on the first hclk edge after release and that transfer must be taken. Its release is
-timed as a synchronous input on hclk.
+from one that overlaps ``rst_n`` without waiting for the clk domain to be configured again. Partitions take
+a registered synchronous reset from the top and hold no clock-domain crossing. ``hresetn`` has no release
+synchronizer, because an AHB-Lite master may start a transfer on the first hclk edge after release and that
+transfer must be taken. Its release is timed as a synchronous input on hclk.
 
 Every registered reset of the clk domain is loaded from the synchronizer's output at the same edge, so all
 of them are asserted and released together, one edge after the synchronizer:
@@ -999,8 +999,8 @@ register                        clock use
 ``u_control.u_sync_select`` (2) clk   the select, synchronized
 =============================== ===== ===========================================================================
 
-The counter snapshot (``u_control.snapshot_q``) loses its reset, so its 128 registers are neither reset
-nor loaded during ``rst_n``. The configuration that a transfer carries is written into the selected copy
+The counter snapshot (``u_control.snapshot_q``) has no reset, and its 128 registers are neither reset nor
+loaded during ``rst_n``. The configuration that a transfer carries is written into the selected copy
 while no request is up, and a change of the held configuration while the clk domain is unconfigured and
 has not answered goes into the other copy together with a switch of the select. The clk domain loads the
 copy that the synchronized select points at, so no copy changes within one clk period before an edge
