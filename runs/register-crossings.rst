@@ -33,7 +33,7 @@ of its interval and 0                 hclk side could still copy it (``ack_sync`
 The second mend keeps what the locked testbench checks: a write that ends at least 3 hclk cycles before
 ``rst_n``'s release is the one taken at edge 3. Dropping the following altogether would have broken that
 for writes made after the resend had started, which with a reset of 20 clk cycles is a window of about one
-hclk cycle (``mode_writes`` sweeps writes through it). With the guard, a change reaches the copy that edge 3
+hclk cycle (``mode_writes`` sweeps writes through it). This was reasoned from the RTL and not run. With the guard, a change reaches the copy that edge 3
 loads at most 2 hclk cycles and 3 clk cycles after its data phase.
 
 Checks (run CX1)
@@ -97,7 +97,10 @@ difference between the top alone and flat timing, and on these bits it left more
 window needs. The flat report has them at +1.95 to +5.6 ps of setup, every payload bit's hold at FF at
 +6.9 ps or more, and the worst flat hold at FF (+6.2 ps) on mesh links. The register block's hclk side
 shares the west strip's fence with the input station, so its new registers moved that placement; no other
-cause was looked for. No ECO was made for these margins, since every check passes. The shift-mode setup figure is now the crossing from
+cause was looked for. No ECO was made for these margins, since every check passes.
+
+The grade's ECO stage on the routed top (``flow/grade/shift_eco.tcl``) still runs in GT15's flow and again
+adds 3 hold buffers on the scan inputs' paths, so no ECO script or patch became unneeded by the new layout. The shift-mode setup figure is now the crossing from
 ``snapshot_q[33]`` to ``copies[33]`` against its one-period bound (757 ps of 833 through 17 repeaters from
 the corridor to the north end of the west strip), which holds in both modes.
 
@@ -127,6 +130,9 @@ summaries as FT13, the figures (17 of 17: insertion 541.7 ps, skew 75.3 ps, hold
 the spare figures, the bus plan written from GT15, the bench latencies, the stand-in for the two bench
 entries, the grade checks and mutants, and the crossing checks and mutants. ``make handoff-2.0`` wrote the
 hand-off from GT15 (V13), whose partition files are V12's byte for byte.
+
+CI8 ran ``.ci/run`` with an empty HOME on a fresh clone of 077514b and passed in 1,264 s, beside the layouts
+and sign-off runs of MS4, so above the statement of work's aim of 20 minutes on a shared machine.
 
 Not run or not checked
 ----------------------

@@ -70,7 +70,8 @@ figures are in the [release history](runs/release-history.rst).
   for byte (RB2), and release 2.0's top built from its copy gave GT14 byte for byte (RB3).
 - `make signoff` on a fresh clone of cbeeea6 (MS3) built every layout of releases 1.0 to 2.0 byte for byte;
   `make signoff-1.0` to `make signoff-1.3` each gave SIGNOFF SUMMARY PASS (S14). CI passed on fresh clones
-  with an empty HOME in 14 and 17 minutes (CI5, CI7).
+  with an empty HOME in 14 and 17 minutes (CI5, CI7), and at 077514b in 21 minutes beside a make signoff
+  (CI8).
 
 ### Open
 
