@@ -134,6 +134,13 @@ hand-off from GT15 (V13), whose partition files are V12's byte for byte.
 CI8 ran ``.ci/run`` with an empty HOME on a fresh clone of 077514b and passed in 1,264 s, beside the layouts
 and sign-off runs of MS4, so above the statement of work's aim of 20 minutes on a shared machine.
 
+MS4 ran ``make signoff`` on a fresh clone of 077514b with an empty ``build`` folder in 141 minutes
+(`excerpt <excerpts/make_signoff_crossings.txt>`__). It built every layout of releases 1.0 to 1.3 and the
+grade's levels byte for byte as the working build (DEF, netlist and SPEF compared), its three sign-off runs
+said SIGNOFF OPEN on the ``tool:`` rows alone with S16's figures (wall times of the RTL runs aside), every
+project check passed with flat summaries equal to FL14's, and the summary says FAIL, since it asks every
+configuration for SIGNOFF PASS.
+
 Not run or not checked
 ----------------------
 
@@ -142,3 +149,6 @@ beyond the one late edge that rule c allows, and the layout's delays are bounded
 constraint. The 941 ps grade's constraints (``constraints/ofec_top.sdc``) constrain releases 1.0 to 1.3,
 whose register blocks have the same three faults; their reasons were left as released, since they are
 inlined into those releases' hand-off constraints.
+
+No ``--release`` run was made on the changed design, since it is no release and the ``tool:`` rows would fail
+it as they failed RL3 to RL5. The three sign-off runs were not repeated with other DRC window draws.

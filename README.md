@@ -68,7 +68,9 @@ figures are in the [release history](runs/release-history.rst).
 - Releases 1.0 to 2.0 are built from reverse patches (project to 2.0 to 1.3 to 1.1 to 1.0), each copy
   checked against its manifest. On a replaced machine the whole build gave release 2.0's databases byte
   for byte (RB2), and release 2.0's top built from its copy gave GT14 byte for byte (RB3).
-- `make signoff` on a fresh clone of cbeeea6 (MS3) built every layout of releases 1.0 to 2.0 byte for byte;
+- `make signoff` on a fresh clone of 077514b (MS4, 141 minutes) built every layout byte for byte as the
+  working build, said SIGNOFF OPEN on the `tool:` rows alone with the figures above, and passed every
+  project check; on cbeeea6 (MS3) it built every layout of releases 1.0 to 2.0 byte for byte;
   `make signoff-1.0` to `make signoff-1.3` each gave SIGNOFF SUMMARY PASS (S14). CI passed on fresh clones
   with an empty HOME in 14 and 17 minutes (CI5, CI7), and at 077514b in 21 minutes beside a make signoff
   (CI8).
