@@ -88,6 +88,8 @@ release-patch-1.1:
 	python3 releases/manifest.py patch $(REVISION_SRC) $(ECO_SRC) --out eco/revision/reverse.patch \
 	    --title "Release 1.3's sources to release 1.1's: no REVISION register, and the bench and model of release 1.1."
 
-# at the release of 2.0, the manifest of its sources (written at the release)
+# at the release of 2.0, the manifest of its sources. It was written at the release, and the project's
+# sources have changed since, so the target refuses to write it again.
 release-manifest-2.0:
+	@test ! -e releases/2.0.sha256 || { echo "MANIFEST FAIL: releases/2.0.sha256 was written at release 2.0 and is kept"; exit 1; }
 	python3 releases/manifest.py write . 2.0 --out releases/2.0.sha256 --origin "rtl/, tb/, model/ and tests/"
