@@ -189,11 +189,13 @@ Both resets
 
 When the two resets overlap by at least 4 hclk cycles, the held configuration takes its reset value as well,
 and after both releases the clk domain receives the reset values (ENABLE at 0). An ``hresetn`` first sampled
-low less than 2 hclk cycles after ``rst_n``'s release counts as an overlap too. With a shorter overlap the
-held configuration is either cleared or kept, and in both cases the clk domain ends with the held values, so
-MODE and BLOCK_ALIGN read back what the clk domain uses. When ``rst_n`` is released first, the clk domain
-takes the held values after ``hresetn``'s release, and until then the clk domain stays unconfigured, with
-ENABLE at 0. At power-up both resets must be asserted together for their minimum lengths.
+low less than 2 hclk cycles after ``rst_n``'s release counts as an overlap too. The clk domain then either
+stays unconfigured or uses the values taken at edge 3 until the transfer after ``hresetn``'s release. With a
+shorter overlap the held configuration is either cleared or kept, and in both cases the clk domain ends with
+the held values, so MODE and BLOCK_ALIGN read back what the clk domain uses. When ``hresetn`` is sampled low
+before ``rst_n``'s release and ``rst_n`` is released first, the clk domain takes the held values after
+``hresetn``'s release, and until then it stays unconfigured, with ENABLE at 0. At power-up both resets must be
+asserted together for their minimum lengths.
 
 Partition ports
 ---------------
