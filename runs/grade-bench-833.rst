@@ -158,6 +158,14 @@ commit 64a15b7 on a replaced machine, on 2026-12-25: ``reset_clk`` and ``snapsho
 521 and 4,281 with the same messages, and the command says SIGNOFF PARTIAL with bench open on the
 ``tool:`` rows. The rows stay.
 
+Tried again (B833-5)
+--------------------
+
+Run B833-5 repeated the bench alone (``--only bench``) with sign-off command 1.6d and Verilator 5.046 at
+commit 72692f9, on 2026-12-26 (303 s): 13 of 15 entries pass, and ``reset_clk`` and ``snapshots`` fail at
+clk cycles 521 and 4,281 with the same messages, SIGNOFF PARTIAL with bench open on the ``tool:`` rows.
+The rows stay.
+
 Verdict and open items
 ----------------------
 

@@ -79,7 +79,7 @@ figures are in the [release history](runs/release-history.rst).
 
 - tb/pending: the locked testbench's entries `reset_clk` and `snapshots` fail at 833 ps in Verilator
   5.046, which the sign-off command runs, because the simulator skips the testbench's falling-edge step at
-  an instant where the bus task resumes ([record](runs/grade-bench-833.rst); tried again in B833-4).
+  an instant where the bus task resumes ([record](runs/grade-bench-833.rst); tried again in B833-5).
   Bench, coverage, mutants and gate-level runs are therefore OPEN on `tool:` rows, and no configuration can
   say SIGNOFF PASS. Both entries pass in the project's simulator (`make grade-bench-stand-in`).
 - The sign-off's `rtl` check on the lane takes 102 of 6,498 compare points (parity registers) from random
